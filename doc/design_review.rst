@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+writing it, and each case below was worked through step by step. The table
+keeps the failing case, how serious it is, the fix in the plan, and the test or
+run that covers it. A later change of the architecture gets the same review
+and new rows.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 24-column tile (three groups) reads group 0 again on the edge on
+       which its previous update is written, and only two updates were
+       forwarded, so a lane extends a stale run.
+     - serious
+     - The three youngest updates are forwarded, and the port-A read is
+       dropped when its address equals the port-B write address of that edge.
+     - Bench run ``narrow`` (tiles of 1 to 5 groups against the model) and the
+       assertion in ``rie_lane_array`` that no macro is read and written at one
+       address in one cycle.
+   * - R2
+     - With transport stages to T0 and T1 the tail read-modify-write spans
+       five edges, so in a 32-column tile the next row of group 0 reads a tail
+       without its last three codes and reuses a word number.
+     - serious
+     - Every tail update still in flight is forwarded.
+     - Bench run ``narrow``, every code and word number checked against the
+       model.
+   * - R3
+     - Runs of exactly two pixels make one word a cycle, and with directories,
+       padding and status records on the same drain a 64-row band falls below
+       8 pixels a clock.
+     - serious
+     - Every code except a column's last covers at least six pixels (runs of 6
+       to 1,023, literals of six), so rotation writes at most a third of a
+       word a cycle.
+     - Bench run ``workload`` (uniform 2-pixel runs), figure
+       rotate_pixels_per_clock.
+   * - R4
+     - A band of single-pixel vertical runs followed by solid rows averages
+       two pixels a run but makes two words a cycle for a million cycles.
+     - serious
+     - Literal codes as in R3, and one-byte run-length tokens, so input and
+       output both carry 8 pixels a clock for any band.
+     - Bench run ``workload`` (skewed band and 1-pixel vertical stripes).
+   * - R5
+     - The chunk stall rule at the decoder stalled a group while its last
+       chunk was undrained, and two-row horizontal stripes fell to about 5.3
+       pixels a clock.
+     - serious
+     - Flow control by the write buffer. A word whose chunk slot is undrained
+       holds the head of the buffer, and the decoder issues only while the
+       buffer has room for everything in flight.
+     - Bench runs ``workload`` (2-row stripes) and ``wstall`` (long W stalls,
+       every DRAM word checked, the run must end).
+   * - R6
+     - With five pages and four sources, pass 2 may read the intermediate of
+       pass 1 before its writes are answered, and AXI4 does not order them.
+     - serious
+     - A job starts only after every write of every earlier job has its
+       response.
+     - Bench run ``multipass`` with a DRAM model that applies writes at their
+       response and answers reads at once.
+   * - R7
+     - A core reset alone clears the write pointer of a FIFO while the fabric
+       read pointer stays, giving phantom entries, and a fabric reset alone
+       gives phantom responses.
+     - serious
+     - Each FIFO is reset as a whole. The fabric side finishes owed bursts
+       with WSTRB low and collects responses after a core reset, a fabric
+       reset fails the job in flight, and the ports stay not ready until both
+       halves are released.
+     - Bench runs ``reset_core`` and ``reset_fabric``, each with an access in
+       the first cycle after the reset ends.
+   * - R8
+     - With the macro chosen by group bit 0, an 8-column tile loads two
+       staging macros at 100%.
+     - moderate
+     - The macro in a bank is word-number bit 0 and the row is
+       ``{group, word number bit 1}``, so every group uses all four macros.
+     - Bench run ``narrow`` (one-group tile at full rate).
+   * - R9
+     - A core of 1,920 x 1,480 um leaves about 1.1 mm2 after halos, while the
+       cells with tree and repairs need about 1.36 mm2 at 56%.
+     - moderate
+     - First trial at about 2,000 x 1,540 um, utilization defined on the
+       routed design, outline fixed from the first full pass.
+     - First synthesis and placement runs in the run table.
+   * - R10
+     - Data and mask need 1.05 ns of hold at the slow corner, so a register
+       beside the pin misses by about 0.8 ns on 580 pins, and the tree has
+       sixteen macro clock pins.
+     - moderate
+     - The macro clock pins hang on their own branch about 0.8 ns ahead of
+       the registers, and the remaining hold cells are counted in the budget.
+     - Hold at both corners on every macro input pin in the first full pass
+       (not run yet).
+   * - R11
+     - The grid was sized to the full 2% drop, while the chip's own drop
+       adds to the block's.
+     - moderate
+     - The limit stays 2% per rail, measured from the block's own supply pins,
+       and the integration notes state the feed points and that the chip's
+       drop comes on top.
+     - Sign-off ir with the feed points as power sources (not run yet).
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A literal whose pixels 2 to 6 are all 0 (for example 3, 0, 0, 0, 0, 0)
+       had payload zero, which also marked an empty slot, so the merge
+       dropped six pixels and shifted the rest of the line.
+     - serious
+     - An empty slot is a run code of length zero. A literal is always valid.
+     - Bench runs ``narrow`` and ``random``, which contain such literals.
+   * - S2
+     - A reset of one domain cleared FIFO flops that feed live logic of the
+       other domain at a random moment, so a valid flag could fall inside
+       the setup window of a register that is not in reset.
+     - serious
+     - The other domain's reset enters each domain through a synchronizer at
+       assertion too, so the surviving side clears its halves on its own
+       clock.
+     - Bench runs ``reset_core`` and ``reset_fabric``.
+   * - S3
+     - A slave that takes W ahead of AW could hold the data of a burst whose
+       address a core reset then lost, so every later burst got the data of
+       the one before.
+     - serious
+     - A burst's first W beat is sent only once its address is in the AW
+       output register, which a core reset does not clear.
+     - Bench run ``reset_core`` with a DRAM model that takes W ahead of AW.
+   * - S4
+     - In a multi-pass merge the intermediate covers the whole line, so with
+       the intermediate at source 0 its white gaps hid a page merged later.
+     - serious
+     - Passes merge the lowest-priority pages first, and the intermediate is
+       the highest-numbered source of the next pass.
+     - Bench run ``multipass``.
+   * - S5
+     - When every column emits in one row (two-row stripes), the drain reads
+       the bank that the buffer is writing, so writes wait and rotation drops
+       to about 7.4 pixels a clock.
+     - serious
+     - The drain starts no new chunk in a bank while a writable word at the
+       head of the buffer is for that bank. A word held by an undrained chunk
+       does not hold the drain back.
+     - Bench run ``workload`` (2-row stripes).
+   * - S6
+     - The rotation direction was not stated, and a transpose passes every
+       test against a model written the same way while printing a mirrored
+       page.
+     - serious
+     - Counterclockwise rotation. Sheet line ``n`` of a page is column
+       ``W - 1 - n``, read top to bottom.
+     - The model checks its sheet output against a pixel-domain rotation of
+       every page.

@@ -1,0 +1,605 @@
+Huacho-RIE specification
+========================
+
+Huacho-RIE is the raster rotation and imposition engine of a production
+printer's image controller. It takes compressed halftone bands (2-bit pixels)
+from an AXI4-Stream, turns every column of the band into a stream of run codes,
+stores those streams in DRAM through an AXI4 master, and later reads the rotated
+pages back, merges up to ``MERGE_SOURCES`` placed pages into the lines of a sheet
+band, and sends the sheet PackBits-coded to the print engine's video interface.
+It is one flat block, ``rie_top``, on IHP SG13G2 with ten SRAM macros.
+
+This document is the plan of the block. The ports and every rule that a
+testbench needs are in the interface description. The reference model in
+``model/`` follows this text, and where the two disagree this text is right.
+
+Rotation direction
+------------------
+
+We rotate counterclockwise. The pixel in page row ``r`` and column ``c`` of a
+page ``W`` columns wide lands on sheet line ``W - 1 - c`` (counted from the
+page's first sheet line) at position ``r`` (counted from the page's position
+offset). For a page with rows ``a b`` and ``c d`` the sheet lines are ``b d``
+then ``a c``. A sheet line is therefore one page column read top to bottom,
+taken from the rightmost column first. Bands follow each other down the page,
+so band ``b`` continues every column where band ``b - 1`` ended.
+
+Jobs
+----
+
+Everything the engine does is a job, started by a configuration packet on the
+band input. There are two kinds:
+
+* a rotation job, which decodes one band of one page (up to 2,048 columns by
+  4,096 rows) and leaves 256 column-group segments and a directory in DRAM;
+* a merge pass, which reads the segments of up to ``MERGE_SOURCES`` pages and
+  produces a sheet band, either PackBits-coded on the sheet output or as an
+  intermediate in DRAM that a later pass reads as one source.
+
+Jobs run one at a time in stream order. A job ends when all its DRAM writes have
+their responses and its status record has been written and acknowledged. Only
+then is the next configuration packet accepted. A merge pass therefore never
+starts before the writes of any earlier job are complete, which AXI4 does not
+guarantee by itself (a read may overtake a write to the same address).
+
+Configuration packets
+---------------------
+
+A configuration packet is a sequence of beats with ``s_band_tuser`` high, the
+last one with ``s_band_tlast`` high. Byte 0 of the first beat gives the packet
+type. All fields are little-endian bit ranges of the 64-bit beat. Reserved bits
+are written as zero and ignored.
+
+Rotation (tile) packet, type 1, four beats:
+
+======  ========  =====================================================
+beat    bits      field
+======  ========  =====================================================
+0       7:0       type, 1
+0       15:8      job identifier, echoed in the status record
+0       16        coding, 0 for PackBits, 1 for run-length tokens
+0       42:32     tile width in columns, minus one (1 to 2,048 columns)
+0       59:48     band height in rows, minus one (1 to 4,096 rows)
+1       31:0      segment base address (multiple of 32)
+1       63:32     segment stride in bytes (multiple of 32)
+2       31:0      directory address (multiple of 32)
+2       63:32     status record address (multiple of 8)
+3       11:0      band index, echoed in the status record
+======  ========  =====================================================
+
+The band's data follows as beats with ``s_band_tuser`` low, the last one with
+``s_band_tlast`` high.
+
+Merge packet, type 2, three header beats and then three beats for each source
+used:
+
+======  ========  =====================================================
+beat    bits      field
+======  ========  =====================================================
+0       7:0       type, 2
+0       15:8      job identifier
+0       18:16     sources used, 1 to ``MERGE_SOURCES``
+0       20        destination, 0 for the sheet output, 1 for a DRAM
+                  intermediate
+0       43:32     sheet band lines, minus one (1 to 4,096 lines)
+0       63:48     sheet line length in pixels, minus one
+1       31:0      intermediate segment base (multiple of 32)
+1       63:32     intermediate segment stride in bytes (multiple of 32)
+2       31:0      intermediate directory address (multiple of 32)
+2       63:32     status record address (multiple of 8)
+3+3s    31:0      source s: segment base of band 0
+3+3s    63:32     source s: directory address of band 0
+4+3s    31:0      source s: segment stride (between groups) in bytes
+4+3s    63:32     source s: band stride in bytes (segments and directory)
+5+3s    15:0      source s: position offset on the line
+5+3s    31:16     source s: first sheet line of the page
+5+3s    42:32     source s: page width in columns (or lines), minus one
+5+3s    55:48     source s: bands, minus one
+5+3s    56        source s: the source is an intermediate
+======  ========  =====================================================
+
+A packet of another type, a packet whose length is not the one its type and
+source count give, or a merge packet with zero sources or more than
+``MERGE_SOURCES`` is discarded whole. No job runs and no status record is
+written for it.
+
+Band coding
+-----------
+
+A band is coded row by row, top row first, and no code crosses a row end. A
+row of ``W`` pixels holds ``ceil(W / 4)`` pixel bytes. Pixel ``c`` of a row sits
+in byte ``c / 4``, in bits ``7 - 2 (c mod 4)`` and ``6 - 2 (c mod 4)``, so the
+first pixel is in the top bits. Pad pixels at the end of the last byte of a row
+are ignored. Data bytes are taken from each beat in order from ``tdata[7:0]``,
+and only bytes whose ``tkeep`` bit is set count. ``tkeep`` is contiguous from
+bit 0.
+
+PackBits (coding 0) codes the pixel bytes of each row. A header byte ``h`` from
+0 to 127 is followed by ``h + 1`` literal bytes. A header from 129 to 255 is
+followed by one byte that repeats ``257 - h`` times. A header of 128 is skipped.
+
+A run-length token (coding 1) is one byte, ``{level[1:0], count minus one[5:0]}``,
+and gives a run of 1 to 64 pixels of that level.
+
+Errors in the band data are tolerated and reported in the status record:
+
+* A packet or token that runs past the row end is cut at the row end, and the
+  input error bit is set. The next byte starts the next row.
+* If ``s_band_tlast`` comes before the last row is complete, the rest of the
+  band is taken as level 0 and the framing error bit is set.
+* If the last row completes before ``s_band_tlast``, the remaining bytes up to
+  and including the ``tlast`` beat are discarded and the framing error bit is
+  set.
+* A beat with ``s_band_tuser`` high in the middle of band data ends the band
+  as an early ``tlast`` would, without being consumed. It is then taken as the
+  next configuration packet.
+* Data beats outside a rotation job are discarded.
+
+Column codes
+------------
+
+Every column of the band becomes a stream of 16-bit codes, top to bottom:
+
+=======  =========================================================
+bits     field
+=======  =========================================================
+15:14    level (run) or first pixel (literal)
+13:11    lane, the column number modulo 8
+10       kind, 0 for a run, 1 for a literal
+9:0      run length (1 to 1,023), or pixels 2 to 6 of a literal
+=======  =========================================================
+
+In a literal, pixel ``k`` (``k`` from 2 to 6) sits in bits ``2k - 3`` and
+``2k - 4``, so pixel 2 is in bits 1:0. A code with kind 0 and length 0 is an
+empty slot and is skipped by every reader. A literal is always valid, whatever
+its payload.
+
+Each column is coded by this state machine, which the lanes and the model both
+follow exactly. The state is either *collect* with a list of up to five pixels,
+or *run* with a level and a length.
+
+#. At the band's first row the state is collect with an empty list.
+#. In collect, a new pixel is appended. When the list holds six pixels, a run
+   of length 6 starts if they are all equal (no code), and otherwise a literal
+   of the six is emitted and the list is emptied.
+#. In run, a pixel of the run's level extends the run. If the run already has
+   1,023 pixels, a run code of 1,023 is emitted instead and the state becomes
+   collect with the new pixel. A pixel of another level emits the run code and
+   starts collect with the new pixel.
+#. After the last row, five close steps are applied. A close step in run emits
+   the run code and empties the state. A close step in collect with a
+   non-empty list emits a run code for the leading pixels that equal the first
+   one, and removes them from the list.
+
+Every code therefore covers at least six pixels, except the last codes of a
+column, which may be runs of 1 to 5 pixels. A band of height ``H`` gives at most
+``ceil(H / 6) + 5`` codes a column.
+
+Group segments
+--------------
+
+Columns ``8g`` to ``8g + 7`` form group ``g``. The codes of a group go into one
+segment in the order they are produced: row by row, and within a row from
+lane 0 to lane 7. The close steps follow the last row, step by step. Codes are
+packed four to a 64-bit word, the first in bits 15:0, and the last word of a
+segment is filled with empty slots. Word ``n`` of group ``g`` lies at
+``segment base + g x segment stride + 8n``. Groups beyond the tile width have
+empty segments.
+
+The directory is 256 16-bit entries at the directory address, entry ``g`` in
+bits ``16 (g mod 4) + 15 : 16 (g mod 4)`` of the word at
+``directory address + 8 (g / 4)``. Entry ``g`` is the length of segment ``g`` in
+words. A 4,096-row band needs at most 1,376 words a segment, so software must
+give a segment stride of at least 11,008 bytes for such a band.
+
+Merge pass
+----------
+
+A merge pass builds ``lines`` sheet lines of ``length`` pixels each. Source ``s``
+covers sheet lines ``first`` to ``first + width - 1``. On sheet line ``L`` it
+reads
+
+* for a page, column ``c = width - 1 - (L - first)``, which is lane ``c mod 8`` of
+  group ``c / 8``;
+* for an intermediate, segment ``L - first`` with lane 0.
+
+For each band ``b`` from 0 to ``bands - 1`` the source reads the directory entry
+of its group at ``directory address + b x band stride`` and then the whole
+segment at ``segment base + b x band stride + group x segment stride``, in
+bursts of up to four beats at 32-byte boundaries. It keeps the non-empty codes
+of its lane, in order, and lays them along the line from its position offset
+on. Positions at or beyond the line length are dropped.
+
+Each sheet position takes the level of the lowest-numbered source that covers
+it, and level 0 where none does. Software gives the pages in priority order,
+first page first. A sheet with more pages than sources is merged in several
+passes, from the lowest-priority pages up: each pass but the last writes an
+intermediate, and the next pass reads it as its highest-numbered source. White
+in an intermediate then never hides a page of higher priority.
+
+An intermediate line is coded as runs of maximal length (adjacent runs of one
+level joined), each split into run codes of at most 1,023 pixels, all with
+lane 0. Line ``L`` of the pass goes to ``intermediate base + L x stride`` and its
+length in words to 16-bit entry ``L`` of the intermediate directory. A 4,096-line
+pass has an 8 KiB directory.
+
+Sheet output
+------------
+
+Each sheet line is sent as pixel bytes, four pixels to a byte with the first
+pixel in the top bits, and ``ceil(length / 4)`` bytes a line, the pad pixels 0.
+The bytes of one line are PackBits-coded as follows, starting at the line's
+first byte:
+
+* where the next byte repeats at least once, a repeat packet of the run,
+  at most 128 bytes;
+* otherwise a literal packet that takes bytes until it holds eight, or the
+  line ends, or the next two bytes are equal.
+
+The coded bytes of a line are packed eight to a beat from ``tdata[7:0]`` up,
+``tkeep`` marks the bytes of the last beat, and ``m_sheet_tlast`` is high on
+the last beat of every line. Lines never share a beat.
+
+Status record
+-------------
+
+Every job that runs ends with one 64-bit word written at its status address
+(burst of one, all strobes set):
+
+======  ==============================================================
+bits    field
+======  ==============================================================
+7:0     job type, 1 or 2
+15:8    job identifier
+16      done, always 1
+17      input error (a code that ran past a row end)
+18      framing error (``tlast`` early or late, or a configuration beat
+        inside band data)
+19      an AXI4 write or read response other than OKAY
+20      failed, because the fabric side was reset during the job
+26:24   longest staging read seen in the job, in core cycles from read
+        request to drain register (rotation only)
+39:28   band index (rotation only)
+63:40   rotation: total words of the 256 segments; merge: lines produced
+======  ==============================================================
+
+Memory map of the staging store
+-------------------------------
+
+The staging store holds 2,048 words of 64 bits in four RM_IHPSG13_1P_512x64
+macros, two banks of two. Each group owns one chunk of four words in each bank.
+Word ``n`` of group ``g`` goes to
+
+* bank ``n[2]``, so chunks alternate between banks,
+* macro ``n[0]`` of that bank,
+* row ``{g[7:0], n[1]}``.
+
+======  ======  ======  ===================
+macro   bank    n[0]    words of a chunk
+======  ======  ======  ===================
+S0      0       0       n mod 8 = 0, 2
+S1      0       1       n mod 8 = 1, 3
+S2      1       0       n mod 8 = 4, 6
+S3      1       1       n mod 8 = 5, 7
+======  ======  ======  ===================
+
+The two words that one cycle can produce (``n`` and ``n + 1``) never meet in one
+macro. Every group uses all four macros, so even a one-group tile spreads its
+writes and reads evenly.
+
+A read for the drain takes a fixed path of four core cycles, from the drain's
+read request register through the macro and the capture register beside its
+pins to the bank multiplexer and the drain register. Drain reads win at the
+macro over writes.
+
+Units and data flow
+-------------------
+
+========================  ============================================
+unit                      function
+========================  ============================================
+``rie_band_in``           registers the band input, splits configuration
+                          beats from data beats
+``rie_config``            parses configuration, sequences jobs, writes
+                          status records
+``rie_band_decoder``      PackBits or run-length to one word of eight
+                          pixels a cycle, then the close steps and the
+                          tail flush
+``rie_lane_array``        eight ``rie_column_lane`` and the accumulators
+``rie_compactor``         packs codes into group tail words and full words
+``rie_staging``           write buffer, staging macros, chunk table
+``rie_drain``             chunk reads, directory, write arbiter, response
+                          count
+``rie_axi_master``        core and fabric halves of the AW, W, B, AR and R
+                          FIFOs, and the AXI4 channel registers
+``rie_merge``             ``MERGE_SOURCES`` copies of ``rie_merge_source``,
+                          the advance step and the intermediate writer
+``rie_packbits_encoder``  runs to pixel bytes to PackBits packets
+``rie_sheet_out``         packets to 64-bit beats and the sheet output
+========================  ============================================
+
+The unit interfaces are in the section "Unit interfaces" below.
+
+Column update pipeline
+----------------------
+
+A pixel word takes five cycles from the decoder's output register to the
+accumulator write-back:
+
+#. transport to the lane channel,
+#. accumulator read address register at the macro pins,
+#. macro read (port A), data into a register beside the pins,
+#. lane update, code and new accumulator into the write register,
+#. write on port B.
+
+A read is written back three edges after the macro samples it. The three
+youngest updates are therefore forwarded into the update stage, youngest
+first, and the port-A read is not issued when its address equals the port-B
+write address of the same edge, because the macro has no conflict handling.
+A tile of one group, whose words all hit one address, is correct at full rate.
+
+The accumulator of a column is 16 bits:
+
+=======  =========================================================
+bits     field
+=======  =========================================================
+15       mode, 0 collect, 1 run
+14:13    run: level
+9:0      run: length
+14:12    collect: number of pixels held (0 to 5)
+9:0      collect: pixel ``k`` of the list in bits ``2k + 1 : 2k``
+=======  =========================================================
+
+On the band's first row the accumulator read is ignored and taken as collect
+with an empty list. Lanes ``2k`` and ``2k + 1`` share accumulator macro ``Ak``,
+lane ``2k`` in the low half.
+
+Tail words
+----------
+
+The tail word of group ``g`` is 64 bits in T0 (low half) and T1 (high half) at
+address ``g``:
+
+=======  =========================================================
+bits     field
+=======  =========================================================
+47:0     up to three pending codes, the oldest in bits 15:0
+49:48    number of pending codes
+63:50    word count of the segment so far
+=======  =========================================================
+
+Each cycle's codes are appended behind the pending ones, in lane order. Each
+complete four-code word leaves with its word number, at most two a cycle. A
+tail that has not been written in this band reads as empty: the compactor
+keeps one valid bit a group, cleared at the band's first pixel word. The tail
+read-modify-write spans five edges from the read to the write, with register
+stages between the compactor and each of T0 and T1, and every update still in
+flight is forwarded.
+
+Flow control and throughput
+---------------------------
+
+The pipeline from the decoder to the staging write buffer never stalls. The
+decoder issues a word only when the write buffer has room for two words for
+every word in flight, which is the most that one pixel word can produce
+(three pending codes and eight new ones). The buffer holds 40 words.
+
+A word whose chunk slot still holds an undrained chunk waits at the head of the
+buffer, and the words behind it wait too. The drain never waits on a write, so
+this never deadlocks. To keep rotation at full rate when every column emits in
+the same row (two-row horizontal stripes), the drain starts no new chunk in a
+bank while a writable word at the head of the buffer is for that bank. A word
+blocked by an undrained chunk is not writable and does not hold the drain
+back.
+
+Because every code but a column's last covers six pixels, one pixel word makes
+at most 8/6 codes on average, a third of a word a cycle. The drain moves one
+word a cycle on the core side and the fabric side 150/118 = 1.27 words a core
+cycle, so the store drains faster than any band fills it, whatever its content.
+The run-length coding needs one byte for a run of one pixel, so one input beat
+serves one pixel word even for single-pixel runs, and PackBits needs at most
+four bytes a word.
+
+The chunk table holds one full bit for each of the 512 chunk slots and, for
+each group, the index of the last chunk completed. A group has at most two
+complete undrained chunks, the last one and the one before it, one in each
+bank, so the slot's bank gives which of the two it holds.
+
+Clocks, resets and modes
+------------------------
+
+=============  =========  ===========================================
+clock          period     domain
+=============  =========  ===========================================
+``clk_core``   8.474 ns   everything except the AXI4 channel logic
+``clk_fabric`` 6.666 ns   fabric halves of the FIFOs and the AXI4 port
+=============  =========  ===========================================
+
+The clocks are asynchronous. Every signal between them goes through a
+``rie_sync`` two-flop synchronizer or a ``rie_async_fifo`` (Gray-coded
+pointers). In scan shift both clocks run at 40 ns.
+
+Each reset is asserted asynchronously in its own domain and released through
+a ``rie_reset_sync``. The reset of the other domain also enters each domain
+through a synchronizer, both at assertion and at release, so that it never
+clears live logic at a random moment. In test mode the synchronizers are
+bypassed and the reset pins reach every flop.
+
+A core reset alone clears the core logic and holds ``s_band_tready`` and
+``m_sheet_tvalid`` low. The fabric side, on seeing it, finishes every write
+burst whose address is already in its AW output register or accepted, sending
+any beat that it does not hold with ``WSTRB`` zero. It collects every
+outstanding write and read response, clears its FIFO halves, and then waits
+for the core side to be released. A burst's first W beat is sent only once
+its address is in the AW output register, so no data can be accepted without
+its address.
+
+A fabric reset alone clears the fabric logic and holds every AXI4 valid and
+ready low. The core side, on seeing it, clears its FIFO halves and its count
+of outstanding responses, aborts the job in flight, and, once the fabric side
+is back, writes that job's status record with the failed bit set. A rotation
+job so aborted discards the rest of its band data up to ``tlast``.
+
+Either way the FIFOs are usable again only once both halves have been released
+and each has seen the other's release, and until then no port accepts a
+transfer.
+
+Scan uses eight chains, each in one clock domain. The clock gates
+(``rie_clock_gate`` on sg13g2_slgcp_1) open in shift through their test enable,
+which is ``scan_en``. The SRAMs are outside the chains.
+
+Floorplan
+---------
+
+The core of the first trial is about 2,000 x 1,540 um. Macros sit flush against
+the west and east core edges, leaving a vertical spine through every macro row.
+From north to south:
+
+==================  ==========================  ============================
+row                 macros (orientation)        logic in the channel
+==================  ==========================  ============================
+north               S0, S1 (R0, pins down)      AXI4 master and FIFOs
+staging channel                                 write buffer, capture, drain
+                    S2, S3 (MX, pins up)
+middle band                                     band input, decoder,
+                                                compactor, merge, sheet out
+                    T0, T1 (MX, pins up)
+                    A0, A1 (R0, pins down)
+lane channel                                    lanes 0 to 3 under A0 and A1,
+                                                lanes 4 to 7 over A2 and A3
+south               A2, A3 (MX, pins up)        clocks, resets and scan pins
+==================  ==========================  ============================
+
+The AXI4 pins are on the north edge inside the spine, the band input on the west
+edge and the sheet output on the east edge within the middle band, and clocks,
+resets and scan on the south edge. Signals route on Metal2 to TopMetal1. The
+grid uses Metal1 followpins, Metal5 straps over the macros and TopMetal1 straps,
+which are the block's supply pins. TopMetal2 is left to the chip.
+
+Unit interfaces
+---------------
+
+All signals are in ``clk_core`` unless stated. A "valid/ready" pair transfers
+when both are high at a rising edge. Every unit has ``clk`` and an active-low
+``rst_n`` (the synchronized reset of its domain), and ``scan_en`` for its clock
+gates. ``job_abort`` is a one-cycle pulse from ``rie_config`` after which every
+unit drops the state of the current job within 16 cycles and ignores its
+remaining traffic.
+
+Band input to decoder and configuration (``rie_band_in``)
+
+=====================  ===  ==========================================
+signal                 dir  meaning
+=====================  ===  ==========================================
+``data_valid``         out  a data beat (tuser low) is presented
+``data_ready``         in   the decoder takes it
+``data_bytes[63:0]``   out  beat data
+``data_keep[7:0]``     out  beat tkeep
+``data_last``          out  beat tlast
+``cfg_head``           out  the beat at the head has tuser high (the
+                            decoder ends a band early on it)
+``cfg_valid``          out  a configuration beat is presented
+``cfg_ready``          in   ``rie_config`` takes it
+``cfg_data[63:0]``     out  beat data
+``cfg_last``           out  beat tlast
+``port_enable``        in   the FIFOs are usable (``s_band_tready`` is
+                            low without it)
+=====================  ===  ==========================================
+
+Configuration to the rotation units (``rie_config``): ``rot_start`` (pulse),
+``rot_active`` (level, until the job ends), ``tile_width_m1[10:0]``,
+``band_height_m1[11:0]``, ``coding``, ``seg_base[31:0]``, ``seg_stride[31:0]``,
+``dir_addr[31:0]``, all held for the job. The decoder returns ``rot_input_error``
+and ``rot_framing_error`` (sticky for the job). The drain returns
+``rot_drained`` (all chunks and the directory of the band have been issued),
+``seg_words_total[23:0]`` and ``read_latency_max[2:0]``.
+
+Configuration to merge: ``mcfg_valid``, ``mcfg_index[4:0]`` (beat number in the
+packet), ``mcfg_data[63:0]``, ``merge_start`` (pulse after the last beat),
+``merge_done`` (pulse from merge, all lines out, or for an intermediate all
+its words and its directory issued), ``merge_lines[23:0]``.
+
+Configuration to drain, status records: ``st_valid``, ``st_ready``,
+``st_addr[31:0]``, ``st_data[63:0]``. The drain returns ``writes_idle`` (no
+write queued and no write response owed) and ``axi_error`` (a response other
+than OKAY since the last ``rot_start`` or ``merge_start``).
+
+Decoder to lanes (the pixel word), registered at the decoder:
+
+=====================  ==============================================
+signal                 meaning
+=====================  ==============================================
+``pw_valid``           a word is issued
+``pw_kind[1:0]``       0 pixels, 1 close step, 2 tail flush
+``pw_group[7:0]``      group
+``pw_pixels[15:0]``    pixel of lane ``i`` in bits ``2i + 1 : 2i``
+``pw_mask[7:0]``       lanes whose column lies inside the tile
+``pw_first``           the word belongs to the band's first row
+``pw_last``            the last word of the band (last tail flush)
+=====================  ==============================================
+
+Outside a job the decoder takes and drops data beats, but never in a cycle in
+which ``rot_start`` or ``rot_active`` is high, so the first data beat of a band
+is not lost while the job starts. The decoder issues the rows, then five close steps for every group (group by
+group, the five steps of a group back to back), then one tail flush for every
+group in order, the last with ``pw_last``. A word is issued only in a cycle in
+which the staging unit's ``issue_ok`` is high.
+
+Lanes to compactor, registered at the lanes: ``lc_valid``, ``lc_kind[1:0]``,
+``lc_group[7:0]``, ``lc_first``, ``lc_last``, ``lc_codes[127:0]`` (lane ``i`` in
+bits ``16i + 15 : 16i``), ``lc_code_valid[7:0]``. Exactly one ``lc_valid`` follows
+every ``pw_valid``, in order.
+
+Compactor to staging, registered at the compactor: ``cs_valid`` (one for every
+``lc_valid``, in order), ``cs_group[7:0]``, ``cs_count[1:0]`` (0 to 2 words),
+``cs_word0[63:0]``, ``cs_word1[63:0]``, ``cs_wc0[13:0]`` (word number of
+``cs_word0``; ``cs_word1`` is the next), ``cs_end`` (tail flush of this group,
+its last words included), ``cs_length[13:0]`` (final segment length, with
+``cs_end``), ``cs_last`` (with the last tail flush of the band).
+
+Staging: ``issue_ok`` to the decoder, computed from ``pw_valid`` and
+``cs_valid`` and the free entries of the write buffer. To the drain:
+``slot_full[511:0]``-style state is internal; the drain asks with
+``rd_req``, ``rd_group[7:0]``, ``rd_bank``, ``rd_word[1:0]`` (word within the
+chunk), and receives ``rd_data_valid`` and ``rd_data[63:0]`` exactly four
+cycles later. The staging unit offers the next complete chunk with
+``chunk_valid``, ``chunk_group[7:0]``, ``chunk_bank``, ``chunk_index[11:0]``,
+``chunk_beats[2:0]`` (1 to 4), ``chunk_ready`` from the drain, and receives
+``chunk_drained`` with the group and bank when the last read of the chunk has
+been issued. It also passes ``dir_valid``, ``dir_length[13:0]``, ``dir_last``
+(in group order, one for each tail flush) to the drain, and tells the drain
+through ``bank_hold[1:0]`` which banks have a writable word waiting.
+
+Drain to the AXI4 master core side (write side of the FIFOs):
+``aw_valid``, ``aw_ready``, ``aw_addr[31:0]``, ``aw_len[7:0]``; ``w_valid``,
+``w_ready``, ``w_data[63:0]``, ``w_strb[7:0]``, ``w_last``; ``b_valid``,
+``b_resp[1:0]`` (always taken). AWID is 0 for every write. A burst's address
+is pushed before or with its first beat, and a burst starts only when the W
+FIFO has room for all its beats.
+
+Merge to the AXI4 master: ``ar_valid``, ``ar_ready``, ``ar_addr[31:0]``,
+``ar_len[7:0]``, ``ar_id[3:0]`` (the source number); ``r_valid``,
+``r_data[63:0]``, ``r_resp[1:0]``, ``r_last``, ``r_id[3:0]`` (always taken; a
+source reads only when its buffer has room for the whole burst). Merge to the
+drain, intermediate writes: ``mw_valid``, ``mw_ready``, ``mw_addr[31:0]``,
+``mw_beats[2:0]``, ``mw_data[255:0]`` (beat ``k`` in bits ``64k + 63 : 64k``),
+one burst a transfer.
+
+AXI4 master to everyone: ``fifo_enable`` (both halves released),
+``fabric_lost`` (pulse, the fabric side was reset).
+
+Merge to PackBits encoder: ``run_valid``, ``run_ready``, ``run_level[1:0]``,
+``run_length[15:0]``, ``run_line_end`` (the run ends its line). Encoder to
+sheet output: ``pk_valid``, ``pk_ready``, ``pk_byte[7:0]``, ``pk_line_end``.
+
+Timing points
+-------------
+
+* The merge advance step finishes in one cycle: the position compare across
+  the sources, the select of the lowest covering source and the 16-bit length
+  subtract.
+* Column update takes five cycles from the decoded pixel word to the
+  accumulator write-back.
+* Every port of the three interfaces is registered next to its pin, with at
+  most a handshake gate between.
+* SRAM read data goes straight into a register beside the macro.
