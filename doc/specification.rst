@@ -10,8 +10,8 @@ band, and sends the sheet PackBits-coded to the print engine's video interface.
 It is one flat block, ``rie_top``, on IHP SG13G2 with ten SRAM macros.
 
 This document is the plan of the block. The ports and every rule that a
-testbench needs are in the interface description. The reference model in
-``model/`` follows this text, and where the two disagree this text is right.
+testbench needs are in the interface description. The reference model follows
+this text, and where the two disagree this text is right.
 
 Rotation direction
 ------------------
@@ -408,12 +408,12 @@ bank, so the slot's bank gives which of the two it holds.
 Clocks, resets and modes
 ------------------------
 
-=============  =========  ===========================================
-clock          period     domain
-=============  =========  ===========================================
-``clk_core``   8.474 ns   everything except the AXI4 channel logic
-``clk_fabric`` 6.666 ns   fabric halves of the FIFOs and the AXI4 port
-=============  =========  ===========================================
+==============  =========  ============================================
+clock           period     domain
+==============  =========  ============================================
+``clk_core``    8.474 ns   everything except the AXI4 channel logic
+``clk_fabric``  6.666 ns   fabric halves of the FIFOs and the AXI4 port
+==============  =========  ============================================
 
 The clocks are asynchronous. Every signal between them goes through a
 ``rie_sync`` two-flop synchronizer or a ``rie_async_fifo`` (Gray-coded
@@ -540,10 +540,11 @@ signal                 meaning
 
 Outside a job the decoder takes and drops data beats, but never in a cycle in
 which ``rot_start`` or ``rot_active`` is high, so the first data beat of a band
-is not lost while the job starts. The decoder issues the rows, then five close steps for every group (group by
-group, the five steps of a group back to back), then one tail flush for every
-group in order, the last with ``pw_last``. A word is issued only in a cycle in
-which the staging unit's ``issue_ok`` is high.
+is not lost while the job starts. The decoder issues the rows, then five close
+steps for every group (group by group, the five steps of a group back to
+back), then one tail flush for every group in order, the last with
+``pw_last``. A word is issued only in a cycle in which the staging unit's
+``issue_ok`` is high.
 
 Lanes to compactor, registered at the lanes: ``lc_valid``, ``lc_kind[1:0]``,
 ``lc_group[7:0]``, ``lc_first``, ``lc_last``, ``lc_codes[127:0]`` (lane ``i`` in
@@ -553,13 +554,13 @@ every ``pw_valid``, in order.
 Compactor to staging, registered at the compactor: ``cs_valid`` (one for every
 ``lc_valid``, in order), ``cs_group[7:0]``, ``cs_count[1:0]`` (0 to 2 words),
 ``cs_word0[63:0]``, ``cs_word1[63:0]``, ``cs_wc0[13:0]`` (word number of
-``cs_word0``; ``cs_word1`` is the next), ``cs_end`` (tail flush of this group,
-its last words included), ``cs_length[13:0]`` (final segment length, with
-``cs_end``), ``cs_last`` (with the last tail flush of the band).
+``cs_word0``, with ``cs_word1`` the next), ``cs_end`` (tail flush of this
+group, its last words included), ``cs_length[13:0]`` (final segment length,
+with ``cs_end``), ``cs_last`` (with the last tail flush of the band).
 
 Staging: ``issue_ok`` to the decoder, computed from ``pw_valid`` and
-``cs_valid`` and the free entries of the write buffer. To the drain:
-``slot_full[511:0]``-style state is internal; the drain asks with
+``cs_valid`` and the free entries of the write buffer. The slot state (a
+``slot_full[511:0]`` vector) stays inside the staging unit. The drain asks with
 ``rd_req``, ``rd_group[7:0]``, ``rd_bank``, ``rd_word[1:0]`` (word within the
 chunk), and receives ``rd_data_valid`` and ``rd_data[63:0]`` exactly four
 cycles later. The staging unit offers the next complete chunk with
@@ -570,20 +571,21 @@ been issued. It also passes ``dir_valid``, ``dir_length[13:0]``, ``dir_last``
 (in group order, one for each tail flush) to the drain, and tells the drain
 through ``bank_hold[1:0]`` which banks have a writable word waiting.
 
-Drain to the AXI4 master core side (write side of the FIFOs):
-``aw_valid``, ``aw_ready``, ``aw_addr[31:0]``, ``aw_len[7:0]``; ``w_valid``,
-``w_ready``, ``w_data[63:0]``, ``w_strb[7:0]``, ``w_last``; ``b_valid``,
-``b_resp[1:0]`` (always taken). AWID is 0 for every write. A burst's address
-is pushed before or with its first beat, and a burst starts only when the W
-FIFO has room for all its beats.
+Drain to the AXI4 master core side (write side of the FIFOs): the address
+``aw_valid``, ``aw_ready``, ``aw_addr[31:0]``, ``aw_len[7:0]``, the data
+``w_valid``, ``w_ready``, ``w_data[63:0]``, ``w_strb[7:0]``, ``w_last``, and
+the response ``b_valid``, ``b_resp[1:0]`` (always taken). AWID is 0 for every
+write. A burst's address is pushed before or with its first beat, and a burst
+starts only when the W FIFO has room for all its beats.
 
-Merge to the AXI4 master: ``ar_valid``, ``ar_ready``, ``ar_addr[31:0]``,
-``ar_len[7:0]``, ``ar_id[3:0]`` (the source number); ``r_valid``,
-``r_data[63:0]``, ``r_resp[1:0]``, ``r_last``, ``r_id[3:0]`` (always taken; a
-source reads only when its buffer has room for the whole burst). Merge to the
-drain, intermediate writes: ``mw_valid``, ``mw_ready``, ``mw_addr[31:0]``,
-``mw_beats[2:0]``, ``mw_data[255:0]`` (beat ``k`` in bits ``64k + 63 : 64k``),
-one burst a transfer.
+Merge to the AXI4 master: the request ``ar_valid``, ``ar_ready``,
+``ar_addr[31:0]``, ``ar_len[7:0]``, ``ar_id[3:0]`` (the source number), and the
+data ``r_valid``, ``r_data[63:0]``, ``r_resp[1:0]``, ``r_last``, ``r_id[3:0]``.
+Read data are always taken, because a source reads only when its buffer has
+room for the whole burst. Merge to the drain, intermediate writes:
+``mw_valid``, ``mw_ready``, ``mw_addr[31:0]``, ``mw_beats[2:0]``,
+``mw_data[255:0]`` (beat ``k`` in bits ``64k + 63 : 64k``), one burst a
+transfer.
 
 AXI4 master to everyone: ``fifo_enable`` (both halves released),
 ``fabric_lost`` (pulse, the fabric side was reset).
@@ -603,3 +605,359 @@ Timing points
 * Every port of the three interfaces is registered next to its pin, with at
   most a handshake gate between.
 * SRAM read data goes straight into a register beside the macro.
+
+Sizes and margins
+-----------------
+
+This section works out the main sizes of the block from the RTL as it stands,
+the macro views of the PDK and the settings of the flow. Every figure here is
+a plan figure. No implementation run has been recorded yet, so nothing below
+is a run result, and a figure that rests on an estimate says so. Run results
+go into the run records, each with the name of the run that made it.
+
+Pipeline depths
+~~~~~~~~~~~~~~~
+
+We follow one pixel word from the cycle in which ``pw_valid`` is high (cycle
+0). Edge ``k`` is the rising edge that starts cycle ``k``.
+
+====  ===========================================  ==========================
+edge  register or macro edge                       unit
+====  ===========================================  ==========================
+1     transport register, read address at the      ``rie_lane_array``
+      A pins of A0 to A3
+2     A0 to A3 sample the read (port A)            ``rie_lane_array``
+3     capture registers beside the A pins          ``rie_lane_array``
+4     write register, new state and codes          ``rie_column_lane``
+5     A0 to A3 write (port B), ``lc`` register     ``rie_lane_array``
+6     request register at the T0 and T1 pins       ``rie_compactor``
+7     T0 and T1 sample the read                    ``rie_compactor``
+8     capture registers beside the T pins          ``rie_compactor``
+9     return register, start of the merge          ``rie_compactor``
+10    ``cs`` output register, youngest tail        ``rie_compactor``
+11    T write register, word enters the buffer     ``rie_compactor``,
+                                                   ``rie_staging``
+12    T0 and T1 write, earliest head register      ``rie_compactor``,
+                                                   ``rie_staging``
+13    staging macro pin registers                  ``rie_staging``
+14    staging macro write                          ``rie_staging``
+====  ===========================================  ==========================
+
+So the decoder reaches the lanes in one edge, and the column update takes
+five, from the pixel word register to the port-B write at edge 5. On that
+edge the codes move from the write register into the ``lc`` register on their
+way to the compactor, and the compactor adds five more edges, so ``cs_valid``
+follows ``pw_valid`` by ten cycles. At most ten
+pixel words are therefore in flight between the decoder and the write buffer.
+From the ``cs`` register a word needs one edge into the buffer ring, one into
+the head registers, one into the pin registers and one more for the macro
+write.
+
+A drain read takes four edges from the drain's read request register to the
+drain register: the staging pin registers, the macro edge, the capture
+register and then the bank multiplexer into the drain register. The memory
+map note gives the path in detail.
+
+Forwarding distances
+~~~~~~~~~~~~~~~~~~~~
+
+An accumulator is read at edge 2 and written back at edge 5, three edges
+later. A word issued ``k`` cycles earlier writes at edge ``5 - k``. For
+``k = 1`` and ``k = 2`` that write comes after our read, and for ``k = 3`` it
+falls on the very edge of our read, which the macro does not resolve. So the
+three youngest updates are forwarded, from the write register and its two
+delayed copies, and the port-A read is not issued when its address equals the
+port-B write of the same edge. The update of ``k = 4`` was written at edge 1
+and is in the macro.
+
+A tail word is read at edge 7 and written at edge 12, five edges later, so by
+the same count the five youngest updates are forwarded: the ``cs`` register,
+the T write register and three history registers. The read is again dropped
+when it meets the write of its own edge. The loop that remains within one
+cycle is the merge of the pending codes with the new ones, because the lane
+codes are compacted while the tail read is in flight.
+
+Write buffer and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One pixel word can leave three pending codes and bring eight new ones. Eleven
+codes make two complete words with three left over, so the decoder reserves
+two buffer words for every pixel word in flight. ``rie_staging`` raises
+``issue_ok`` for the next cycle when
+
+   occupancy + 2 x (in_flight + ``pw_valid`` + ``issue_ok``) <= 40 - 2
+
+where ``occupancy`` counts the words in the buffer and ``in_flight`` the pixel
+words issued but not yet out of the compactor. The term ``- 2`` keeps room for
+the word that the new ``issue_ok`` will admit. Because ``pw_valid`` is the
+pending word gated by ``issue_ok`` in the same cycle, a word issued in this
+cycle is counted in both terms, which keeps one pixel word of extra margin.
+
+At full rate ``in_flight`` is 10 and both ``pw_valid`` and ``issue_ok`` are
+high, so 26 words are reserved and the decoder keeps issuing while the buffer
+holds at most 14 words. Those 14 words ride out the cycles in which a drain
+read takes the macro that a head word needs, or a head word waits for its
+chunk slot to drain. The buffer is two head registers and a ring of 38
+entries, kept as even and odd halves so that the two words written or read in
+one cycle never share a half.
+
+The drain's W queue holds ten beats. A chunk reserves its beats when its reads
+start and gets them back as they leave, nine cycles later at the soonest, so
+ten entries keep back-to-back chunks at one beat a cycle.
+
+AXI4 FIFOs
+~~~~~~~~~~
+
+=====  =====  =====  ================  ========================================
+FIFO   width  depth  direction         reason for the depth
+=====  =====  =====  ================  ========================================
+AW     40     4      core to fabric    one address for every burst of W
+W      72     16     core to fabric    four bursts of four beats
+AR     44     4      core to fabric    one address for every burst of R
+B      2      4      fabric to core    smallest depth of ``rie_async_fifo``
+R      71     16     fabric to core    four bursts of four beats
+=====  =====  =====  ================  ========================================
+
+A pointer crosses in two synchronizer flops and one more register (the empty
+compare on the read side, the full flag on the write side), so each way takes
+three edges of the receiving clock after the pointer register. The round trip
+is about seven core cycles (estimate), so a FIFO of 16 entries streams at one
+beat a cycle with twice that in hand. Four bursts of four beats fill the W
+FIFO, and the fabric side in turn lets at most four bursts run ahead with
+their addresses issued and their beats not all loaded. AW and AR hold four
+addresses to match. BREADY and RREADY are
+registers, so each response FIFO keeps two entries free (the beat in the pin
+register and one more). Responses come one a burst and the core takes one a
+cycle, so the B FIFO stays near empty at its smallest depth. The fabric side
+issues a new address only while fewer than 30 bursts of that direction are
+unanswered, so at most 31 can be outstanding.
+
+Chunk and segment addresses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Word ``n`` of group ``g`` lies in chunk ``n[10:2]``, and the chunk slot is
+``{g, n[2]}``. The store puts the word in macro ``{n[2], n[0]}`` at row
+``{g, n[1]}``, as the section "Memory map of the staging store" gives. The
+drain writes a chunk as one burst at
+
+   segment base + g x segment stride + 32 x n[10:2]
+
+and forms it in two register steps while the offer waits: first the base plus
+the chunk offset and the two 4-bit partial products of the stride and the
+group, then their sum.
+
+For example, take group 5, word 13 (binary 1101), in a band with segment base
+0x0010_0000 and stride 11,008 bytes (0x2B00). Bit 2 is 1, so the word is in
+bank 1, and bit 0 is 1, so it is in macro S3, at row ``{5, 0}`` = 10. It
+belongs to chunk 3 (words 12 to 15), which sits in slot ``{5, 1}`` = 11 and
+spreads over S2 and S3 at rows 10 and 11. The chunk burst starts at
+0x0010_0000 + 5 x 0x2B00 + 32 x 3 = 0x0010_D760, and word 13 is its second
+beat, at 0x0010_D768.
+
+Segment length and stride
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A band of 4,096 rows gives at most ``ceil(4096 / 6) + 5 = 683 + 5 = 688``
+codes a column. Eight columns make 5,504 codes, which at four codes a word is
+1,376 words, or 11,008 bytes. That is the smallest stride for such a band, and
+it is a multiple of 32 (344 chunk bursts). Word numbers up to 1,375 fit the 11
+bits that the staging unit keeps, and 256 full segments total 352,256 words,
+within the 24 bits of the status record.
+
+SRAM timing budget
+~~~~~~~~~~~~~~~~~~
+
+The setup budget of a core cycle is 8.474 - 0.25 = 8.22 ns. In the
+slow-corner Liberty (1.08 V, 125 C) the clock-to-output of the two-port macro
+is about 5.3 ns and that of the single-port macro about 6.4 ns at a sharp
+clock edge and light load. With the 5% late derate that is about 5.6 ns and
+6.8 ns, which leaves about 2.6 ns and 1.4 ns for the wire to the capture
+register and its setup. So every macro output goes straight into a capture
+register beside its pins with no logic before it, and the staging bank
+multiplexer comes after the capture registers.
+
+Hold is the harder side. At the slow corner the macros need 0.85 ns of hold
+on address and 1.05 ns on data. A pin register beside the macro on a balanced
+tree misses that by about 0.8 ns (estimate), and this affects about 580 pins:
+the data inputs of S0 to S3 (4 x 64) and of the six two-port macros
+(6 x 32), and their addresses (4 x 9 and 6 x 16). The mask inputs are tied
+off in the wrappers and need no hold. Instead of that many hold buffers, the
+sixteen macro clock pins (A_CLK of the four single-port macros, A_CLK and
+B_CLK of the six two-port macros) are planned on an early branch of the tree,
+about 0.8 ns ahead of the registers. The early branch also gives the read
+paths up to 0.8 ns more, and it takes that time from the paths into the
+macros, which start at pin registers and whose setup times are negative
+(about -0.74 ns on address and -0.94 ns on data). Hold cells that are still
+needed are counted in the area. The branch is a plan figure until clock tree
+synthesis has been run.
+
+Drain bandwidth
+~~~~~~~~~~~~~~~
+
+===============================================  =======================
+traffic                                          words a core cycle
+===============================================  =======================
+rotation, sustained, any band content            at most 1/3
+drain, core side (one staging read a cycle)      1
+fabric side, one beat a fabric cycle             150/118 = 1.27
+===============================================  =======================
+
+Every code but a column's last covers at least six pixels, so eight lanes
+make at most 8/6 codes a cycle, a third of a word. The directory adds 64 words
+a band and the status record one. The drain therefore empties the store about
+three times as fast as rotation fills it, and the fabric side is faster
+still. Peaks of two words a cycle, as in a row where every column emits, are
+held in the store.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - Figure
+     - Value
+     - Source
+   * - Macro area, six RM_IHPSG13_2P_256x32 (702.83 x 136.97 um) and four
+       RM_IHPSG13_1P_512x64 (784.48 x 191.34 um)
+     - 6 x 96,267 + 4 x 150,102 = 1,178,010 um2
+     - macro LEF
+   * - Placed cells
+     - about 32,000
+     - plan
+   * - Rows the cells need with tree and repairs, at 56%
+     - about 1.36 mm2
+     - plan, estimate
+   * - First-trial core
+     - about 2,000 x 1,540 um (about 1.3:1), 3.08 mm2
+     - plan
+   * - Free rows in the first-trial core after macros and halos
+     - about 1.77 mm2
+     - plan, estimate
+   * - Cell area behind the flow's channel heights, from a hierarchical
+       synthesis scaled by 1.29 for scan flops and tie cells
+     - about 2.0 mm2
+     - estimate, no recorded run
+   * - Core in the flow
+     - 2,000.16 x 2,695.14 um (4,167 sites of 0.48 um, 713 rows of 3.78 um)
+     - flow setting
+   * - Die in the flow
+     - 2,040.48 x 2,740.50 um
+     - flow setting
+   * - Placement density in the flow
+     - 0.60
+     - flow setting
+
+The flow stacks the macro rows from the south edge with the channel heights
+below. The lane channel is sized for the roughly 240 nets from A0 and A2 that
+run to the spine side by side, and the middle band for its cells at 50% row
+fill. The staging channel takes whatever the core height leaves.
+
+==================  =======================  ==========================
+row or channel      height (um)              bottom edge above the core
+==================  =======================  ==========================
+A2, A3              136.97                   0
+lane channel        102.06 (27 rows)         136.97
+A0, A1              136.97                   239.03
+T0, T1              136.97                   376.00
+middle band         816.48 (216 rows)        512.97
+S2, S3              191.34                   1,329.45
+staging channel     983.01 (what is left)    1,520.79
+S0, S1              191.34                   2,503.80
+==================  =======================  ==========================
+
+Every macro has a 10 um halo. The rows up to the top of S2 and S3 already take
+1,520.79 + 191.34 = 1,712.13 um, so these channel heights do not fit the
+first-trial height of 1,540 um, and the core of the flow is a working outline.
+Note that the cell area behind it, about 2.0 mm2, is well above the plan's
+0.76 mm2 (1.36 mm2 of rows at 56%). The outline
+is fixed at RTL freeze from the first full pass, at 56% utilization of the
+routed design and an aspect ratio of about 1.3:1.
+
+Verification plan
+-----------------
+
+The testbench ``rie_tb`` drives ``rie_top`` from case files that the reference
+model writes (``make cases``, checked by ``make cases-check``), and ``make
+function`` runs it on the RTL. Each run is selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Content
+     - What it checks
+   * - ``workload``
+     - Four 36-row bands of a 2,048-column page in run-length tokens (two-pixel
+       diagonal runs, single-pixel vertical runs ending in solid rows, constant
+       columns, two-row horizontal stripes) and one merge pass. No stalls on
+       any port.
+     - The figure rotate_pixels_per_clock, at least 8.0 over the row data of
+       the rotation jobs, besides every word and beat.
+   * - ``narrow``
+     - Tiles of 1, 3, 8, 16, 21, 32 and 37 columns (one to five groups), in
+       both codings and in one to three bands, and two merge passes of four
+       sources.
+     - Accumulator and tail forwarding, every code and word number against the
+       model, literals whose pixels 2 to 6 are all 0.
+   * - ``wstall``
+     - A 512-column page of two 40-row bands and a 64-column PackBits page,
+       with ``m_axi_wready`` held low for 200 to 700 fabric cycles at a time.
+     - That the write buffer and the store stall without loss, and that the
+       run ends.
+   * - ``multipass``
+     - Five pages merged in two passes through a DRAM intermediate. The DRAM
+       model applies a write only at its response, 8 to 55 fabric cycles after
+       its last beat, and answers reads at once.
+     - Job order (a pass reads only answered writes) and the priority of an
+       intermediate as the highest-numbered source.
+   * - ``reset_core``
+     - A core reset of 40 core cycles a quarter into a 512 x 96 band, then a
+       PackBits page and a merge. The DRAM model takes W ahead of AW.
+     - ``s_band_tready`` and ``m_sheet_tvalid`` low until the block is ready,
+       owed bursts completed, a beat taken in the first cycle after the
+       release, and exact results of the later jobs.
+   * - ``reset_fabric``
+     - A fabric reset of 40 core cycles at the same point, with the slave
+       model reset alongside.
+     - AXI4 valid and ready outputs low in reset, the failed bit in the
+       aborted job's status record, and exact results of the later jobs.
+   * - ``errors``
+     - Packets and tokens past a row end, early and late ``tlast``, a
+       configuration beat inside band data, discarded packets, data beats
+       outside a job, SLVERR on the writes of one band and on the reads of a
+       hidden source.
+     - The input error, framing error and response error bits, no status
+       record for a discarded packet, and the decoded pixels of every band.
+   * - ``tall``
+     - A 4,096-row band of 16 columns in run-length tokens, with runs longer
+       than 1,023 pixels and a column of single-pixel runs, merged into 16
+       lines of 4,096 pixels.
+     - Run codes split at 1,023 pixels, and segments near the bound of 1,376
+       words at the stride of 11,008 bytes.
+   * - ``packbits``
+     - PackBits bands 13 to 600 columns wide with unusual but valid packets
+       and beats of fewer bytes, and two merges with narrowed sources.
+     - PackBits decoding, including rows whose repeats need more than one
+       packet.
+   * - ``random``
+     - Five rounds of two to six small pages (1 to 120 columns, one to three
+       bands, either coding, some bands cut short, stray packets), each round
+       merged, through an intermediate when there are more than four pages.
+     - Everything above on mixed small jobs.
+
+Every run compares each DRAM word that the model writes (segments,
+directories, status records and intermediates) and each sheet beat with its
+``tkeep`` and ``tlast``. A write to any other address fails the run, except in
+the two reset runs. The sheet payload must stay stable while
+``m_sheet_tready`` is low, the number of status records must match, and an
+AXI4 monitor checks burst size, type, length, alignment, 4 KB boundaries,
+AWID, payload stability and that no W beat comes ahead of its AWVALID. Bits
+26:24 of every rotation status record are masked in the comparison and must
+lie between 1 and 4 (0 is accepted in a record with the failed bit set). The
+slave and the sheet sink are ready on a random six cycles in eight (except in
+``workload`` and, for W, in ``wstall``), and a run fails after 20,000 core
+cycles without a transfer on any port. The model checks its own
+sheet output against a rotation of every page in the pixel domain.

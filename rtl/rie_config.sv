@@ -224,6 +224,7 @@ module rie_config #(
               rot_start <= 1'b1;
               rot_active <= 1'b1;
               failed <= 1'b0;
+              settle_count <= 2'd3;
               state <= ROTATE;
             end else if (take && cfg_last && merge_ok) begin
               merge_go <= 1'b1;
@@ -233,8 +234,12 @@ module rie_config #(
             end
           end
 
+          // The drain clears rot_drained a cycle after rot_start, so the
+          // flag of the previous band is not read in the first cycles
           ROTATE: begin
-            if (rot_drained && writes_idle) begin
+            if (settle_count != 2'd0) begin
+              settle_count <= settle_count - 2'd1;
+            end else if (rot_drained && writes_idle) begin
               state <= STATUS;
             end
           end

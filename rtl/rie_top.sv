@@ -176,6 +176,7 @@ module rie_top #(
   logic        dir_valid;
   logic [13:0] dir_length;
   logic        dir_last;
+  logic        dir_ready;
   logic [1:0]  bank_hold;
 
   // Core side of the AXI4 FIFOs
@@ -387,6 +388,7 @@ module rie_top #(
     .dir_valid     (dir_valid),
     .dir_length    (dir_length),
     .dir_last      (dir_last),
+    .dir_ready     (dir_ready),
     .bank_hold     (bank_hold)
   );
 
@@ -416,6 +418,7 @@ module rie_top #(
     .dir_valid        (dir_valid),
     .dir_length       (dir_length),
     .dir_last         (dir_last),
+    .dir_ready        (dir_ready),
     .bank_hold        (bank_hold),
     .st_valid         (st_valid),
     .st_ready         (st_ready),

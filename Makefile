@@ -1,0 +1,30 @@
+# Huacho-RIE, rie_top on IHP SG13G2
+
+SHELL := /bin/bash
+CONFIG := signoff/rie_top.toml
+
+include flow/flow.mk
+
+.PHONY: ci function cases cases-check early signoff
+
+# What CI runs on every landing
+ci: function cases-check place check-floorplan check-floorplan-selftest early
+
+# Lock, design files and the testbench on RTL
+function:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/function
+
+# Test cases from the reference model
+cases:
+	python3 model/gen_cases.py
+
+cases-check:
+	python3 model/gen_cases.py --check
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(CONFIG) --early build/rie_top/placed.odb --out build/signoff/early
+
+# The whole sign-off run
+signoff:
+	signoff run $(CONFIG)

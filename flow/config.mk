@@ -1,0 +1,63 @@
+# ORFS design configuration of rie_top on IHP SG13G2
+
+# Design
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+RIE_ROOT := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = rie_top
+export DESIGN_NICKNAME = rie_top
+export PLATFORM = ihp-sg13g2
+
+ifeq ($(strip $(RIE_FILES)),)
+  $(error RIE_FILES is empty: run the flow through flow/flow.mk, which reads the file list from design.json)
+endif
+export VERILOG_FILES = $(RIE_FILES)
+export SDC_FILE = $(RIE_ROOT)/constraints/rie_top.flow.sdc
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Timing is repaired at both corners; the SRAM views go with the cells of each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8474
+
+# Floorplan
+# The core is 2000.16 um wide (4167 sites of 0.48 um) as planned, and 2695.14 um tall (713 rows of
+# 3.78 um) to hold the synthesized logic: about 2.0 mm2 of cells once scan flops and tie cells are in,
+# against 1.77 mm2 of free rows in the planned 1,540 um. The channel heights are derived in plan.tcl.
+# The margins of 20.16 um (42 sites) and 22.68 um (6 rows) keep the core on the site and track grids
+# and hold the power ring: 4.5 um offset, two 5 um rings 2 um apart.
+export DIE_AREA = 0 0 2040.48 2740.50
+export CORE_AREA = 20.16 22.68 2020.32 2717.82
+
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+# Scan replacement leaves the timing-driven mode of the IHP platform unstable
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export PLACE_DENSITY = 0.60

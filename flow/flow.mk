@@ -1,0 +1,107 @@
+# rie_top implementation targets, included by the top Makefile
+#
+# Each stage runs again only when the content of its inputs changes: the inputs are hashed into a
+# stamp file that is rewritten only when the hash differs, and the ORFS steps are called through
+# their do- targets so that ORFS itself never reruns a stage on file dates.
+
+RIE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+RIE_BUILD ?= $(RIE_ROOT)/build/rie_top
+RIE_VARIANT := main
+RIE_RESULTS = $(RIE_BUILD)/results/ihp-sg13g2/rie_top/$(RIE_VARIANT)
+RIE_REPORTS = $(RIE_BUILD)/reports/ihp-sg13g2/rie_top/$(RIE_VARIANT)
+RIE_STAMPS = $(RIE_BUILD)/stamps
+RIE_OPENROAD = openroad -no_init -threads 8 -exit
+
+# Source files from design.json, or every rtl/*.sv until it exists
+RIE_FILES ?= $(if $(wildcard $(RIE_ROOT)/design.json),$(addprefix $(RIE_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RIE_ROOT)/design.json)),$(sort \
+  $(wildcard $(RIE_ROOT)/rtl/*.sv)))
+
+RIE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RIE_ROOT)/flow/config.mk \
+  WORK_HOME=$(RIE_BUILD) FLOW_VARIANT=$(RIE_VARIANT) NUM_CORES=8 RIE_FILES="$(RIE_FILES)"
+
+# Lines of one stage's section of flow/config.mk
+rie_section = awk '/^\# (Design|Synthesis|Floorplan|Placement)$$/ { section = $$2 } section == "$(1)"' $(RIE_ROOT)/flow/config.mk
+
+# Stage inputs
+RIE_SYNTH_INPUTS = $(RIE_FILES) $(RIE_ROOT)/constraints/rie_top.flow.sdc
+RIE_FLOORPLAN_INPUTS = $(addprefix $(RIE_ROOT)/flow/,plan.tcl make_tracks.tcl fastroute.tcl scan_replace.tcl \
+  pins.tcl macro_place.tcl tapcell.tcl pdn.tcl)
+RIE_PLACE_INPUTS = $(addprefix $(RIE_ROOT)/flow/,scan_stitch.tcl global_place_post.tcl place_check.tcl)
+
+# Rewrite a stamp only when its hash changes: name, input files, further text to hash
+define rie_stamp
+	@mkdir -p $(RIE_STAMPS)
+	@for file in $(2); do test -f $$file || { echo "$(1): missing input $$file"; exit 1; }; done
+	@{ cat $(2); $(3); } | sha256sum > $(RIE_STAMPS)/$(1).hash.new
+	@if cmp -s $(RIE_STAMPS)/$(1).hash.new $(RIE_STAMPS)/$(1).hash; then rm $(RIE_STAMPS)/$(1).hash.new; \
+	  else mv $(RIE_STAMPS)/$(1).hash.new $(RIE_STAMPS)/$(1).hash; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-selftest rie-force
+
+$(RIE_STAMPS)/synth.hash: rie-force
+	$(call rie_stamp,synth,$(RIE_SYNTH_INPUTS),echo "$(notdir $(RIE_FILES))"; \
+	  $(call rie_section,Design); $(call rie_section,Synthesis))
+
+$(RIE_STAMPS)/floorplan.hash: rie-force
+	$(call rie_stamp,floorplan,$(RIE_FLOORPLAN_INPUTS),$(call rie_section,Floorplan))
+
+$(RIE_STAMPS)/place.hash: rie-force
+	$(call rie_stamp,place,$(RIE_PLACE_INPUTS),$(call rie_section,Placement))
+
+# Synthesis
+synth: $(RIE_STAMPS)/synth.done
+
+$(RIE_STAMPS)/synth.done: $(RIE_STAMPS)/synth.hash
+	@test -n "$(strip $(RIE_FILES))" || { echo "synth: no source files"; exit 1; }
+	$(RIE_ORFS) clean_synth
+	$(RIE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+# Floorplan, macros, rows and grid
+floorplan: $(RIE_STAMPS)/floorplan.done
+
+$(RIE_STAMPS)/floorplan.done: $(RIE_STAMPS)/floorplan.hash $(RIE_STAMPS)/synth.done
+	$(RIE_ORFS) do-floorplan
+	touch $@
+
+# Global placement, then the checks that gate it; placed.odb is the saved result
+place: $(RIE_STAMPS)/place.done
+
+$(RIE_STAMPS)/place.done: $(RIE_STAMPS)/place.hash $(RIE_STAMPS)/floorplan.done
+	$(RIE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(RIE_ORFS) run RUN_SCRIPT=$(RIE_ROOT)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_9_place_check
+	@test -f $(RIE_REPORTS)/place_check.ok || { cat $(RIE_REPORTS)/place_check.fail; exit 1; }
+	cp $(RIE_RESULTS)/3_3_place_gp.odb $(RIE_BUILD)/placed.odb
+	touch $@
+
+# Floorplan rules on the placed database
+RIE_CHECK_FLOORPLAN = RIE_CONFIG=$(RIE_ROOT)/flow/config.mk $(RIE_OPENROAD) $(RIE_ROOT)/scripts/check_floorplan.tcl
+
+check-floorplan: place
+	RIE_DB=$(RIE_BUILD)/placed.odb $(RIE_CHECK_FLOORPLAN)
+
+# The checker must reject a copy with one macro rotated and a copy with one pin moved, each for
+# that reason, and accept the database they were made from
+check-floorplan-selftest: place
+	mkdir -p $(RIE_BUILD)/selftest
+	RIE_DB=$(RIE_BUILD)/placed.odb RIE_SELFTEST_DIR=$(RIE_BUILD)/selftest \
+	  $(RIE_OPENROAD) $(RIE_ROOT)/flow/spoil_floorplan.tcl
+	@passed=0; failed=0; \
+	for case in rotated_macro:macro moved_pin:pin; do \
+	  name=$${case%%:*}; topic=$${case##*:}; \
+	  RIE_DB=$(RIE_BUILD)/selftest/$$name.odb $(RIE_CHECK_FLOORPLAN) > $(RIE_BUILD)/selftest/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL $$topic:" $(RIE_BUILD)/selftest/$$name.log; then \
+	    echo "$$name: rejected"; grep "^FAIL $$topic:" $(RIE_BUILD)/selftest/$$name.log; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$name: not rejected for its $$topic (exit $$status)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if RIE_DB=$(RIE_BUILD)/placed.odb $(RIE_CHECK_FLOORPLAN) > $(RIE_BUILD)/selftest/placed.log 2>&1; then \
+	  echo "placed: accepted"; passed=$$((passed + 1)); \
+	else \
+	  echo "placed: rejected, see $(RIE_BUILD)/selftest/placed.log"; failed=$$((failed + 1)); \
+	fi; \
+	echo "check-floorplan-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0

@@ -1,0 +1,2 @@
+# Port buffers added by global placement join the supply nets
+global_connect

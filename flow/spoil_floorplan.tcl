@@ -1,0 +1,30 @@
+# Bad copies of a placed database for the floorplan checker's self-test: one macro rotated, one pin moved
+source [file join [file dirname [info script]] plan.tcl]
+
+read_db $::env(RIE_DB)
+set block [ord::get_db_block]
+set out $::env(RIE_SELFTEST_DIR)
+
+# S2 turned to R0, its pins facing away from the staging channel
+lassign [lrange $plan::macros 12 14] label master pattern
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} { set macro $inst }
+}
+set planned [$macro getOrient]
+$macro setPlacementStatus PLACED
+$macro setOrient R0
+$macro setPlacementStatus FIRM
+write_db $out/rotated_macro.odb
+$macro setPlacementStatus PLACED
+$macro setOrient $planned
+$macro setPlacementStatus FIRM
+
+# One AXI4 pin moved out of the spine, over S0
+set bpin [lindex [[$block findBTerm m_axi_awaddr[0]] getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+set shift [expr {$x0 - [[$block getCoreArea] xMin] - 100 * [$block getDbUnitsPerMicron]}]
+odb::dbBox_destroy $box
+odb::dbBox_create $bpin $layer [expr {$x0 - $shift}] $y0 [expr {$x1 - $shift}] $y1
+write_db $out/moved_pin.odb

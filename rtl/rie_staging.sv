@@ -1,0 +1,749 @@
+// Run staging store: the write buffer, the four staging macros and the chunk
+// table. Words leave the buffer in order, up to two a cycle into different
+// macros, and wait at the head while their chunk slot still holds an undrained
+// chunk. A chunk is full once its fourth word, or the last word of its segment,
+// is written. Full chunks are offered to the drain one at a time, the chunk that
+// blocks the head first and otherwise the next one found by a scan of eight
+// slots a cycle.
+module rie_staging (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        rot_start,
+  input  logic        job_abort,
+  input  logic        pw_valid,
+  output logic        issue_ok,
+  input  logic        cs_valid,
+  input  logic [7:0]  cs_group,
+  input  logic [1:0]  cs_count,
+  input  logic [63:0] cs_word0,
+  input  logic [63:0] cs_word1,
+  input  logic [13:0] cs_wc0,
+  input  logic        cs_end,
+  input  logic [13:0] cs_length,
+  input  logic        cs_last,
+  output logic        chunk_valid,
+  input  logic        chunk_ready,
+  output logic [7:0]  chunk_group,
+  output logic        chunk_bank,
+  output logic [11:0] chunk_index,
+  output logic [2:0]  chunk_beats,
+  input  logic        rd_req,
+  input  logic [7:0]  rd_group,
+  input  logic        rd_bank,
+  input  logic [1:0]  rd_word,
+  output logic        rd_data_valid,
+  output logic [63:0] rd_data,
+  output logic        dir_valid,
+  output logic [13:0] dir_length,
+  output logic        dir_last,
+  input  logic        dir_ready,
+  output logic [1:0]  bank_hold
+);
+
+  // The buffer is two head registers and a ring of 38 entries, kept in halves
+  // of even and odd positions. The two words written or read in one cycle then
+  // never share a half.
+  localparam int BUFFER_WORDS = 40;
+  localparam int RING_HALF = (BUFFER_WORDS - 2) / 2;
+
+  // A segment holds at most 1,376 words, which 11 bits number
+  localparam int WORD_BITS = 11;
+  localparam int INDEX_BITS = WORD_BITS - 2;
+
+  typedef struct packed {
+    logic [63:0]          data;
+    logic [7:0]           group;
+    logic [WORD_BITS-1:0] word;
+    logic                 has_word;
+    logic                 completes;
+    logic                 ends;
+    logic                 last;
+  } entry_t;
+
+  function automatic logic [4:0] next_index(input logic [4:0] index);
+    return (index == 5'(RING_HALF - 1)) ? 5'd0 : index + 5'd1;
+  endfunction
+
+  // Job clear and abort window. The units in front may still send words of
+  // the aborted job for 16 cycles, and those are dropped.
+  logic       job_clear;
+  logic [4:0] quiet_count;
+  logic       quiet;
+
+  assign job_clear = rot_start | job_abort;
+  assign quiet = quiet_count != 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_count <= 5'd0;
+    end else if (job_abort) begin
+      quiet_count <= 5'd16;
+    end else if (quiet) begin
+      quiet_count <= quiet_count - 5'd1;
+    end
+  end
+
+  // Incoming words
+  logic                 take;
+  logic                 marker;
+  logic                 end_on_word0;
+  logic [WORD_BITS-1:0] word0_number;
+  logic [WORD_BITS-1:0] word1_number;
+  logic [1:0]           push_count;
+  entry_t               item0;
+  entry_t               item1;
+
+  assign take = cs_valid & ~quiet & ~job_clear;
+  assign marker = cs_end & (cs_count == 2'd0);
+  assign end_on_word0 = cs_end & (cs_count == 2'd1);
+  assign word0_number = cs_wc0[WORD_BITS-1:0];
+  assign word1_number = word0_number + 1'b1;
+
+  // A tail flush without words leaves a marker entry with the last word number
+  // of the segment. Its partial chunk then completes in buffer order.
+  always_comb begin
+    item0.data = cs_word0;
+    item0.group = cs_group;
+    item0.word = marker ? cs_length[WORD_BITS-1:0] - 1'b1 : word0_number;
+    item0.has_word = ~marker;
+    item0.completes = marker ? (cs_length[1:0] != 2'd0) : ((word0_number[1:0] == 2'd3) | end_on_word0);
+    item0.ends = marker | end_on_word0;
+    item0.last = cs_last & (marker | end_on_word0);
+    item1.data = cs_word1;
+    item1.group = cs_group;
+    item1.word = word1_number;
+    item1.has_word = 1'b1;
+    item1.completes = (word1_number[1:0] == 2'd3) | cs_end;
+    item1.ends = cs_end;
+    item1.last = cs_last & cs_end;
+  end
+
+  always_comb begin
+    if (!take) begin
+      push_count = 2'd0;
+    end else if (marker) begin
+      push_count = 2'd1;
+    end else begin
+      push_count = cs_count;
+    end
+  end
+
+  // Ring pointers
+  logic [4:0] write_index;
+  logic       write_odd;
+  logic [4:0] read_index;
+  logic       read_odd;
+  logic [5:0] ring_count;
+  logic [1:0] ring_take;
+  logic [5:0] occupancy;
+  logic [1:0] pop_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= 5'd0;
+      write_odd <= 1'b0;
+      read_index <= 5'd0;
+      read_odd <= 1'b0;
+      ring_count <= 6'd0;
+      occupancy <= 6'd0;
+    end else if (job_clear) begin
+      write_index <= 5'd0;
+      write_odd <= 1'b0;
+      read_index <= 5'd0;
+      read_odd <= 1'b0;
+      ring_count <= 6'd0;
+      occupancy <= 6'd0;
+    end else begin
+      if (push_count == 2'd2 || (push_count == 2'd1 && write_odd)) begin
+        write_index <= next_index(write_index);
+      end
+      if (push_count == 2'd1) begin
+        write_odd <= ~write_odd;
+      end
+      if (ring_take == 2'd2 || (ring_take == 2'd1 && read_odd)) begin
+        read_index <= next_index(read_index);
+      end
+      if (ring_take == 2'd1) begin
+        read_odd <= ~read_odd;
+      end
+      ring_count <= ring_count + 6'(push_count) - 6'(ring_take);
+      occupancy <= occupancy + 6'(push_count) - 6'(pop_count);
+    end
+  end
+
+  // Ring storage
+  entry_t     even_entry [RING_HALF];
+  entry_t     odd_entry [RING_HALF];
+  entry_t     even_item;
+  entry_t     odd_item;
+  logic [4:0] even_write_index;
+  logic       even_write;
+  logic       odd_write;
+
+  assign even_item = write_odd ? item1 : item0;
+  assign odd_item = write_odd ? item0 : item1;
+  assign even_write_index = write_odd ? next_index(write_index) : write_index;
+  assign even_write = (push_count != 2'd0 && !write_odd) || (push_count == 2'd2 && write_odd);
+  assign odd_write = (push_count != 2'd0 && write_odd) || (push_count == 2'd2 && !write_odd);
+
+  for (genvar i = 0; i < RING_HALF; i++) begin : g_entry
+    logic   even_clk;
+    logic   odd_clk;
+    entry_t even_q;
+    entry_t odd_q;
+
+    rie_clock_gate u_even_gate (
+      .clk     (clk),
+      .enable  (even_write && even_write_index == 5'(i)),
+      .scan_en (scan_en),
+      .gclk    (even_clk)
+    );
+
+    rie_clock_gate u_odd_gate (
+      .clk     (clk),
+      .enable  (odd_write && write_index == 5'(i)),
+      .scan_en (scan_en),
+      .gclk    (odd_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+      even_q <= even_item;
+    end
+
+    always_ff @(posedge odd_clk) begin
+      odd_q <= odd_item;
+    end
+
+    assign even_entry[i] = even_q;
+    assign odd_entry[i] = odd_q;
+  end
+
+  entry_t even_out;
+  entry_t odd_out;
+  entry_t ring0;
+  entry_t ring1;
+
+  assign even_out = even_entry[read_odd ? next_index(read_index) : read_index];
+  assign odd_out = odd_entry[read_index];
+  assign ring0 = read_odd ? odd_out : even_out;
+  assign ring1 = read_odd ? even_out : odd_out;
+
+  // Head registers, the two oldest entries, refilled from the ring behind every
+  // write. The slot lookup starts straight from them.
+  entry_t     head_a;
+  entry_t     head_b;
+  logic       a_present;
+  logic       b_present;
+  logic [1:0] head_count;
+  logic [1:0] head_left;
+  logic       head_clk;
+
+  assign head_count = {1'b0, a_present} + {1'b0, b_present};
+  assign head_left = head_count - pop_count;
+
+  always_comb begin
+    if (head_left == 2'd2 || ring_count == 6'd0) begin
+      ring_take = 2'd0;
+    end else if (head_left == 2'd1 || ring_count == 6'd1) begin
+      ring_take = 2'd1;
+    end else begin
+      ring_take = 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_present <= 1'b0;
+      b_present <= 1'b0;
+    end else if (job_clear) begin
+      a_present <= 1'b0;
+      b_present <= 1'b0;
+    end else begin
+      a_present <= (head_left + ring_take) != 2'd0;
+      b_present <= (head_left + ring_take) == 2'd2;
+    end
+  end
+
+  rie_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (pop_count != 2'd0 || (!b_present && ring_count != 6'd0)),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (head_left == 2'd0) begin
+      head_a <= ring0;
+      head_b <= ring1;
+    end else if (head_left == 2'd1) begin
+      head_a <= (pop_count == 2'd0) ? head_a : head_b;
+      head_b <= ring0;
+    end
+  end
+
+  // Write decision
+  logic [511:0] full;
+  logic [8:0]   a_slot;
+  logic [8:0]   b_slot;
+  logic [1:0]   a_macro;
+  logic [1:0]   b_macro;
+  logic [1:0]   read_macro;
+  logic         a_blocked;
+  logic         b_blocked;
+  logic         a_go;
+  logic         b_go;
+  logic         a_writable;
+  logic         b_writable;
+
+  assign a_slot = {head_a.group, head_a.word[2]};
+  assign b_slot = {head_b.group, head_b.word[2]};
+  assign a_macro = {head_a.word[2], head_a.word[0]};
+  assign b_macro = {head_b.word[2], head_b.word[0]};
+  assign read_macro = {rd_bank, rd_word[0]};
+  assign a_blocked = head_a.has_word & full[a_slot];
+  assign b_blocked = head_b.has_word & full[b_slot];
+
+  assign a_go = a_present
+              & ~(a_blocked | (head_a.has_word & rd_req & (read_macro == a_macro)))
+              & (~head_a.ends | dir_ready);
+
+  // The second word goes only beside the first, into another macro, and never
+  // completes a chunk or ends a segment in the same cycle as the first.
+  assign b_go = a_go & b_present
+              & ~(b_blocked | (head_b.has_word & rd_req & (read_macro == b_macro)))
+              & ~(head_a.has_word & head_b.has_word & (a_macro == b_macro))
+              & ~(head_a.completes & head_b.completes)
+              & ~(head_a.ends & head_b.ends)
+              & (~head_b.ends | dir_ready);
+
+  assign pop_count = {1'b0, a_go} + {1'b0, b_go};
+
+  assign a_writable = a_present & head_a.has_word & ~a_blocked;
+  assign b_writable = a_writable & b_present & head_b.has_word & ~b_blocked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_hold <= 2'b00;
+    end else begin
+      bank_hold[0] <= (a_writable & ~head_a.word[2]) | (b_writable & ~head_b.word[2]);
+      bank_hold[1] <= (a_writable & head_a.word[2]) | (b_writable & head_b.word[2]);
+    end
+  end
+
+  // Macro pin registers and the staging macros
+  logic [63:0] capture [4];
+  logic [3:0]  ram_en;
+  logic [3:0]  ram_we;
+  logic [8:0]  ram_addr [4];
+  logic [63:0] ram_wdata [4];
+
+  for (genvar m = 0; m < 4; m++) begin : g_macro
+    logic read_hit;
+    logic write_a;
+    logic write_b;
+    logic data_clk;
+
+    assign read_hit = rd_req & (read_macro == 2'(m));
+    assign write_a = a_go & head_a.has_word & (a_macro == 2'(m));
+    assign write_b = b_go & head_b.has_word & (b_macro == 2'(m));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ram_en[m] <= 1'b0;
+        ram_we[m] <= 1'b0;
+      end else begin
+        ram_en[m] <= read_hit | write_a | write_b;
+        ram_we[m] <= write_a | write_b;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_hit) begin
+        ram_addr[m] <= {rd_group, rd_word[1]};
+      end else if (write_a) begin
+        ram_addr[m] <= {head_a.group, head_a.word[1]};
+      end else begin
+        ram_addr[m] <= {head_b.group, head_b.word[1]};
+      end
+    end
+
+    rie_clock_gate u_data_gate (
+      .clk     (clk),
+      .enable  (write_a | write_b),
+      .scan_en (scan_en),
+      .gclk    (data_clk)
+    );
+
+    logic [63:0] data_q;
+
+    always_ff @(posedge data_clk) begin
+      data_q <= write_a ? head_a.data : head_b.data;
+    end
+
+    assign ram_wdata[m] = data_q;
+  end
+
+  rie_sram_1p_512x64 u_stage0 (
+    .clk   (clk),
+    .en    (ram_en[0]),
+    .we    (ram_we[0]),
+    .addr  (ram_addr[0]),
+    .wdata (ram_wdata[0]),
+    .rdata (capture[0])
+  );
+
+  rie_sram_1p_512x64 u_stage1 (
+    .clk   (clk),
+    .en    (ram_en[1]),
+    .we    (ram_we[1]),
+    .addr  (ram_addr[1]),
+    .wdata (ram_wdata[1]),
+    .rdata (capture[1])
+  );
+
+  rie_sram_1p_512x64 u_stage2 (
+    .clk   (clk),
+    .en    (ram_en[2]),
+    .we    (ram_we[2]),
+    .addr  (ram_addr[2]),
+    .wdata (ram_wdata[2]),
+    .rdata (capture[2])
+  );
+
+  rie_sram_1p_512x64 u_stage3 (
+    .clk   (clk),
+    .en    (ram_en[3]),
+    .we    (ram_we[3]),
+    .addr  (ram_addr[3]),
+    .wdata (ram_wdata[3]),
+    .rdata (capture[3])
+  );
+
+  // Read path: pin register, macro, capture register, bank multiplexer
+  logic [3:1] read_stage_valid;
+  logic [1:0] read_stage_macro [1:3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage_valid <= 3'b000;
+    end else begin
+      read_stage_valid <= {read_stage_valid[2:1], rd_req};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_stage_macro[1] <= read_macro;
+    read_stage_macro[2] <= read_stage_macro[1];
+    read_stage_macro[3] <= read_stage_macro[2];
+  end
+
+  assign rd_data_valid = read_stage_valid[3];
+  assign rd_data = capture[read_stage_macro[3]];
+
+  // Directory entries, one for every tail flush
+  logic a_dir;
+  logic b_dir;
+
+  assign a_dir = a_go & head_a.ends;
+  assign b_dir = b_go & head_b.ends;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dir_valid <= 1'b0;
+    end else begin
+      dir_valid <= (a_dir | b_dir) & ~job_clear;
+    end
+  end
+
+  // An empty segment arrives as last word number 2047 and its length wraps to 0
+  logic [WORD_BITS-1:0] a_length;
+  logic [WORD_BITS-1:0] b_length;
+
+  assign a_length = head_a.word + 1'b1;
+  assign b_length = head_b.word + 1'b1;
+
+  always_ff @(posedge clk) begin
+    dir_length <= 14'(a_dir ? a_length : b_length);
+    dir_last <= a_dir ? head_a.last : head_b.last;
+  end
+
+  // Chunk completion, applied to the table one cycle after the write
+  logic                 completion_valid;
+  logic [7:0]           completion_group;
+  logic [WORD_BITS-1:0] completion_word;
+  logic [8:0]           completion_slot;
+  logic                 a_completion;
+
+  assign a_completion = a_go & head_a.completes;
+  assign completion_slot = {completion_group, completion_word[2]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      completion_valid <= 1'b0;
+    end else begin
+      completion_valid <= (a_completion | (b_go & head_b.completes)) & ~job_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    completion_group <= a_completion ? head_a.group : head_b.group;
+    completion_word <= a_completion ? head_a.word : head_b.word;
+  end
+
+  // Chunk table: last completed word of every group
+  logic [WORD_BITS-1:0] last_word [256];
+
+  for (genvar g = 0; g < 256; g++) begin : g_group
+    logic row_clk;
+
+    rie_clock_gate u_row_gate (
+      .clk     (clk),
+      .enable  (completion_valid && completion_group == 8'(g)),
+      .scan_en (scan_en),
+      .gclk    (row_clk)
+    );
+
+    logic [WORD_BITS-1:0] row_q;
+
+    always_ff @(posedge row_clk) begin
+      row_q <= completion_word;
+    end
+
+    assign last_word[g] = row_q;
+  end
+
+  // Chunk being read by the drain
+  logic       drain_valid;
+  logic [8:0] drain_slot;
+  logic [1:0] drain_last_word;
+  logic       drained;
+  logic       accept;
+
+  assign accept = chunk_valid & chunk_ready;
+  assign drained = drain_valid & rd_req & (rd_word == drain_last_word);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_valid <= 1'b0;
+    end else if (job_clear) begin
+      drain_valid <= 1'b0;
+    end else if (accept) begin
+      drain_valid <= 1'b1;
+    end else if (drained) begin
+      drain_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      drain_slot <= {chunk_group, chunk_bank};
+      drain_last_word <= 2'(chunk_beats - 3'd1);
+    end
+  end
+
+  // Full bits of the 512 chunk slots
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full <= '0;
+    end else if (job_clear) begin
+      full <= '0;
+    end else begin
+      for (int s = 0; s < 512; s++) begin
+        if (completion_valid && completion_slot == 9'(s)) begin
+          full[s] <= 1'b1;
+        end else if (drained && drain_slot == 9'(s)) begin
+          full[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Highest group of the job, the end of the scan
+  logic [7:0] group_limit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_limit <= 8'd0;
+    end else if (job_clear) begin
+      group_limit <= 8'd0;
+    end else if (take && cs_group > group_limit) begin
+      group_limit <= cs_group;
+    end
+  end
+
+  // Slot scan, one window of eight slots (four groups) a cycle
+  logic [5:0] window;
+  logic [7:0] window_full;
+  logic [7:0] eligible;
+  logic       found;
+  logic       more;
+  logic [2:0] pick;
+  logic       candidate_load;
+  logic       candidate_valid;
+  logic [8:0] candidate_slot;
+  logic       candidate_take;
+  logic       offer_free;
+  logic [8:0] offer_slot;
+
+  assign window_full = full[{window, 3'b000} +: 8];
+  assign offer_slot = {chunk_group, chunk_bank};
+
+  // Slots already on their way to the drain are skipped, and so is the slot of
+  // the head word, which the head offers itself when it is full. A window is
+  // left once it has nothing more to give.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      eligible[j] = window_full[j]
+                  & ~(candidate_valid & (candidate_slot == {window, 3'(j)}))
+                  & ~(chunk_valid & (offer_slot == {window, 3'(j)}))
+                  & ~(drain_valid & (drain_slot == {window, 3'(j)}))
+                  & ~(a_present & head_a.has_word & (a_slot == {window, 3'(j)}));
+    end
+  end
+
+  always_comb begin
+    pick = 3'd0;
+    for (int j = 7; j >= 0; j--) begin
+      if (eligible[j]) begin
+        pick = 3'(j);
+      end
+    end
+  end
+
+  assign found = eligible != 8'd0;
+  assign more = (eligible & (eligible - 8'd1)) != 8'd0;
+  assign candidate_load = found & (~candidate_valid | candidate_take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= 6'd0;
+      candidate_valid <= 1'b0;
+    end else if (job_clear) begin
+      window <= 6'd0;
+      candidate_valid <= 1'b0;
+    end else begin
+      if (!found || (candidate_load && !more)) begin
+        window <= (window >= group_limit[7:2]) ? 6'd0 : window + 6'd1;
+      end
+      if (candidate_load) begin
+        candidate_valid <= 1'b1;
+      end else if (candidate_take) begin
+        candidate_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (candidate_load) begin
+      candidate_slot <= {window, pick};
+    end
+  end
+
+  // Chunk behind a candidate slot. The slot of the last completed word's bank
+  // holds that chunk, the other slot the full chunk before it.
+  logic [WORD_BITS-1:0]  candidate_last;
+  logic                  candidate_holds_last;
+  logic [INDEX_BITS-1:0] candidate_index;
+  logic [2:0]            candidate_beats;
+
+  assign candidate_last = last_word[candidate_slot[8:1]];
+  assign candidate_holds_last = candidate_slot[0] == candidate_last[2];
+  assign candidate_index = candidate_last[WORD_BITS-1:2] - {{(INDEX_BITS-1){1'b0}}, ~candidate_holds_last};
+  assign candidate_beats = candidate_holds_last ? {1'b0, candidate_last[1:0]} + 3'd1 : 3'd4;
+
+  // A blocked head word is two chunks ahead of the full chunk in its slot
+  logic jump;
+
+  assign jump = a_blocked & a_present
+              & ~(candidate_valid & (candidate_slot == a_slot))
+              & ~(chunk_valid & (offer_slot == a_slot))
+              & ~(drain_valid & (drain_slot == a_slot));
+
+  // Chunk offer
+  logic [INDEX_BITS-1:0] offer_index;
+
+  assign offer_free = ~chunk_valid | chunk_ready;
+  assign candidate_take = offer_free & ~jump & candidate_valid;
+  assign chunk_index = 12'(offer_index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_valid <= 1'b0;
+    end else if (job_clear) begin
+      chunk_valid <= 1'b0;
+    end else if (offer_free) begin
+      chunk_valid <= jump | candidate_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (offer_free && jump) begin
+      chunk_group <= head_a.group;
+      chunk_bank <= head_a.word[2];
+      offer_index <= head_a.word[WORD_BITS-1:2] - 9'd2;
+      chunk_beats <= 3'd4;
+    end else if (candidate_take) begin
+      chunk_group <= candidate_slot[8:1];
+      chunk_bank <= candidate_slot[0];
+      offer_index <= candidate_index;
+      chunk_beats <= candidate_beats;
+    end
+  end
+
+  // Issue window. A pixel word in cycle t + 1 may follow issue_ok in cycle t,
+  // and issue_ok itself is a cycle late. Besides the words in flight we keep
+  // room for the word granted now and the one granted next, two entries each:
+  // occupancy + 2 (in flight + pw_valid + issue_ok) <= 38.
+  logic [5:0] in_flight;
+  logic [7:0] demand;
+
+  assign demand = 8'(occupancy) + {1'b0, in_flight + 6'(pw_valid) + 6'(issue_ok), 1'b0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= 6'd0;
+      issue_ok <= 1'b0;
+    end else begin
+      if (job_clear || quiet) begin
+        in_flight <= 6'd0;
+      end else begin
+        in_flight <= in_flight + 6'(pw_valid) - 6'(cs_valid);
+      end
+      issue_ok <= ~job_abort & ~quiet & (demand <= 8'(BUFFER_WORDS - 2));
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Interface and buffer checks
+  logic checking;
+
+  assign checking = ~job_clear & ~quiet;
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    job_clear || occupancy + 6'(push_count) <= 6'(BUFFER_WORDS) + 6'(pop_count))
+    else $error("staging buffer overflow");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(checking && cs_valid && cs_count == 2'd3))
+    else $error("cs_count above two");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(checking && cs_valid && in_flight == 6'd0))
+    else $error("cs_valid without a pixel word in flight");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(take && cs_end && cs_count != 2'd0 && cs_length != cs_wc0 + 14'(cs_count)))
+    else $error("cs_length does not follow the last word");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(take && cs_count != 2'd0 && cs_wc0 + 14'(cs_count) > 14'd2048))
+    else $error("segment longer than 2048 words");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(accept && drain_valid && !drained))
+    else $error("chunk accepted before the last read of the previous one");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(drain_valid && rd_req && {rd_group, rd_bank} != drain_slot))
+    else $error("read outside the chunk being drained");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(a_present && head_a.has_word && completion_valid && completion_slot == a_slot))
+    else $error("head word reached a slot with a completion pending");
+`endif
+
+endmodule
