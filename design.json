@@ -53,6 +53,7 @@
   "bench": {
     "top": "rie_tb",
     "files": [
+      "tb/rie_tb_axi_monitor.sv",
       "tb/rie_tb.sv"
     ],
     "inc": [],

@@ -1,8 +1,4 @@
 # rie_top implementation targets, included by the top Makefile
-#
-# Each stage runs again only when the content of its inputs changes: the inputs are hashed into a
-# stamp file that is rewritten only when the hash differs, and the ORFS steps are called through
-# their do- targets so that ORFS itself never reruns a stage on file dates.
 
 RIE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 RIE_BUILD ?= $(RIE_ROOT)/build/rie_top
@@ -27,9 +23,12 @@ rie_section = awk '/^\# (Design|Synthesis|Floorplan|Placement)$$/ { section = $$
 RIE_SYNTH_INPUTS = $(RIE_FILES) $(RIE_ROOT)/constraints/rie_top.flow.sdc
 RIE_FLOORPLAN_INPUTS = $(addprefix $(RIE_ROOT)/flow/,plan.tcl make_tracks.tcl fastroute.tcl scan_replace.tcl \
   pins.tcl macro_place.tcl tapcell.tcl pdn.tcl)
-RIE_PLACE_INPUTS = $(addprefix $(RIE_ROOT)/flow/,scan_stitch.tcl global_place_post.tcl place_check.tcl)
+RIE_PLACE_INPUTS = $(addprefix $(RIE_ROOT)/flow/,scan_stitch.tcl global_place_post.tcl)
+RIE_GATE_INPUTS = $(RIE_ROOT)/flow/place_check.tcl $(RIE_ROOT)/constraints/rie_top.flow.sdc
 
-# Rewrite a stamp only when its hash changes: name, input files, further text to hash
+# A stage runs again when the content of its inputs changes, not their dates: the stamp is rewritten
+# only when the hash differs, and ORFS steps are called through their do- targets, which never look
+# at dates. Arguments: name, input files, further text to hash.
 define rie_stamp
 	@mkdir -p $(RIE_STAMPS)
 	@for file in $(2); do test -f $$file || { echo "$(1): missing input $$file"; exit 1; }; done
@@ -50,6 +49,9 @@ $(RIE_STAMPS)/floorplan.hash: rie-force
 $(RIE_STAMPS)/place.hash: rie-force
 	$(call rie_stamp,place,$(RIE_PLACE_INPUTS),$(call rie_section,Placement))
 
+$(RIE_STAMPS)/gate.hash: rie-force
+	$(call rie_stamp,gate,$(RIE_GATE_INPUTS),true)
+
 # Synthesis
 synth: $(RIE_STAMPS)/synth.done
 
@@ -67,10 +69,14 @@ $(RIE_STAMPS)/floorplan.done: $(RIE_STAMPS)/floorplan.hash $(RIE_STAMPS)/synth.d
 	touch $@
 
 # Global placement, then the checks that gate it; placed.odb is the saved result
-place: $(RIE_STAMPS)/place.done
+place: $(RIE_STAMPS)/gate.done
 
 $(RIE_STAMPS)/place.done: $(RIE_STAMPS)/place.hash $(RIE_STAMPS)/floorplan.done
 	$(RIE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(RIE_STAMPS)/gate.done: $(RIE_STAMPS)/gate.hash $(RIE_STAMPS)/place.done
+	rm -f $(RIE_BUILD)/placed.odb
 	$(RIE_ORFS) run RUN_SCRIPT=$(RIE_ROOT)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_9_place_check
 	@test -f $(RIE_REPORTS)/place_check.ok || { cat $(RIE_REPORTS)/place_check.fail; exit 1; }
 	cp $(RIE_RESULTS)/3_3_place_gp.odb $(RIE_BUILD)/placed.odb

@@ -1,14 +1,16 @@
 # Power grid of rie_top: Metal1 rails, TopMetal1 straps as the block's supply pins, Metal5 over the SRAMs
 #
-# Strap pitch. The block draws about 60 mW at 1.2 V (32,000 cells at 118 MHz: some 12,000 flops with
-# their clock pins at 2.5 fF and 7 fJ a cycle, the rest at 3 fF and 10% activity, ten SRAMs at 25 pJ an
-# access, and the tree), about 50 mA spread over roughly 1 mm2 of cells. A Metal1 rail (0.44 um wide,
-# 0.135 ohm/sq, so 0.31 ohm/um) carries 3.78 um of row, 0.2 uA/um, and fed from straps of one net a
-# distance P apart it drops 0.2e-6 * 0.31 * P^2 / 8. At P = 113.4 um that is 0.1 mV, and the via stack
-# to TopMetal1 adds well under 1 mV. Even a tenfold local current density stays below 0.5% of 1.2 V,
-# so the pitch is set by routing rather than drop: two 2.2 um straps every 113.4 um take 5% of TopMetal1.
-# Over an SRAM, Metal5 straps of one net every 20 um cross its Metal4 supply pins; at 3 mA a macro they
-# drop under 0.1 mV.
+# Strap pitch. report_power at the typical corner on the placed and buffered netlist, with 10% activity
+# on every net and the clocks at their periods, gives 193 mW: 122 mW in the flops, 22 mW in the gates,
+# 39 mW in the SRAMs and 11 mW on the still ideal clock nets. With 30 mW more for the clock tree, that
+# is about 150 mA for the cells over 4.1 mm2 of rows, or 0.14 uA for each um of a Metal1 rail, which
+# carries one 3.78 um row. A rail of 0.44 um at 0.135 ohm/sq (0.31 ohm/um) fed from straps of its net
+# P apart drops 0.14e-6 * 0.31 * P^2 / 8: 0.07 mV at P = 113.4 um, and 0.7 mV where the current
+# density is ten times the mean. The via stack to TopMetal1 carries 16 uA a crossing and adds less. The
+# straps are fed along their length by the chip grid above, so the drop stays far below 2% of 1.2 V
+# and the pitch is set by routing: two 2.2 um straps every 113.4 um take 4% of TopMetal1.
+# Over an SRAM, Metal5 straps of each net every 20 um cross its Metal4 supply pins; at about 4 mW a
+# macro they drop well under 0.1 mV.
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -58,7 +58,7 @@ proc unit_of {pin} {
 
 proc report_slack {channel title} {
   puts $channel $title
-  foreach clock {clk_core clk_fabric} {
+  foreach clock {clk_core clk_fabric asynchronous {path delay}} {
     set paths [find_timing_paths -path_group $clock -corner slow -sort_by_slack -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max 0.0]
     set tns 0.0
@@ -73,7 +73,7 @@ proc report_slack {channel title} {
     }
     set worst [lindex [find_timing_paths -path_group $clock -corner slow -group_path_count 1] 0]
     set wns [expr {$worst eq "" ? 0.0 : [get_property $worst slack]}]
-    puts $channel [format "  %-10s WNS %8.3f ns  TNS %10.3f ns  failing endpoints %d" $clock $wns $tns [llength $paths]]
+    puts $channel [format "  %-12s WNS %8.3f ns  TNS %11.3f ns  failing endpoints %d" $clock $wns $tns [llength $paths]]
     dict for {unit values} $units {
       puts $channel [format "    %-22s %6d endpoints, worst %8.3f ns" $unit {*}$values]
     }
@@ -101,7 +101,7 @@ puts $figures [format "Utilization %.1f%% (cells %.0f um2 over rows %.0f um2)" \
 # Unbuffered reset and scan enable trees make the saved slack meaningless, so the design is also
 # judged after the buffering that the resize step will do, in this session only
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design
+repair_design_helper
 estimate_parasitics -placement
 report_slack $figures "After repair_design in this session (not saved)"
 close $figures
@@ -127,6 +127,15 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $macros] != 10} { fail "[llength $macros] macros found, 10 expected" }
+foreach first $macros {
+  foreach second [lrange $macros [expr {[lsearch $macros $first] + 1}] end] {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      fail "macros [$first getName] and [$second getName] overlap"
+    }
+  }
+}
 if {[catch {detailed_placement} message]} { fail "detailed_placement: $message" }
 if {[catch {check_placement -verbose} message]} { fail "check_placement: $message" }
 

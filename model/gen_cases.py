@@ -121,7 +121,7 @@ class Case:
         self.expected[job_id] = (expected, flags)
         return job_id
 
-    def page(self, rows, heights, codings, unusual=False, partial=False, cuts=None):
+    def page(self, rows, heights, codings, unusual=False, partial=False, cuts=None, single=False):
         """Rotation jobs for every band of a page laid out at one band stride.
 
         cuts maps a band to the number of its bytes that are sent before an early tlast.
@@ -139,7 +139,7 @@ class Case:
             band_rows = rows[top:top + height]
             top += height
             seg_base = base + band * band_stride
-            data = rm.encode_band(band_rows, coding, self.rng if unusual else None)
+            data = rm.encode_band(band_rows, coding, self.rng if unusual else None, single)
             if band in cuts and len(data) > 1:
                 data = data[:max(1, min(cuts[band], len(data) - 1))]
                 self.tile(width, height, coding, seg_base, seg_stride,
@@ -241,7 +241,10 @@ def case_workload():
         pattern(width, height, lambda r, c: c & 3),
         pattern(width, height, lambda r, c: (r >> 1) & 3),
     ]
-    page = case.page([row for band in bands for row in band], [height] * 4, rm.RUNLENGTH)
+    # One token a pixel keeps the input at one beat a pixel word, so the window
+    # between a band's first and last data beat is the lanes' row-data window
+    page = case.page([row for band in bands for row in band], [height] * 4, rm.RUNLENGTH,
+                     single=True)
     case.merge(64, 304, [case.source(page, 0, 0, width=64), case.source(page, 100, 0)])
     case.meta[4] = 1
     return case

@@ -96,10 +96,13 @@ def runlength_encode(pixels, rng=None):
     return out
 
 
-def encode_band(rows, coding, rng=None):
+def encode_band(rows, coding, rng=None, single=False):
+    """With single, every pixel is its own run-length token, one input beat a pixel word."""
     data = []
     for row in rows:
-        if coding == PACKBITS:
+        if single and coding == RUNLENGTH:
+            data += [pixel << 6 for pixel in row]
+        elif coding == PACKBITS:
             data += packbits_encode(pack_pixels(row), rng)
         else:
             data += runlength_encode(row, rng)

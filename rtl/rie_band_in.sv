@@ -1,5 +1,5 @@
 // Band input port registers and the split into configuration and data beats.
-// The two-entry buffer lets s_band_tready come from a flop while the decoder
+// The three-entry buffer lets s_band_tready come from a flop while the decoder
 // takes a beat every cycle. The beat at the head goes to rie_config when its
 // tuser bit is set and to the decoder otherwise.
 module rie_band_in (
@@ -31,28 +31,35 @@ module rie_band_in (
 
   localparam int BEAT_BITS = 74;
 
-  logic [BEAT_BITS-1:0] entry0;
-  logic [BEAT_BITS-1:0] entry1;
-  logic [1:0]           entry_valid;
-  logic                 write_slot;
-  logic                 read_slot;
+  // Three entries cover the cycle between the last configuration beat and the
+  // decoder's first data beat, so a band's data sees no bubble on
+  // s_band_tready. A deeper buffer would take the next band's first data beat
+  // while the previous job still runs.
+  localparam int DEPTH = 3;
+
+  logic [BEAT_BITS-1:0] entry [DEPTH];
+  logic [DEPTH-1:0]     entry_valid;
+  logic [2:0]           write_slot;
+  logic [2:0]           read_slot;
   logic                 ready_q;
 
   logic                 push;
   logic                 pop;
   logic [BEAT_BITS-1:0] head;
   logic                 head_valid;
-  logic [1:0]           count;
-  logic [1:0]           count_next;
-  logic [1:0]           load;
-  logic [1:0]           entry_clk;
+  logic [2:0]           count;
+  logic [2:0]           count_next;
+
+  function automatic logic [2:0] next_slot(input logic [2:0] slot);
+    return (slot == 3'(DEPTH - 1)) ? 3'd0 : slot + 3'd1;
+  endfunction
 
   // Pin side
   assign s_band_tready = ready_q;
   assign push = s_band_tvalid & ready_q;
 
   // Head of the buffer
-  assign head = read_slot ? entry1 : entry0;
+  assign head = entry[read_slot];
   assign head_valid = entry_valid[read_slot];
 
   assign cfg_head = head_valid & head[73];
@@ -67,34 +74,40 @@ module rie_band_in (
   assign pop = (data_valid & data_ready) | (cfg_valid & cfg_ready);
 
   // Occupancy
-  assign count = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
+  always_comb begin
+    count = 3'd0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      count = count + {2'd0, entry_valid[slot]};
+    end
+  end
+
+  assign count_next = count + {2'd0, push} - {2'd0, pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= port_enable & (count_next < 2'd2);
+      ready_q <= port_enable & (count_next < 3'(DEPTH));
     end
   end
 
   // Slot pointers and valid bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
-      entry_valid <= 2'b00;
+      write_slot <= 3'd0;
+      read_slot <= 3'd0;
+      entry_valid <= '0;
     end else begin
       if (push) begin
-        write_slot <= ~write_slot;
+        write_slot <= next_slot(write_slot);
       end
       if (pop) begin
-        read_slot <= ~read_slot;
+        read_slot <= next_slot(read_slot);
       end
-      for (int slot = 0; slot < 2; slot++) begin
-        if (push && write_slot == slot[0]) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (push && write_slot == 3'(slot)) begin
           entry_valid[slot] <= 1'b1;
-        end else if (pop && read_slot == slot[0]) begin
+        end else if (pop && read_slot == 3'(slot)) begin
           entry_valid[slot] <= 1'b0;
         end
       end
@@ -102,29 +115,22 @@ module rie_band_in (
   end
 
   // Beat storage, loaded straight from the pins
-  assign load[0] = push & ~write_slot;
-  assign load[1] = push & write_slot;
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic                 entry_clk;
+    logic [BEAT_BITS-1:0] value;
 
-  rie_clock_gate u_gate0 (
-    .clk     (clk),
-    .enable  (load[0]),
-    .scan_en (scan_en),
-    .gclk    (entry_clk[0])
-  );
+    rie_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (push && write_slot == 3'(slot)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
 
-  rie_clock_gate u_gate1 (
-    .clk     (clk),
-    .enable  (load[1]),
-    .scan_en (scan_en),
-    .gclk    (entry_clk[1])
-  );
+    always_ff @(posedge entry_clk) begin
+      value <= {s_band_tuser, s_band_tlast, s_band_tkeep, s_band_tdata};
+    end
 
-  always_ff @(posedge entry_clk[0]) begin
-    entry0 <= {s_band_tuser, s_band_tlast, s_band_tkeep, s_band_tdata};
-  end
-
-  always_ff @(posedge entry_clk[1]) begin
-    entry1 <= {s_band_tuser, s_band_tlast, s_band_tkeep, s_band_tdata};
+    assign entry[slot] = value;
   end
 
 endmodule

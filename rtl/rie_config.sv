@@ -188,13 +188,17 @@ module rie_config #(
     end
   end
 
+  // rot_start comes with the tile packet's last beat, one cycle ahead of a
+  // registered start, so that the decoder takes the band's first data beat
+  // before the band input buffer fills
+  assign rot_start = take & cfg_last & tile_ok;
+
   assign job_running = (state == ROTATE) | (state == MERGE) | (state == STATUS) | (state == SETTLE) | (state == RESPONSE);
 
   // Job sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      rot_start <= 1'b0;
       rot_active <= 1'b0;
       merge_start <= 1'b0;
       merge_go <= 1'b0;
@@ -206,7 +210,6 @@ module rie_config #(
       st_addr <= 32'd0;
       st_data <= 64'd0;
     end else begin
-      rot_start <= 1'b0;
       merge_go <= 1'b0;
       merge_start <= merge_go;
       job_abort <= 1'b0;
@@ -221,7 +224,6 @@ module rie_config #(
         case (state)
           IDLE: begin
             if (take && cfg_last && tile_ok) begin
-              rot_start <= 1'b1;
               rot_active <= 1'b1;
               failed <= 1'b0;
               settle_count <= 2'd3;

@@ -78,7 +78,7 @@ module rie_tb_axi_monitor (
   function automatic void fail(string what);
     errors++;
     if (errors <= PRINT_LIMIT)
-      $display("BENCH FAIL axi at %0.3f ns: %s", $realtime, what);
+      $display("BENCH FAIL axi: %s (at %0.3f ns)", what, $realtime);
   endfunction
 
   function automatic void check_address(string channel, logic [3:0] id,
