@@ -262,9 +262,11 @@ def case_narrow():
     p1 = case.page(texture(rng, 1, 9), [9], rm.RUNLENGTH)
     p3 = case.page(texture(rng, 3, 1), [1], rm.PACKBITS)
     case.merge(40, 64, [case.source(p8, 2, 1), case.source(p16, 10, 4),
-                        case.source(p21, 20, 12), case.source(p32, 0, 6)])
+                        case.source(p21, 20, 12)])
+    case.merge(40, 64, [case.source(p32, 0, 6), case.source(p8, 40, 30),
+                        case.source(p16, 30, 0)])
     case.merge(48, 60, [case.source(p1, 50, 0), case.source(p3, 5, 2),
-                        case.source(p37, 3, 5), case.source(p8, 40, 38)])
+                        case.source(p37, 3, 5)])
     return case
 
 
@@ -289,11 +291,10 @@ def case_multipass():
     ]
     lines = 46
     length = 200
-    lower = [case.source(page, offset, first) for page, offset, first in pages[1:]]
+    lower = [case.source(page, offset, first) for page, offset, first in pages[2:]]
     intermediate = case.merge(lines, length, lower, to_dram=True)
-    top, offset, first = pages[0]
-    case.merge(lines, length, [case.source(top, offset, first),
-                               case.source(intermediate, 0, 0)])
+    upper = [case.source(page, offset, first) for page, offset, first in pages[:2]]
+    case.merge(lines, length, upper + [case.source(intermediate, 0, 0)])
     return case
 
 
@@ -452,9 +453,9 @@ def case_errors():
     case.merge(16, 20, [case.source(cover, 0, 0), case.source(failing, 0, 0)])
 
     # Merges of the decoded bands
-    case.merge(64, 48, [case.source(pages[k], 4 * k, 12 * k) for k in range(4)])
-    case.merge(64, 48, [case.source(pages[k], 3 * (k - 4), 10 * (k - 4))
-                        for k in range(4, 8)])
+    case.merge(64, 48, [case.source(pages[k], 4 * k, 12 * k) for k in range(3)])
+    case.merge(64, 48, [case.source(pages[k], 4 * (k - 3), 12 * (k - 3)) for k in range(3, 6)])
+    case.merge(64, 48, [case.source(pages[k], 3 * (k - 6), 10 * (k - 6)) for k in range(6, 8)])
     case.merge(48, 20, [case.source(pages[8], 0, 0)])
     return case
 
@@ -497,9 +498,9 @@ def case_packbits():
             wide_rows[r][c] = 3 if r != 7 else 1
     wide = case.page(wide_rows, [10], rm.PACKBITS, unusual=True)
     case.merge(60, 100, [case.source(pages[0], 0, 3), case.source(pages[1], 20, 0),
-                         case.source(pages[2], 15, 2, width=58), case.source(pages[3], 50, 10,
-                                                                             width=50)])
-    case.merge(40, 64, [case.source(pages[4], 2, 4), case.source(wide, 30, 0, width=40)])
+                         case.source(pages[2], 15, 2, width=58)])
+    case.merge(40, 64, [case.source(pages[4], 2, 4), case.source(wide, 30, 0, width=40),
+                        case.source(pages[3], 50, 10, width=50)])
     return case
 
 
@@ -529,14 +530,13 @@ def case_random():
             width = min(rm.MAX_WIDTH, rng.randint(1, page.width + 8))
             return case.source(page, rng.randrange(length + 8), first, width=width)
 
-        if len(pages) > rm.MERGE_SOURCES:
-            lower = [place(page) for page in pages[rm.MERGE_SOURCES - 1:]]
-            intermediate = case.merge(lines, length, lower, to_dram=True)
-            sources = [place(page) for page in pages[:rm.MERGE_SOURCES - 1]]
-            sources.append(case.source(intermediate, rng.randrange(8), rng.randrange(3)))
-        else:
-            sources = [place(page) for page in pages]
-        case.merge(lines, length, sources)
+        placed = [place(page) for page in pages]
+        while len(placed) > rm.MERGE_SOURCES:
+            keep = len(placed) - rm.MERGE_SOURCES
+            intermediate = case.merge(lines, length, placed[keep:], to_dram=True)
+            placed = placed[:keep] + [case.source(intermediate, rng.randrange(8),
+                                                  rng.randrange(3))]
+        case.merge(lines, length, placed)
     return case
 
 

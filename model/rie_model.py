@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-MERGE_SOURCES = 4
+MERGE_SOURCES = 3
 GROUPS = 256
 CLOSE_STEPS = 5
 RUN_MAX = 1023

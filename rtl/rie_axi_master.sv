@@ -268,7 +268,7 @@ module rie_axi_master (
 
   rie_async_fifo #(
     .WIDTH (72),
-    .DEPTH (16)
+    .DEPTH (8)
   ) u_w_fifo (
     .scan_en       (scan_en),
     .wr_clk        (clk_core),
@@ -328,7 +328,7 @@ module rie_axi_master (
 
   rie_async_fifo #(
     .WIDTH (71),
-    .DEPTH (16)
+    .DEPTH (8)
   ) u_r_fifo (
     .scan_en       (scan_en),
     .wr_clk        (clk_fabric),

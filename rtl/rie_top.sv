@@ -1,6 +1,6 @@
 // Huacho-RIE raster rotation and imposition engine
 module rie_top #(
-  parameter int MERGE_SOURCES = 4
+  parameter int MERGE_SOURCES = 3
 ) (
   // Clocks, resets and scan
   input  logic        clk_core,

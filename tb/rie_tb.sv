@@ -3,6 +3,9 @@
 
 module rie_tb;
 
+  // Merge sources of rie_top as built
+  localparam int MERGE_SOURCES = 3;
+
   // Case sizes
   localparam int STREAM_MAX = 1 << 20;
   localparam int DRAM_MAX   = 1 << 20;
@@ -327,7 +330,7 @@ module rie_tb;
       end
 
       // Merge packet of a valid length
-      if (head[7:0] == 8'd2 && head[18:16] >= 3'd1 && head[18:16] <= 3'd4 &&
+      if (head[7:0] == 8'd2 && head[18:16] >= 3'd1 && head[18:16] <= 3'(MERGE_SOURCES) &&
           beats == 3 + 3 * int'(head[18:16]))
         status_address[beat_data(first + 2)[63:32]] = 1'b1;
     end
