@@ -10,9 +10,9 @@ include flow/flow.mk
 # What CI runs on every landing
 ci: function cases-check place check-floorplan check-floorplan-selftest early
 
-# Lock, design files and the testbench on RTL
+# Lock, design files, the testbench on RTL and its mutants
 function:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j 8
 
 # Test cases from the reference model
 cases:

@@ -101,6 +101,7 @@ module rie_merge #(
   // Pass and line control
   typedef enum logic [2:0] {
     PASS_IDLE,
+    PASS_SETUP,
     PASS_LINE_START,
     PASS_RUN,
     PASS_LINE_WAIT,
@@ -116,7 +117,8 @@ module rie_merge #(
   logic        pass_start;
   logic [N-1:0] source_enable;
 
-  // Start and abort are registered once here, ahead of their wide fan-out
+  // Start and abort are registered here and again in every source, which
+  // splits their wide fan-out
   logic abort;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -176,7 +178,7 @@ module rie_merge #(
       .pass_start  (pass_start),
       .pass_enable (source_enable[s]),
       .lines_m1    (lines_m1),
-      .line_length (line_length),
+      .length_m1   (length_m1),
       .line_number (line_number),
       .line_start  (line_start),
       .line_close  (line_close),
@@ -249,10 +251,11 @@ module rie_merge #(
     end
   end
 
-  // Advance step: differences and comparisons, all from registers. The
-  // differences to the position give both "reached" and the run length.
-  logic [17:0]  start_ahead [N];
-  logic [17:0]  end_ahead [N];
+  // Advance step: comparisons and differences, all from registers. The
+  // differences are formed for every source in parallel, and the select
+  // then only picks one of them as the run length.
+  logic [15:0]  start_ahead [N];
+  logic [15:0]  end_ahead [N];
   logic [15:0]  length_ahead;
   logic [N-1:0] start_reached;
   logic [N-1:0] end_reached;
@@ -266,13 +269,14 @@ module rie_merge #(
     end_le_start = '0;
     length_ahead = line_length[15:0] - position[15:0];
     for (int j = 0; j < N; j++) begin
-      start_ahead[j] = {1'b0, src_start[j]} - {1'b0, position};
-      end_ahead[j] = {1'b0, src_end[j]} - {1'b0, position};
-      start_reached[j] = start_ahead[j][17] || start_ahead[j][16:0] == 17'd0;
-      end_reached[j] = end_ahead[j][17] || end_ahead[j][16:0] == 17'd0;
+      start_ahead[j] = src_start[j][15:0] - position[15:0];
+      end_ahead[j] = src_end[j][15:0] - position[15:0];
+      start_reached[j] = src_start[j] <= position;
+      end_reached[j] = src_end[j] <= position;
       length_by_start[j] = line_length <= src_start[j];
       length_by_end[j] = line_length <= src_end[j];
-      // Only a higher-priority start can cut a run, so only i < j is needed
+      // A run end is only compared with the starts above it, since a start
+      // below the covering source cannot end a step
       for (int i = 0; i < j; i++) begin
         start_le_start[i][j] = src_start[i] <= src_start[j];
         end_le_start[j][i] = src_end[j] <= src_start[i];
@@ -346,7 +350,7 @@ module rie_merge #(
     step_level = 2'd0;
     for (int j = 0; j < N; j++) begin
       boundary = boundary | (best_start[j] ? src_start[j] : 17'd0) | (best_end[j] ? src_end[j] : 17'd0);
-      run_span = run_span | (best_start[j] ? start_ahead[j][15:0] : 16'd0) | (best_end[j] ? end_ahead[j][15:0] : 16'd0);
+      run_span = run_span | (best_start[j] ? start_ahead[j] : 16'd0) | (best_end[j] ? end_ahead[j] : 16'd0);
       step_level = step_level | (select[j] ? src_level[j] : 2'd0);
     end
   end
@@ -412,8 +416,12 @@ module rie_merge #(
             line_number <= 12'd0;
             line_length <= {1'b0, length_m1} + 17'd1;
             merge_lines <= 24'd0;
-            pass_state <= PASS_LINE_START;
+            pass_state <= PASS_SETUP;
           end
+        end
+        // The sources take the start one cycle later
+        PASS_SETUP: begin
+          pass_state <= PASS_LINE_START;
         end
         PASS_LINE_START: begin
           pass_state <= PASS_RUN;

@@ -21,7 +21,7 @@ module rie_merge_source #(
   input  logic        pass_start,
   input  logic        pass_enable,
   input  logic [11:0] lines_m1,
-  input  logic [16:0] line_length,
+  input  logic [15:0] length_m1,
   input  logic [11:0] line_number,
   input  logic        line_start,
   input  logic        line_close,
@@ -50,6 +50,21 @@ module rie_merge_source #(
   localparam logic [4:0] BEAT_ADDRESS = 5'(3 + 3 * SOURCE);
   localparam logic [4:0] BEAT_STRIDE = 5'(4 + 3 * SOURCE);
   localparam logic [4:0] BEAT_PLACE = 5'(5 + 3 * SOURCE);
+
+  // Start and abort are registered here, so that each source drives its own
+  // clear fan-out. A source left out of the pass is simply cleared.
+  logic pass_begin;
+  logic abort;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_begin <= 1'b0;
+      abort <= 1'b0;
+    end else begin
+      pass_begin <= pass_start && pass_enable;
+      abort <= job_abort || (pass_start && !pass_enable);
+    end
+  end
 
   // Descriptor, addresses and strides in 8-byte words
   logic        gclk_address;
@@ -237,11 +252,11 @@ module rie_merge_source #(
       remaining <= 16'd0;
       entry_select <= 2'd0;
       line_words <= 20'd0;
-    end else if (job_abort) begin
+    end else if (abort) begin
       req_state <= REQ_IDLE;
-    end else if (pass_start) begin
+    end else if (pass_begin) begin
       req_state <= REQ_IDLE;
-      if (pass_enable && first_line <= {4'd0, lines_m1}) begin
+      if (first_line <= {4'd0, lines_m1}) begin
         req_state <= REQ_SCALE;
       end
       req_line <= first_line[11:0];
@@ -339,7 +354,7 @@ module rie_merge_source #(
       filled <= 4'd0;
       write_ptr <= '0;
       read_ptr <= '0;
-    end else if (job_abort || pass_start) begin
+    end else if (abort || pass_begin) begin
       reserved <= 4'd0;
       outstanding <= 4'd0;
       filled <= 4'd0;
@@ -378,7 +393,7 @@ module rie_merge_source #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-    end else if (job_abort || pass_start) begin
+    end else if (abort || pass_begin) begin
       head_valid <= 1'b0;
     end else if (head_load) begin
       head_valid <= 1'b1;
@@ -417,7 +432,7 @@ module rie_merge_source #(
       desc_write <= 1'b0;
       desc_read <= 1'b0;
       desc_count <= 2'd0;
-    end else if (job_abort || pass_start) begin
+    end else if (abort || pass_begin) begin
       desc_write <= 1'b0;
       desc_read <= 1'b0;
       desc_count <= 2'd0;
@@ -445,6 +460,7 @@ module rie_merge_source #(
   logic [3:0]  taken;
   logic [19:0] consumed;
   logic [16:0] position;
+  logic [16:0] line_length;
 
   logic [16:0] line_delta;
   logic        covered;
@@ -571,16 +587,18 @@ module rie_merge_source #(
       taken <= 4'd0;
       consumed <= 20'd0;
       position <= 17'd0;
+      line_length <= 17'd0;
       code_valid <= 1'b0;
-    end else if (job_abort) begin
+    end else if (abort) begin
       exp_state <= EXP_IDLE;
       pass_on <= 1'b0;
       taken <= 4'd0;
       consumed <= 20'd0;
       code_valid <= 1'b0;
-    end else if (pass_start) begin
+    end else if (pass_begin) begin
       exp_state <= EXP_IDLE;
-      pass_on <= pass_enable;
+      pass_on <= 1'b1;
+      line_length <= {1'b0, length_m1} + 17'd1;
       taken <= 4'd0;
       consumed <= 20'd0;
       code_valid <= 1'b0;
@@ -590,7 +608,7 @@ module rie_merge_source #(
         lane <= line_lane;
         position <= {1'b0, offset};
       end
-      // A source hidden up to the line end still holds codes, and they go
+      // A source hidden up to the line end may still hold codes, which are dropped
       if (exp_state == EXP_RUN && (at_end || line_close)) begin
         exp_state <= EXP_FLUSH;
         code_valid <= 1'b0;
@@ -611,20 +629,24 @@ module rie_merge_source #(
       if (code_emit) begin
         position <= emit_end;
       end
-      if (code_emit && code_literal) begin
-        code_starts <= starts_rest;
-      end
       if (code_done) begin
         code_valid <= 1'b0;
       end
       if (take_code) begin
         code_valid <= 1'b1;
-        code_literal <= picked[10];
-        code_level <= picked[15:14];
-        code_length <= picked[9:0];
-        code_pixels <= picked_pixels;
-        code_starts <= picked_starts;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_code) begin
+      code_literal <= picked[10];
+      code_level <= picked[15:14];
+      code_length <= picked[9:0];
+      code_pixels <= picked_pixels;
+      code_starts <= picked_starts;
+    end else if (code_emit && code_literal) begin
+      code_starts <= starts_rest;
     end
   end
 
@@ -645,7 +667,7 @@ module rie_merge_source #(
       queue_write <= 1'b0;
       queue_read <= 1'b0;
       queue_count <= 2'd0;
-    end else if (job_abort || pass_start || line_start) begin
+    end else if (abort || pass_begin || line_start) begin
       queue_write <= 1'b0;
       queue_read <= 1'b0;
       queue_count <= 2'd0;
@@ -660,41 +682,59 @@ module rie_merge_source #(
     end
   end
 
-  // Current run seen by the advance step
+  // Current run seen by the advance step. Start and end sit in gated banks,
+  // so that the late pop reaches only their clock enables.
+  logic gclk_start;
+  logic gclk_end;
+
+  rie_clock_gate u_gate_start (
+    .clk     (clk),
+    .enable  (line_start || run_pop),
+    .scan_en (scan_en),
+    .gclk    (gclk_start)
+  );
+
+  rie_clock_gate u_gate_end (
+    .clk     (clk),
+    .enable  (queue_take && !line_start),
+    .scan_en (scan_en),
+    .gclk    (gclk_end)
+  );
+
+  always_ff @(posedge gclk_start) begin
+    run_start <= line_start ? {1'b0, offset} : run_end;
+  end
+
+  always_ff @(posedge gclk_end) begin
+    run_end <= queue_head[18:2];
+    run_level <= queue_head[1:0];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_active <= 1'b0;
       run_known <= 1'b0;
-      run_start <= 17'd0;
-      run_end <= 17'd0;
-      run_level <= 2'd0;
-    end else if (job_abort || pass_start) begin
+    end else if (abort || pass_begin) begin
       run_active <= 1'b0;
       run_known <= 1'b0;
     end else if (line_start) begin
       run_active <= covered;
       run_known <= 1'b0;
-      run_start <= {1'b0, offset};
     end else begin
       if (run_pop) begin
-        run_start <= run_end;
         run_known <= 1'b0;
       end
       if (queue_take) begin
+        run_known <= !queue_head[19];
         if (queue_head[19]) begin
           run_active <= 1'b0;
-          run_known <= 1'b0;
-        end else begin
-          run_known <= 1'b1;
-          run_end <= queue_head[18:2];
-          run_level <= queue_head[1:0];
         end
       end
     end
   end
 
 `ifndef SYNTHESIS
-  // Checked on the clock edge, so that Verilator sees the values before it
+  // Immediate checks on the clock edge, so that they see the values before it
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk) begin
     if (rst_n && beat_valid && req_state != REQ_IDLE) begin

@@ -34,6 +34,10 @@ module rie_tb;
   localparam int STALL_NONE   = 0;
   localparam int STALL_RANDOM = 1;
   localparam int STALL_LONG   = 2;
+  localparam int STALL_AFTER_VALID = 3;
+
+  // WREADY stays low this many fabric cycles after a core reset is released
+  localparam int W_HOLD_AFTER_RESET = 200;
 
   // Clocks
   real  period_ns = 8.474;
@@ -341,6 +345,7 @@ module rie_tb;
   int  stall_mode = STALL_RANDOM;
   int  wready_mode = STALL_RANDOM;
   bit  write_at_response = 1'b0;
+  bit  w_hold_at_reset = 1'b0;
   bit  stray_check = 1'b1;
   bit  figure_on = 1'b0;
   bit  error_range_on = 1'b0;
@@ -368,6 +373,10 @@ module rie_tb;
       wready_mode = STALL_LONG;
     if (test_name == "multipass")
       write_at_response = 1'b1;
+    if (test_name == "narrow" || test_name == "packbits" || test_name == "random")
+      wready_mode = STALL_AFTER_VALID;
+    if (test_name == "reset_core")
+      w_hold_at_reset = 1'b1;
 
     // Beat numbers in meta.hex count from 0, stream entries from 1
     restart_beat = meta[1] + 1;
@@ -414,7 +423,7 @@ module rie_tb;
     if (mode == STALL_NONE)
       return 1'b1;
     value = next_random(stall.state);
-    if (mode == STALL_RANDOM)
+    if (mode == STALL_RANDOM || mode == STALL_AFTER_VALID)
       return value[2:0] < 3'd6;
     if (stall.left == 0) begin
       stall.level = !stall.level;
@@ -451,7 +460,14 @@ module rie_tb;
   int     axi_w_beats;
   int     axi_ar_bursts;
   int     axi_open;
+  int     axi_owed;
   int     axi_reset_cycles;
+  bit     reset_armed = 1'b0;
+  bit     w_hold = 1'b0;
+  longint w_hold_end = -1;
+  int     reset_owed_beats = 0;
+  int     reset_filler_beats = 0;
+  int     reset_data_beats = 0;
   int     last_band_beat = -1;
   real    last_band_ns = 0.0;
   real    last_sheet_ns = 0.0;
@@ -468,6 +484,7 @@ module rie_tb;
   initial begin : band_driver
     bit pending_reset;
     bit release_pending;
+    bit reset_now;
 
     load_cases();
     if (errors == 0) begin
@@ -513,33 +530,54 @@ module rie_tb;
         s_band_tuser = beat_user(index);
         s_band_tvalid = 1'b1;
 
-        do @(posedge clk_core); while (!s_band_tready);
-        band_accepted++;
-        last_activity = core_cycle;
-        last_band_ns = $realtime;
-        last_band_beat = index - 1;
-        note_band_beat(index);
-        band_next = index + 1;
+        do @(posedge clk_core); while (!s_band_tready && !reset_due());
+        reset_now = 1'b0;
+        if (s_band_tready) begin
+          band_accepted++;
+          last_activity = core_cycle;
+          last_band_ns = $realtime;
+          last_band_beat = index - 1;
+          note_band_beat(index);
+          band_next = index + 1;
 
-        if (pending_reset && index == reset_beat) begin
+          // With the W hold, the core reset waits until a W beat is stuck at
+          // the pins and more are owed
+          if (pending_reset && index == reset_beat) begin
+            if (reset_kind == 1 && w_hold_at_reset) begin
+              reset_armed = 1'b1;
+              w_hold = 1'b1;
+            end else begin
+              reset_now = 1'b1;
+            end
+          end
+        end
+        if (reset_due())
+          reset_now = 1'b1;
+
+        if (reset_now) begin
           pending_reset = 1'b0;
+          reset_armed = 1'b0;
           resets_applied++;
           #(HOLD_NS);
           s_band_tvalid = 1'b0;
           if (reset_kind == 1) begin
             rst_core_n = 1'b0;
             core_reset_window = 1'b1;
+            reset_owed_beats = axi_owed;
             band_next = restart_beat;
           end else begin
             rst_fabric_n = 1'b0;
           end
-          $display("BENCH %0s reset asserted after beat %0d for %0d core cycles",
-                   reset_kind == 1 ? "core" : "fabric", index - 1, reset_length);
+          $display("BENCH %0s reset asserted after beat %0d for %0d core cycles, %0d W beats owed on %0d bursts",
+                   reset_kind == 1 ? "core" : "fabric", last_band_beat, reset_length, axi_owed,
+                   axi_open);
           repeat (reset_length) @(posedge clk_core);
           #(HOLD_NS);
           rst_core_n = 1'b1;
           rst_fabric_n = 1'b1;
           release_pending = 1'b1;
+          if (w_hold)
+            w_hold_end = fabric_cycle + longint'(W_HOLD_AFTER_RESET);
         end
       end
       if (!release_pending)
@@ -548,6 +586,11 @@ module rie_tb;
       band_done = 1'b1;
     end
   end
+
+  // Owed beats and a beat waiting at the pins
+  function automatic bit reset_due();
+    return reset_armed && axi_owed >= 2 && m_axi_wvalid;
+  endfunction
 
   // Row-data windows of the rotation jobs
   function automatic void note_band_beat(int index);
@@ -571,8 +614,11 @@ module rie_tb;
       if (m_sheet_tvalid)
         fail($sformatf("core reset: m_sheet_tvalid high before s_band_tready rose (rst_core_n %b)",
                        rst_core_n));
-      if (rst_core_n && s_band_tready)
+      if (rst_core_n && s_band_tready) begin
         core_reset_window = 1'b0;
+        if (w_hold_at_reset)
+          check_core_recovery();
+      end
     end
   end
 
@@ -677,6 +723,10 @@ module rie_tb;
   int  wready_low_cycles = 0;
   int  wready_low_run = 0;
   int  wready_low_longest = 0;
+  int  aw_accepted = 0;
+  int  b_answered = 0;
+  int  status_ordered = 0;
+  bit  aw_waiting = 1'b0;
 
   logic awready_q = 1'b0;
   logic wready_q = 1'b0;
@@ -736,6 +786,9 @@ module rie_tb;
     b_queue.delete();
     r_queue.delete();
     burst_beat = 0;
+    aw_accepted = 0;
+    b_answered = 0;
+    aw_waiting = 1'b0;
     awready_q <= #(HOLD_NS) 1'b0;
     wready_q <= #(HOLD_NS) 1'b0;
     arready_q <= #(HOLD_NS) 1'b0;
@@ -758,9 +811,24 @@ module rie_tb;
         wready_low_run = 0;
       end
 
+      if (w_hold && w_hold_end >= 0 && fabric_cycle >= w_hold_end)
+        w_hold = 1'b0;
+
+      // A status record reports the responses of its job, so its address
+      // comes only after every earlier write has been answered
+      if (m_axi_awvalid && !aw_waiting && status_address.exists(m_axi_awaddr)) begin
+        if (aw_accepted != b_answered)
+          fail($sformatf("status: record at %08h presented with %0d write responses outstanding",
+                         m_axi_awaddr, aw_accepted - b_answered));
+        else
+          status_ordered++;
+      end
+      aw_waiting = m_axi_awvalid && !m_axi_awready;
+
       // Write response, applied to memory here in the multipass run
       if (m_axi_bvalid && m_axi_bready) begin
         automatic response_t done = b_queue.pop_front();
+        b_answered++;
         fabric_transfers++;
         if (write_at_response)
           for (int i = 0; i < done.beats; i++)
@@ -769,6 +837,7 @@ module rie_tb;
 
       if (m_axi_awvalid && m_axi_awready) begin
         aw_queue.push_back('{addr: m_axi_awaddr, len: m_axi_awlen, id: m_axi_awid});
+        aw_accepted++;
         fabric_transfers++;
         last_write_ns = $realtime;
         last_write_addr = m_axi_awaddr;
@@ -778,6 +847,12 @@ module rie_tb;
       if (m_axi_wvalid && m_axi_wready) begin
         w_queue.push_back('{data: m_axi_wdata, strb: m_axi_wstrb});
         fabric_transfers++;
+        if (core_reset_window) begin
+          if (m_axi_wstrb == 8'd0)
+            reset_filler_beats++;
+          else
+            reset_data_beats++;
+        end
       end
 
       // Reads see memory as it is when the address is taken
@@ -867,7 +942,11 @@ module rie_tb;
         rvalid_q <= #(HOLD_NS) rvalid_next;
         r_q <= #(HOLD_NS) r_next;
         awready_q <= #(HOLD_NS) aw_queue.size() < 4 && stall_draw(aw_stall, stall_mode);
-        wready_q <= #(HOLD_NS) w_queue.size() < 8 && stall_draw(w_stall, wready_mode);
+        // In the after-valid pattern WREADY only answers a WVALID seen at
+        // this edge, as a slave that waits for the data would
+        wready_q <= #(HOLD_NS) w_queue.size() < 8 && !w_hold &&
+                    (wready_mode != STALL_AFTER_VALID || m_axi_wvalid) &&
+                    stall_draw(w_stall, wready_mode);
         arready_q <= #(HOLD_NS) r_queue.size() < 16 && stall_draw(ar_stall, stall_mode);
       end
     end
@@ -876,6 +955,20 @@ module rie_tb;
                 r_queue.size() == 0 && !m_axi_awvalid && !m_axi_wvalid && !m_axi_arvalid &&
                 axi_open == 0;
   end
+
+  // Core reset recovery, judged when s_band_tready rises again. WREADY was
+  // low from before the reset, so only the beat at the pins can carry data
+  // and every other owed beat must come with WSTRB 0.
+  function automatic void check_core_recovery();
+    if (reset_owed_beats < 2)
+      fail($sformatf("core reset: only %0d W beats owed when the reset was asserted", reset_owed_beats));
+    if (axi_open != 0 || b_queue.size() != 0 || r_queue.size() != 0)
+      fail($sformatf("core reset: s_band_tready rose with %0d write bursts open, %0d write and %0d read responses owed",
+                     axi_open, b_queue.size(), r_queue.size()));
+    if (reset_data_beats > 1)
+      fail($sformatf("core reset: %0d W beats with strobes set after the reset, at most the beat at the pins may carry data",
+                     reset_data_beats));
+  endfunction
 
   // AXI4 protocol checks
   rie_tb_axi_monitor u_axi_monitor (
@@ -908,6 +1001,7 @@ module rie_tb;
     .w_beats      (axi_w_beats),
     .ar_bursts    (axi_ar_bursts),
     .open_bursts  (axi_open),
+    .owed_beats   (axi_owed),
     .reset_cycles (axi_reset_cycles)
   );
 
@@ -1017,13 +1111,15 @@ module rie_tb;
              dram_count, status_records, mismatches, unwritten);
     $display("CHECK writes: %0d applied, %0d refused in the error range, %0d outside dram.hex (stray check %0s)",
              writes_applied, writes_refused, stray_writes, stray_check ? "on" : "off");
-    $display("CHECK status: %0d records written, %0d expected", status_written, meta[3]);
+    $display("CHECK status: %0d records written, %0d expected, %0d presented with no write response outstanding",
+             status_written, meta[3], status_ordered);
     $display("CHECK axi: %0d AW bursts, %0d W beats, %0d AR bursts, %0d R beats, %0d protocol errors",
              axi_aw_bursts, axi_w_beats, axi_ar_bursts, read_beats, axi_errors);
     $display("CHECK stalls: WREADY low on %0d of %0d fabric cycles, longest stretch %0d cycles",
              wready_low_cycles, fabric_cycles_run, wready_low_longest);
     if (reset_kind == 1)
-      $display("CHECK reset: %0d core cycles checked for tready and tvalid low", core_reset_checks);
+      $display("CHECK reset: %0d core cycles checked for tready and tvalid low, %0d W beats owed at the reset, %0d sent with WSTRB 0 and %0d with data",
+               core_reset_checks, reset_owed_beats, reset_filler_beats, reset_data_beats);
     if (reset_kind == 2)
       $display("CHECK reset: %0d fabric cycles checked for AXI4 valid and ready low", axi_reset_cycles);
     if (figure_on)

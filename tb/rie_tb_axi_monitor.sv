@@ -37,6 +37,7 @@ module rie_tb_axi_monitor (
   output int          w_beats,
   output int          ar_bursts,
   output int          open_bursts,
+  output int          owed_beats,
   output int          reset_cycles
 );
 
@@ -67,6 +68,7 @@ module rie_tb_axi_monitor (
     w_beats = 0;
     ar_bursts = 0;
     open_bursts = 0;
+    owed_beats = 0;
     reset_cycles = 0;
     w_beat = 0;
     grace = 0;
@@ -187,6 +189,9 @@ module rie_tb_axi_monitor (
     end
 
     open_bursts = aw_seen.size();
+    owed_beats = -w_beat;
+    foreach (aw_seen[i])
+      owed_beats += int'(aw_seen[i].len) + 1;
   end
 
 endmodule
