@@ -318,6 +318,12 @@ unit                      function
 ``rie_sheet_out``         packets to 64-bit beats and the sheet output
 ========================  ============================================
 
+``MERGE_SOURCES`` is a parameter of ``rie_top`` and is built as 3. The plan
+allowed 3 to 6 and asked for the value that comes nearest 32,000 placed cells.
+The first synthesis at 4 sources gave 170,871 cells before buffer removal
+(about 103,000 instances once placed), far above that estimate, so the smallest
+value was taken (runs r01 and r02 in the run table).
+
 The unit interfaces are in the section "Unit interfaces" below.
 
 Column update pipeline
@@ -712,18 +718,19 @@ AXI4 FIFOs
 FIFO   width  depth  direction         reason for the depth
 =====  =====  =====  ================  ========================================
 AW     40     4      core to fabric    one address for every burst of W
-W      72     16     core to fabric    four bursts of four beats
+W      72     8      core to fabric    two bursts of four beats
 AR     44     4      core to fabric    one address for every burst of R
 B      2      4      fabric to core    smallest depth of ``rie_async_fifo``
-R      71     16     fabric to core    four bursts of four beats
+R      71     8      fabric to core    two bursts of four beats
 =====  =====  =====  ================  ========================================
 
 A pointer crosses in two synchronizer flops and one more register (the empty
 compare on the read side, the full flag on the write side), so each way takes
 three edges of the receiving clock after the pointer register. The round trip
-is about seven core cycles (estimate), so a FIFO of 16 entries streams at one
-beat a cycle with twice that in hand. Four bursts of four beats fill the W
-FIFO, and the fabric side in turn lets at most four bursts run ahead with
+is about seven core cycles (estimate), so a FIFO of 8 entries streams at one
+beat a cycle. The drain holds its own ten-beat W queue in front of the W FIFO,
+and every merge source reserves room for its whole burst, so neither FIFO
+needs more. The fabric side in turn lets at most four bursts run ahead with
 their addresses issued and their beats not all loaded. AW and AR hold four
 addresses to match. BREADY and RREADY are
 registers, so each response FIFO keeps two entries free (the beat in the pin
@@ -898,8 +905,9 @@ function`` runs it on the RTL. Each run is selected with ``+test=NAME``.
        the rotation jobs, besides every word and beat.
    * - ``narrow``
      - Tiles of 1, 3, 8, 16, 21, 32 and 37 columns (one to five groups), in
-       both codings and in one to three bands, and two merge passes of four
-       sources.
+       both codings and in one to three bands, and three merge passes of three
+       sources. The slave raises ``m_axi_wready`` only after it has seen
+       ``m_axi_wvalid``.
      - Accumulator and tail forwarding, every code and word number against the
        model, literals whose pixels 2 to 6 are all 0.
    * - ``wstall``
@@ -908,17 +916,20 @@ function`` runs it on the RTL. Each run is selected with ``+test=NAME``.
      - That the write buffer and the store stall without loss, and that the
        run ends.
    * - ``multipass``
-     - Five pages merged in two passes through a DRAM intermediate. The DRAM
+     - Five pages merged in two passes through a DRAM intermediate (the three
+       lowest-priority pages, then pages 1 and 2 with the intermediate). The DRAM
        model applies a write only at its response, 8 to 55 fabric cycles after
        its last beat, and answers reads at once.
      - Job order (a pass reads only answered writes) and the priority of an
        intermediate as the highest-numbered source.
    * - ``reset_core``
-     - A core reset of 40 core cycles a quarter into a 512 x 96 band, then a
+     - A core reset of 40 core cycles a quarter into a 512 x 96 band, taken
+       while the slave holds ``m_axi_wready`` low with beats owed, then a
        PackBits page and a merge. The DRAM model takes W ahead of AW.
      - ``s_band_tready`` and ``m_sheet_tvalid`` low until the block is ready,
-       owed bursts completed, a beat taken in the first cycle after the
-       release, and exact results of the later jobs.
+       owed bursts completed with the owed beats at ``WSTRB`` zero, every
+       response collected before new work, a beat taken in the first cycle
+       after the release, and exact results of the later jobs.
    * - ``reset_fabric``
      - A fabric reset of 40 core cycles at the same point, with the slave
        model reset alongside.
@@ -945,7 +956,8 @@ function`` runs it on the RTL. Each run is selected with ``+test=NAME``.
    * - ``random``
      - Five rounds of two to six small pages (1 to 120 columns, one to three
        bands, either coding, some bands cut short, stray packets), each round
-       merged, through an intermediate when there are more than four pages.
+       merged through as many intermediates as three sources need. The slave
+       raises ``m_axi_wready`` only after ``m_axi_wvalid``.
      - Everything above on mixed small jobs.
 
 Every run compares each DRAM word that the model writes (segments,
@@ -954,7 +966,9 @@ directories, status records and intermediates) and each sheet beat with its
 the two reset runs. The sheet payload must stay stable while
 ``m_sheet_tready`` is low, the number of status records must match, and an
 AXI4 monitor checks burst size, type, length, alignment, 4 KB boundaries,
-AWID, payload stability and that no W beat comes ahead of its AWVALID. Bits
+AWID, payload stability and that no W beat comes ahead of its AWVALID. A
+status record must not be written while an earlier write still waits for its
+response. Bits
 26:24 of every rotation status record are masked in the comparison and must
 lie between 1 and 4 (0 is accepted in a record with the failed bit set). The
 slave and the sheet sink are ready on a random six cycles in eight (except in

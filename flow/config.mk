@@ -38,7 +38,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8474
 
 # Floorplan
 # The core is 2000.16 um wide (4167 sites of 0.48 um) as planned, and 2695.14 um tall (713 rows of
-# 3.78 um) to hold the synthesized logic: about 2.0 mm2 of cells once scan flops and tie cells are in,
+# 3.78 um) to hold the synthesized logic: 1.83 mm2 of cells once scan flops and tie cells are in,
 # against 1.77 mm2 of free rows in the planned 1,540 um. The channel heights are derived in plan.tcl.
 # The margins of 20.16 um (42 sites) and 22.68 um (6 rows) keep the core on the site and track grids
 # and hold the power ring: 4.5 um offset, two 5 um rings 2 um apart.
@@ -52,12 +52,14 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 10 10
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
-# Scan replacement leaves the timing-driven mode of the IHP platform unstable
+# Scan insertion on IHP is known to work only with timing-driven global placement off
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
-export PLACE_DENSITY = 0.60
+# Global placement charges the lower region with every macro of the block, which puts it at 62% full
+export PLACE_DENSITY = 0.65

@@ -16,13 +16,14 @@ RIE_FILES ?= $(if $(wildcard $(RIE_ROOT)/design.json),$(addprefix $(RIE_ROOT)/,$
 RIE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RIE_ROOT)/flow/config.mk \
   WORK_HOME=$(RIE_BUILD) FLOW_VARIANT=$(RIE_VARIANT) NUM_CORES=8 RIE_FILES="$(RIE_FILES)"
 
-# Lines of one stage's section of flow/config.mk
-rie_section = awk '/^\# (Design|Synthesis|Floorplan|Placement)$$/ { section = $$2 } section == "$(1)"' $(RIE_ROOT)/flow/config.mk
+# Settings of one stage's section of flow/config.mk, comments left out
+rie_section = awk '/^\# (Design|Synthesis|Floorplan|Placement)$$/ { section = $$2; next } \
+  section == "$(1)" && !/^[[:space:]]*(\#|$$)/' $(RIE_ROOT)/flow/config.mk
 
 # Stage inputs
 RIE_SYNTH_INPUTS = $(RIE_FILES) $(RIE_ROOT)/constraints/rie_top.flow.sdc
 RIE_FLOORPLAN_INPUTS = $(addprefix $(RIE_ROOT)/flow/,plan.tcl make_tracks.tcl fastroute.tcl scan_replace.tcl \
-  pins.tcl macro_place.tcl tapcell.tcl pdn.tcl)
+  pins.tcl macro_place.tcl regions.tcl tapcell.tcl pdn.tcl)
 RIE_PLACE_INPUTS = $(addprefix $(RIE_ROOT)/flow/,scan_stitch.tcl global_place_post.tcl)
 RIE_GATE_INPUTS = $(RIE_ROOT)/flow/place_check.tcl $(RIE_ROOT)/constraints/rie_top.flow.sdc
 

@@ -1,12 +1,12 @@
 # Power grid of rie_top: Metal1 rails, TopMetal1 straps as the block's supply pins, Metal5 over the SRAMs
 #
 # Strap pitch. report_power at the typical corner on the placed and buffered netlist, with 10% activity
-# on every net and the clocks at their periods, gives 193 mW: 122 mW in the flops, 22 mW in the gates,
-# 39 mW in the SRAMs and 11 mW on the still ideal clock nets. With 30 mW more for the clock tree, that
-# is about 150 mA for the cells over 4.1 mm2 of rows, or 0.14 uA for each um of a Metal1 rail, which
+# on every net and the clocks at their periods, gives 180 mW: 111 mW in the flops, 20 mW in the gates,
+# 39 mW in the SRAMs and 10 mW on the still ideal clock nets. With 30 mW more for the clock tree, that
+# is about 143 mA for the cells over 4.1 mm2 of rows, or 0.13 uA for each um of a Metal1 rail, which
 # carries one 3.78 um row. A rail of 0.44 um at 0.135 ohm/sq (0.31 ohm/um) fed from straps of its net
-# P apart drops 0.14e-6 * 0.31 * P^2 / 8: 0.07 mV at P = 113.4 um, and 0.7 mV where the current
-# density is ten times the mean. The via stack to TopMetal1 carries 16 uA a crossing and adds less. The
+# P apart drops 0.13e-6 * 0.31 * P^2 / 8: 0.06 mV at P = 113.4 um, and 0.6 mV where the current
+# density is ten times the mean. The via stack to TopMetal1 carries 15 uA a crossing and adds less. The
 # straps are fed along their length by the chip grid above, so the drop stays far below 2% of 1.2 V
 # and the pitch is set by routing: two 2.2 um straps every 113.4 um take 4% of TopMetal1.
 # Over an SRAM, Metal5 straps of each net every 20 um cross its Metal4 supply pins; at about 4 mW a

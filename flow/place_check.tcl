@@ -1,5 +1,4 @@
-# Gate after global placement: constraints, endpoints, supply pins and macros, then the placement figures.
-# Runs under ORFS (make run) for the stage environment; the verdict goes to place_check.ok or .fail.
+# Gate on the globally placed database, run under ORFS (make run) for the stage environment
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -58,7 +57,7 @@ proc unit_of {pin} {
 
 proc report_slack {channel title} {
   puts $channel $title
-  foreach clock {clk_core clk_fabric asynchronous {path delay}} {
+  foreach clock {clk_core clk_fabric asynchronous} {
     set paths [find_timing_paths -path_group $clock -corner slow -sort_by_slack -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max 0.0]
     set tns 0.0
@@ -139,7 +138,7 @@ foreach first $macros {
 if {[catch {detailed_placement} message]} { fail "detailed_placement: $message" }
 if {[catch {check_placement -verbose} message]} { fail "check_placement: $message" }
 
-# Verdict
+# Verdict, as a file because make run pipes the session through tee
 if {[llength $failures]} {
   set channel [open $report_dir/place_check.fail w]
   puts $channel [join $failures \n]

@@ -3,17 +3,17 @@
 namespace eval plan {
   # Channel heights between the macro rows (um); the staging channel takes what is left of the core.
   #
-  # Cell area by region, from a hierarchical synthesis of the RTL scaled by 1.29 for scan flops and
-  # tie cells, with rows filled to 50%:
-  #   staging channel and the spines beside S0-S3: staging 526,000 um2, drain 101,000, AXI master
-  #     195,000, so 1.06 mm2 of cells and 2.11 mm2 of rows. The two spines give 0.16 mm2, which
-  #     leaves 0.98 mm2 of channel over the 2000 um width: 983 um, whatever the core height leaves.
-  #   middle band and the T0/T1 spine: merge 444,000, compactor 94,000, decoder 52,000, PackBits
-  #     28,500, configuration 25,700, sheet output 13,600, band input 9,100, so 0.86 mm2 of cells
-  #     and 1.71 mm2 of rows. The spine gives 0.08 mm2: 816.48 um (216 rows).
+  # Cell area by region, from a hierarchical synthesis of the RTL scaled by 1.31 to the placed area
+  # (scan flops and tie cells), against the rows left after the macros and their halos:
+  #   staging channel and the spines beside S0-S3: staging 527,000 um2, drain 101,000, AXI4 master
+  #     122,000, so 0.98 mm2 of cells. The channel of 983 um gives 1.93 mm2 of rows and the two
+  #     spines 0.16 mm2, so the rows are 47% full.
+  #   middle band and the T0/T1 spine: merge 348,000, compactor 94,000, decoder 52,000, PackBits
+  #     28,000, configuration 26,000, band input 14,000, sheet output 14,000, so 0.76 mm2 of cells.
+  #     816.48 um (216 rows) gives 1.59 mm2 and the spine 0.08 mm2, so 45% full.
   #   lane channel and the A0-A3 spines: lanes 67,000, so 0.09 mm2 of cells, which the two spines
-  #     (0.16 mm2) nearly hold. The channel is sized for the pins of A0 and A2 that run to the spine
-  #     side by side, about 240 nets on Metal3 and Metal5: 102.06 um (27 rows).
+  #     (0.16 mm2) nearly hold alone. The channel is sized for the pins of A0 and A2 that run side
+  #     by side to the spine, about 240 nets on Metal3 and Metal5: 102.06 um (27 rows).
   variable lane_channel 102.06
   variable middle_band 816.48
   variable halo 10.0
@@ -151,5 +151,24 @@ namespace eval plan {
       if {$iterm eq "NULL"} { return "" }
     }
     return ""
+  }
+}
+
+namespace eval plan {
+  # Units held below the staging row during global placement; the staging logic, the drain and the
+  # AXI4 master stay out of that region and so fill the staging channel and the north spine
+  variable regions {
+    lower {u_merge u_compactor u_decoder u_packbits u_sheet_out u_band_in u_config u_lanes u_core_reset}
+  }
+
+  # Box of a region (um). Global placement judges a region by its bounding box, and charges it with
+  # every macro of the block, so one box serves.
+  proc region_boxes {name} {
+    variable halo
+    lassign [core] x0 y0 x1 y1
+    switch $name {
+      lower { return [list [list $x0 $y0 $x1 [expr {$y0 + [dict get [rows] staging] - $halo}]]] }
+    }
+    error "plan: unknown region $name"
   }
 }

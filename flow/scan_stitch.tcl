@@ -8,7 +8,7 @@ set chains 8
 set domains [dict create]
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
+  if {$clock eq "NULL" || [$inst findITerm SCD] eq "NULL"} continue
   dict incr domains [plan::clock_root $clock]
 }
 puts "scan registers by clock: $domains"

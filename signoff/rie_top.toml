@@ -2,9 +2,9 @@ include = "signoff/rie_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/rie_top/results/1_synth.v"
-odb = "build/rie_top/results/6_final.odb"
-gds = "build/rie_top/results/6_final.gds"
+synth = "build/rie_top/results/ihp-sg13g2/rie_top/main/1_2_yosys.v"
+odb = "build/rie_top/results/ihp-sg13g2/rie_top/main/6_final.odb"
+gds = "build/rie_top/results/ihp-sg13g2/rie_top/main/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

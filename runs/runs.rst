@@ -1,0 +1,53 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derate and the setup uncertainty of the specification.
+Area is standard-cell area without the ten macros (1,178,000 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 16 10 10 10 10 8 8 14
+
+   * - Run
+     - Source
+     - Stage reached
+     - WNS core (ns)
+     - WNS fabric (ns)
+     - TNS core (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01
+     - RTL before fad95b5, 4 sources
+     - global placement, core 2,000 x 1,540
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 2,016,635 (movable)
+   * - r02
+     - 2dcc9c9, 3 sources
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2,070,000 (synthesis, with ABC buffers)
+   * - r03
+     - dcb5ca8, 3 sources
+     - global placement with repair, core 2,000 x 2,695
+     - -2.840
+     - -1.097
+     - -4,212
+     - not run
+     - not run
+     - not run
+     - 1,826,718 before repair
+
+Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_.

@@ -1,0 +1,69 @@
+# Huacho-RIE
+
+Huacho-RIE is the raster rotation and imposition engine of a production-printer
+image controller. It takes compressed halftone bands (2-bit pixels, PackBits or
+run-length coded) from a 64-bit AXI4-Stream, turns every column of a band into
+run codes, stages them in four single-port SRAMs and writes them to DRAM through
+a 64-bit AXI4 master. Merge passes read up to three placed pages back, merge
+them into sheet lines and send the sheet PackBits-coded to the video interface.
+The block is one flat `rie_top` on IHP SG13G2 with ten SRAM macros, a 118 MHz
+core clock and a 150 MHz DRAM fabric clock.
+
+![rie_top after global placement](runs/images/placed.png)
+
+## Targets and results
+
+The design is **not signed off**. The table gives the requirements' targets and
+what the latest recorded runs measured; `runs/runs.rst` names each run.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Rotation throughput | 8 pixels a clock | 8.000000 (`FIGURE rotate_pixels_per_clock`) | bench `+test=workload`, RTL |
+| Testbench on RTL | all runs pass | 10 of 10 pass | `make function` |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `make function` |
+| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | not met at placement, see runs | r03 |
+| Fabric clock | 150 MHz (6.666 ns) | not met at placement, see runs | r03 |
+| Utilization | 56% of the area left by macros and halos | see runs | r03 |
+| Placed cells | about 32,000 (estimate) | about 91,000 instances after synthesis | r02 |
+| Static IR drop | 2% per rail | not run yet | |
+| Sign-off | SIGNOFF PASS | not run beyond `--only` and `--early` | |
+
+RTL is not frozen yet. Everything after synthesis comes from trial floorplans.
+
+## Tools
+
+The project needs, on the machine it runs on:
+
+- `signoff`, the project's sign-off command (`signoff help`). Only its verdict
+  SIGNOFF PASS signs the design off.
+- OpenROAD-flow-scripts (in `$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
+  Verilator 5, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
+
+## Test command
+
+CI runs `.ci/run`, which calls
+
+    make ci
+
+It runs the lock, design, testbench and mutation checks of `signoff` on RTL,
+checks that the committed test cases match the reference model, synthesizes and
+places the design through global placement with its gate checks, holds the
+placed database to the floorplan rules, and runs `signoff --early` on it.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of `rie_top`, one module a file |
+| `tb/` | self-checking testbench, ports only |
+| `model/` | reference model and the test case generator |
+| `tests/cases/` | test cases written by `model/gen_cases.py` |
+| `constraints/` | SDC for the functional and shift modes, and the flow's SDC |
+| `flow/` | ORFS configuration and the floorplan, pin, grid and scan hooks |
+| `scripts/` | the floorplan check |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, design review, integration notes, memory map |
+| `runs/` | run table and run records |
+
+`build/` holds every generated file and is not committed. Point it at a cache
+folder if you like (`ln -s /var/cache/huacho-rie/build build`).
