@@ -2,10 +2,11 @@
 
 SHELL := /bin/bash
 CONFIG := signoff/rie_top.toml
+PYTHON_EXE ?= python3
 
 include flow/flow.mk
 
-.PHONY: ci function cases cases-check early signoff
+.PHONY: ci function cases cases-check early signoff picture
 
 # What CI runs on every landing
 ci: function cases-check place check-floorplan check-floorplan-selftest early
@@ -28,3 +29,8 @@ early: place
 # The whole sign-off run
 signoff:
 	signoff run $(CONFIG)
+
+# Layout picture of the placed database, committed with each run record
+picture: place
+	RIE_DB=build/rie_top/placed.odb RIE_DUMP=build/rie_top/placed.boxes openroad -no_init -exit scripts/layout_dump.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/rie_top/placed.boxes runs/images/placed.png 700 > runs/images/placed.legend
