@@ -4,6 +4,7 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 RIE_ROOT := $(abspath $(FLOW_DIR)/..)
 
+export RIE_FLOW_DIR = $(FLOW_DIR)
 export DESIGN_NAME = rie_top
 export DESIGN_NICKNAME = rie_top
 export PLATFORM = ihp-sg13g2

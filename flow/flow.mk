@@ -25,7 +25,7 @@ RIE_SYNTH_INPUTS = $(RIE_FILES) $(RIE_ROOT)/constraints/rie_top.flow.sdc
 RIE_FLOORPLAN_INPUTS = $(addprefix $(RIE_ROOT)/flow/,plan.tcl make_tracks.tcl fastroute.tcl scan_replace.tcl \
   pins.tcl macro_place.tcl regions.tcl tapcell.tcl pdn.tcl)
 RIE_PLACE_INPUTS = $(addprefix $(RIE_ROOT)/flow/,scan_stitch.tcl global_place_post.tcl)
-RIE_GATE_INPUTS = $(RIE_ROOT)/flow/place_check.tcl $(RIE_ROOT)/constraints/rie_top.flow.sdc
+RIE_GATE_INPUTS = $(RIE_ROOT)/flow/place_check.tcl $(RIE_ROOT)/flow/slack_report.tcl $(RIE_ROOT)/constraints/rie_top.flow.sdc
 
 # A stage runs again when the content of its inputs changes, not their dates: the stamp is rewritten
 # only when the hash differs, and ORFS steps are called through their do- targets, which never look
@@ -38,7 +38,7 @@ define rie_stamp
 	  else mv $(RIE_STAMPS)/$(1).hash.new $(RIE_STAMPS)/$(1).hash; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-selftest rie-force
+.PHONY: synth floorplan place place-timing check-floorplan check-floorplan-selftest rie-force
 
 $(RIE_STAMPS)/synth.hash: rie-force
 	$(call rie_stamp,synth,$(RIE_SYNTH_INPUTS),echo "$(notdir $(RIE_FILES))"; \
@@ -112,3 +112,8 @@ check-floorplan-selftest: place
 	  echo "placed: rejected, see $(RIE_BUILD)/selftest/placed.log"; failed=$$((failed + 1)); \
 	fi; \
 	echo "check-floorplan-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Timing after the repairs that the resize and clock tree steps will make, to judge the RTL and
+# the floorplan at placement
+place-timing: place
+	$(RIE_ORFS) run RUN_SCRIPT=$(RIE_ROOT)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_9_place_timing

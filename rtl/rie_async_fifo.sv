@@ -120,7 +120,9 @@ module rie_async_fifo #(
 
   // Read pointer. The pop only steers the pointer registers and the empty
   // flag is compared from registers, so a late pop (from a ready pin on the
-  // fabric side) stays a couple of gates from its flops.
+  // fabric side) stays a couple of gates from its flops. A one-hot copy of the
+  // read index drives the data multiplexer, so no index decoder sits between
+  // the pointer flops and the wide read port.
   logic [AW:0] rd_bin_inc;
   logic [AW:0] rd_bin_next;
   logic [AW:0] rd_gray_next;
@@ -142,13 +144,28 @@ module rie_async_fifo #(
     end
   end
 
+  logic [DEPTH-1:0] rd_select;
+  logic [DEPTH-1:0] rd_select_next;
+
+  always_comb begin
+    if (rd_clear) begin
+      rd_select_next = DEPTH'(1);
+    end else if (rd_pop) begin
+      rd_select_next = {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
+    end else begin
+      rd_select_next = rd_select;
+    end
+  end
+
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_bin  <= '0;
-      rd_gray <= '0;
+      rd_bin    <= '0;
+      rd_gray   <= '0;
+      rd_select <= DEPTH'(1);
     end else begin
-      rd_bin  <= rd_bin_next;
-      rd_gray <= rd_gray_next;
+      rd_bin    <= rd_bin_next;
+      rd_gray   <= rd_gray_next;
+      rd_select <= rd_select_next;
     end
   end
 
@@ -175,7 +192,12 @@ module rie_async_fifo #(
 
   assign rd_empty = (rd_gray == wr_gray_seen);
 
-  assign rd_data = entries[rd_bin[AW-1:0]];
+  always_comb begin
+    rd_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      rd_data = rd_data | ({WIDTH{rd_select[i]}} & entries[i]);
+    end
+  end
 
 `ifndef SYNTHESIS
   initial begin

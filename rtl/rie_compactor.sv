@@ -2,8 +2,10 @@
 // codes and emits the complete 64-bit words with their word numbers. The tail
 // word of every group lives in T0 and T1, and its read-modify-write spans five
 // edges from the macro read to the write, so we forward the five youngest tail
-// updates into the merge stage. The lane codes are compacted while the tail
-// read is in flight, which leaves only the merge in the one-cycle loop.
+// updates. The four older ones and the macro read are selected a stage early
+// into the return register, and only the youngest, the cs register, meets it
+// at the merge. The lane codes are compacted while the tail read is in
+// flight, which leaves only the merge in the one-cycle loop.
 module rie_compactor (
   input  logic         clk,
   input  logic         rst_n,
@@ -40,7 +42,6 @@ module rie_compactor (
   logic merge_valid;
   logic store_valid;
   logic history1_valid;
-  logic history2_valid;
 
   // Clock gate for the data path
   logic busy;
@@ -53,8 +54,7 @@ module rie_compactor (
               | merge_valid
               | cs_valid
               | store_valid
-              | history1_valid
-              | history2_valid;
+              | history1_valid;
 
   rie_clock_gate u_gate (
     .clk     (clk),
@@ -72,7 +72,6 @@ module rie_compactor (
       cs_valid       <= 1'b0;
       store_valid    <= 1'b0;
       history1_valid <= 1'b0;
-      history2_valid <= 1'b0;
     end else begin
       request_valid  <= lc_valid;
       fetch_valid    <= request_valid;
@@ -81,7 +80,6 @@ module rie_compactor (
       cs_valid       <= merge_valid;
       store_valid    <= cs_valid;
       history1_valid <= store_valid;
-      history2_valid <= history1_valid;
     end
   end
 
@@ -106,40 +104,35 @@ module rie_compactor (
     end
   end
 
-  // Lane codes compacted in lane order, empty slots behind
-  logic [127:0] packed_codes;
-  logic [3:0]   packed_count;
-
-  always_comb begin
-    logic [3:0] position;
-    position     = 4'd0;
-    packed_codes = '0;
-    for (int i = 0; i < 8; i++) begin
-      for (int m = 0; m < 8; m++) begin
-        if (lc_code_valid[i] && position == 4'(m)) begin
-          packed_codes[16*m +: 16] = lc_codes[16*i +: 16];
-        end
-      end
-      position = position + {3'd0, lc_code_valid[i]};
-    end
-    packed_count = position;
-  end
-
   // Tail request, the read address register at the T0 and T1 pins
   logic         request_known;
   logic [7:0]   request_group;
   logic         request_flush;
   logic         request_last;
   logic [127:0] request_codes;
-  logic [3:0]   request_count;
+  logic [7:0]   request_code_valid;
 
   always_ff @(posedge gclk) begin
-    request_known <= written[lc_group];
-    request_group <= lc_group;
-    request_flush <= (lc_kind == KIND_FLUSH);
-    request_last  <= lc_last;
-    request_codes <= packed_codes;
-    request_count <= packed_count;
+    request_known      <= written[lc_group];
+    request_group      <= lc_group;
+    request_flush      <= (lc_kind == KIND_FLUSH);
+    request_last       <= lc_last;
+    request_codes      <= lc_codes;
+    request_code_valid <= lc_code_valid;
+  end
+
+  // Slot of each lane code in the compacted word, from the valid bits ahead
+  logic [2:0] request_slot [8];
+  logic [3:0] request_count;
+
+  always_comb begin
+    logic [3:0] position;
+    position = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      request_slot[i] = position[2:0];
+      position        = position + {3'd0, request_code_valid[i]};
+    end
+    request_count = position;
   end
 
   // The write on port B this edge belongs to the word five ahead. The merge
@@ -158,27 +151,46 @@ module rie_compactor (
   logic         fetch_flush;
   logic         fetch_last;
   logic [127:0] fetch_codes;
+  logic [7:0]   fetch_code_valid;
+  logic [2:0]   fetch_slot [8];
   logic [3:0]   fetch_count;
 
-  logic         capture_known;
   logic [7:0]   capture_group;
   logic         capture_flush;
   logic         capture_last;
   logic [127:0] capture_codes;
   logic [3:0]   capture_count;
 
+  // Lane codes compacted in lane order, empty slots behind
+  logic [127:0] packed_codes;
+
+  always_comb begin
+    packed_codes = '0;
+    for (int m = 0; m < 8; m++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (fetch_code_valid[i] && fetch_slot[i] == 3'(m)) begin
+          packed_codes[16*m +: 16] = packed_codes[16*m +: 16] | fetch_codes[16*i +: 16];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
-    fetch_known   <= request_known;
-    fetch_group   <= request_group;
-    fetch_flush   <= request_flush;
-    fetch_last    <= request_last;
-    fetch_codes   <= request_codes;
-    fetch_count   <= request_count;
-    capture_known <= fetch_known;
+    fetch_known      <= request_known;
+    fetch_group      <= request_group;
+    fetch_flush      <= request_flush;
+    fetch_last       <= request_last;
+    fetch_codes      <= request_codes;
+    fetch_code_valid <= request_code_valid;
+    fetch_slot       <= request_slot;
+    fetch_count      <= request_count;
+  end
+
+  always_ff @(posedge gclk) begin
     capture_group <= fetch_group;
     capture_flush <= fetch_flush;
     capture_last  <= fetch_last;
-    capture_codes <= fetch_codes;
+    capture_codes <= packed_codes;
     capture_count <= fetch_count;
   end
 
@@ -207,98 +219,166 @@ module rie_compactor (
     .b_mask  (32'hffff_ffff)
   );
 
-  // Return register and forwarding selects, youngest first
+  // Forwarding selects, youngest first. Each hit is compared a stage ahead,
+  // against the register that will hold that update when the word reaches
+  // the capture stage, and the capture stage gets one-hot selects.
   logic [7:0]  history1_group;
-  logic [7:0]  history2_group;
   logic [63:0] history1_tail;
   logic [63:0] history2_tail;
-  logic [63:0] history3_tail;
 
-  logic [63:0]  merge_read;
+  logic         merge_loop;
+  logic         merge_loop_count;
+  logic [63:0]  merge_tail;
   logic [7:0]   merge_group;
   logic         merge_flush;
   logic         merge_last;
   logic [127:0] merge_codes;
-  logic [3:0]   merge_count;
-  logic [5:0]   merge_take;
 
   logic [4:0] hit;
 
-  assign hit[0] = merge_valid & (merge_group == capture_group);
-  assign hit[1] = cs_valid & (cs_group == capture_group);
-  assign hit[2] = store_valid & (store_group == capture_group);
-  assign hit[3] = history1_valid & (history1_group == capture_group);
-  assign hit[4] = history2_valid & (history2_group == capture_group);
+  assign hit[0] = capture_valid & (capture_group == fetch_group);
+  assign hit[1] = merge_valid & (merge_group == fetch_group);
+  assign hit[2] = cs_valid & (cs_group == fetch_group);
+  assign hit[3] = store_valid & (store_group == fetch_group);
+  assign hit[4] = history1_valid & (history1_group == fetch_group);
+
+  logic       capture_loop;
+  logic [4:0] capture_take;
 
   always_ff @(posedge gclk) begin
-    merge_read    <= {tail1_rdata, tail0_rdata};
-    merge_group   <= capture_group;
-    merge_flush   <= capture_flush;
-    merge_last    <= capture_last;
-    merge_codes   <= capture_codes;
-    merge_count   <= capture_count;
-    merge_take[0] <= hit[0];
-    merge_take[1] <= hit[1] & ~hit[0];
-    merge_take[2] <= hit[2] & ~|hit[1:0];
-    merge_take[3] <= hit[3] & ~|hit[2:0];
-    merge_take[4] <= hit[4] & ~|hit[3:0];
-    merge_take[5] <= capture_known & ~|hit;
+    capture_loop    <= hit[0];
+    capture_take[0] <= hit[1];
+    capture_take[1] <= hit[2] & ~hit[1];
+    capture_take[2] <= hit[3] & ~|hit[2:1];
+    capture_take[3] <= hit[4] & ~|hit[3:1];
+    capture_take[4] <= fetch_known & ~|hit[4:1];
   end
 
-  // Tail word in use
+  // Every source but the merge output itself is selected at the capture
+  // stage, from the register that will hold it at the merge. Only the 2:1
+  // select against the youngest update is left in the merge loop.
   logic [47:0] tail_codes;
   logic [1:0]  tail_count;
   logic [63:0] tail_state;
-  logic [63:0] tail;
+  logic [63:0] early_tail;
 
   assign tail_state = {cs_length, tail_count, tail_codes};
 
-  assign tail = ({64{merge_take[0]}} & tail_state)
-              | ({64{merge_take[1]}} & store_tail)
-              | ({64{merge_take[2]}} & history1_tail)
-              | ({64{merge_take[3]}} & history2_tail)
-              | ({64{merge_take[4]}} & history3_tail)
-              | ({64{merge_take[5]}} & merge_read);
+  assign early_tail = ({64{capture_take[0]}} & tail_state)
+                    | ({64{capture_take[1]}} & store_tail)
+                    | ({64{capture_take[2]}} & history1_tail)
+                    | ({64{capture_take[3]}} & history2_tail)
+                    | ({64{capture_take[4]}} & {tail1_rdata, tail0_rdata});
 
+  // Word counts for each possible pending count, from the registered count
+  logic [1:0] step_words [4];
+  logic [1:0] step_emit [4];
+  logic [1:0] step_rest [4];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic [3:0] sum;
+      sum           = 4'(p) + capture_count;
+      step_words[p] = sum[3:2];
+      step_emit[p]  = capture_flush ? {1'b0, p != 0} : sum[3:2];
+      step_rest[p]  = capture_flush ? 2'd0 : sum[1:0];
+    end
+  end
+
+  logic [1:0] merge_words [4];
+  logic [1:0] merge_emit [4];
+  logic [1:0] merge_rest [4];
+
+  always_ff @(posedge gclk) begin
+    merge_loop  <= capture_loop;
+    merge_tail  <= early_tail;
+    merge_group <= capture_group;
+    merge_flush <= capture_flush;
+    merge_last  <= capture_last;
+    merge_codes <= capture_codes;
+    merge_words <= step_words;
+    merge_emit  <= step_emit;
+    merge_rest  <= step_rest;
+  end
+
+  // A second copy of the loop select drives only the pending count and the
+  // word number, away from the buffer tree of the 48 code bits. The block is
+  // kept, because synthesis would otherwise merge the two identical flops.
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    merge_loop_count <= capture_loop;
+  end
+
+  // Tail word in use
+  logic [47:0] pending_codes;
   logic [1:0]  pending_count;
   logic [13:0] word_count;
 
-  assign pending_count = tail[49:48];
-  assign word_count    = tail[63:50];
+  assign pending_codes = merge_loop ? tail_codes : merge_tail[47:0];
+  assign pending_count = merge_loop_count ? tail_count : merge_tail[49:48];
+  assign word_count    = merge_loop_count ? cs_length : merge_tail[63:50];
 
-  // Pending codes followed by the new ones
-  logic [15:0] sequence_codes [11];
+  // Pending codes followed by the new ones, for each pending count
+  logic [15:0] sequence_codes [4][11];
 
   always_comb begin
-    for (int x = 0; x < 11; x++) begin
-      sequence_codes[x] = 16'd0;
-      for (int p = 0; p < 4; p++) begin
-        if (pending_count == 2'(p)) begin
-          if (x < p) begin
-            sequence_codes[x] = tail[16*x +: 16];
-          end else if (x - p < 8) begin
-            sequence_codes[x] = merge_codes[16*(x-p) +: 16];
-          end
+    for (int p = 0; p < 4; p++) begin
+      for (int x = 0; x < 11; x++) begin
+        if (x < p) begin
+          sequence_codes[p][x] = pending_codes[16*x +: 16];
+        end else if (x - p < 8) begin
+          sequence_codes[p][x] = merge_codes[16*(x-p) +: 16];
+        end else begin
+          sequence_codes[p][x] = 16'd0;
         end
       end
     end
   end
 
-  // Complete words and the new pending codes
-  logic [3:0]  total;
-  logic [1:0]  full_words;
-  logic [1:0]  emit_count;
-  logic [47:0] next_codes;
-
-  assign total      = {2'd0, pending_count} + merge_count;
-  assign full_words = total[3:2];
-  assign emit_count = merge_flush ? {1'b0, pending_count != 2'd0} : full_words;
+  // Complete words and the new pending codes. The leftover codes are chosen
+  // for every pending count from the registered word counts, so the pending
+  // count of the loop steers only the last multiplexer.
+  logic [47:0] rest_codes [4];
 
   always_comb begin
-    case (full_words)
-      2'd0:    next_codes = {sequence_codes[2], sequence_codes[1], sequence_codes[0]};
-      2'd1:    next_codes = {sequence_codes[6], sequence_codes[5], sequence_codes[4]};
-      default: next_codes = {sequence_codes[10], sequence_codes[9], sequence_codes[8]};
+    for (int p = 0; p < 4; p++) begin
+      case (merge_words[p])
+        2'd0:    rest_codes[p] = {sequence_codes[p][2], sequence_codes[p][1], sequence_codes[p][0]};
+        2'd1:    rest_codes[p] = {sequence_codes[p][6], sequence_codes[p][5], sequence_codes[p][4]};
+        default: rest_codes[p] = {sequence_codes[p][10], sequence_codes[p][9], sequence_codes[p][8]};
+      endcase
+    end
+  end
+
+  logic [1:0]   emit_count;
+  logic [1:0]   next_count;
+  logic [47:0]  next_codes;
+  logic [127:0] next_words;
+
+  assign emit_count = merge_emit[pending_count];
+  assign next_count = merge_rest[pending_count];
+  assign next_codes = rest_codes[pending_count];
+
+  always_comb begin
+    next_words = '0;
+    for (int x = 0; x < 8; x++) begin
+      next_words[16*x +: 16] = sequence_codes[pending_count][x];
+    end
+  end
+
+  // Word number increments side by side with the emit count
+  logic [13:0] word_count_plus1;
+  logic [13:0] word_count_plus2;
+  logic [13:0] next_length;
+
+  assign word_count_plus1 = word_count + 14'd1;
+  assign word_count_plus2 = word_count + 14'd2;
+
+  always_comb begin
+    case (emit_count)
+      2'd0:    next_length = word_count;
+      2'd1:    next_length = word_count_plus1;
+      default: next_length = word_count_plus2;
     endcase
   end
 
@@ -306,14 +386,14 @@ module rie_compactor (
   always_ff @(posedge gclk) begin
     cs_group   <= merge_group;
     cs_count   <= emit_count;
-    cs_word0   <= {sequence_codes[3], sequence_codes[2], sequence_codes[1], sequence_codes[0]};
-    cs_word1   <= {sequence_codes[7], sequence_codes[6], sequence_codes[5], sequence_codes[4]};
+    cs_word0   <= next_words[63:0];
+    cs_word1   <= next_words[127:64];
     cs_wc0     <= word_count;
     cs_end     <= merge_flush;
-    cs_length  <= word_count + {12'd0, emit_count};
+    cs_length  <= next_length;
     cs_last    <= merge_flush & merge_last;
     tail_codes <= next_codes;
-    tail_count <= merge_flush ? 2'd0 : total[1:0];
+    tail_count <= next_count;
   end
 
   // Write register at the T0 and T1 pins and the older updates
@@ -322,9 +402,7 @@ module rie_compactor (
     store_tail     <= tail_state;
     history1_group <= store_group;
     history1_tail  <= store_tail;
-    history2_group <= history1_group;
     history2_tail  <= history1_tail;
-    history3_tail  <= history2_tail;
   end
 
 `ifndef SYNTHESIS

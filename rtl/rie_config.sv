@@ -72,6 +72,7 @@ module rie_config #(
   logic        merge_seen;
   logic        merge_go;
   logic [1:0]  settle_count;
+  logic        status_due;
   logic [63:0] status_word;
 
   logic        take;
@@ -206,13 +207,13 @@ module rie_config #(
       failed <= 1'b0;
       merge_seen <= 1'b0;
       settle_count <= 2'd0;
+      status_due <= 1'b0;
       st_valid <= 1'b0;
-      st_addr <= 32'd0;
-      st_data <= 64'd0;
     end else begin
       merge_go <= 1'b0;
       merge_start <= merge_go;
       job_abort <= 1'b0;
+      status_due <= 1'b0;
 
       if (fabric_lost && job_running) begin
         job_abort <= 1'b1;
@@ -242,6 +243,7 @@ module rie_config #(
             if (settle_count != 2'd0) begin
               settle_count <= settle_count - 2'd1;
             end else if (rot_drained && writes_idle) begin
+              status_due <= 1'b1;
               state <= STATUS;
             end
           end
@@ -252,21 +254,21 @@ module rie_config #(
               merge_seen <= 1'b1;
             end
             if ((merge_done || merge_seen) && writes_idle) begin
+              status_due <= 1'b1;
               state <= STATUS;
             end
           end
 
           ABORTED: begin
             if (fifo_enable) begin
+              status_due <= 1'b1;
               state <= STATUS;
             end
           end
 
           STATUS: begin
-            if (!st_valid) begin
+            if (status_due) begin
               st_valid <= 1'b1;
-              st_addr <= status_addr;
-              st_data <= status_word;
             end else if (st_ready) begin
               st_valid <= 1'b0;
               settle_count <= 2'd3;
@@ -295,6 +297,18 @@ module rie_config #(
           end
         endcase
       end
+    end
+  end
+
+  // Status record registers. status_due marks the first cycle in STATUS, so
+  // the load enable of the 96 flops comes from a flop and the abort input.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_addr <= 32'd0;
+      st_data <= 64'd0;
+    end else if (status_due && !fabric_lost) begin
+      st_addr <= status_addr;
+      st_data <= status_word;
     end
   end
 

@@ -101,19 +101,52 @@ module rie_drain (
     end
   end
 
-  // Chunk address, formed in two steps while the offer waits
-  logic [31:0] low_product;
-  logic [27:0] high_product;
-  logic [31:0] chunk_offset;
+  // Chunk address, formed in two steps while the offer waits. The first step
+  // reduces the eight stride multiples, the segment base and the chunk offset
+  // to a sum and a carry word without any carry chain, and the second adds
+  // the two.
+  function automatic logic [63:0] compress(input logic [31:0] x, input logic [31:0] y,
+                                           input logic [31:0] z);
+    logic [31:0] sum;
+    logic [31:0] carry;
+    sum = x ^ y ^ z;
+    carry = {(x[30:0] & y[30:0]) | (x[30:0] & z[30:0]) | (y[30:0] & z[30:0]), 1'b0};
+    return {carry, sum};
+  endfunction
+
+  logic [31:0] multiple [8];
+  logic [31:0] offset;
+  logic [63:0] level1 [3];
+  logic [63:0] level2 [2];
+  logic [63:0] level3;
+  logic [63:0] level4;
+  logic [63:0] level5;
+  logic [31:0] address_sum;
+  logic [31:0] address_carry;
   logic [31:0] chunk_address;
   logic [1:0]  offer_age;
   logic        chunk_address_ok;
 
+  for (genvar b = 0; b < 8; b++) begin : g_multiple
+    assign multiple[b] = chunk_group[b] ? seg_stride << b : 32'd0;
+  end
+
+  assign offset = {15'd0, chunk_index, 5'd0};
+
+  // Carry-save tree, ten operands down to two
+  assign level1[0] = compress(multiple[0], multiple[1], multiple[2]);
+  assign level1[1] = compress(multiple[3], multiple[4], multiple[5]);
+  assign level1[2] = compress(multiple[6], multiple[7], seg_base);
+  assign level2[0] = compress(level1[0][31:0], level1[0][63:32], level1[1][31:0]);
+  assign level2[1] = compress(level1[1][63:32], level1[2][31:0], level1[2][63:32]);
+  assign level3 = compress(level2[0][31:0], level2[0][63:32], level2[1][31:0]);
+  assign level4 = compress(level3[31:0], level3[63:32], level2[1][63:32]);
+  assign level5 = compress(level4[31:0], level4[63:32], offset);
+
   always_ff @(posedge clk) begin
-    low_product <= seg_stride * {28'd0, chunk_group[3:0]};
-    high_product <= seg_stride[27:0] * {24'd0, chunk_group[7:4]};
-    chunk_offset <= seg_base + {15'd0, chunk_index, 5'd0};
-    chunk_address <= chunk_offset + low_product + {high_product, 4'd0};
+    address_sum <= level5[31:0];
+    address_carry <= level5[63:32];
+    chunk_address <= address_sum + address_carry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -197,19 +230,21 @@ module rie_drain (
     .gclk    (aw_clk)
   );
 
+  // Selected by request in start priority order, which names the source of
+  // any start
   always_ff @(posedge aw_clk) begin
-    if (chunk_start) begin
-      aw_addr <= chunk_address;
-      aw_len <= 8'(chunk_beats - 3'd1);
-    end else if (dir_start) begin
-      aw_addr <= dir_addr + {23'd0, dir_burst, 5'd0};
-      aw_len <= 8'd3;
-    end else if (mw_start) begin
-      aw_addr <= mw_addr;
-      aw_len <= 8'(mw_beats - 3'd1);
-    end else begin
+    if (st_valid) begin
       aw_addr <= st_addr;
       aw_len <= 8'd0;
+    end else if (mw_valid) begin
+      aw_addr <= mw_addr;
+      aw_len <= 8'(mw_beats - 3'd1);
+    end else if (dir_burst_ready) begin
+      aw_addr <= dir_addr + {23'd0, dir_burst, 5'd0};
+      aw_len <= 8'd3;
+    end else begin
+      aw_addr <= chunk_address;
+      aw_len <= 8'(chunk_beats - 3'd1);
     end
   end
 
@@ -262,16 +297,25 @@ module rie_drain (
                    | (imm_busy & (imm_beat == imm_last_beat));
   assign mw_ready = imm_from_mw & imm_final;
 
+  // The queue entry is written only when a burst starts or continues, and the
+  // start priority already fixes the source then. The beat selects therefore
+  // use the requests alone and stay off the start decision, whose inputs
+  // (fabric_lost among them) arrive late.
   always_comb begin
-    if (st_start) begin
+    if (imm_busy) begin
+      imm_item.data = imm_mw ? mw_data[64 * imm_beat +: 64] : dir_word[imm_beat];
+      imm_item.last = imm_beat == imm_last_beat;
+    end else if (st_valid) begin
       imm_item.data = st_data;
-    end else if (imm_from_mw) begin
-      imm_item.data = mw_data[64 * imm_beat_now +: 64];
+      imm_item.last = 1'b1;
+    end else if (mw_valid) begin
+      imm_item.data = mw_data[63:0];
+      imm_item.last = mw_beats == 3'd1;
     end else begin
-      imm_item.data = dir_word[imm_beat_now];
+      imm_item.data = dir_word[0];
+      imm_item.last = 1'b0;
     end
     imm_item.first = ~imm_busy;
-    imm_item.last = imm_final;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -397,8 +441,10 @@ module rie_drain (
   assign queue_push = imm_push | arrival;
   assign queue_head = queue[queue_read];
 
+  // Read data and immediate beats never meet, and whatever is written during a
+  // flush is dropped with the pointers
   always_comb begin
-    if (imm_push) begin
+    if (!rd_data_valid) begin
       queue_item = imm_item;
     end else begin
       queue_item.data = rd_data;

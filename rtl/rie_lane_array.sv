@@ -33,7 +33,6 @@ module rie_lane_array (
   logic update_valid;
   logic write_valid;
   logic write_store;
-  logic delay1_store;
 
   // Side-band registers
   logic [1:0]  transport_kind;
@@ -56,17 +55,13 @@ module rie_lane_array (
   logic [7:0]  update_mask;
   logic        update_first;
   logic        update_last;
-  logic        update_take_read;
-  logic        update_take_age1;
-  logic        update_take_age2;
-  logic        update_take_age3;
+  logic        update_emits;
 
   logic [1:0]  write_kind;
   logic [7:0]  write_group;
   logic        write_first;
   logic        write_last;
 
-  logic [7:0]  delay1_group;
 
   // Clock gate for the side-band and output banks
   logic busy;
@@ -76,8 +71,7 @@ module rie_lane_array (
               | transport_valid
               | fetch_valid
               | update_valid
-              | write_valid
-              | delay1_store;
+              | write_valid;
 
   rie_clock_gate u_gate (
     .clk     (clk),
@@ -89,7 +83,7 @@ module rie_lane_array (
   // Valid chain
   logic update_store;
 
-  assign update_store = update_valid & (update_kind != KIND_FLUSH);
+  assign update_store = update_valid & update_emits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,7 +92,6 @@ module rie_lane_array (
       update_valid    <= 1'b0;
       write_valid     <= 1'b0;
       write_store     <= 1'b0;
-      delay1_store    <= 1'b0;
       lc_valid        <= 1'b0;
     end else begin
       transport_valid <= pw_valid;
@@ -106,7 +99,6 @@ module rie_lane_array (
       update_valid    <= fetch_valid;
       write_valid     <= update_valid;
       write_store     <= update_store;
-      delay1_store    <= write_store;
       lc_valid        <= write_valid;
     end
   end
@@ -142,14 +134,39 @@ module rie_lane_array (
     fetch_last   <= transport_last;
   end
 
-  // Forwarding selects, youngest first
+  // Forwarding hits, youngest first, compared at the transport stage against
+  // the registers that hold each write-back one edge later
+  logic fetch_store;
   logic hit_age1;
   logic hit_age2;
   logic hit_age3;
 
-  assign hit_age1 = update_store & (update_group == fetch_group);
-  assign hit_age2 = write_store & (write_group == fetch_group);
-  assign hit_age3 = delay1_store & (delay1_group == fetch_group);
+  assign fetch_store = fetch_valid & (fetch_kind != KIND_FLUSH);
+
+  always_ff @(posedge gclk) begin
+    hit_age1 <= fetch_store & (fetch_group == transport_group);
+    hit_age2 <= update_store & (update_group == transport_group);
+    hit_age3 <= write_conflict;
+  end
+
+  // The two older write-backs are selected into each lane's early register
+  logic early_age2;
+  logic early_age3;
+
+  assign early_age2 = ~fetch_first & ~hit_age1 & hit_age2;
+  assign early_age3 = ~fetch_first & ~hit_age1 & ~hit_age2 & hit_age3;
+
+  // Lane selects, one-hot over the state source and the step kind, which
+  // each lane registers for its update stage
+  logic fetch_close;
+  logic take_age1;
+  logic take_read;
+  logic take_early;
+
+  assign fetch_close = (fetch_kind == KIND_CLOSE);
+  assign take_age1   = ~fetch_first & hit_age1;
+  assign take_read   = ~fetch_first & ~hit_age1 & ~hit_age2 & ~hit_age3;
+  assign take_early  = ~take_age1 & ~take_read;
 
   always_ff @(posedge gclk) begin
     update_kind      <= fetch_kind;
@@ -158,10 +175,7 @@ module rie_lane_array (
     update_mask      <= fetch_mask;
     update_first     <= fetch_first;
     update_last      <= fetch_last;
-    update_take_age1 <= ~fetch_first & hit_age1;
-    update_take_age2 <= ~fetch_first & ~hit_age1 & hit_age2;
-    update_take_age3 <= ~fetch_first & ~hit_age1 & ~hit_age2 & hit_age3;
-    update_take_read <= ~fetch_first & ~hit_age1 & ~hit_age2 & ~hit_age3;
+    update_emits     <= (fetch_kind != KIND_FLUSH);
   end
 
   // Accumulator macros, lane 2k in the low half of macro k
@@ -215,30 +229,27 @@ module rie_lane_array (
   );
 
   // Lanes
-  logic update_close;
-  logic update_emits;
-
-  assign update_close = (update_kind == KIND_CLOSE);
-  assign update_emits = (update_kind != KIND_FLUSH);
-
   for (genvar i = 0; i < 8; i++) begin : g_lane
     rie_column_lane #(
       .LANE (3'(i))
     ) u_lane (
-      .clk         (clk),
-      .scan_en     (scan_en),
-      .busy        (busy),
-      .pixel       (update_pixels[2*i +: 2]),
-      .close       (update_close),
-      .emit_enable (update_emits & update_mask[i]),
-      .read_state  (acc_rdata[i/2][16*(i%2) +: 16]),
-      .take_read   (update_take_read),
-      .take_age1   (update_take_age1),
-      .take_age2   (update_take_age2),
-      .take_age3   (update_take_age3),
-      .state       (lane_state[16*i +: 16]),
-      .code        (lane_code[16*i +: 16]),
-      .code_valid  (lane_code_valid[i])
+      .clk              (clk),
+      .scan_en          (scan_en),
+      .busy             (busy),
+      .pixel            (update_pixels[2*i +: 2]),
+      .emit_enable      (update_emits & update_mask[i]),
+      .read_state       (acc_rdata[i/2][16*(i%2) +: 16]),
+      .next_read_step   (take_read & ~fetch_close),
+      .next_read_close  (take_read & fetch_close),
+      .next_age1_step   (take_age1 & ~fetch_close),
+      .next_age1_close  (take_age1 & fetch_close),
+      .next_early_step  (take_early & ~fetch_close),
+      .next_early_close (take_early & fetch_close),
+      .early_age2       (early_age2),
+      .early_age3       (early_age3),
+      .state            (lane_state[16*i +: 16]),
+      .code             (lane_code[16*i +: 16]),
+      .code_valid       (lane_code_valid[i])
     );
   end
 
@@ -248,7 +259,6 @@ module rie_lane_array (
     write_group  <= update_group;
     write_first  <= update_first;
     write_last   <= update_last;
-    delay1_group <= write_group;
   end
 
   // Transport to the compactor

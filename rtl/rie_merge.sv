@@ -401,21 +401,16 @@ module rie_merge #(
       line_number <= 12'd0;
       line_length <= 17'd0;
       merge_done <= 1'b0;
-      merge_lines <= 24'd0;
     end else if (abort) begin
       pass_state <= PASS_IDLE;
       merge_done <= 1'b0;
     end else begin
       merge_done <= 1'b0;
-      if (destination ? line_written : (run_valid && run_ready && run_line_end)) begin
-        merge_lines <= merge_lines + 24'd1;
-      end
       unique case (pass_state)
         PASS_IDLE: begin
           if (pass_start) begin
             line_number <= 12'd0;
             line_length <= {1'b0, length_m1} + 17'd1;
-            merge_lines <= 24'd0;
             pass_state <= PASS_SETUP;
           end
         end
@@ -451,6 +446,31 @@ module rie_merge #(
           pass_state <= PASS_IDLE;
         end
       endcase
+    end
+  end
+
+  // Line count. A finished line is noted first and counted on the next edge,
+  // which keeps the late handshakes away from the counter. The count still
+  // settles no later than merge_done, which needs at least one more cycle.
+  logic line_counted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_counted <= 1'b0;
+    end else if (abort) begin
+      line_counted <= 1'b0;
+    end else begin
+      line_counted <= destination ? line_written : (run_valid && run_ready && run_line_end);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_lines <= 24'd0;
+    end else if (pass_state == PASS_IDLE && pass_start && !abort) begin
+      merge_lines <= 24'd0;
+    end else if (line_counted) begin
+      merge_lines <= merge_lines + 24'd1;
     end
   end
 

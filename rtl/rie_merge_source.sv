@@ -137,6 +137,8 @@ module rie_merge_source #(
   req_state_t  req_state;
   logic [11:0] req_line;
   logic [10:0] column;
+  logic [10:0] next_column;
+  logic [8:0]  dir_group;
   logic [7:0]  scale_count;
   logic [7:0]  band;
   logic [28:0] seg_offset;
@@ -150,7 +152,7 @@ module rie_merge_source #(
   logic [3:0]  outstanding;
   logic [3:0]  filled;
 
-  logic [10:0] group_index;
+  logic [1:0]  entry_index;
   logic [15:0] dir_entry;
   logic [2:0]  burst_room;
   logic [2:0]  burst_beats;
@@ -175,13 +177,21 @@ module rie_merge_source #(
   logic        desc_pop;
   logic        word_pop;
 
-  // Shared address adder
-  logic [28:0] add_a;
-  logic [28:0] add_b;
-  logic        add_sub;
-  logic [28:0] add_sum;
+  // Address sums, one adder for each use so that none waits for an operand select
+  logic [28:0] line_dir;
+  logic [28:0] line_seg;
+  logic [28:0] band_dir;
+  logic [28:0] next_band_seg;
+  logic [28:0] offset_up;
+  logic [28:0] offset_down;
 
-  assign group_index = intermediate ? column : {3'd0, column[10:3]};
+  // Request register
+  logic        offer_valid;
+  logic [28:0] offer_addr;
+  logic [1:0]  offer_len;
+  logic        offer_taken;
+
+  assign entry_index = intermediate ? column[1:0] : column[4:3];
   assign dir_entry = beat_data[{entry_select, 4'd0} +: 16];
   assign burst_room = 3'd4 - {1'b0, seg_ptr[1:0]};
   assign burst_beats = (remaining < {13'd0, burst_room}) ? remaining[2:0] : burst_room;
@@ -190,49 +200,49 @@ module rie_merge_source #(
   assign dir_beat = beat_valid && outstanding == 4'd0 && req_state == REQ_DIR_WAIT;
   assign last_line = req_line == lines_m1 || (intermediate ? column == width_m1 : column == 11'd0);
   assign group_step = intermediate || column[2:0] == 3'd0;
+  assign next_column = intermediate ? column + 11'd1 : column - 11'd1;
+
+  assign line_dir = dir_base + {20'd0, dir_group};
+  assign line_seg = seg_base + seg_offset;
+  assign band_dir = dir_ptr + band_stride;
+  assign next_band_seg = band_seg + band_stride;
+  assign offset_up = seg_offset + seg_stride;
+  assign offset_down = seg_offset - seg_stride;
 
   always_comb begin
-    add_a = seg_offset;
-    add_b = seg_stride;
-    add_sub = 1'b0;
-    unique case (req_state)
-      REQ_LINE_DIR: begin
-        add_a = dir_base;
-        add_b = {20'd0, group_index[10:2]};
-      end
-      REQ_LINE_SEG: begin
-        add_a = seg_base;
-        add_b = seg_offset;
-      end
-      REQ_BAND_DIR: begin
-        add_a = dir_ptr;
-        add_b = band_stride;
-      end
-      REQ_BAND_SEG: begin
-        add_a = band_seg;
-        add_b = band_stride;
-      end
-      REQ_STEP: begin
-        add_sub = !intermediate;
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  assign add_sum = add_a + (add_b ^ {29{add_sub}}) + {28'd0, add_sub};
-
-  always_comb begin
-    req_valid = 1'b0;
-    req_addr = dir_ptr;
-    req_len = 2'd0;
+    offer_valid = 1'b0;
+    offer_addr = dir_ptr;
+    offer_len = 2'd0;
     if (req_state == REQ_DIR) begin
-      req_valid = 1'b1;
+      offer_valid = 1'b1;
     end
     if (req_state == REQ_BURST) begin
-      req_valid = remaining != 16'd0 && burst_fits;
-      req_addr = seg_ptr;
-      req_len = 2'(burst_beats - 3'd1);
+      offer_valid = remaining != 16'd0 && burst_fits;
+      offer_addr = seg_ptr;
+      offer_len = 2'(burst_beats - 3'd1);
+    end
+  end
+
+  // The arbiter sees only this register, so its grant is the one late input
+  // of the request state
+  assign offer_taken = offer_valid && (!req_valid || req_grant);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+    end else if (abort || pass_begin) begin
+      req_valid <= 1'b0;
+    end else if (offer_taken) begin
+      req_valid <= 1'b1;
+    end else if (req_grant) begin
+      req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (offer_taken) begin
+      req_addr <= offer_addr;
+      req_len <= offer_len;
     end
   end
 
@@ -243,6 +253,7 @@ module rie_merge_source #(
       req_state <= REQ_IDLE;
       req_line <= 12'd0;
       column <= 11'd0;
+      dir_group <= 9'd0;
       scale_count <= 8'd0;
       band <= 8'd0;
       seg_offset <= 29'd0;
@@ -251,7 +262,6 @@ module rie_merge_source #(
       seg_ptr <= 29'd0;
       remaining <= 16'd0;
       entry_select <= 2'd0;
-      line_words <= 20'd0;
     end else if (abort) begin
       req_state <= REQ_IDLE;
     end else if (pass_begin) begin
@@ -261,6 +271,7 @@ module rie_merge_source #(
       end
       req_line <= first_line[11:0];
       column <= intermediate ? 11'd0 : width_m1;
+      dir_group <= intermediate ? 9'd0 : {3'd0, width_m1[10:5]};
       scale_count <= intermediate ? 8'd0 : width_m1[10:3];
       seg_offset <= 29'd0;
     end else begin
@@ -270,30 +281,28 @@ module rie_merge_source #(
           if (scale_count == 8'd0) begin
             req_state <= REQ_LINE_DIR;
           end else begin
-            seg_offset <= add_sum;
+            seg_offset <= offset_up;
             scale_count <= scale_count - 8'd1;
           end
         end
         REQ_LINE_DIR: begin
-          dir_ptr <= add_sum;
-          entry_select <= group_index[1:0];
+          dir_ptr <= line_dir;
+          entry_select <= entry_index;
           req_state <= REQ_LINE_SEG;
         end
         REQ_LINE_SEG: begin
-          band_seg <= add_sum;
+          band_seg <= line_seg;
           band <= 8'd0;
-          line_words <= 20'd0;
           req_state <= REQ_DIR;
         end
         REQ_DIR: begin
-          if (req_grant) begin
+          if (offer_taken) begin
             req_state <= REQ_DIR_WAIT;
           end
         end
         REQ_DIR_WAIT: begin
           if (dir_beat) begin
             remaining <= dir_entry;
-            line_words <= line_words + {4'd0, dir_entry};
             seg_ptr <= band_seg;
             req_state <= REQ_BURST;
           end
@@ -301,7 +310,7 @@ module rie_merge_source #(
         REQ_BURST: begin
           if (remaining == 16'd0) begin
             req_state <= REQ_BAND_DIR;
-          end else if (req_grant) begin
+          end else if (offer_taken) begin
             // Every burst but the last of a band ends on a 32-byte boundary
             seg_ptr <= {seg_ptr[28:2] + 27'd1, 2'd0};
             remaining <= remaining - {13'd0, burst_beats};
@@ -311,13 +320,13 @@ module rie_merge_source #(
           if (band == bands_m1) begin
             req_state <= REQ_LINE_END;
           end else begin
-            dir_ptr <= add_sum;
+            dir_ptr <= band_dir;
             band <= band + 8'd1;
             req_state <= REQ_BAND_SEG;
           end
         end
         REQ_BAND_SEG: begin
-          band_seg <= add_sum;
+          band_seg <= next_band_seg;
           req_state <= REQ_DIR;
         end
         REQ_LINE_END: begin
@@ -326,13 +335,14 @@ module rie_merge_source #(
               req_state <= REQ_IDLE;
             end else begin
               req_line <= req_line + 12'd1;
-              column <= intermediate ? column + 11'd1 : column - 11'd1;
+              column <= next_column;
+              dir_group <= intermediate ? next_column[10:2] : {3'd0, next_column[10:5]};
               req_state <= group_step ? REQ_STEP : REQ_LINE_DIR;
             end
           end
         end
         REQ_STEP: begin
-          seg_offset <= add_sum;
+          seg_offset <= intermediate ? offset_up : offset_down;
           req_state <= REQ_LINE_DIR;
         end
         default: begin
@@ -342,10 +352,32 @@ module rie_merge_source #(
     end
   end
 
-  // Buffer accounting
-  logic burst_granted;
+  // Line words. The band length is added from remaining on the cycle after
+  // the directory beat, which keeps the adder off the read data path, and
+  // remaining is still whole then because a burst is taken at the earliest
+  // on that edge.
+  logic entry_loaded;
 
-  assign burst_granted = req_state == REQ_BURST && req_grant;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_loaded <= 1'b0;
+      line_words <= 20'd0;
+    end else if (abort || pass_begin) begin
+      entry_loaded <= 1'b0;
+    end else begin
+      entry_loaded <= dir_beat;
+      if (req_state == REQ_LINE_SEG) begin
+        line_words <= 20'd0;
+      end else if (entry_loaded) begin
+        line_words <= line_words + {4'd0, remaining};
+      end
+    end
+  end
+
+  // Buffer accounting
+  logic burst_taken;
+
+  assign burst_taken = req_state == REQ_BURST && offer_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -361,8 +393,8 @@ module rie_merge_source #(
       write_ptr <= '0;
       read_ptr <= '0;
     end else begin
-      reserved <= reserved + (burst_granted ? {1'b0, burst_beats} : 4'd0) - {3'd0, head_load};
-      outstanding <= outstanding + (burst_granted ? {1'b0, burst_beats} : 4'd0) - {3'd0, seg_beat};
+      reserved <= reserved + (burst_taken ? {1'b0, burst_beats} : 4'd0) - {3'd0, head_load};
+      outstanding <= outstanding + (burst_taken ? {1'b0, burst_beats} : 4'd0) - {3'd0, seg_beat};
       filled <= filled + {3'd0, seg_beat} - {3'd0, head_load};
       if (seg_beat) begin
         write_ptr <= write_ptr + 1'b1;

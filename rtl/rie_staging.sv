@@ -56,13 +56,30 @@ module rie_staging (
     logic [7:0]           group;
     logic [WORD_BITS-1:0] word;
     logic                 has_word;
-    logic                 completes;
     logic                 ends;
     logic                 last;
   } entry_t;
 
   function automatic logic [4:0] next_index(input logic [4:0] index);
     return (index == 5'(RING_HALF - 1)) ? 5'd0 : index + 5'd1;
+  endfunction
+
+  // A word completes its chunk as the fourth word or the last of its segment. A
+  // marker holds the last word number and completes a partial chunk.
+  function automatic logic completes(input entry_t item);
+    return item.has_word ? ((item.word[1:0] == 2'd3) | item.ends) : (item.word[1:0] != 2'd3);
+  endfunction
+
+  // Full bit of a slot one cycle on, after the completion and drain of this cycle
+  function automatic logic full_after(
+    input logic       full_now,
+    input logic [8:0] slot,
+    input logic       set_valid,
+    input logic [8:0] set_slot,
+    input logic       clear_valid,
+    input logic [8:0] clear_slot
+  );
+    return (set_valid & (set_slot == slot)) | (full_now & ~(clear_valid & (clear_slot == slot)));
   endfunction
 
   // Job clear and abort window. The units in front may still send words of
@@ -83,6 +100,13 @@ module rie_staging (
       quiet_count <= quiet_count - 5'd1;
     end
   end
+
+  // Slot state, updated further below
+  logic [511:0]         full;
+  logic                 completion_valid;
+  logic [8:0]           completion_slot;
+  logic                 drained;
+  logic [8:0]           drain_slot;
 
   // Incoming words
   logic                 take;
@@ -107,14 +131,12 @@ module rie_staging (
     item0.group = cs_group;
     item0.word = marker ? cs_length[WORD_BITS-1:0] - 1'b1 : word0_number;
     item0.has_word = ~marker;
-    item0.completes = marker ? (cs_length[1:0] != 2'd0) : ((word0_number[1:0] == 2'd3) | end_on_word0);
     item0.ends = marker | end_on_word0;
     item0.last = cs_last & (marker | end_on_word0);
     item1.data = cs_word1;
     item1.group = cs_group;
     item1.word = word1_number;
     item1.has_word = 1'b1;
-    item1.completes = (word1_number[1:0] == 2'd3) | cs_end;
     item1.ends = cs_end;
     item1.last = cs_last & cs_end;
   end
@@ -129,40 +151,70 @@ module rie_staging (
     end
   end
 
-  // Ring pointers
-  logic [4:0] write_index;
-  logic       write_odd;
-  logic [4:0] read_index;
-  logic       read_odd;
+  // Full bits of the incoming words' slots, as they will be next cycle
+  logic [1:0] group_full;
+  logic       item0_full;
+  logic       item1_full;
+
+  assign group_full = full[{cs_group, 1'b0} +: 2];
+  assign item0_full = full_after(group_full[item0.word[2]], {cs_group, item0.word[2]},
+                                 completion_valid, completion_slot, drained, drain_slot);
+  assign item1_full = full_after(group_full[item1.word[2]], {cs_group, item1.word[2]},
+                                 completion_valid, completion_slot, drained, drain_slot);
+
+  // Ring pointers. Each half keeps its own pointer, so no index arithmetic
+  // sits in front of the entry select. The read pointers are one-hot because
+  // each of their bits would otherwise drive the select of every entry bit.
+  logic [4:0]           write_index;
+  logic [4:0]           even_write_index;
+  logic                 write_odd;
+  logic [RING_HALF-1:0] odd_read_select;
+  logic [RING_HALF-1:0] even_read_select;
+  logic                 read_odd;
   logic [5:0] ring_count;
   logic [1:0] ring_take;
   logic [5:0] occupancy;
   logic [1:0] pop_count;
+  logic       even_write;
+  logic       odd_write;
+
+  assign even_write = (push_count != 2'd0 && !write_odd) || (push_count == 2'd2 && write_odd);
+  assign odd_write = (push_count != 2'd0 && write_odd) || (push_count == 2'd2 && !write_odd);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= 5'd0;
+      even_write_index <= 5'd0;
       write_odd <= 1'b0;
-      read_index <= 5'd0;
+      odd_read_select <= RING_HALF'(1);
+      even_read_select <= RING_HALF'(1);
       read_odd <= 1'b0;
       ring_count <= 6'd0;
       occupancy <= 6'd0;
     end else if (job_clear) begin
       write_index <= 5'd0;
+      even_write_index <= 5'd0;
       write_odd <= 1'b0;
-      read_index <= 5'd0;
+      odd_read_select <= RING_HALF'(1);
+      even_read_select <= RING_HALF'(1);
       read_odd <= 1'b0;
       ring_count <= 6'd0;
       occupancy <= 6'd0;
     end else begin
-      if (push_count == 2'd2 || (push_count == 2'd1 && write_odd)) begin
+      if (odd_write) begin
         write_index <= next_index(write_index);
+      end
+      if (even_write) begin
+        even_write_index <= next_index(even_write_index);
       end
       if (push_count == 2'd1) begin
         write_odd <= ~write_odd;
       end
       if (ring_take == 2'd2 || (ring_take == 2'd1 && read_odd)) begin
-        read_index <= next_index(read_index);
+        odd_read_select <= {odd_read_select[RING_HALF-2:0], odd_read_select[RING_HALF-1]};
+      end
+      if (ring_take == 2'd2 || (ring_take == 2'd1 && !read_odd)) begin
+        even_read_select <= {even_read_select[RING_HALF-2:0], even_read_select[RING_HALF-1]};
       end
       if (ring_take == 2'd1) begin
         read_odd <= ~read_odd;
@@ -177,15 +229,15 @@ module rie_staging (
   entry_t     odd_entry [RING_HALF];
   entry_t     even_item;
   entry_t     odd_item;
-  logic [4:0] even_write_index;
-  logic       even_write;
-  logic       odd_write;
+  logic       even_item_full;
+  logic       odd_item_full;
+  logic       even_full_next [RING_HALF];
+  logic       odd_full_next [RING_HALF];
 
   assign even_item = write_odd ? item1 : item0;
   assign odd_item = write_odd ? item0 : item1;
-  assign even_write_index = write_odd ? next_index(write_index) : write_index;
-  assign even_write = (push_count != 2'd0 && !write_odd) || (push_count == 2'd2 && write_odd);
-  assign odd_write = (push_count != 2'd0 && write_odd) || (push_count == 2'd2 && !write_odd);
+  assign even_item_full = write_odd ? item1_full : item0_full;
+  assign odd_item_full = write_odd ? item0_full : item1_full;
 
   for (genvar i = 0; i < RING_HALF; i++) begin : g_entry
     logic   even_clk;
@@ -217,6 +269,29 @@ module rie_staging (
 
     assign even_entry[i] = even_q;
     assign odd_entry[i] = odd_q;
+
+    // Full bit of the entry's slot, followed every cycle so that the head
+    // never looks it up in the 512-bit table
+    logic even_full_q;
+    logic odd_full_q;
+
+    assign even_full_next[i] = full_after(even_full_q, {even_q.group, even_q.word[2]},
+                                          completion_valid, completion_slot, drained, drain_slot);
+    assign odd_full_next[i] = full_after(odd_full_q, {odd_q.group, odd_q.word[2]},
+                                         completion_valid, completion_slot, drained, drain_slot);
+
+    always_ff @(posedge clk) begin
+      if (even_write && even_write_index == 5'(i)) begin
+        even_full_q <= even_item_full;
+      end else begin
+        even_full_q <= even_full_next[i];
+      end
+      if (odd_write && write_index == 5'(i)) begin
+        odd_full_q <= odd_item_full;
+      end else begin
+        odd_full_q <= odd_full_next[i];
+      end
+    end
   end
 
   entry_t even_out;
@@ -224,10 +299,32 @@ module rie_staging (
   entry_t ring0;
   entry_t ring1;
 
-  assign even_out = even_entry[read_odd ? next_index(read_index) : read_index];
-  assign odd_out = odd_entry[read_index];
+  logic   even_out_full;
+  logic   odd_out_full;
+  logic   ring0_full;
+  logic   ring1_full;
+
+  always_comb begin
+    even_out = '0;
+    odd_out = '0;
+    even_out_full = 1'b0;
+    odd_out_full = 1'b0;
+    for (int i = 0; i < RING_HALF; i++) begin
+      if (even_read_select[i]) begin
+        even_out = even_out | even_entry[i];
+        even_out_full = even_out_full | even_full_next[i];
+      end
+      if (odd_read_select[i]) begin
+        odd_out = odd_out | odd_entry[i];
+        odd_out_full = odd_out_full | odd_full_next[i];
+      end
+    end
+  end
+
   assign ring0 = read_odd ? odd_out : even_out;
   assign ring1 = read_odd ? even_out : odd_out;
+  assign ring0_full = read_odd ? odd_out_full : even_out_full;
+  assign ring1_full = read_odd ? even_out_full : odd_out_full;
 
   // Head registers, the two oldest entries, refilled from the ring behind every
   // write. The slot lookup starts straight from them.
@@ -282,10 +379,35 @@ module rie_staging (
     end
   end
 
+  // Full bits of the head slots follow the head words. They are updated every
+  // cycle, also while the head registers hold.
+  logic [8:0] a_slot;
+  logic [8:0] b_slot;
+  logic       a_full;
+  logic       b_full;
+  logic       a_full_next;
+  logic       b_full_next;
+
+  assign a_slot = {head_a.group, head_a.word[2]};
+  assign b_slot = {head_b.group, head_b.word[2]};
+
+  assign a_full_next = full_after(a_full, a_slot, completion_valid, completion_slot, drained, drain_slot);
+  assign b_full_next = full_after(b_full, b_slot, completion_valid, completion_slot, drained, drain_slot);
+
+  always_ff @(posedge clk) begin
+    if (head_left == 2'd0) begin
+      a_full <= ring0_full;
+      b_full <= ring1_full;
+    end else if (head_left == 2'd1) begin
+      a_full <= (pop_count == 2'd0) ? a_full_next : b_full_next;
+      b_full <= ring0_full;
+    end else begin
+      a_full <= a_full_next;
+      b_full <= b_full_next;
+    end
+  end
+
   // Write decision
-  logic [511:0] full;
-  logic [8:0]   a_slot;
-  logic [8:0]   b_slot;
   logic [1:0]   a_macro;
   logic [1:0]   b_macro;
   logic [1:0]   read_macro;
@@ -296,13 +418,11 @@ module rie_staging (
   logic         a_writable;
   logic         b_writable;
 
-  assign a_slot = {head_a.group, head_a.word[2]};
-  assign b_slot = {head_b.group, head_b.word[2]};
   assign a_macro = {head_a.word[2], head_a.word[0]};
   assign b_macro = {head_b.word[2], head_b.word[0]};
   assign read_macro = {rd_bank, rd_word[0]};
-  assign a_blocked = head_a.has_word & full[a_slot];
-  assign b_blocked = head_b.has_word & full[b_slot];
+  assign a_blocked = head_a.has_word & a_full;
+  assign b_blocked = head_b.has_word & b_full;
 
   assign a_go = a_present
               & ~(a_blocked | (head_a.has_word & rd_req & (read_macro == a_macro)))
@@ -313,7 +433,7 @@ module rie_staging (
   assign b_go = a_go & b_present
               & ~(b_blocked | (head_b.has_word & rd_req & (read_macro == b_macro)))
               & ~(head_a.has_word & head_b.has_word & (a_macro == b_macro))
-              & ~(head_a.completes & head_b.completes)
+              & ~(completes(head_a) & completes(head_b))
               & ~(head_a.ends & head_b.ends)
               & (~head_b.ends | dir_ready);
 
@@ -338,14 +458,19 @@ module rie_staging (
   logic [8:0]  ram_addr [4];
   logic [63:0] ram_wdata [4];
 
+  // The second head word never writes the macro of the first, so the address
+  // and data selects follow from the head registers alone and stay off the
+  // go decisions.
   for (genvar m = 0; m < 4; m++) begin : g_macro
     logic read_hit;
+    logic a_here;
     logic write_a;
     logic write_b;
     logic data_clk;
 
     assign read_hit = rd_req & (read_macro == 2'(m));
-    assign write_a = a_go & head_a.has_word & (a_macro == 2'(m));
+    assign a_here = head_a.has_word & (a_macro == 2'(m));
+    assign write_a = a_go & a_here;
     assign write_b = b_go & head_b.has_word & (b_macro == 2'(m));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -361,7 +486,7 @@ module rie_staging (
     always_ff @(posedge clk) begin
       if (read_hit) begin
         ram_addr[m] <= {rd_group, rd_word[1]};
-      end else if (write_a) begin
+      end else if (a_here) begin
         ram_addr[m] <= {head_a.group, head_a.word[1]};
       end else begin
         ram_addr[m] <= {head_b.group, head_b.word[1]};
@@ -378,7 +503,7 @@ module rie_staging (
     logic [63:0] data_q;
 
     always_ff @(posedge data_clk) begin
-      data_q <= write_a ? head_a.data : head_b.data;
+      data_q <= a_here ? head_a.data : head_b.data;
     end
 
     assign ram_wdata[m] = data_q;
@@ -422,7 +547,8 @@ module rie_staging (
 
   // Read path: pin register, macro, capture register, bank multiplexer
   logic [3:1] read_stage_valid;
-  logic [1:0] read_stage_macro [1:3];
+  logic [1:0] read_stage_macro [1:2];
+  logic [3:0] read_pick;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -435,11 +561,18 @@ module rie_staging (
   always_ff @(posedge clk) begin
     read_stage_macro[1] <= read_macro;
     read_stage_macro[2] <= read_stage_macro[1];
-    read_stage_macro[3] <= read_stage_macro[2];
+    read_pick <= 4'd1 << read_stage_macro[2];
+  end
+
+  // Bank multiplexer, one-hot so that each select drives a single gate level
+  always_comb begin
+    rd_data = '0;
+    for (int m = 0; m < 4; m++) begin
+      rd_data = rd_data | ({64{read_pick[m]}} & capture[m]);
+    end
   end
 
   assign rd_data_valid = read_stage_valid[3];
-  assign rd_data = capture[read_stage_macro[3]];
 
   // Directory entries, one for every tail flush
   logic a_dir;
@@ -463,32 +596,41 @@ module rie_staging (
   assign a_length = head_a.word + 1'b1;
   assign b_length = head_b.word + 1'b1;
 
+  // The two head words never both end a segment in one cycle
   always_ff @(posedge clk) begin
-    dir_length <= 14'(a_dir ? a_length : b_length);
-    dir_last <= a_dir ? head_a.last : head_b.last;
+    dir_length <= 14'(head_a.ends ? a_length : b_length);
+    dir_last <= head_a.ends ? head_a.last : head_b.last;
   end
 
   // Chunk completion, applied to the table one cycle after the write
-  logic                 completion_valid;
   logic [7:0]           completion_group;
   logic [WORD_BITS-1:0] completion_word;
-  logic [8:0]           completion_slot;
-  logic                 a_completion;
+  logic [7:0]           completion_next_group;
+  logic [7:0]           completion_high;
+  logic [7:0]           completion_middle;
+  logic [3:0]           completion_low;
 
-  assign a_completion = a_go & head_a.completes;
   assign completion_slot = {completion_group, completion_word[2]};
+  assign completion_next_group = completes(head_a) ? head_a.group : head_b.group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       completion_valid <= 1'b0;
     end else begin
-      completion_valid <= (a_completion | (b_go & head_b.completes)) & ~job_clear;
+      completion_valid <= ((a_go & completes(head_a)) | (b_go & completes(head_b))) & ~job_clear;
     end
   end
 
+  // Only one of the two head words completes a chunk in a cycle, so the
+  // select needs no go decision
+  // The group is also kept decoded in three parts for the 512 full bits and
+  // the 256 table rows, which then need no wide decoder behind the register.
   always_ff @(posedge clk) begin
-    completion_group <= a_completion ? head_a.group : head_b.group;
-    completion_word <= a_completion ? head_a.word : head_b.word;
+    completion_group <= completion_next_group;
+    completion_word <= completes(head_a) ? head_a.word : head_b.word;
+    completion_high <= 8'd1 << completion_next_group[7:5];
+    completion_middle <= 8'd1 << completion_next_group[4:2];
+    completion_low <= 4'd1 << completion_next_group[1:0];
   end
 
   // Chunk table: last completed word of every group
@@ -499,7 +641,8 @@ module rie_staging (
 
     rie_clock_gate u_row_gate (
       .clk     (clk),
-      .enable  (completion_valid && completion_group == 8'(g)),
+      .enable  (completion_valid && completion_high[g / 32] && completion_middle[(g / 4) % 8]
+                && completion_low[g % 4]),
       .scan_en (scan_en),
       .gclk    (row_clk)
     );
@@ -515,9 +658,10 @@ module rie_staging (
 
   // Chunk being read by the drain
   logic       drain_valid;
-  logic [8:0] drain_slot;
   logic [1:0] drain_last_word;
-  logic       drained;
+  logic [7:0] drain_high;
+  logic [7:0] drain_middle;
+  logic [3:0] drain_low;
   logic       accept;
 
   assign accept = chunk_valid & chunk_ready;
@@ -538,6 +682,9 @@ module rie_staging (
   always_ff @(posedge clk) begin
     if (accept) begin
       drain_slot <= {chunk_group, chunk_bank};
+      drain_high <= 8'd1 << chunk_group[7:5];
+      drain_middle <= 8'd1 << chunk_group[4:2];
+      drain_low <= 4'd1 << chunk_group[1:0];
       drain_last_word <= 2'(chunk_beats - 3'd1);
     end
   end
@@ -550,9 +697,11 @@ module rie_staging (
       full <= '0;
     end else begin
       for (int s = 0; s < 512; s++) begin
-        if (completion_valid && completion_slot == 9'(s)) begin
+        if (completion_valid && completion_high[s / 64] && completion_middle[(s / 8) % 8]
+            && completion_low[(s / 2) % 4] && completion_word[2] == s[0]) begin
           full[s] <= 1'b1;
-        end else if (drained && drain_slot == 9'(s)) begin
+        end else if (drained && drain_high[s / 64] && drain_middle[(s / 8) % 8]
+                     && drain_low[(s / 2) % 4] && drain_slot[0] == s[0]) begin
           full[s] <= 1'b0;
         end
       end
@@ -574,6 +723,7 @@ module rie_staging (
 
   // Slot scan, one window of eight slots (four groups) a cycle
   logic [5:0] window;
+  logic [63:0] window_select;
   logic [7:0] window_full;
   logic [7:0] eligible;
   logic       found;
@@ -586,7 +736,16 @@ module rie_staging (
   logic       offer_free;
   logic [8:0] offer_slot;
 
-  assign window_full = full[{window, 3'b000} +: 8];
+  // Table reads of the window use a one-hot copy of it, each bit of which
+  // drives only its own eight full bits and four rows
+  always_comb begin
+    window_full = '0;
+    for (int w = 0; w < 64; w++) begin
+      if (window_select[w]) begin
+        window_full = window_full | full[8 * w +: 8];
+      end
+    end
+  end
   assign offer_slot = {chunk_group, chunk_bank};
 
   // Slots already on their way to the drain are skipped, and so is the slot of
@@ -618,13 +777,16 @@ module rie_staging (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window <= 6'd0;
+      window_select <= 64'd1;
       candidate_valid <= 1'b0;
     end else if (job_clear) begin
       window <= 6'd0;
+      window_select <= 64'd1;
       candidate_valid <= 1'b0;
     end else begin
       if (!found || (candidate_load && !more)) begin
         window <= (window >= group_limit[7:2]) ? 6'd0 : window + 6'd1;
+        window_select <= (window >= group_limit[7:2]) ? 64'd1 : window_select << 1;
       end
       if (candidate_load) begin
         candidate_valid <= 1'b1;
@@ -634,20 +796,45 @@ module rie_staging (
     end
   end
 
+  // Table row of the candidate group. It is read from the four rows of the
+  // window when the candidate loads and then follows every completion of that
+  // group, which keeps the 256-row lookup off the offer path.
+  logic [WORD_BITS-1:0] window_row [4];
+  logic [WORD_BITS-1:0] window_last [4];
+  logic [WORD_BITS-1:0] candidate_last;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      window_row[r] = '0;
+      for (int w = 0; w < 64; w++) begin
+        if (window_select[w]) begin
+          window_row[r] = window_row[r] | last_word[4 * w + r];
+        end
+      end
+    end
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_window_row
+    assign window_last[r] = (completion_valid && completion_group == {window, 2'(r)})
+                          ? completion_word
+                          : window_row[r];
+  end
+
   always_ff @(posedge clk) begin
     if (candidate_load) begin
       candidate_slot <= {window, pick};
+      candidate_last <= window_last[pick[2:1]];
+    end else if (completion_valid && completion_group == candidate_slot[8:1]) begin
+      candidate_last <= completion_word;
     end
   end
 
   // Chunk behind a candidate slot. The slot of the last completed word's bank
   // holds that chunk, the other slot the full chunk before it.
-  logic [WORD_BITS-1:0]  candidate_last;
   logic                  candidate_holds_last;
   logic [INDEX_BITS-1:0] candidate_index;
   logic [2:0]            candidate_beats;
 
-  assign candidate_last = last_word[candidate_slot[8:1]];
   assign candidate_holds_last = candidate_slot[0] == candidate_last[2];
   assign candidate_index = candidate_last[WORD_BITS-1:2] - {{(INDEX_BITS-1){1'b0}}, ~candidate_holds_last};
   assign candidate_beats = candidate_holds_last ? {1'b0, candidate_last[1:0]} + 3'd1 : 3'd4;
@@ -744,6 +931,18 @@ module rie_staging (
   assert property (@(posedge clk) disable iff (!rst_n)
     !(a_present && head_a.has_word && completion_valid && completion_slot == a_slot))
     else $error("head word reached a slot with a completion pending");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(a_present && a_full != full[a_slot]))
+    else $error("head full bit out of step with the table");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(b_present && b_full != full[b_slot]))
+    else $error("second head full bit out of step with the table");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(candidate_valid && candidate_last != last_word[candidate_slot[8:1]]))
+    else $error("candidate row out of step with the table");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    window_select == 64'd1 << window)
+    else $error("one-hot window out of step");
 `endif
 
 endmodule

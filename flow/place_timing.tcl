@@ -1,0 +1,24 @@
+# Placed timing as the later stages will see it: the globally placed database
+# with repair_design and repair_timing in this session, nothing saved
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(RIE_FLOW_DIR)/slack_report.tcl
+set report_dir $::env(REPORTS_DIR)
+
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design_helper
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+estimate_parasitics -placement
+
+set figures [open $report_dir/place_timing.txt w]
+report_slack $figures "Global placement after repair_design and repair_timing (not saved)"
+close $figures
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout} \
+  > $report_dir/place_timing_paths.txt
+puts [read [set channel [open $report_dir/place_timing.txt]]][close $channel]
