@@ -83,11 +83,12 @@ foreach port [get_ports {scan_out[*]}] {
 set_input_delay {*}$core 0.0 [get_ports rst_core_n]
 set_input_delay {*}$fabric 0.0 [get_ports rst_fabric_n]
 
-# The reset pins are asynchronous and reach the registers only through rie_reset_sync, or directly
-# in test mode. Their arrival is bounded to 6.0 ns, below the faster functional period, so that an
-# assertion reaches every flop within one fabric cycle. Hold is not checked because release is
-# resynchronized in each domain.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+# The reset pins are asynchronous. In functional mode they reach only the rie_reset_sync flops,
+# and in test mode they reach every flop through the bypass, where the tester holds them static
+# during shift and capture. The bypass tree spans the whole block, so the bound is one core period
+# (8.0 ns) rather than the 6.0 ns of the crossings. Hold is not checked because release is
+# resynchronized in each domain, or static in test mode.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 
 # Every signal between the clocks passes a rie_sync or the Gray pointers of a rie_async_fifo. A Gray

@@ -671,14 +671,20 @@ An accumulator is read at edge 2 and written back at edge 5, three edges
 later. A word issued ``k`` cycles earlier writes at edge ``5 - k``. For
 ``k = 1`` and ``k = 2`` that write comes after our read, and for ``k = 3`` it
 falls on the very edge of our read, which the macro does not resolve. So the
-three youngest updates are forwarded, from the write register and its two
-delayed copies, and the port-A read is not issued when its address equals the
+three youngest updates are forwarded, and the port-A read is not issued when its address equals the
 port-B write of the same edge. The update of ``k = 4`` was written at edge 1
-and is in the macro.
+and is in the macro. To keep the update stage short, each lane compares the
+groups a stage early, registers its own one-hot selects, and computes the next
+state from each of the three possible sources (the macro read, the write
+register and an early register that holds the two older write-backs), picking
+one result at the end.
 
 A tail word is read at edge 7 and written at edge 12, five edges later, so by
-the same count the five youngest updates are forwarded: the ``cs`` register,
-the T write register and three history registers. The read is again dropped
+the same count the five youngest updates are forwarded. The hits are compared
+at the fetch stage against the registers that will hold each update one edge
+later, so the capture stage picks the tail from the macro read or one of the
+older updates with registered selects, and the loop itself keeps only a 2:1
+select between the ``cs`` register and that result. The read is again dropped
 when it meets the write of its own edge. The loop that remains within one
 cycle is the merge of the pending codes with the new ones, because the lane
 codes are compacted while the tail read is in flight.
