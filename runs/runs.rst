@@ -50,4 +50,16 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not run
      - 1,826,718 before repair
 
-Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_.
+   * - r04
+     - 7d0764e, 3 sources
+     - global placement with repair, core 2,000 x 2,695
+     - -1.199
+     - -0.881
+     - -553
+     - not run
+     - not run
+     - not run
+     - 1,884,806 before repair
+
+Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
+`r04, first round of RTL timing fixes <r04_timing_round_one.rst>`_.
