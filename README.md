@@ -9,7 +9,7 @@ them into sheet lines and send the sheet PackBits-coded to the video interface.
 The block is one flat `rie_top` on IHP SG13G2 with ten SRAM macros, a 118 MHz
 core clock and a 150 MHz DRAM fabric clock.
 
-![rie_top after global placement](runs/images/placed.png)
+![rie_top after global placement, run r04](runs/images/placed.png)
 
 ## Targets and results
 
@@ -21,10 +21,10 @@ what the latest recorded runs measured; `runs/runs.rst` names each run.
 | Rotation throughput | 8 pixels a clock | 8.000000 (`FIGURE rotate_pixels_per_clock`) | bench `+test=workload`, RTL |
 | Testbench on RTL | all runs pass | 10 of 10 pass | `make function` |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `make function` |
-| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | not met at placement, see runs | r03 |
-| Fabric clock | 150 MHz (6.666 ns) | not met at placement, see runs | r03 |
-| Utilization | 56% of the area left by macros and halos | see runs | r03 |
-| Placed cells | about 32,000 (estimate) | about 91,000 instances after synthesis | r02 |
+| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C, placed WNS no worse than -0.42 ns | -1.199 ns after placement and repair | r04 |
+| Fabric clock | 150 MHz (6.666 ns), placed WNS no worse than -0.33 ns | -0.881 ns after placement and repair | r04 |
+| Utilization | 56% of the area left by macros and halos | 46.0% at placement on a trial core of 2,000 x 2,695 um | r04 |
+| Placed cells | about 32,000 (estimate) | about 98,000 instances at placement (79,500 cells without ABC buffers, 18,500 tie cells, 19,010 flops) | r04 |
 | Static IR drop | 2% per rail | not run yet | |
 | Sign-off | SIGNOFF PASS | not run beyond `--only` and `--early` | |
 
