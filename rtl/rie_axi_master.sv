@@ -166,19 +166,29 @@ module rie_axi_master (
   logic fabric_clear;
   logic recovering;
   logic recovery_done;
+  logic fabric_up_next;
+  logic fabric_ack_next;
+  logic fabric_open;
 
+  assign fabric_up_next  = fabric_up || core_ack_seen;
+  assign fabric_ack_next = fabric_up && !core_up_seen && (fabric_ack || recovery_done);
+
+  // fabric_open is fabric_up && !fabric_ack held in its own flop, so the
+  // acknowledge flop drives no wide decode into the beat counters.
   always_ff @(posedge clk_fabric or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
-      fabric_up  <= 1'b0;
-      fabric_ack <= 1'b0;
+      fabric_up   <= 1'b0;
+      fabric_ack  <= 1'b0;
+      fabric_open <= 1'b0;
     end else begin
-      fabric_up  <= fabric_up || core_ack_seen;
-      fabric_ack <= fabric_up && !core_up_seen && (fabric_ack || recovery_done);
+      fabric_up   <= fabric_up_next;
+      fabric_ack  <= fabric_ack_next;
+      fabric_open <= fabric_up_next && !fabric_ack_next;
     end
   end
 
-  assign fabric_live  = fabric_up && !fabric_ack && core_up_seen && !core_ack_seen;
-  assign recovering   = fabric_up && !fabric_ack && !core_up_seen;
+  assign fabric_live  = fabric_open && core_up_seen && !core_ack_seen;
+  assign recovering   = fabric_open && !core_up_seen;
   assign fabric_clear = !fabric_live;
 
   // Response capture at the pins. BREADY and RREADY are registers, so each
@@ -241,6 +251,7 @@ module rie_axi_master (
   logic        aw_pop;
   logic        w_pop;
   logic        ar_pop;
+  logic        ar_fetch;
   logic        b_push;
   logic        r_push;
   logic        b_pop;
@@ -301,7 +312,7 @@ module rie_axi_master (
     .rd_clk        (clk_fabric),
     .rd_rst_n      (fabric_rst_n),
     .rd_clear      (fabric_clear),
-    .rd_pop        (ar_pop),
+    .rd_pop        (ar_fetch),
     .rd_empty      (ar_empty),
     .rd_data       (ar_word)
   );
@@ -425,6 +436,7 @@ module rie_axi_master (
   logic [2:0] burst_count;
   logic       burst_room;
   logic [7:0] beat_count;
+  logic [7:0] beat_next;
   logic       beat_last;
   logic       w_load;
   logic       burst_done;
@@ -432,6 +444,7 @@ module rie_axi_master (
   assign burst_room = (burst_count < 3'd3) || ((burst_count == 3'd3) && !aw_loaded);
   assign beat_last  = (beat_count == burst_len[burst_head]);
   assign burst_done = w_load && beat_last;
+  assign beat_next  = beat_last ? 8'd0 : beat_count + 8'd1;
 
   always_ff @(posedge clk_fabric or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
@@ -444,7 +457,7 @@ module rie_axi_master (
       burst_head  <= burst_head + 2'(burst_done);
       burst_count <= burst_count + 3'(aw_loaded) - 3'(burst_done);
       if (w_load) begin
-        beat_count <= beat_last ? 8'd0 : beat_count + 8'd1;
+        beat_count <= beat_next;
       end
     end
   end
@@ -531,12 +544,39 @@ module rie_axi_master (
     end
   end
 
-  // Read address channel
-  logic ar_free;
-  logic ar_clk;
+  // Read address channel. The FIFO pops into a skid register whenever that
+  // register is free, so ARREADY reaches only the skid flag and the AR
+  // register and never the FIFO read pointer. The address is issued when
+  // ar_pop, which loads the AR register from the skid or straight from the
+  // FIFO.
+  logic        ar_free;
+  logic        ar_clk;
+  logic        ar_skid_full;
+  logic [43:0] ar_skid_word;
+  logic        ar_skid_clk;
 
-  assign ar_free = !m_axi_arvalid || m_axi_arready;
-  assign ar_pop  = fabric_live && !ar_empty && ar_free && (reads_owed < 5'd30);
+  assign ar_fetch = fabric_live && !ar_empty && !ar_skid_full;
+  assign ar_free  = !m_axi_arvalid || m_axi_arready;
+  assign ar_pop   = fabric_live && (ar_skid_full || !ar_empty) && ar_free && (reads_owed < 5'd30);
+
+  always_ff @(posedge clk_fabric or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      ar_skid_full <= 1'b0;
+    end else begin
+      ar_skid_full <= fabric_live && (ar_skid_full || ar_fetch) && !ar_pop;
+    end
+  end
+
+  rie_clock_gate u_ar_skid_gate (
+    .clk     (clk_fabric),
+    .enable  (ar_fetch),
+    .scan_en (scan_en),
+    .gclk    (ar_skid_clk)
+  );
+
+  always_ff @(posedge ar_skid_clk) begin
+    ar_skid_word <= ar_word;
+  end
 
   always_ff @(posedge clk_fabric or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
@@ -554,7 +594,7 @@ module rie_axi_master (
   );
 
   always_ff @(posedge ar_clk) begin
-    {m_axi_arid, m_axi_araddr, m_axi_arlen} <= ar_word;
+    {m_axi_arid, m_axi_araddr, m_axi_arlen} <= ar_skid_full ? ar_skid_word : ar_word;
   end
 
   // Read data channel

@@ -1,12 +1,12 @@
 // Band decoder
 //
-// Band bytes collect in a 24-byte window that shifts each cycle by the bytes
-// the current word has used, so every word is decoded from byte 0. One word
-// of eight pixels takes up to eight run-length tokens or up to four PackBits
-// bytes. After the last row we issue five close steps and then one tail flush
-// for every group. The input side pads, trims or ends the band when the
-// stream's framing does not match the band size, and after an early job end
-// it keeps discarding beats up to tlast.
+// Band bytes collect in a 24-byte window, and every word is decoded from its
+// byte 0. One word of eight pixels takes up to eight run-length tokens or up
+// to four PackBits bytes, and the window drops the bytes a word has used at
+// the start of the next cycle. After the last row we issue five close steps
+// and then one tail flush for every group. The input side pads, trims or ends
+// the band when the stream's framing does not match the band size, and after
+// an early job end it keeps discarding beats up to tlast.
 module rie_band_decoder (
   input  logic        clk,
   input  logic        rst_n,
@@ -40,6 +40,7 @@ module rie_band_decoder (
 
   localparam int WINDOW_BYTES = 24;
   localparam int WINDOW_BITS = 8 * WINDOW_BYTES;
+  localparam int SHIFT_COPIES = 4;
 
   localparam logic [1:0] PACK_IDLE = 2'd0;
 
@@ -72,6 +73,7 @@ module rie_band_decoder (
   logic       fresh;
   logic [3:0] quiet;
   logic [4:0] count;
+  logic       enough;
   logic       room;
   logic       accept;
 
@@ -91,12 +93,46 @@ module rie_band_decoder (
 
   assign accept = data_valid & data_ready;
 
+  // Window after the pending shift
+  //
+  // The window register keeps the bytes of the last word until the next
+  // cycle, where a byte select driven straight from the shift registers drops
+  // them. The select sits in several copies so that no copy drives more than
+  // a few bytes.
+  logic [8:0]             shift_q [SHIFT_COPIES];
+  logic [WINDOW_BITS-1:0] window_q;
+  logic [WINDOW_BITS+63:0] padded;
+  logic [WINDOW_BITS-1:0] window;
+
+  function automatic int shift_copy(input int index);
+    if (index < 4) begin
+      return 0;
+    end
+    if (index < 10) begin
+      return 1;
+    end
+    if (index < 16) begin
+      return 2;
+    end
+    return 3;
+  endfunction
+
+  assign padded = {64'd0, window_q};
+
+  always_comb begin
+    for (int j = 0; j < WINDOW_BYTES; j++) begin
+      window[8*j +: 8] = 8'd0;
+      for (int s = 0; s < 9; s++) begin
+        window[8*j +: 8] = window[8*j +: 8] | ({8{shift_q[shift_copy(j)][s]}} & padded[8*(j+s) +: 8]);
+      end
+    end
+  end
+
   // Beat placement behind the bytes held
   logic [63:0]            incoming;
   logic [3:0]             beat_count;
   logic [WINDOW_BITS-1:0] placed;
   logic [WINDOW_BITS-1:0] merged;
-  logic [WINDOW_BITS-1:0] window_q;
   logic [4:0]             total;
 
   always_comb begin
@@ -116,7 +152,7 @@ module rie_band_decoder (
   // band runs out of data.
   always_comb begin
     for (int j = 0; j < WINDOW_BYTES; j++) begin
-      merged[8*j +: 8] = (5'(j) < count) ? window_q[8*j +: 8] : placed[8*j +: 8];
+      merged[8*j +: 8] = (5'(j) < count) ? window[8*j +: 8] : placed[8*j +: 8];
     end
   end
 
@@ -132,13 +168,27 @@ module rie_band_decoder (
   logic        short_end;
   logic [7:0]  end_mask;
 
-  assign need = last_group ? {1'b0, tile_width_m1[2:0]} + 4'd1 : 4'd8;
-  assign short_end = last_group & !tile_width_m1[2];
+  // The pixel count of a word is loaded together with last_group, so the
+  // decode does not wait for the row-end decode.
+  logic [12:0] geometry;
+
+  function automatic logic [12:0] word_geometry(input logic last);
+    logic [12:0] value;
+    value[3:0] = last ? {1'b0, tile_width_m1[2:0]} + 4'd1 : 4'd8;
+    for (int i = 0; i < 8; i++) begin
+      value[4+i] = last ? (3'(i) == tile_width_m1[2:0]) : (i == 7);
+    end
+    value[12] = last & !tile_width_m1[2];
+    return value;
+  endfunction
+
+  assign need = geometry[3:0];
+  assign need_code = geometry[11:4];
+  assign short_end = geometry[12];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       end_mask[i] = (3'(i) <= tile_width_m1[2:0]);
-      need_code[i] = last_group ? (3'(i) == tile_width_m1[2:0]) : (i == 7);
     end
   end
 
@@ -148,25 +198,29 @@ module rie_band_decoder (
   logic go;
 
   assign free = !pending | issue_ok;
-  assign go = (out_state == OUT_ROWS) & (count[4] | count[3] | data_done) & free;
+  assign go = (out_state == OUT_ROWS) & (enough | data_done) & free;
 
   // Run-length word
-  logic [5:0]  carry_count;
-  logic [1:0]  carry_level;
-  logic [8:0]  run_take;
-  logic [15:0] run_pixels;
-  logic [5:0]  run_count;
-  logic [1:0]  run_level;
+  logic [5:0]       carry_count;
+  logic [7:0]       carry_code;
+  logic [1:0]       carry_level;
+  logic [8:0]       run_take;
+  logic [15:0]      run_pixels;
+  logic [5:0]       run_count;
+  logic [7:0]       run_code;
+  logic [1:0]       run_level;
 
   rie_band_decoder_runs u_runs (
-    .window      (window_q[63:0]),
+    .window      (window[63:0]),
     .carry_count (carry_count),
+    .carry_code  (carry_code),
     .carry_level (carry_level),
     .need        (need),
     .need_code   (need_code),
     .take        (run_take),
     .pixels      (run_pixels),
     .next_count  (run_count),
+    .next_code   (run_code),
     .next_level  (run_level)
   );
 
@@ -186,7 +240,7 @@ module rie_band_decoder (
   logic [7:0] pack_next_value;
 
   rie_band_decoder_packbits u_packbits (
-    .window       (window_q[31:0]),
+    .window       (window[31:0]),
     .mode         (pack_mode),
     .left_m1      (pack_left_m1),
     .value        (pack_value),
@@ -215,28 +269,45 @@ module rie_band_decoder (
     take[0] = take[0] | !go;
   end
 
-  // Window shift and byte count
-  logic [WINDOW_BITS-1:0] window_d;
-  logic [4:0]             count_d;
-  logic                   overrun;
+  // Byte count after the shift
+  logic [4:0] count_d;
+  logic       enough_d;
+  logic       overrun;
 
+  // enough is a copy of count >= 8 for the decode permission alone, which
+  // keeps it clear of the load of count.
   always_comb begin
-    window_d = '0;
     count_d = 5'd0;
+    enough_d = 1'b0;
     overrun = 1'b0;
     for (int m = 0; m < 9; m++) begin
       if (take[m]) begin
-        window_d = window_d | (merged >> (8 * m));
         count_d = count_d | ((total > 5'(m)) ? total - 5'(m) : 5'd0);
+        enough_d = enough_d | (total >= 5'(m + 8));
         overrun = overrun | (5'(m) > count);
       end
     end
   end
 
+  // Shift copies, marked keep so that synthesis does not merge them
+  for (genvar c = 0; c < SHIFT_COPIES; c++) begin : g_shift
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shift_q[c] <= 9'd1;
+      end else if (rot_start) begin
+        shift_q[c] <= 9'd1;
+      end else begin
+        shift_q[c] <= take;
+      end
+    end
+  end
+
+  // Window register
   logic window_load;
   logic window_clk;
 
-  assign window_load = (in_state == IN_RECEIVE) & (fresh | accept | go);
+  assign window_load = (in_state == IN_RECEIVE) & (fresh | accept | go | !shift_q[0][0]);
 
   rie_clock_gate u_window_gate (
     .clk     (clk),
@@ -246,7 +317,7 @@ module rie_band_decoder (
   );
 
   always_ff @(posedge window_clk) begin
-    window_q <= window_d;
+    window_q <= merged;
   end
 
   // Word accounting
@@ -254,15 +325,47 @@ module rie_band_decoder (
   logic band_done;
   logic row_overrun;
   logic starved;
+  logic pack_overrun;
+  logic pack_starved;
 
   assign word_done = go & (coding | pack_complete);
   assign band_done = word_done & last_group & last_row;
   assign starved = go & data_done & overrun;
 
+  // The packet state looks at the PackBits bytes alone, which keeps the
+  // run-length decode out of its paths.
+  always_comb begin
+    pack_overrun = 1'b0;
+    for (int m = 1; m < 5; m++) begin
+      pack_overrun = pack_overrun | (pack_take[m] & (5'(m) > count));
+    end
+  end
+
+  assign pack_starved = data_done & pack_overrun;
+
   // A packet left open by bytes that never arrived is no input error, since
-  // the missing part of the band is level 0 anyway.
-  assign row_overrun = word_done & last_group & !starved
-                     & (coding ? (run_count != 6'd0) : (pack_next_mode != PACK_IDLE));
+  // the missing part of the band is level 0 anyway. We check the state left
+  // by a row's last word in the next cycle, which keeps the word decode off
+  // the status path. The bits are read long after the band's last word.
+  logic       row_end_q;
+  logic [5:0] row_rest_q;
+  logic       row_open_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_end_q <= 1'b0;
+      row_rest_q <= 6'd0;
+      row_open_q <= 1'b0;
+    end else if (rot_start) begin
+      row_end_q <= 1'b0;
+    end else begin
+      row_end_q <= word_done & last_group & !starved;
+      row_rest_q <= run_count;
+      row_open_q <= (pack_next_mode != PACK_IDLE);
+    end
+  end
+
+  assign row_overrun = row_end_q & (coding ? (row_rest_q != 6'd0) : row_open_q);
 
   // Input side
   logic beat_ends;
@@ -275,6 +378,7 @@ module rie_band_decoder (
       data_done <= 1'b0;
       fresh <= 1'b0;
       count <= 5'd0;
+      enough <= 1'b0;
       quiet <= 4'd0;
       active_seen <= 1'b0;
     end else begin
@@ -291,9 +395,11 @@ module rie_band_decoder (
         data_done <= 1'b0;
         fresh <= 1'b1;
         count <= 5'd0;
+        enough <= 1'b0;
       end else if (stop) begin
         fresh <= 1'b0;
         count <= 5'd0;
+        enough <= 1'b0;
         case (in_state)
           IN_RECEIVE,
           IN_END: begin
@@ -314,6 +420,7 @@ module rie_band_decoder (
             fresh <= 1'b0;
             if (window_load) begin
               count <= count_d;
+              enough <= enough_d;
             end
             if (beat_ends | cfg_head) begin
               data_done <= 1'b1;
@@ -368,6 +475,7 @@ module rie_band_decoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carry_count <= 6'd0;
+      carry_code <= 8'd1;
       carry_level <= 2'd0;
       pack_mode <= PACK_IDLE;
       pack_left_m1 <= 7'd0;
@@ -376,14 +484,16 @@ module rie_band_decoder (
       half_byte <= 8'd0;
     end else if (rot_start) begin
       carry_count <= 6'd0;
+      carry_code <= 8'd1;
       pack_mode <= PACK_IDLE;
       half <= 1'b0;
     end else if (go) begin
       if (coding) begin
         carry_count <= last_group ? 6'd0 : run_count;
+        carry_code <= last_group ? 8'd1 : run_code;
         carry_level <= run_level;
       end else begin
-        pack_mode <= ((pack_complete & last_group) | starved) ? PACK_IDLE : pack_next_mode;
+        pack_mode <= ((pack_complete & last_group) | pack_starved) ? PACK_IDLE : pack_next_mode;
         pack_left_m1 <= pack_next_left_m1;
         pack_value <= pack_next_value;
         if (pack_split) begin
@@ -421,6 +531,7 @@ module rie_band_decoder (
       row <= 12'd0;
       step <= 3'd0;
       last_group <= 1'b0;
+      geometry <= word_geometry(1'b0);
       last_row <= 1'b0;
       first_row <= 1'b0;
     end else if (rot_start) begin
@@ -437,6 +548,7 @@ module rie_band_decoder (
           row <= 12'd0;
           step <= 3'd0;
           last_group <= first_group_last;
+          geometry <= word_geometry(first_group_last);
           last_row <= (band_height_m1 == 12'd0);
           first_row <= 1'b1;
           out_state <= OUT_ROWS;
@@ -445,6 +557,7 @@ module rie_band_decoder (
           if (word_done) begin
             group <= group_next;
             last_group <= last_group_next;
+            geometry <= word_geometry(last_group_next);
             if (last_group) begin
               row <= row + 12'd1;
               last_row <= (row + 12'd1 == band_height_m1);
@@ -461,6 +574,7 @@ module rie_band_decoder (
               step <= 3'd0;
               group <= group_next;
               last_group <= last_group_next;
+              geometry <= word_geometry(last_group_next);
               if (last_group) begin
                 out_state <= OUT_FLUSH;
               end
@@ -473,6 +587,7 @@ module rie_band_decoder (
           if (free) begin
             group <= group_next;
             last_group <= last_group_next;
+            geometry <= word_geometry(last_group_next);
             if (last_group) begin
               out_state <= OUT_IDLE;
             end
@@ -526,6 +641,9 @@ module rie_band_decoder (
 
 `ifndef SYNTHESIS
   window_bound: assert property (@(posedge clk) count <= 5'(WINDOW_BYTES));
+  take_onehot: assert property (@(posedge clk) $onehot(take));
+  carry_code_match: assert property (@(posedge clk) !(coding && go) || (carry_code == ((carry_count < 6'd8) ? 8'(1 << carry_count) : 8'd0)));
+  enough_match: assert property (@(posedge clk) enough == (count >= 5'd8));
   run_take_onehot: assert property (@(posedge clk) !(coding && go) || $onehot(run_take));
   pack_take_onehot: assert property (@(posedge clk) !(!coding && go) || $onehot(pack_take));
   keep_contiguous: assert property (@(posedge clk) !accept || ((data_keep & (data_keep + 8'd1)) == 8'd0));

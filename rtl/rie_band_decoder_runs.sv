@@ -9,12 +9,14 @@
 module rie_band_decoder_runs (
   input  logic [63:0] window,
   input  logic [5:0]  carry_count,
+  input  logic [7:0]  carry_code,
   input  logic [1:0]  carry_level,
   input  logic [3:0]  need,
   input  logic [7:0]  need_code,
   output logic [8:0]  take,
   output logic [15:0] pixels,
   output logic [5:0]  next_count,
+  output logic [7:0]  next_code,
   output logic [1:0]  next_level
 );
 
@@ -80,14 +82,12 @@ module rie_band_decoder_runs (
     end
   end
 
-  // Room left behind the carry, one-hot
-  logic [7:0] carry_code;
+  // Room left behind the carry, one-hot. The carry comes a second time as a
+  // registered one-hot code of its values below 8, which saves the compare
+  // at the head of the decode.
   logic [8:0] room_code;
 
   always_comb begin
-    for (int v = 0; v < 8; v++) begin
-      carry_code[v] = (carry_count == 6'(v));
-    end
     for (int r = 1; r < 9; r++) begin
       room_code[r] = 1'b0;
       for (int n = r; n < 9; n++) begin
@@ -170,13 +170,23 @@ module rie_band_decoder_runs (
     end
   end
 
+  logic [5:0] carry_left;
+
+  assign carry_left = carry_count - {2'b00, need};
+
   always_comb begin
-    next_count = take[0] ? carry_count - {2'b00, need} : 6'd0;
+    next_count = take[0] ? carry_left : 6'd0;
     next_level = take[0] ? carry_level : 2'd0;
+    for (int v = 0; v < 8; v++) begin
+      next_code[v] = take[0] & (carry_left == 6'(v));
+    end
     for (int j = 0; j < 8; j++) begin
       if (take[j+1]) begin
         next_count = next_count | remaining[j][5:0];
         next_level = next_level | level[j];
+        for (int v = 0; v < 8; v++) begin
+          next_code[v] = next_code[v] | (remaining[j][5:0] == 6'(v));
+        end
       end
     end
   end

@@ -254,6 +254,36 @@ module rie_merge #(
   // Advance step: comparisons and differences, all from registers. The
   // differences are formed for every source in parallel, and the select
   // then only picks one of them as the run length.
+
+  // Unsigned a <= b in 4-bit lookahead groups. Written out as two levels of
+  // group terms because the plain operator maps to a ripple chain that is
+  // too deep for the one-cycle step.
+  function automatic logic at_most(input logic [16:0] a, input logic [16:0] b);
+    logic [19:0] above;
+    logic [19:0] equal;
+    logic [4:0]  group_above;
+    logic [4:0]  group_equal;
+    logic        result_above;
+
+    above = {3'd0, a & ~b};
+    equal = {3'b111, ~(a ^ b)};
+
+    for (int g = 0; g < 5; g++) begin
+      group_above[g] = above[4*g+3]
+                     | (equal[4*g+3] & above[4*g+2])
+                     | (equal[4*g+3] & equal[4*g+2] & above[4*g+1])
+                     | (equal[4*g+3] & equal[4*g+2] & equal[4*g+1] & above[4*g]);
+      group_equal[g] = &equal[4*g+:4];
+    end
+
+    result_above = group_above[4]
+                 | (group_equal[4] & group_above[3])
+                 | (group_equal[4] & group_equal[3] & group_above[2])
+                 | (group_equal[4] & group_equal[3] & group_equal[2] & group_above[1])
+                 | (group_equal[4] & group_equal[3] & group_equal[2] & group_equal[1] & group_above[0]);
+    return !result_above;
+  endfunction
+
   logic [15:0]  start_ahead [N];
   logic [15:0]  end_ahead [N];
   logic [15:0]  length_ahead;
@@ -271,15 +301,15 @@ module rie_merge #(
     for (int j = 0; j < N; j++) begin
       start_ahead[j] = src_start[j][15:0] - position[15:0];
       end_ahead[j] = src_end[j][15:0] - position[15:0];
-      start_reached[j] = src_start[j] <= position;
-      end_reached[j] = src_end[j] <= position;
-      length_by_start[j] = line_length <= src_start[j];
-      length_by_end[j] = line_length <= src_end[j];
+      start_reached[j] = at_most(src_start[j], position);
+      end_reached[j] = at_most(src_end[j], position);
+      length_by_start[j] = at_most(line_length, src_start[j]);
+      length_by_end[j] = at_most(line_length, src_end[j]);
       // A run end is only compared with the starts above it, since a start
       // below the covering source cannot end a step
       for (int i = 0; i < j; i++) begin
-        start_le_start[i][j] = src_start[i] <= src_start[j];
-        end_le_start[j][i] = src_end[j] <= src_start[i];
+        start_le_start[i][j] = at_most(src_start[i], src_start[j]);
+        end_le_start[j][i] = at_most(src_end[j], src_start[i]);
       end
     end
   end

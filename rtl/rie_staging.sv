@@ -151,15 +151,63 @@ module rie_staging (
     end
   end
 
-  // Full bits of the incoming words' slots, as they will be next cycle
+  // Entry stage. Incoming words wait here for one cycle so that the slot lookup
+  // starts from local registers, with the group already decoded into two
+  // one-hot halves. The words count in occupancy from the cycle they arrive,
+  // so the issue window below also covers the stage.
+  logic [1:0]  stage_count;
+  entry_t      stage_item0;
+  entry_t      stage_item1;
+  logic [15:0] stage_high;
+  logic [15:0] stage_low;
+  logic        stage_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_count <= 2'd0;
+    end else begin
+      stage_count <= push_count;
+    end
+  end
+
+  rie_clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (take),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_item0 <= item0;
+    stage_item1 <= item1;
+    stage_high <= 16'd1 << cs_group[7:4];
+    stage_low <= 16'd1 << cs_group[3:0];
+  end
+
+  // Full bits of the staged words' slots, as they will be next cycle
+  logic [1:0] stage_row [16];
   logic [1:0] group_full;
   logic       item0_full;
   logic       item1_full;
 
-  assign group_full = full[{cs_group, 1'b0} +: 2];
-  assign item0_full = full_after(group_full[item0.word[2]], {cs_group, item0.word[2]},
+  always_comb begin
+    group_full = '0;
+    for (int h = 0; h < 16; h++) begin
+      stage_row[h] = '0;
+      for (int l = 0; l < 16; l++) begin
+        if (stage_low[l]) begin
+          stage_row[h] = stage_row[h] | full[32 * h + 2 * l +: 2];
+        end
+      end
+      if (stage_high[h]) begin
+        group_full = group_full | stage_row[h];
+      end
+    end
+  end
+
+  assign item0_full = full_after(group_full[stage_item0.word[2]], {stage_item0.group, stage_item0.word[2]},
                                  completion_valid, completion_slot, drained, drain_slot);
-  assign item1_full = full_after(group_full[item1.word[2]], {cs_group, item1.word[2]},
+  assign item1_full = full_after(group_full[stage_item1.word[2]], {stage_item1.group, stage_item1.word[2]},
                                  completion_valid, completion_slot, drained, drain_slot);
 
   // Ring pointers. Each half keeps its own pointer, so no index arithmetic
@@ -178,8 +226,8 @@ module rie_staging (
   logic       even_write;
   logic       odd_write;
 
-  assign even_write = (push_count != 2'd0 && !write_odd) || (push_count == 2'd2 && write_odd);
-  assign odd_write = (push_count != 2'd0 && write_odd) || (push_count == 2'd2 && !write_odd);
+  assign even_write = (stage_count != 2'd0 && !write_odd) || (stage_count == 2'd2 && write_odd);
+  assign odd_write = (stage_count != 2'd0 && write_odd) || (stage_count == 2'd2 && !write_odd);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,7 +255,7 @@ module rie_staging (
       if (even_write) begin
         even_write_index <= next_index(even_write_index);
       end
-      if (push_count == 2'd1) begin
+      if (stage_count == 2'd1) begin
         write_odd <= ~write_odd;
       end
       if (ring_take == 2'd2 || (ring_take == 2'd1 && read_odd)) begin
@@ -219,7 +267,7 @@ module rie_staging (
       if (ring_take == 2'd1) begin
         read_odd <= ~read_odd;
       end
-      ring_count <= ring_count + 6'(push_count) - 6'(ring_take);
+      ring_count <= ring_count + 6'(stage_count) - 6'(ring_take);
       occupancy <= occupancy + 6'(push_count) - 6'(pop_count);
     end
   end
@@ -234,8 +282,8 @@ module rie_staging (
   logic       even_full_next [RING_HALF];
   logic       odd_full_next [RING_HALF];
 
-  assign even_item = write_odd ? item1 : item0;
-  assign odd_item = write_odd ? item0 : item1;
+  assign even_item = write_odd ? stage_item1 : stage_item0;
+  assign odd_item = write_odd ? stage_item0 : stage_item1;
   assign even_item_full = write_odd ? item1_full : item0_full;
   assign odd_item_full = write_odd ? item0_full : item1_full;
 
