@@ -21,4 +21,17 @@ report_slack $figures "Global placement after repair_design and repair_timing (n
 close $figures
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout} \
   > $report_dir/place_timing_paths.txt
+
+# Worst paths into each unit, for the next round of RTL work
+set units_report $report_dir/place_timing_units.txt
+file delete -force $units_report
+foreach unit {u_band_in u_config u_decoder u_lanes u_compactor u_staging u_drain u_axi u_merge u_packbits u_sheet_out} {
+  set pins [get_pins -quiet -hierarchical "${unit}.*/D"]
+  if {[llength $pins] == 0} continue
+  set channel [open $units_report a]
+  puts $channel "##### $unit"
+  close $channel
+  report_checks -to $pins -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 \
+    -fields {fanout} >> $units_report
+}
 puts [read [set channel [open $report_dir/place_timing.txt]]][close $channel]
