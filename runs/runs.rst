@@ -61,5 +61,17 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not run
      - 1,884,806 before repair
 
+   * - r05
+     - 624b6d9, 3 sources
+     - global placement with repair, core 2,000 x 2,695
+     - -1.225
+     - -1.122
+     - -652
+     - not run
+     - not run
+     - not run
+     - see record
+
 Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
-`r04, first round of RTL timing fixes <r04_timing_round_one.rst>`_.
+`r04, first round of RTL timing fixes <r04_timing_round_one.rst>`_,
+`r05, second round <r05_timing_round_two.rst>`_.
