@@ -74,4 +74,5 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
 
 Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r04, first round of RTL timing fixes <r04_timing_round_one.rst>`_,
-`r05, second round <r05_timing_round_two.rst>`_.
+`r05, second round <r05_timing_round_two.rst>`_,
+`m01, mutation survivors <m01_mutants.rst>`_.
