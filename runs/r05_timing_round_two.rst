@@ -45,6 +45,11 @@ fabric clock the path from ``m_axi_wready`` through the W load decision into
 the beat counters. In test mode ``test_mode`` also reaches the merge and
 compactor flops through the reset bypass 0.9 ns past its 8.0 ns bound.
 
+A variant of r05 on the same placement ran repair_timing with
+``-setup_margin 0.3 -max_passes 20`` instead of ``-skip_last_gasp``. It ended at
+-4.881 ns (core) because the pass limit stopped it early, so it says nothing
+about the margin and was not repeated.
+
 So the third round has two parts: a stronger repair at placement (a setup
 margin and no early stop, to see where the RTL really stops), and RTL changes
 on the five paths above. Not met: the targets of -0.42 ns and -0.33 ns. Not
