@@ -73,9 +73,10 @@ module rie_band_decoder (
   logic       fresh;
   logic [3:0] quiet;
   logic [4:0] count;
-  logic       enough;
+  logic [7:0] fill;
   logic       room;
   logic       accept;
+  logic       receive;
 
   assign room = !(count[4] & |count[3:0]);
 
@@ -92,6 +93,14 @@ module rie_band_decoder (
   end
 
   assign accept = data_valid & data_ready;
+
+  // A beat for the window, the same as accept during a band. It leaves out
+  // rot_start, which comes late from rie_config and only matters outside a
+  // band.
+  logic receive_open;
+
+  assign receive_open = (in_state == IN_RECEIVE) & !data_done & room;
+  assign receive = data_valid & receive_open;
 
   // Window after the pending shift
   //
@@ -138,7 +147,7 @@ module rie_band_decoder (
   always_comb begin
     beat_count = 4'd0;
     for (int i = 0; i < 8; i++) begin
-      incoming[8*i +: 8] = (accept && data_keep[i]) ? data_bytes[8*i +: 8] : 8'd0;
+      incoming[8*i +: 8] = (receive && data_keep[i]) ? data_bytes[8*i +: 8] : 8'd0;
       if (data_keep[i]) begin
         beat_count = 4'(i + 1);
       end
@@ -146,7 +155,34 @@ module rie_band_decoder (
   end
 
   assign placed = {{(WINDOW_BITS - 64){1'b0}}, incoming} << {count, 3'b000};
-  assign total = count + ((accept) ? {1'b0, beat_count} : 5'd0);
+  assign total = count + (receive ? {1'b0, beat_count} : 5'd0);
+
+  // total > v for the fill code, taken from compares on count, since the
+  // beat's byte count comes late from rie_band_in
+  logic [8:0]  beat_code;
+  logic [15:0] count_above;
+  logic [15:0] total_above;
+
+  always_comb begin
+    beat_code[0] = !receive | !data_keep[0];
+    for (int b = 1; b < 8; b++) begin
+      beat_code[b] = data_valid & receive_open & data_keep[b-1] & !data_keep[b];
+    end
+    beat_code[8] = data_valid & receive_open & data_keep[7];
+    for (int v = 0; v < 16; v++) begin
+      count_above[v] = (count > 5'(v));
+    end
+    for (int v = 0; v < 16; v++) begin
+      total_above[v] = 1'b0;
+      for (int b = 0; b < 9; b++) begin
+        if (v < b) begin
+          total_above[v] = total_above[v] | beat_code[b];
+        end else begin
+          total_above[v] = total_above[v] | (beat_code[b] & count_above[(v-b)%16]);
+        end
+      end
+    end
+  end
 
   // Bytes at and above count are always zero, which reads as level 0 when a
   // band runs out of data.
@@ -194,11 +230,12 @@ module rie_band_decoder (
 
   // Decode permission
   logic pending;
+  logic issued;
   logic free;
   logic go;
 
   assign free = !pending | issue_ok;
-  assign go = (out_state == OUT_ROWS) & (enough | data_done) & free;
+  assign go = (out_state == OUT_ROWS) & (fill[7] | data_done) & free;
 
   // Run-length word
   logic [5:0]       carry_count;
@@ -270,21 +307,22 @@ module rie_band_decoder (
   end
 
   // Byte count after the shift
+  //
+  // fill holds count > f for f below 8 as a thermometer code. It serves the
+  // decode permission and the overrun checks, which keeps them clear of the
+  // load of count.
   logic [4:0] count_d;
-  logic       enough_d;
-  logic       overrun;
+  logic [7:0] fill_d;
 
-  // enough is a copy of count >= 8 for the decode permission alone, which
-  // keeps it clear of the load of count.
   always_comb begin
     count_d = 5'd0;
-    enough_d = 1'b0;
-    overrun = 1'b0;
+    fill_d = 8'd0;
     for (int m = 0; m < 9; m++) begin
       if (take[m]) begin
         count_d = count_d | ((total > 5'(m)) ? total - 5'(m) : 5'd0);
-        enough_d = enough_d | (total >= 5'(m + 8));
-        overrun = overrun | (5'(m) > count);
+        for (int f = 0; f < 8; f++) begin
+          fill_d[f] = fill_d[f] | total_above[m+f];
+        end
       end
     end
   end
@@ -307,7 +345,7 @@ module rie_band_decoder (
   logic window_load;
   logic window_clk;
 
-  assign window_load = (in_state == IN_RECEIVE) & (fresh | accept | go | !shift_q[0][0]);
+  assign window_load = (in_state == IN_RECEIVE) & (fresh | receive | go | !shift_q[0][0]);
 
   rie_clock_gate u_window_gate (
     .clk     (clk),
@@ -324,20 +362,45 @@ module rie_band_decoder (
   logic word_done;
   logic band_done;
   logic row_overrun;
-  logic starved;
   logic pack_overrun;
   logic pack_starved;
 
   assign word_done = go & (coding | pack_complete);
   assign band_done = word_done & last_group & last_row;
-  assign starved = go & data_done & overrun;
+
+  // A word that used bytes beyond the band's end is starved. The status path
+  // sees it one cycle late, from the shift the word left behind and the fill
+  // it was decoded with, which keeps the word decode off that path.
+  logic       tail_q;
+  logic [7:0] fill_last_q;
+  logic       starved;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_q <= 1'b0;
+      fill_last_q <= 8'd0;
+    end else if (rot_start) begin
+      tail_q <= 1'b0;
+    end else begin
+      tail_q <= go & data_done;
+      fill_last_q <= fill;
+    end
+  end
+
+  always_comb begin
+    starved = 1'b0;
+    for (int m = 1; m < 9; m++) begin
+      starved = starved | (shift_q[0][m] & !fill_last_q[m-1]);
+    end
+    starved = starved & tail_q;
+  end
 
   // The packet state looks at the PackBits bytes alone, which keeps the
   // run-length decode out of its paths.
   always_comb begin
     pack_overrun = 1'b0;
     for (int m = 1; m < 5; m++) begin
-      pack_overrun = pack_overrun | (pack_take[m] & (5'(m) > count));
+      pack_overrun = pack_overrun | (pack_take[m] & !fill[m-1]);
     end
   end
 
@@ -345,8 +408,8 @@ module rie_band_decoder (
 
   // A packet left open by bytes that never arrived is no input error, since
   // the missing part of the band is level 0 anyway. We check the state left
-  // by a row's last word in the next cycle, which keeps the word decode off
-  // the status path. The bits are read long after the band's last word.
+  // by a row's last word in the next cycle, together with starved. The status
+  // bits are read long after the band's last word.
   logic       row_end_q;
   logic [5:0] row_rest_q;
   logic       row_open_q;
@@ -359,13 +422,13 @@ module rie_band_decoder (
     end else if (rot_start) begin
       row_end_q <= 1'b0;
     end else begin
-      row_end_q <= word_done & last_group & !starved;
+      row_end_q <= word_done & last_group;
       row_rest_q <= run_count;
       row_open_q <= (pack_next_mode != PACK_IDLE);
     end
   end
 
-  assign row_overrun = row_end_q & (coding ? (row_rest_q != 6'd0) : row_open_q);
+  assign row_overrun = row_end_q & !starved & (coding ? (row_rest_q != 6'd0) : row_open_q);
 
   // Input side
   logic beat_ends;
@@ -378,7 +441,7 @@ module rie_band_decoder (
       data_done <= 1'b0;
       fresh <= 1'b0;
       count <= 5'd0;
-      enough <= 1'b0;
+      fill <= 8'd0;
       quiet <= 4'd0;
       active_seen <= 1'b0;
     end else begin
@@ -395,11 +458,11 @@ module rie_band_decoder (
         data_done <= 1'b0;
         fresh <= 1'b1;
         count <= 5'd0;
-        enough <= 1'b0;
+        fill <= 8'd0;
       end else if (stop) begin
         fresh <= 1'b0;
         count <= 5'd0;
-        enough <= 1'b0;
+        fill <= 8'd0;
         case (in_state)
           IN_RECEIVE,
           IN_END: begin
@@ -420,7 +483,7 @@ module rie_band_decoder (
             fresh <= 1'b0;
             if (window_load) begin
               count <= count_d;
-              enough <= enough_d;
+              fill <= fill_d;
             end
             if (beat_ends | cfg_head) begin
               data_done <= 1'b1;
@@ -452,7 +515,7 @@ module rie_band_decoder (
   assign framing_fault = ((in_state == IN_RECEIVE) & cfg_head & !data_done)
                        | ((in_state == IN_RECEIVE) & beat_ends & !data_keep[0])
                        | starved
-                       | ((in_state == IN_END) & ((count != 5'd0) | !data_done));
+                       | ((in_state == IN_END) & (fill[0] | !data_done));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -636,16 +699,30 @@ module rie_band_decoder (
     pw_last <= (out_state == OUT_FLUSH) & last_group;
   end
 
-  // A word leaves the register only in a cycle with issue_ok high.
-  assign pw_valid = pending & issue_ok;
+  // A word leaves the register only in a cycle with issue_ok high. issued is
+  // a copy of pending that sits towards the lanes, marked keep so that
+  // synthesis does not merge the two.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued <= 1'b0;
+    end else if (rot_start | stop) begin
+      issued <= 1'b0;
+    end else begin
+      issued <= out_load | (pending & !issue_ok);
+    end
+  end
+
+  assign pw_valid = issued & issue_ok;
 
 `ifndef SYNTHESIS
   window_bound: assert property (@(posedge clk) count <= 5'(WINDOW_BYTES));
   take_onehot: assert property (@(posedge clk) $onehot(take));
   carry_code_match: assert property (@(posedge clk) !(coding && go) || (carry_code == ((carry_count < 6'd8) ? 8'(1 << carry_count) : 8'd0)));
-  enough_match: assert property (@(posedge clk) enough == (count >= 5'd8));
+  fill_match: assert property (@(posedge clk) fill == (8'hFF >> (5'd8 - ((count < 5'd8) ? count : 5'd8))));
   run_take_onehot: assert property (@(posedge clk) !(coding && go) || $onehot(run_take));
   pack_take_onehot: assert property (@(posedge clk) !(!coding && go) || $onehot(pack_take));
+  issued_match: assert property (@(posedge clk) issued == pending);
   keep_contiguous: assert property (@(posedge clk) !accept || ((data_keep & (data_keep + 8'd1)) == 8'd0));
 `endif
 

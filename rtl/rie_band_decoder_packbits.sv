@@ -33,6 +33,27 @@ module rie_band_decoder_packbits (
     end
   end
 
+  // No-op headers, and whether the packet left after slot a has one byte to go
+  logic [2:0] noop;
+  logic       left_last;
+  logic       last_after_a;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      noop[i] = (data[i] == 8'h80);
+    end
+  end
+
+  assign left_last = (left_m1 == 7'd0);
+
+  always_comb begin
+    case (mode)
+      LITERAL,
+      REPEAT:  last_after_a = (left_m1 == 7'd1);
+      default: last_after_a = data[0][7] ? (data[0][6:0] == 7'h7F) : (data[0][6:0] == 7'd1);
+    endcase
+  end
+
   // Slot a
   logic       skip_a;
   logic [1:0] offset_a;
@@ -40,7 +61,7 @@ module rie_band_decoder_packbits (
   logic [6:0] left_a;
   logic [7:0] value_a;
 
-  assign skip_a = (mode == IDLE) && (data[0] == 8'h80);
+  assign skip_a = (mode == IDLE) && noop[0];
 
   always_comb begin
     value_a = value;
@@ -48,13 +69,13 @@ module rie_band_decoder_packbits (
       LITERAL: begin
         byte_a = data[0];
         offset_a = 2'd1;
-        mode_a = (left_m1 == 7'd0) ? IDLE : LITERAL;
+        mode_a = left_last ? IDLE : LITERAL;
         left_a = left_m1 - 7'd1;
       end
       REPEAT: begin
         byte_a = value;
         offset_a = 2'd0;
-        mode_a = (left_m1 == 7'd0) ? IDLE : REPEAT;
+        mode_a = left_last ? IDLE : REPEAT;
         left_a = left_m1 - 7'd1;
       end
       default: begin
@@ -98,7 +119,15 @@ module rie_band_decoder_packbits (
     endcase
   end
 
-  assign skip_b = (mode_a == IDLE) && (head_b == 8'h80);
+  // A no-op header at head_b behind a finished packet. We decode it case by
+  // case of the packet state, which keeps the head_b select out of its path.
+  always_comb begin
+    case (mode)
+      LITERAL: skip_b = left_last & noop[1];
+      REPEAT:  skip_b = left_last & noop[0];
+      default: skip_b = (data[0] == 8'h00) & noop[2];
+    endcase
+  end
 
   always_comb begin
     value_b = value_a;
@@ -106,13 +135,13 @@ module rie_band_decoder_packbits (
       LITERAL: begin
         byte_b = head_b;
         offset_b = 2'd1;
-        mode_b = (left_a == 7'd0) ? IDLE : LITERAL;
+        mode_b = last_after_a ? IDLE : LITERAL;
         left_b = left_a - 7'd1;
       end
       REPEAT: begin
         byte_b = value_a;
         offset_b = 2'd0;
-        mode_b = (left_a == 7'd0) ? IDLE : REPEAT;
+        mode_b = last_after_a ? IDLE : REPEAT;
         left_b = left_a - 7'd1;
       end
       default: begin

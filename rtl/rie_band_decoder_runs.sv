@@ -33,17 +33,6 @@ module rie_band_decoder_runs (
     return total;
   endfunction
 
-  function automatic logic [2:0] code_value(input logic [7:0] code, input int limit);
-    logic [2:0] value;
-    value = 3'd0;
-    for (int x = 1; x < 8; x++) begin
-      if (x <= limit && code[x]) begin
-        value = 3'(x);
-      end
-    end
-    return value;
-  endfunction
-
   // Token fields
   logic [5:0] count_m1 [8];
   logic [1:0] level [8];
@@ -158,15 +147,21 @@ module rie_band_decoder_runs (
   // Remainder of the last token that starts
   //
   // Token j ends at carry + j + 1 + its count field + the earlier fields. The
-  // part taken from registers is added first, so only the short sum of the
-  // earlier fields comes late.
+  // part taken from registers and the window is added first, and the short
+  // sum of the earlier fields only picks one of the sums made for each of its
+  // values, since it comes late.
   logic [6:0] early [8];
   logic [6:0] remaining [8];
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       early[j] = {1'b0, count_m1[j]} + {1'b0, carry_count} + 7'(j + 1) - {3'b000, need};
-      remaining[j] = early[j] + {4'b0000, code_value(prior[j], 7 - j)};
+      remaining[j] = 7'd0;
+      for (int x = 0; x <= 7 - j; x++) begin
+        if (prior[j][x] && (x == 7 - j || !prior[j][(x+1)%8])) begin
+          remaining[j] = remaining[j] | (early[j] + 7'(x));
+        end
+      end
     end
   end
 
