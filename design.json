@@ -72,7 +72,8 @@
       "+test=errors",
       "+test=tall",
       "+test=packbits",
-      "+test=random"
+      "+test=random",
+      "+test=positions"
     ]
   },
   "spec": "doc/specification.rst",

@@ -965,6 +965,14 @@ function`` runs it on the RTL. Each run is selected with ``+test=NAME``.
        merged through as many intermediates as three sources need. The slave
        raises ``m_axi_wready`` only after ``m_axi_wvalid``.
      - Everything above on mixed small jobs.
+   * - ``positions``
+     - Four merge passes of 16 lines of 305 pixels (0x131) over three
+       sources: a 305-row page with short runs as each source in turn, and
+       small pages placed inside the line, past it below 4,096 and at
+       0x1010 and 0x1100.
+     - The position compares of the advance step where run ends, starts and
+       the line end first differ in the lowest bit of a 4-bit group, or in
+       group 3 against the opposite order in a lower group.
 
 Every run compares each DRAM word that the model writes (segments,
 directories, status records and intermediates) and each sheet beat with its
@@ -981,3 +989,13 @@ slave and the sheet sink are ready on a random six cycles in eight (except in
 ``workload`` and, for W, in ``wstall``), and a run fails after 20,000 core
 cycles without a transfer on any port. The model checks its own
 sheet output against a rotation of every page in the pixel domain.
+
+``make xcheck`` runs a four-state simulation of the synthesis netlist in
+Icarus Verilog with the kit's cell and SRAM models, because Icarus cannot
+read the RTL. Its testbench ``rie_xcheck_tb`` feeds the ``narrow`` stream to
+a simple DRAM model and sheet sink, and from the fourth core cycle of reset
+to 6,000 core cycles after the release it fails on any X or Z on a valid,
+ready, size or burst output or ``scan_out``, and, while its valid is high,
+on an ID, length, last, strobe or keep output. ``make xcheck-selftest``
+passes only if the check rejects a netlist copy whose ``m_axi_awvalid`` flop
+has lost its reset.

@@ -540,6 +540,29 @@ def case_random():
     return case
 
 
+def case_positions():
+    case = Case("positions", 111, "merge positions across the 4-bit groups of the compare")
+    rng = case.rng
+    # A 305-pixel line is 0x131, so run ends below 256, from 288 to 303 and at
+    # 304 differ from the line end first in the lowest bit of groups 2, 1 and 0
+    length = 305
+    tall = case.page(texture(rng, 16, length, span=2, change=0.5), [length], rm.RUNLENGTH)
+    short = case.page(texture(rng, 16, 12, span=3), [12], rm.PACKBITS)
+    narrow = case.page(texture(rng, 8, 20, span=2), [20], rm.RUNLENGTH)
+    # Offsets past the line: 0x1010 and 0x1100 lie above the line end in
+    # group 3 but below it in a lower group
+    passes = [
+        [(short, 0x1010, 0), (narrow, 320, 4), (tall, 0, 0)],
+        [(narrow, 0x1100, 2), (tall, 0, 0), (short, 290, 3)],
+        [(tall, 0, 0), (short, 256, 1), (narrow, 300, 6)],
+        [(short, 290, 2), (narrow, 256, 5), (tall, 0, 0)],
+    ]
+    for sources in passes:
+        case.merge(16, length, [case.source(page, offset, first)
+                                for page, offset, first in sources])
+    return case
+
+
 CASES = [
     case_workload,
     case_narrow,
@@ -551,6 +574,7 @@ CASES = [
     case_tall,
     case_packbits,
     case_random,
+    case_positions,
 ]
 
 

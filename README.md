@@ -56,6 +56,11 @@ checks that the committed test cases match the reference model, synthesizes and
 places the design through global placement with its gate checks, holds the
 placed database to the floorplan rules, and runs `signoff --early` on it.
 
+`make xcheck` simulates the synthesis netlist in Icarus Verilog (four-state)
+and fails if a control output of `rie_top` is X or Z after the resets have
+acted, and `make xcheck-selftest` shows it rejecting a netlist with one reset
+removed. Neither is part of `make ci` yet.
+
 ## Layout of the repository
 
 | Folder | Contents |
