@@ -1,4 +1,5 @@
-# Bad copies of a placed database for the floorplan checker's self-test: one macro rotated, one pin moved
+# Bad copies of a placed database for the floorplan checker's self-test: one macro rotated, one pin moved,
+# one chain ending on a synchronizer's first stage
 source [file join [file dirname [info script]] plan.tcl]
 
 read_db $::env(RIE_DB)
@@ -26,5 +27,21 @@ set layer [$box getTechLayer]
 lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
 set shift [expr {$x0 - [[$block getCoreArea] xMin] - 100 * [$block getDbUnitsPerMicron]}]
 odb::dbBox_destroy $box
-odb::dbBox_create $bpin $layer [expr {$x0 - $shift}] $y0 [expr {$x1 - $shift}] $y1
+set moved [odb::dbBox_create $bpin $layer [expr {$x0 - $shift}] $y0 [expr {$x1 - $shift}] $y1]
 write_db $out/moved_pin.odb
+odb::dbBox_destroy $moved
+odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+
+# The first stage of the fabric reset synchronizer appended to the end of its own chain
+set stage [$block findInst {u_fabric_reset.stage$_DFF_PN0_}]
+foreach chain [[$block getDft] getScanChains] {
+  foreach partition [$chain getScanPartitions] {
+    foreach list [$partition getScanLists] {
+      foreach scan_inst [$list getScanInsts] {
+        if {[$scan_inst getInst] eq $stage} { set stage_list $list }
+      }
+    }
+  }
+}
+$stage_list add $stage
+write_db $out/chain_end_on_stage.odb

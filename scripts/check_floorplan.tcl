@@ -222,29 +222,79 @@ if {$row_area <= 0} {
   if {$utilization > 56.0} { fail utilization [format "%.1f%% is above 56%%" $utilization] }
 }
 
-# Scan chains: eight, each in one clock domain
+# Scan chains: eight, each in one clock domain, balanced, and no end on a synchronizer's first stage
 puts "Scan chains"
 set chains [[$block getDft] getScanChains]
 if {![llength $chains]} {
-  note "none stitched yet: count and domains not judged"
+  note "none stitched yet: count, domains, ends and lengths not judged"
 } else {
   if {[llength $chains] != 8} { fail scan "[llength $chains] chains, 8 planned" }
+
+  # The first flop of rie_sync and rie_reset_sync is the register stage, a name no other module uses
+  set first_stages [dict create]
+  set domains [dict create]
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst findITerm SCD] eq "NULL"} continue
+    dict incr domains [plan::clock_root $clock]
+    if {[regexp {\.stage(\\\[[0-9]+\\\])?\$} [$inst getName]]} { dict set first_stages [$inst getName] 1 }
+  }
+  if {![dict size $first_stages]} {
+    fail scan_end "no synchronizer first stage found, so chain ends cannot be judged"
+  } else {
+    note "[dict size $first_stages] synchronizer first stages"
+  }
+
+  set lengths [dict create]
   foreach chain $chains {
     set clocks [dict create]
-    set length 0
+    set members {}
     foreach partition [$chain getScanPartitions] {
       foreach list [$partition getScanLists] {
         foreach scan_inst [$list getScanInsts] {
-          incr length
+          lappend members [[$scan_inst getInst] getName]
           set clock [[$scan_inst getInst] findITerm CLK]
           dict incr clocks [expr {$clock eq "NULL" ? "" : [plan::clock_root $clock]}]
         }
       }
     }
+    set length [llength $members]
     if {[dict size $clocks] != 1 || [dict exists $clocks ""]} {
       fail scan "[$chain getName] mixes clock domains: $clocks"
     } else {
       note "[$chain getName] $length registers on [dict keys $clocks]"
+      dict lappend lengths [dict keys $clocks] $length
+    }
+
+    # A first stage at the scan out end drives the port in every mode; both ends are held to the rule
+    if {!$length} {
+      fail scan "[$chain getName] holds no register"
+      continue
+    }
+    foreach end [lsort -unique [list [lindex $members 0] [lindex $members end]]] {
+      if {[dict exists $first_stages $end]} { fail scan_end "[$chain getName] ends on the synchronizer first stage $end" }
+    }
+  }
+
+  # Balance as the stitching hook plans it: no chain longer than the shortest length that fits every
+  # domain into eight chains, and the chains of one domain within 1% of each other
+  set total [tcl::mathop::+ {*}[dict values $domains]]
+  for {set planned [expr {max(1, $total / 8)}]} {1} {incr planned} {
+    set count 0
+    dict for {clock registers} $domains { incr count [expr {($registers + $planned - 1) / $planned}] }
+    if {$count <= 8} break
+  }
+  dict for {clock members} $lengths {
+    set longest [tcl::mathfunc::max {*}$members]
+    set shortest [tcl::mathfunc::min {*}$members]
+    set allowed [expr {max(1, int(ceil(0.01 * $longest)))}]
+    if {$longest > $planned} {
+      fail scan_balance "chains are not balanced: a $clock chain has $longest registers, above the $planned that fit the domains into 8 chains"
+    }
+    if {$longest - $shortest > $allowed} {
+      fail scan_balance "chains are not balanced: the $clock chains hold $shortest to $longest registers, a spread above $allowed (1%)"
+    } else {
+      note "$clock: [llength $members] chain(s), $shortest to $longest registers, $planned at most, spread allowed $allowed"
     }
   }
 }
