@@ -6,14 +6,14 @@ PYTHON_EXE ?= python3
 
 include flow/flow.mk
 
-.PHONY: ci function cases cases-check early signoff picture
+.PHONY: ci function cases cases-check early signoff check-floorplan-final picture power-sources
 
 # What CI runs on every landing
 ci: function cases-check place check-floorplan check-floorplan-selftest early
 
 # Lock, design files, the testbench on RTL and its mutants
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j 8
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
 # Test cases from the reference model
 cases:
@@ -26,11 +26,55 @@ cases-check:
 early: place
 	signoff run $(CONFIG) --early build/rie_top/placed.odb --out build/signoff/early
 
-# The whole sign-off run
-signoff:
-	signoff run $(CONFIG)
+# Everything from a clean checkout to GDS, the whole sign-off run and our own scripts. It takes
+# hours and runs outside CI; every script runs even when the command fails.
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) -j 8 || status=1; \
+	for target in check-floorplan-final clock-report scan-shift xcheck; do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Floorplan rules on the final database
+check-floorplan-final: final
+	RIE_DB=$(RIE_RESULTS)/6_final.odb $(RIE_CHECK_FLOORPLAN)
 
 # Layout picture of the placed database, committed with each run record
 picture: place
 	RIE_DB=build/rie_top/placed.odb RIE_DUMP=build/rie_top/placed.boxes openroad -no_init -exit scripts/layout_dump.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/rie_top/placed.boxes runs/images/placed.png 700 > runs/images/placed.legend
+
+# Feed points for the static drop check, from the floorplan's TopMetal1 straps
+power-sources: floorplan
+	RIE_DB=build/rie_top/results/ihp-sg13g2/rie_top/main/2_floorplan.odb RIE_OUT=signoff/rie_top.power.toml \
+	  openroad -no_init -exit scripts/power_sources.tcl
+
+# Scan shift through every chain of a netlist; SCAN_NETLIST can name any netlist of rie_top
+SCAN_NETLIST ?= $(RIE_RESULTS)/6_final.v
+SCAN_WORK ?= $(RIE_BUILD)/scan_shift
+SCAN_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SCAN_SHIFT = $(PYTHON_EXE) scripts/scan_shift.py --liberty $(SCAN_LIBERTY) --models tests/scan_shift_models.v
+
+.PHONY: scan-shift scan-shift-selftest
+
+scan-shift:
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(SCAN_WORK)/netlist
+
+# Two spoiled copies, each of which must fail on its own chain and on no other: one register of
+# chain 3 takes its scan data from two registers back, one register of chain 5 has its scan enable low
+scan-shift-selftest:
+	@passed=0; failed=0; \
+	for case in data:3 enable:5; do \
+	  kind=$${case%%:*}; chain=$${case##*:}; work=$(SCAN_WORK)/spoiled_$$kind; \
+	  $(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $$work --spoil $$case || exit 2; \
+	  $(SCAN_SHIFT) --netlist $$work/spoiled.v --work $$work > $$work/result.log 2>&1; status=$$?; \
+	  cat $$work/result.log; \
+	  if [ $$status -eq 1 ] && grep -q "^$$chain .*FAIL" $$work/result.log && \
+	    [ $$(grep -c '^[0-9] .*FAIL' $$work/result.log) -eq 1 ]; then \
+	    echo "$$kind: chain $$chain rejected"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$kind: chain $$chain not rejected alone (exit $$status)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "scan-shift-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0

@@ -206,10 +206,13 @@ macros. The macros' own supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``) are
 joined to VDD and VSS inside the block.
 
 TopMetal2 belongs to the chip. The chip runs its TopMetal2 straps east to west
-across the block and connects them to the block's TopMetal1 straps where they
-cross. Those crossings are the power sources of the block's sign-off IR
-analysis, which keeps the static drop of each rail within 2% from those
-points. The chip's own drop, from its pads to the crossings, comes on top of
+across the block, one of each net every 200 um (VDD at 50 um above the block's
+south edge and VSS at 150 um, then every 200 um), and connects them to the
+block's TopMetal1 straps where they cross. Those crossings are the power
+sources of the block's sign-off IR analysis, which keeps the static drop of
+each rail within 2% from those points. ``make power-sources`` writes them from
+the floorplan into the sign-off configuration, so a chip grid of another pitch
+needs the generator changed and the analysis run again. The chip's own drop, from its pads to the crossings, comes on top of
 the block's 2%. The drop analysis has not been run yet. The grid was sized
 for about 60 mW at 1.2 V (estimate, no power analysis run).
 

@@ -6,7 +6,8 @@ RIE_VARIANT := main
 RIE_RESULTS = $(RIE_BUILD)/results/ihp-sg13g2/rie_top/$(RIE_VARIANT)
 RIE_REPORTS = $(RIE_BUILD)/reports/ihp-sg13g2/rie_top/$(RIE_VARIANT)
 RIE_STAMPS = $(RIE_BUILD)/stamps
-RIE_OPENROAD = openroad -no_init -threads 8 -exit
+RIE_THREADS ?= 8
+RIE_OPENROAD = openroad -no_init -threads $(RIE_THREADS) -exit
 
 # Source files from design.json, or every rtl/*.sv until it exists
 RIE_FILES ?= $(if $(wildcard $(RIE_ROOT)/design.json),$(addprefix $(RIE_ROOT)/,$(shell python3 -c \
@@ -14,10 +15,10 @@ RIE_FILES ?= $(if $(wildcard $(RIE_ROOT)/design.json),$(addprefix $(RIE_ROOT)/,$
   $(wildcard $(RIE_ROOT)/rtl/*.sv)))
 
 RIE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RIE_ROOT)/flow/config.mk \
-  WORK_HOME=$(RIE_BUILD) FLOW_VARIANT=$(RIE_VARIANT) NUM_CORES=8 RIE_FILES="$(RIE_FILES)"
+  WORK_HOME=$(RIE_BUILD) FLOW_VARIANT=$(RIE_VARIANT) NUM_CORES=$(RIE_THREADS) RIE_FILES="$(RIE_FILES)"
 
 # Settings of one stage's section of flow/config.mk, comments left out
-rie_section = awk '/^\# (Design|Synthesis|Floorplan|Placement)$$/ { section = $$2; next } \
+rie_section = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing)$$/ { section = $$2; next } \
   section == "$(1)" && !/^[[:space:]]*(\#|$$)/' $(RIE_ROOT)/flow/config.mk
 
 # Stage inputs
@@ -25,6 +26,10 @@ RIE_SYNTH_INPUTS = $(RIE_FILES) $(RIE_ROOT)/constraints/rie_top.flow.sdc
 RIE_FLOORPLAN_INPUTS = $(addprefix $(RIE_ROOT)/flow/,plan.tcl make_tracks.tcl fastroute.tcl scan_replace.tcl \
   pins.tcl macro_place.tcl regions.tcl tapcell.tcl pdn.tcl)
 RIE_PLACE_INPUTS = $(addprefix $(RIE_ROOT)/flow/,scan_stitch.tcl global_place_post.tcl)
+RIE_CTS_INPUTS = $(addprefix $(RIE_ROOT)/flow/,cts_pre.tcl cts_post.tcl plan.tcl slack_report.tcl) \
+  $(RIE_ROOT)/constraints/rie_top.flow.sdc
+RIE_GRT_INPUTS = $(RIE_ROOT)/flow/global_route_pre.tcl
+RIE_ROUTE_INPUTS = $(RIE_ROOT)/flow/detail_route_pre.tcl
 RIE_GATE_INPUTS = $(RIE_ROOT)/flow/place_check.tcl $(RIE_ROOT)/flow/slack_report.tcl $(RIE_ROOT)/constraints/rie_top.flow.sdc
 
 # A stage runs again when the content of its inputs changes, not their dates: the stamp is rewritten
@@ -38,7 +43,8 @@ define rie_stamp
 	  else mv $(RIE_STAMPS)/$(1).hash.new $(RIE_STAMPS)/$(1).hash; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place place-timing check-floorplan check-floorplan-selftest rie-force
+.PHONY: synth floorplan place place-timing check-floorplan check-floorplan-selftest rie-force \
+  resize cts grt route final gds clock-report views
 
 $(RIE_STAMPS)/synth.hash: rie-force
 	$(call rie_stamp,synth,$(RIE_SYNTH_INPUTS),echo "$(notdir $(RIE_FILES))"; \
@@ -49,6 +55,15 @@ $(RIE_STAMPS)/floorplan.hash: rie-force
 
 $(RIE_STAMPS)/place.hash: rie-force
 	$(call rie_stamp,place,$(RIE_PLACE_INPUTS),$(call rie_section,Placement))
+
+$(RIE_STAMPS)/cts.hash: rie-force
+	$(call rie_stamp,cts,$(RIE_CTS_INPUTS),$(call rie_section,Clock))
+
+$(RIE_STAMPS)/grt.hash: rie-force
+	$(call rie_stamp,grt,$(RIE_GRT_INPUTS),$(call rie_section,Routing))
+
+$(RIE_STAMPS)/route.hash: rie-force
+	$(call rie_stamp,route,$(RIE_ROUTE_INPUTS),$(call rie_section,Routing))
 
 $(RIE_STAMPS)/gate.hash: rie-force
 	$(call rie_stamp,gate,$(RIE_GATE_INPUTS),true)
@@ -96,7 +111,7 @@ check-floorplan-selftest: place
 	RIE_DB=$(RIE_BUILD)/placed.odb RIE_SELFTEST_DIR=$(RIE_BUILD)/selftest \
 	  $(RIE_OPENROAD) $(RIE_ROOT)/flow/spoil_floorplan.tcl
 	@passed=0; failed=0; \
-	for case in rotated_macro:macro moved_pin:pin; do \
+	for case in rotated_macro:macro moved_pin:pin chain_end_on_stage:scan_end; do \
 	  name=$${case%%:*}; topic=$${case##*:}; \
 	  RIE_DB=$(RIE_BUILD)/selftest/$$name.odb $(RIE_CHECK_FLOORPLAN) > $(RIE_BUILD)/selftest/$$name.log 2>&1; \
 	  status=$$?; \
@@ -117,3 +132,63 @@ check-floorplan-selftest: place
 # the floorplan at placement
 place-timing: place
 	$(RIE_ORFS) run RUN_SCRIPT=$(RIE_ROOT)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_9_place_timing
+
+# Repair and detailed placement
+resize: $(RIE_STAMPS)/resize.done
+
+$(RIE_STAMPS)/resize.done: $(RIE_STAMPS)/gate.done
+	$(RIE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# Clock trees, the SRAM branch and timing repair
+cts: $(RIE_STAMPS)/cts.done
+
+$(RIE_STAMPS)/cts.done: $(RIE_STAMPS)/cts.hash $(RIE_STAMPS)/resize.done
+	$(RIE_ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+# Global routing; detailed routing starts only from a result without overflow
+grt: $(RIE_STAMPS)/grt.done
+
+$(RIE_STAMPS)/grt.done: $(RIE_STAMPS)/grt.hash $(RIE_STAMPS)/cts.done
+	$(RIE_ORFS) do-5_1_grt
+	touch $@
+
+route: $(RIE_STAMPS)/route.done
+
+$(RIE_STAMPS)/route.done: $(RIE_STAMPS)/route.hash $(RIE_STAMPS)/grt.done
+	$(RIE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Metal fill, final reports and the stream
+final: $(RIE_STAMPS)/final.done
+
+$(RIE_STAMPS)/final.done: $(RIE_STAMPS)/route.done
+	$(RIE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(RIE_ORFS) do-gds
+	touch $@
+
+gds: final
+
+# Insertion delay and spread of both trees, one corner a session
+clock-report: cts
+	for corner in slow fast; do \
+	  RIE_DB=$(RIE_RESULTS)/4_cts.odb RIE_SDC=$(RIE_ROOT)/constraints/rie_top.flow.sdc RIE_CORNER=$$corner \
+	    RIE_OUT=$(RIE_REPORTS)/clock_$$corner.txt $(RIE_OPENROAD) $(RIE_ROOT)/scripts/clock_report.tcl || exit 1; \
+	done
+
+# Hand-off views of the final layout. Each timing model is written in a session with its corner
+# alone, because with both loaded the fast model gets the slow clock-to-output delays.
+RIE_VIEWS = $(RIE_BUILD)/views
+
+views: final
+	$(RIE_ORFS) do-generate_abstract CORNERS=slow
+	$(RIE_ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(RIE_VIEWS)
+	cp $(RIE_RESULTS)/6_final.gds $(RIE_VIEWS)/rie_top.gds
+	cp $(RIE_RESULTS)/rie_top.lef $(RIE_VIEWS)/rie_top.lef
+	cp $(RIE_RESULTS)/rie_top_slow.lib $(RIE_RESULTS)/rie_top_fast.lib $(RIE_VIEWS)/
+	cp $(RIE_RESULTS)/6_final.v $(RIE_VIEWS)/rie_top.v
+	cp $(RIE_RESULTS)/6_final.spef $(RIE_VIEWS)/rie_top.spef
+	cp $(RIE_ROOT)/constraints/rie_top.func.sdc $(RIE_ROOT)/constraints/rie_top.shift.sdc $(RIE_VIEWS)/
+	ls -l $(RIE_VIEWS)

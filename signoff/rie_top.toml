@@ -1,9 +1,14 @@
-include = "signoff/rie_top.limits.toml"
+include = ["signoff/rie_top.limits.toml", "signoff/rie_top.power.toml"]
 design = "design.json"
+
+# The layout stage that the layout and timing checks read; 6_final signs off, earlier stages only
+# serve working runs (-D stage=4_cts)
+[vars]
+stage = "6_final"
 
 [files]
 synth = "build/rie_top/results/ihp-sg13g2/rie_top/main/1_2_yosys.v"
-odb = "build/rie_top/results/ihp-sg13g2/rie_top/main/6_final.odb"
+odb = "build/rie_top/results/ihp-sg13g2/rie_top/main/$stage.odb"
 gds = "build/rie_top/results/ihp-sg13g2/rie_top/main/6_final.gds"
 
 [[macro]]
@@ -95,3 +100,49 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "test_mode"
 driver = "sg13g2_buf_4"
+
+# Outputs that AXI4 needs but the block never varies
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid", "m_axi_awsize", "m_axi_awburst", "m_axi_arsize", "m_axi_arburst",
+  "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_arid[2]", "m_axi_arid[3]",
+  "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]",
+  "m_axi_arlen[7]"]
+reason = "one write ID, INCR bursts of 8-byte beats and at most four beats, reads aligned to 8 bytes, and ARID is the merge source number (0 to 2), as the interface specification states under AXI4 master"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid"]
+reason = "every write uses ID 0, so responses carry no information in BID"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.core_ack", "u_axi.core_up", "u_axi.fabric_ack", "u_axi.fabric_up",
+  "u_axi.u_ar_fifo.rd_gray", "u_axi.u_ar_fifo.wr_gray", "u_axi.u_ar_fifo.wr_bin[2]",
+  "u_axi.u_aw_fifo.rd_gray", "u_axi.u_aw_fifo.wr_gray", "u_axi.u_aw_fifo.wr_bin[2]",
+  "u_axi.u_b_fifo.rd_gray", "u_axi.u_b_fifo.wr_gray",
+  "u_axi.u_r_fifo.rd_gray", "u_axi.u_r_fifo.wr_gray",
+  "u_axi.u_w_fifo.rd_gray", "u_axi.u_w_fifo.wr_gray", "u_axi.u_w_fifo.wr_bin[3]"]
+reason = "Gray pointers of the AXI4 FIFOs and the reset handshake flags, each through a rie_sync; synthesis merges a pointer's top Gray bit with its binary count's"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset.released", "u_core_reset.stage"]
+reason = "asynchronous assertion, release through rie_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_fabric_n"]
+to = ["u_fabric_reset.released", "u_fabric_reset.stage"]
+reason = "asynchronous assertion, release through rie_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi.u_aw_fifo.g_entry[*].stored", "u_axi.u_w_fifo.g_entry[*].stored",
+  "u_axi.u_b_fifo.g_entry[*].stored", "u_axi.u_r_fifo.g_entry[*].stored",
+  "u_axi.u_ar_fifo.g_entry[*].stored"]
+reason = "FIFO words, read only after the synchronized write pointer has passed them"
