@@ -1,6 +1,9 @@
 include = ["signoff/rie_top.limits.toml", "signoff/rie_top.power.toml"]
 design = "design.json"
 
+# About 130,000 instances after routing, so every tool gets three times its time-out
+patience = 3
+
 # The layout stage that the layout and timing checks read; 6_final signs off, earlier stages only
 # serve working runs (-D stage=4_cts)
 [vars]
