@@ -433,12 +433,13 @@ bypassed and the reset pins reach every flop.
 
 A core reset alone clears the core logic and holds ``s_band_tready`` and
 ``m_sheet_tvalid`` low. The fabric side, on seeing it, finishes every write
-burst whose address is already in its AW output register or accepted, sending
-any beat that it does not hold with ``WSTRB`` zero. It collects every
-outstanding write and read response, clears its FIFO halves, and then waits
-for the core side to be released. A burst's first W beat is sent only once
-its address is in the AW output register, so no data can be accepted without
-its address.
+burst whose address is already in its AW output register or accepted. Every
+beat of those bursts that enters its W output register after it has seen the
+reset is sent with ``WSTRB`` zero, including the beats it already holds. It
+collects every outstanding write and read response, clears its FIFO halves,
+and then waits for the core side to be released. A burst's first W beat is
+sent only once its address is in the AW output register, so no data can be
+accepted without its address.
 
 A fabric reset alone clears the fabric logic and holds every AXI4 valid and
 ready low. The core side, on seeing it, clears its FIFO halves and its count
@@ -591,7 +592,8 @@ Read data are always taken, because a source reads only when its buffer has
 room for the whole burst. Merge to the drain, intermediate writes:
 ``mw_valid``, ``mw_ready``, ``mw_addr[31:0]``, ``mw_beats[2:0]``,
 ``mw_data[255:0]`` (beat ``k`` in bits ``64k + 63 : 64k``), one burst a
-transfer.
+transfer. The drain raises ``mw_ready`` from a register in the cycle after the
+burst's last beat has entered its W queue.
 
 AXI4 master to everyone: ``fifo_enable`` (both halves released),
 ``fabric_lost`` (pulse, the fabric side was reset).
@@ -736,11 +738,14 @@ three edges of the receiving clock after the pointer register. The round trip
 is about seven core cycles (estimate), so a FIFO of 8 entries streams at one
 beat a cycle. The drain holds its own ten-beat W queue in front of the W FIFO,
 and every merge source reserves room for its whole burst, so neither FIFO
-needs more. The fabric side in turn lets at most four bursts run ahead with
-their addresses issued and their beats not all loaded. AW and AR hold four
-addresses to match. BREADY and RREADY are
-registers, so each response FIFO keeps two entries free (the beat in the pin
-register and one more). Responses come one a burst and the core takes one a
+needs more. On the fabric side a W beat passes a two-entry stage between the
+FIFO and the W output register. The stage is filled whenever it holds at most
+one beat, so WREADY steers only the output register, and a beat takes one
+fabric cycle more to the pins. The fabric side in turn lets at most four
+bursts run ahead with their addresses issued and their beats not all loaded.
+AW and AR hold four addresses to match. BREADY and RREADY are registers, so
+each response FIFO keeps two entries free (the beat in the pin register and
+one more). Responses come one a burst and the core takes one a
 cycle, so the B FIFO stays near empty at its smallest depth. The fabric side
 issues a new address only while fewer than 30 bursts of that direction are
 unanswered, so at most 31 can be outstanding.

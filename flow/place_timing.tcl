@@ -13,7 +13,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design_helper
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+# The last gasp phase is kept. Without it repair_timing leaves the weak buffer trees of repair_design
+# on most failing paths (run r06 compares both on one placement).
+repair_timing -setup
 estimate_parasitics -placement
 
 set figures [open $report_dir/place_timing.txt w]

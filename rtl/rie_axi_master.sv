@@ -494,43 +494,82 @@ module rie_axi_master (
     {m_axi_awaddr, m_axi_awlen} <= aw_word;
   end
 
-  // Write data channel. During recovery the owed beats are made up here
-  // with WSTRB 0, because the W FIFO words can no longer be trusted.
-  logic w_free;
-  logic beat_slot;
-  logic w_fill;
-  logic w_clk;
+  // Write data channel. Beats are fetched into a two-entry stage whenever it
+  // holds at most one, and the output register takes the oldest when it is
+  // free, so WREADY steers only the output register and the stage pointers,
+  // never the FIFO pointer or the beat counters. During recovery the owed
+  // beats are made up at the stage with WSTRB 0, because the W FIFO words can
+  // no longer be trusted. Beats already in the stage then leave with WSTRB 0
+  // too, so that only the beat at the pins carries data after a core reset.
+  logic        w_free;
+  logic        beat_slot;
+  logic        w_fill;
+  logic        w_move;
+  logic [1:0]  stage_count;
+  logic        stage_write;
+  logic        stage_read;
+  logic [72:0] stage_beat [2];
+  logic [72:0] stage_head;
+  logic        w_clk;
 
-  assign w_free    = !m_axi_wvalid || m_axi_wready;
-  assign beat_slot = (burst_count != 3'd0) && w_free;
+  assign beat_slot = (burst_count != 3'd0) && (stage_count != 2'd2);
   assign w_pop     = fabric_live && !w_empty && beat_slot;
   assign w_fill    = recovering && beat_slot;
   assign w_load    = w_pop || w_fill;
 
-  always_ff @(posedge clk_fabric or negedge fabric_rst_n) begin
-    if (!fabric_rst_n) begin
-      m_axi_wvalid <= 1'b0;
-    end else if (w_free) begin
-      m_axi_wvalid <= w_load;
+  for (genvar e = 0; e < 2; e++) begin : g_stage
+    logic        stage_clk;
+    logic [72:0] stored;
+
+    rie_clock_gate u_stage_gate (
+      .clk     (clk_fabric),
+      .enable  (w_load && stage_write == 1'(e)),
+      .scan_en (scan_en),
+      .gclk    (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stored <= {beat_last, w_word[7:0], w_word[71:8]};
     end
+
+    assign stage_beat[e] = stored;
   end
 
-  always_ff @(posedge clk_fabric) begin
-    if (w_load) begin
-      m_axi_wlast <= beat_last;
-      m_axi_wstrb <= w_fill ? 8'h00 : w_word[7:0];
+  assign stage_head = stage_read ? stage_beat[1] : stage_beat[0];
+  assign w_free     = !m_axi_wvalid || m_axi_wready;
+  assign w_move     = w_free && (stage_count != 2'd0);
+
+  always_ff @(posedge clk_fabric or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      stage_count  <= 2'd0;
+      stage_write  <= 1'b0;
+      stage_read   <= 1'b0;
+      m_axi_wvalid <= 1'b0;
+    end else begin
+      stage_count <= stage_count + 2'(w_load) - 2'(w_move);
+      if (w_load) begin
+        stage_write <= !stage_write;
+      end
+      if (w_move) begin
+        stage_read <= !stage_read;
+      end
+      if (w_free) begin
+        m_axi_wvalid <= stage_count != 2'd0;
+      end
     end
   end
 
   rie_clock_gate u_w_gate (
     .clk     (clk_fabric),
-    .enable  (w_pop),
+    .enable  (w_move),
     .scan_en (scan_en),
     .gclk    (w_clk)
   );
 
   always_ff @(posedge w_clk) begin
-    m_axi_wdata <= w_word[71:8];
+    m_axi_wlast <= stage_head[72];
+    m_axi_wstrb <= recovering ? 8'h00 : stage_head[71:64];
+    m_axi_wdata <= stage_head[63:0];
   end
 
   // Write response channel
@@ -610,7 +649,7 @@ module rie_axi_master (
 
   // Recovery ends when nothing is left on any channel
   assign recovery_done = (writes_owed == 5'd0) && (reads_owed == 5'd0) && (burst_count == 3'd0)
-                      && !aw_loaded && !ar_loaded && !b_held && !r_held
+                      && (stage_count == 2'd0) && !aw_loaded && !ar_loaded && !b_held && !r_held
                       && !m_axi_awvalid && !m_axi_wvalid && !m_axi_arvalid;
 
 `ifndef SYNTHESIS

@@ -366,21 +366,40 @@ module rie_compactor (
     end
   end
 
-  // Word number increments side by side with the emit count
-  logic [13:0] word_count_plus1;
-  logic [13:0] word_count_plus2;
+  // Word number increments, formed for both sources of the word count and
+  // for both emit counts before the loop select, so that merge_loop_count
+  // meets only the last two multiplexers
+  logic [13:0] loop_plus1;
+  logic [13:0] loop_plus2;
+  logic [13:0] tail_plus1;
+  logic [13:0] tail_plus2;
+  logic [1:0]  loop_emit;
+  logic [1:0]  tail_emit;
+  logic [13:0] loop_length;
+  logic [13:0] tail_length;
   logic [13:0] next_length;
 
-  assign word_count_plus1 = word_count + 14'd1;
-  assign word_count_plus2 = word_count + 14'd2;
+  assign loop_plus1 = cs_length + 14'd1;
+  assign loop_plus2 = cs_length + 14'd2;
+  assign tail_plus1 = merge_tail[63:50] + 14'd1;
+  assign tail_plus2 = merge_tail[63:50] + 14'd2;
+  assign loop_emit = merge_emit[tail_count];
+  assign tail_emit = merge_emit[merge_tail[49:48]];
 
   always_comb begin
-    case (emit_count)
-      2'd0:    next_length = word_count;
-      2'd1:    next_length = word_count_plus1;
-      default: next_length = word_count_plus2;
+    case (loop_emit)
+      2'd0:    loop_length = cs_length;
+      2'd1:    loop_length = loop_plus1;
+      default: loop_length = loop_plus2;
+    endcase
+    case (tail_emit)
+      2'd0:    tail_length = merge_tail[63:50];
+      2'd1:    tail_length = tail_plus1;
+      default: tail_length = tail_plus2;
     endcase
   end
+
+  assign next_length = merge_loop_count ? loop_length : tail_length;
 
   // Output register, also the youngest tail update
   always_ff @(posedge gclk) begin

@@ -70,14 +70,25 @@ module rie_drain (
     logic        last;
   } beat_t;
 
-  // Job clear, fabric loss
+  // Job clear, fabric loss. The start is registered here, so that the drain
+  // drives its own clear fan-out. The first directory entry and the first
+  // status check of a band come many cycles later.
+  logic       rot_begin;
   logic       job_clear;
   logic [3:0] flush_count;
   logic       flush;
   logic       lost;
   logic       hold_job;
 
-  assign job_clear = rot_start | job_abort;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rot_begin <= 1'b0;
+    end else begin
+      rot_begin <= rot_start;
+    end
+  end
+
+  assign job_clear = rot_begin | job_abort;
   assign flush = fabric_lost | (flush_count != 4'd0);
   assign hold_job = lost | job_abort;
 
@@ -95,7 +106,7 @@ module rie_drain (
       end
       if (fabric_lost) begin
         lost <= 1'b1;
-      end else if (job_abort || rot_start || merge_start) begin
+      end else if (job_abort || rot_begin || merge_start) begin
         lost <= 1'b0;
       end
     end
@@ -170,6 +181,7 @@ module rie_drain (
   logic [1:0] imm_beat;
   logic [1:0] imm_last_beat;
   logic [6:0] pending_valid;
+  logic       mw_done;
   logic       can_start;
   logic       path_clear;
   logic       sequencer_free;
@@ -189,7 +201,7 @@ module rie_drain (
   assign sequencer_free = ~rd_req | (rd_word == read_last_word);
 
   assign st_start = st_valid & can_start & path_clear & (credits != 4'd0);
-  assign mw_start = mw_valid & ~st_valid & ~hold_job & can_start & path_clear
+  assign mw_start = mw_valid & ~mw_done & ~st_valid & ~hold_job & can_start & path_clear
                   & (credits >= 4'(mw_beats));
   assign dir_start = dir_burst_ready & ~st_valid & ~mw_valid & ~hold_job & can_start & path_clear
                    & (credits >= 4'd4);
@@ -217,6 +229,16 @@ module rie_drain (
     end
   end
 
+  // Directory burst address, one edge behind dir_burst. The next directory
+  // burst starts at least four cycles after dir_burst moves, and the first
+  // one needs sixteen entries after the job clear, so the sum is always
+  // settled when it is used.
+  logic [31:0] dir_burst_address;
+
+  always_ff @(posedge clk) begin
+    dir_burst_address <= dir_addr + {23'd0, dir_burst, 5'd0};
+  end
+
   // Address register
   logic aw_clk;
   logic aw_push;
@@ -240,7 +262,7 @@ module rie_drain (
       aw_addr <= mw_addr;
       aw_len <= 8'(mw_beats - 3'd1);
     end else if (dir_burst_ready) begin
-      aw_addr <= dir_addr + {23'd0, dir_burst, 5'd0};
+      aw_addr <= dir_burst_address;
       aw_len <= 8'd3;
     end else begin
       aw_addr <= chunk_address;
@@ -274,7 +296,7 @@ module rie_drain (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_error <= 1'b0;
-    end else if (rot_start || merge_start) begin
+    end else if (rot_begin || merge_start) begin
       axi_error <= 1'b0;
     end else if (b_valid && b_resp != 2'b00) begin
       axi_error <= 1'b1;
@@ -285,6 +307,7 @@ module rie_drain (
   logic [63:0] dir_word [4];
   logic        imm_push;
   logic [1:0]  imm_beat_now;
+  logic [63:0] imm_next;
   logic        imm_from_mw;
   logic        imm_final;
   beat_t       imm_item;
@@ -295,7 +318,19 @@ module rie_drain (
   assign imm_final = st_start
                    | (mw_start & (mw_beats == 3'd1))
                    | (imm_busy & (imm_beat == imm_last_beat));
-  assign mw_ready = imm_from_mw & imm_final;
+
+  // The merge writer sees its burst taken one cycle after the last beat, from
+  // a register, which keeps the start decision out of its pointer updates.
+  // mw_valid is still high in that cycle and must not start the burst again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mw_done <= 1'b0;
+    end else begin
+      mw_done <= imm_from_mw & imm_final;
+    end
+  end
+
+  assign mw_ready = mw_done;
 
   // The queue entry is written only when a burst starts or continues, and the
   // start priority already fixes the source then. The beat selects therefore
@@ -303,7 +338,7 @@ module rie_drain (
   // (fabric_lost among them) arrive late.
   always_comb begin
     if (imm_busy) begin
-      imm_item.data = imm_mw ? mw_data[64 * imm_beat +: 64] : dir_word[imm_beat];
+      imm_item.data = imm_next;
       imm_item.last = imm_beat == imm_last_beat;
     end else if (st_valid) begin
       imm_item.data = st_data;
@@ -327,6 +362,22 @@ module rie_drain (
       imm_busy <= ~imm_final;
     end else if (imm_busy && imm_final) begin
       imm_busy <= 1'b0;
+    end
+  end
+
+  // Next beat of a merge or directory burst, chosen a cycle ahead so that
+  // the beat select stays off the W queue inputs. Both sources hold their
+  // words until the last beat has gone, since mw_data is held until mw_ready
+  // and a directory word is rewritten only after it has been sent.
+  logic [1:0] imm_following;
+
+  assign imm_following = imm_busy ? imm_beat + 2'd1 : 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (imm_busy ? imm_mw : mw_valid) begin
+      imm_next <= mw_data[64 * imm_following +: 64];
+    end else begin
+      imm_next <= dir_word[imm_following];
     end
   end
 
@@ -414,7 +465,7 @@ module rie_drain (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_latency_max <= 3'd0;
-    end else if (rot_start) begin
+    end else if (rot_begin) begin
       read_latency_max <= 3'd0;
     end else if (overdue || (arrival && latency > 4'd7)) begin
       read_latency_max <= 3'd7;
@@ -425,8 +476,8 @@ module rie_drain (
 
   // W queue
   beat_t      queue [QUEUE_BEATS];
-  logic [3:0] queue_write;
-  logic [3:0] queue_read;
+  logic [QUEUE_BEATS-1:0] queue_write;
+  logic [QUEUE_BEATS-1:0] queue_read;
   logic [3:0] queue_count;
   logic [3:0] aw_lead;
   logic       queue_push;
@@ -434,12 +485,20 @@ module rie_drain (
   beat_t      queue_item;
   beat_t      queue_head;
 
-  function automatic logic [3:0] next_slot(input logic [3:0] slot);
-    return (slot == 4'(QUEUE_BEATS - 1)) ? 4'd0 : slot + 4'd1;
+  // Both pointers are one-hot, so the entry enables and the head select
+  // need no decoder
+  function automatic logic [QUEUE_BEATS-1:0] next_slot(input logic [QUEUE_BEATS-1:0] slot);
+    return {slot[QUEUE_BEATS-2:0], slot[QUEUE_BEATS-1]};
   endfunction
 
   assign queue_push = imm_push | arrival;
-  assign queue_head = queue[queue_read];
+
+  always_comb begin
+    queue_head = '0;
+    for (int i = 0; i < QUEUE_BEATS; i++) begin
+      queue_head = queue_head | ({$bits(beat_t){queue_read[i]}} & queue[i]);
+    end
+  end
 
   // Read data and immediate beats never meet, and whatever is written during a
   // flush is dropped with the pointers
@@ -458,7 +517,7 @@ module rie_drain (
 
     rie_clock_gate u_entry_gate (
       .clk     (clk),
-      .enable  (queue_push && queue_write == 4'(i)),
+      .enable  (queue_push && queue_write[i]),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -481,14 +540,14 @@ module rie_drain (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write <= 4'd0;
-      queue_read <= 4'd0;
+      queue_write <= QUEUE_BEATS'(1);
+      queue_read <= QUEUE_BEATS'(1);
       queue_count <= 4'd0;
       credits <= 4'(QUEUE_BEATS);
       aw_lead <= 4'd0;
     end else if (flush) begin
-      queue_write <= 4'd0;
-      queue_read <= 4'd0;
+      queue_write <= QUEUE_BEATS'(1);
+      queue_read <= QUEUE_BEATS'(1);
       queue_count <= 4'd0;
       credits <= 4'(QUEUE_BEATS);
       aw_lead <= 4'd0;

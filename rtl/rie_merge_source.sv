@@ -492,7 +492,8 @@ module rie_merge_source #(
   logic [3:0]  taken;
   logic [19:0] consumed;
   logic [16:0] position;
-  logic [16:0] line_length;
+  logic [15:0] line_last;
+  logic [17:0] room;
 
   logic [16:0] line_delta;
   logic        covered;
@@ -516,7 +517,9 @@ module rie_merge_source #(
   assign line_lane = intermediate ? 3'd0 : width_m1[2:0] - line_delta[2:0];
 
   assign exhausted = desc_count != 2'd0 && consumed == desc_words[desc_read];
-  assign at_end = position >= line_length;
+  // room is line_last - position, kept beside the position so that the end
+  // test is its sign bit and no compare sits in front of the code registers
+  assign at_end = room[17];
   assign expanding = exp_state == EXP_RUN && !at_end && !line_close;
   assign head_ready = head_valid && !exhausted;
 
@@ -619,7 +622,8 @@ module rie_merge_source #(
       taken <= 4'd0;
       consumed <= 20'd0;
       position <= 17'd0;
-      line_length <= 17'd0;
+      line_last <= 16'd0;
+      room <= '1;
       code_valid <= 1'b0;
     end else if (abort) begin
       exp_state <= EXP_IDLE;
@@ -630,7 +634,7 @@ module rie_merge_source #(
     end else if (pass_begin) begin
       exp_state <= EXP_IDLE;
       pass_on <= 1'b1;
-      line_length <= {1'b0, length_m1} + 17'd1;
+      line_last <= length_m1;
       taken <= 4'd0;
       consumed <= 20'd0;
       code_valid <= 1'b0;
@@ -639,6 +643,7 @@ module rie_merge_source #(
         exp_state <= EXP_RUN;
         lane <= line_lane;
         position <= {1'b0, offset};
+        room <= {2'd0, line_last} - {2'd0, offset};
       end
       // A source hidden up to the line end may still hold codes, which are dropped
       if (exp_state == EXP_RUN && (at_end || line_close)) begin
@@ -660,6 +665,7 @@ module rie_merge_source #(
 
       if (code_emit) begin
         position <= emit_end;
+        room <= room - {8'd0, emit_length};
       end
       if (code_done) begin
         code_valid <= 1'b0;

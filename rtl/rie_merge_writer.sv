@@ -53,6 +53,7 @@ module rie_merge_writer (
   logic        dir_full;
   logic [11:0] line_count;
   logic        port_dir;
+  logic        port_dir_valid;
   logic        segments_done;
   logic [28:0] line_ptr;
   logic [28:0] seg_ptr;
@@ -174,9 +175,9 @@ module rie_merge_writer (
   end
 
   // Write port, one buffer presented at a time until it is taken
-  assign mw_valid = port_dir ? dir_full : seg_full;
+  assign mw_valid = port_dir_valid ? dir_full : seg_full;
   assign mw_addr = port_dir ? {dir_ptr, 3'd0} : {seg_ptr, 3'd0};
-  assign mw_beats = port_dir ? 3'(({1'b0, dir_count} + 6'd3) >> 2) : seg_beats;
+  assign mw_beats = port_dir_valid ? 3'(({1'b0, dir_count} + 6'd3) >> 2) : seg_beats;
   assign mw_data = port_dir ? dir_buffer : seg_buffer;
   assign seg_taken = !port_dir && seg_full && mw_ready;
   assign dir_taken = port_dir && dir_full && mw_ready;
@@ -262,6 +263,22 @@ module rie_merge_writer (
         if (port_dir ? seg_full && !seg_taken : dir_full && !dir_taken) begin
           port_dir <= !port_dir;
         end
+      end
+    end
+  end
+
+  // A second copy of the port select drives only mw_valid and mw_beats, away
+  // from the 288 select loads of the data and address. The block is kept,
+  // because synthesis would otherwise merge the two identical flops.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_dir_valid <= 1'b0;
+    end else if (job_abort || pass_start) begin
+      port_dir_valid <= 1'b0;
+    end else if (!mw_valid || mw_ready) begin
+      if (port_dir ? seg_full && !seg_taken : dir_full && !dir_taken) begin
+        port_dir_valid <= !port_dir;
       end
     end
   end

@@ -820,7 +820,10 @@ module rie_staging (
 
   assign found = eligible != 8'd0;
   assign more = (eligible & (eligible - 8'd1)) != 8'd0;
-  assign candidate_load = found & (~candidate_valid | candidate_take);
+  // A candidate loads only into an empty register, so the drain's late
+  // chunk_ready stays off the scan. The refill takes one cycle, and the drain
+  // takes an offer no sooner than its address has formed two cycles later.
+  assign candidate_load = found & ~candidate_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -72,7 +72,19 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not run
      - see record
 
+   * - r07
+     - round-three RTL on 23f7ee8, 3 sources
+     - global placement with repair and last gasp, core 2,000 x 2,695
+     - -0.204
+     - -0.010
+     - -0.8
+     - not run
+     - not run
+     - not run
+     - see record
+
 Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r04, first round of RTL timing fixes <r04_timing_round_one.rst>`_,
 `r05, second round <r05_timing_round_two.rst>`_,
+`r07, third round <r07_timing_round_three.rst>`_,
 `m01, mutation survivors <m01_mutants.rst>`_.

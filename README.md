@@ -21,20 +21,22 @@ what the latest recorded runs measured; `runs/runs.rst` names each run.
 | Rotation throughput | 8 pixels a clock | 8.000000 (`FIGURE rotate_pixels_per_clock`) | bench `+test=workload`, RTL |
 | Testbench on RTL | all runs pass | 10 of 10 pass | `make function` |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 (survivors in `runs/m01_mutants.rst`) | `make function` |
-| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C, placed WNS no worse than -0.42 ns | -1.225 ns after placement and repair | r05 |
-| Fabric clock | 150 MHz (6.666 ns), placed WNS no worse than -0.33 ns | -1.122 ns after placement and repair | r05 |
+| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C, placed WNS no worse than -0.42 ns | -0.204 ns after placement and repair | r07 |
+| Fabric clock | 150 MHz (6.666 ns), placed WNS no worse than -0.33 ns | -0.010 ns after placement and repair | r07 |
 | Utilization | 56% of the area left by macros and halos | 46.0% at placement on a trial core of 2,000 x 2,695 um | r04 |
 | Placed cells | about 32,000 (estimate) | about 98,000 instances at placement (79,500 cells without ABC buffers, 18,500 tie cells, 19,010 flops) | r04 |
 | Static IR drop | 2% per rail | not run yet | |
 | Sign-off | SIGNOFF PASS | not run beyond `--only` and `--early` | |
 
-The figures are those of commit 624b6d9 (run r05 and its `make ci`). Closed so
-far: function on RTL (testbench, throughput, mutants) and the constraints as
-`signoff --early` reads them. Open: placed timing, which misses its target by
-about 0.8 ns on both clocks, the outline, which is a trial taller than the
-planned 1.3:1 because the cells are about three times the estimate, and
-everything from the clock tree on (no routing, GDS or whole sign-off run yet).
-RTL is not frozen.
+The clock figures are those of run r07, and the others those of commit 624b6d9
+(run r05 and its `make ci`). Closed so far: function on RTL (testbench,
+throughput, mutants), the constraints as `signoff --early` reads them, and
+placed timing within its targets at global placement. The core clock keeps
+only about 0.2 ns of that margin, and other placements of nearly the same RTL
+ended up to 0.4 ns past the target (see the r07 record). Open: the outline, which is
+a trial taller than the planned 1.3:1 because the cells are about three times
+the estimate, and everything from the clock tree on (no routing, GDS or whole
+sign-off run yet). RTL is not frozen.
 
 ## Tools
 
