@@ -81,7 +81,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 # Timing is repaired after the tree; repair on global-route parasitics is left to the ECO stage
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_pre.tcl
-# Fill without decap, placed ahead of detailed routing
+# Fill without decap, after detailed routing: the antenna repair that follows it needs free sites
+# for its diodes
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

@@ -29,7 +29,7 @@ RIE_PLACE_INPUTS = $(addprefix $(RIE_ROOT)/flow/,scan_stitch.tcl global_place_po
 RIE_CTS_INPUTS = $(addprefix $(RIE_ROOT)/flow/,cts_pre.tcl cts_post.tcl plan.tcl slack_report.tcl) \
   $(RIE_ROOT)/constraints/rie_top.flow.sdc
 RIE_GRT_INPUTS = $(RIE_ROOT)/flow/global_route_pre.tcl
-RIE_ROUTE_INPUTS = $(RIE_ROOT)/flow/detail_route_pre.tcl
+RIE_ROUTE_INPUTS = $(RIE_ROOT)/flow/global_route_pre.tcl
 RIE_GATE_INPUTS = $(RIE_ROOT)/flow/place_check.tcl $(RIE_ROOT)/flow/slack_report.tcl $(RIE_ROOT)/constraints/rie_top.flow.sdc
 
 # A stage runs again when the content of its inputs changes, not their dates: the stamp is rewritten
