@@ -72,6 +72,17 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not run
      - see record
 
+   * - r06
+     - 23f7ee8, flow of f88948b
+     - detailed routing converged, then stopped in antenna repair (no GDS)
+     - -1.925 (tree, estimated)
+     - -0.639 (tree, estimated)
+     - -223
+     - -0.01 (fast, tree)
+     - 0
+     - 0 (router)
+     - see record
+
    * - r07
      - round-three RTL on 23f7ee8, 3 sources
      - global placement with repair and last gasp, core 2,000 x 2,695
@@ -86,5 +97,6 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
 Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r04, first round of RTL timing fixes <r04_timing_round_one.rst>`_,
 `r05, second round <r05_timing_round_two.rst>`_,
+`r06, first pass through the tree and routing <r06_first_full_pass.rst>`_,
 `r07, third round <r07_timing_round_three.rst>`_,
 `m01, mutation survivors <m01_mutants.rst>`_.
