@@ -96,7 +96,9 @@ Architecture review
      - moderate
      - First trial at about 2,000 x 1,540 um, utilization defined on the
        routed design, outline fixed from the first full pass.
-     - First synthesis and placement runs in the run table.
+     - Runs r01 to r06. The cells need a core of 2,000 x 2,695 um at 46% at
+       placement, so the outline is open until a routed pass gives the
+       final cell area.
    * - R10
      - Data and mask need 1.05 ns of hold at the slow corner, so a register
        beside the pin misses by about 0.8 ns on 580 pins, and the tree has
@@ -104,8 +106,11 @@ Architecture review
      - moderate
      - The macro clock pins hang on their own branch about 0.8 ns ahead of
        the registers, and the remaining hold cells are counted in the budget.
-     - Hold at both corners on every macro input pin in the first full pass
-       (not run yet).
+     - Run r06 after the tree: the staging macros are clocked about 2.8 ns
+       and the two-port macros 0.15 to 0.5 ns ahead of the mean register,
+       and after hold repair the worst hold slack of the block is -0.01 ns at
+       the fast corner (placement estimates, slow 0.05 ns). Not yet judged
+       with extracted parasitics.
    * - R11
      - The grid was sized to the full 2% drop, while the chip's own drop
        adds to the block's.
@@ -113,7 +118,8 @@ Architecture review
      - The limit stays 2% per rail, measured from the block's own supply pins,
        and the integration notes state the feed points and that the chip's
        drop comes on top.
-     - Sign-off ir with the feed points as power sources (not run yet).
+     - Sign-off ir with the feed points as power sources. The sources are
+       written by ``make power-sources``; the check has not run yet.
 
 Second review of the plan
 -------------------------
