@@ -242,6 +242,9 @@ module rie_compactor (
   assign hit[3] = store_valid & (store_group == fetch_group);
   assign hit[4] = history1_valid & (history1_group == fetch_group);
 
+  // The macro word is never taken for a group in the loop. Its tail is still
+  // in the pipeline, so the word is stale, or never written at the start of
+  // a band, and only the loop select kept it out of the merge.
   logic       capture_loop;
   logic [4:0] capture_take;
 
@@ -251,7 +254,7 @@ module rie_compactor (
     capture_take[1] <= hit[2] & ~hit[1];
     capture_take[2] <= hit[3] & ~|hit[2:1];
     capture_take[3] <= hit[4] & ~|hit[3:1];
-    capture_take[4] <= fetch_known & ~|hit[4:1];
+    capture_take[4] <= fetch_known & ~|hit[4:0];
   end
 
   // Every source but the merge output itself is selected at the capture
