@@ -9,7 +9,7 @@ include flow/flow.mk
 .PHONY: ci function cases cases-check early signoff check-floorplan-final picture power-sources
 
 # What CI runs on every landing
-ci: function cases-check place check-floorplan check-floorplan-selftest early
+ci: function cases-check place check-floorplan check-floorplan-selftest early xcheck xcheck-selftest
 
 # Lock, design files, the testbench on RTL and its mutants
 function:
@@ -40,6 +40,15 @@ signoff: final
 check-floorplan-final: final
 	RIE_DB=$(RIE_RESULTS)/6_final.odb $(RIE_CHECK_FLOORPLAN)
 
+# Cell area by kind, utilization and the outline at 56% of a database, the final one by default
+AREA_DB ?= $(RIE_RESULTS)/6_final.odb
+
+.PHONY: area-report
+
+area-report:
+	@test -f $(AREA_DB) || { echo "area-report: $(AREA_DB) not found"; exit 1; }
+	RIE_DB=$(AREA_DB) RIE_OUT=$(RIE_REPORTS)/area_$(basename $(notdir $(AREA_DB))).txt $(RIE_OPENROAD) scripts/area_report.tcl
+
 # Layout picture of the placed database, committed with each run record
 picture: place
 	RIE_DB=build/rie_top/placed.odb RIE_DUMP=build/rie_top/placed.boxes openroad -no_init -exit scripts/layout_dump.tcl
@@ -49,6 +58,43 @@ picture: place
 power-sources: floorplan
 	RIE_DB=build/rie_top/results/ihp-sg13g2/rie_top/main/2_floorplan.odb RIE_OUT=signoff/rie_top.power.toml \
 	  openroad -no_init -exit scripts/power_sources.tcl
+
+# Four-state check of the synthesis netlist in Icarus; the selftest removes the reset of the
+# m_axi_awvalid flop and must see that output unknown
+XCHECK_NETLIST ?= $(RIE_RESULTS)/1_2_yosys.v
+XCHECK = $(PYTHON_EXE) tb/rie_xcheck.py --netlist $(XCHECK_NETLIST)
+
+.PHONY: xcheck xcheck-selftest formal formal-selftest
+
+xcheck: synth
+	$(XCHECK) --build $(RIE_BUILD)/xcheck/netlist
+
+xcheck-selftest: synth
+	$(XCHECK) --build $(RIE_BUILD)/xcheck/no_reset --drop-reset m_axi_awvalid --expect-unknown m_axi_awvalid
+
+# Proofs of two mutants of the staging unit and the drain. The selftest gives the drained proof a
+# staging copy that never clears drain_valid, which must fail within 16 steps of reset.
+FORMAL_WORK = $(RIE_BUILD)/formal
+
+formal:
+	mkdir -p $(FORMAL_WORK)
+	cd formal && sby -f --prefix $(FORMAL_WORK)/proof rie_drain.sby
+
+formal-selftest:
+	mkdir -p $(FORMAL_WORK)/spoiled
+	sed '/end else if (drained) begin/{n;s/drain_valid <= 1.b0;/drain_valid <= 1'"'"'b1;/}' rtl/rie_staging.sv \
+	  > $(FORMAL_WORK)/spoiled/rie_staging.sv
+	@! cmp -s rtl/rie_staging.sv $(FORMAL_WORK)/spoiled/rie_staging.sv || { echo "formal-selftest: staging copy unchanged"; exit 1; }
+	sed -e 's|^\.\./rtl/rie_staging.sv|$(FORMAL_WORK)/spoiled/rie_staging.sv|' -e 's|^\.\./rtl/|$(CURDIR)/rtl/|' \
+	  -e 's|^\([a-z_0-9]*\.s\?v\)$$|$(CURDIR)/formal/\1|' -e 's/^mode prove/mode bmc/' -e 's/^depth 1$$/depth 16/' \
+	  formal/rie_drain.sby > $(FORMAL_WORK)/spoiled/rie_drain.sby
+	sby -f -d $(FORMAL_WORK)/spoiled/drained $(FORMAL_WORK)/spoiled/rie_drain.sby drained; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "DONE (FAIL" $(FORMAL_WORK)/spoiled/drained/logfile.txt; then \
+	    grep -m1 "Assert failed\|failed assertion\|BMC failed" $(FORMAL_WORK)/spoiled/drained/logfile.txt; \
+	    echo "formal-selftest: the spoiled staging copy fails the drained proof"; \
+	  else \
+	    echo "formal-selftest: the spoiled staging copy was not rejected (sby exit $$status)"; exit 1; \
+	  fi
 
 # Scan shift through every chain of a netlist; SCAN_NETLIST can name any netlist of rie_top
 SCAN_NETLIST ?= $(RIE_RESULTS)/6_final.v
