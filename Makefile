@@ -49,10 +49,15 @@ area-report:
 	@test -f $(AREA_DB) || { echo "area-report: $(AREA_DB) not found"; exit 1; }
 	RIE_DB=$(AREA_DB) RIE_OUT=$(RIE_REPORTS)/area_$(basename $(notdir $(AREA_DB))).txt $(RIE_OPENROAD) scripts/area_report.tcl
 
-# Layout picture of the placed database, committed with each run record
+# Layout picture, committed with each run record: the placed database by default, or any other
+# (make picture PICTURE_DB=... PICTURE=runs/images/NAME.png)
+PICTURE_DB ?= build/rie_top/placed.odb
+PICTURE ?= runs/images/placed.png
+
 picture: place
-	RIE_DB=build/rie_top/placed.odb RIE_DUMP=build/rie_top/placed.boxes openroad -no_init -exit scripts/layout_dump.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py build/rie_top/placed.boxes runs/images/placed.png 700 > runs/images/placed.legend
+	@test -f $(PICTURE_DB) || { echo "picture: $(PICTURE_DB) not found"; exit 1; }
+	RIE_DB=$(PICTURE_DB) RIE_DUMP=$(RIE_BUILD)/picture.boxes openroad -no_init -exit scripts/layout_dump.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(RIE_BUILD)/picture.boxes $(PICTURE) 700 > $(basename $(PICTURE)).legend
 
 # Feed points for the static drop check, from the floorplan's TopMetal1 straps
 power-sources: floorplan
@@ -124,3 +129,46 @@ scan-shift-selftest:
 	  fi; \
 	done; \
 	echo "scan-shift-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Congestion and drop maps for the run records
+RUN_NAME ?= latest
+RUN_IMAGES ?= runs/images
+MAPS ?= $(RIE_BUILD)/maps
+CONGESTION_DB ?= $(RIE_RESULTS)/4_cts.odb
+ROUTING_LAYERS = $(shell awk '$$1 == "export" && $$2 ~ /^(MIN|MAX)_ROUTING_LAYER$$/ && !seen[$$2]++ { print $$2 "=" $$4 }' \
+  flow/config.mk $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk)
+
+.PHONY: congestion-map drop-map
+
+congestion-map:
+	@test -f $(CONGESTION_DB) || { echo "congestion-map: $(CONGESTION_DB) not found"; exit 1; }
+	@mkdir -p $(MAPS) $(RUN_IMAGES)
+	$(ROUTING_LAYERS) RIE_DB=$(CONGESTION_DB) RIE_OUT=$(MAPS)/congestion.tiles RIE_REPORT=$(MAPS)/congestion.txt \
+	  RIE_CONGESTION_REPORT=$(MAPS)/congestion.rpt $(RIE_OPENROAD) scripts/congestion_map.tcl > $(MAPS)/congestion.log 2>&1 || \
+	  { tail -20 $(MAPS)/congestion.log; echo "congestion-map: see $(MAPS)/congestion.log"; exit 1; }
+	@sed -n '/GRT-0096/,/^Total/p' $(MAPS)/congestion.log > $(MAPS)/congestion_router.txt
+	@grep -q '^Total ' $(MAPS)/congestion_router.txt || \
+	  { echo "congestion-map: no final congestion report in $(MAPS)/congestion.log"; exit 1; }
+	@cat $(MAPS)/congestion_router.txt $(MAPS)/congestion.txt
+	$(PYTHON_EXE) scripts/heat_picture.py $(MAPS)/congestion.tiles $(RUN_IMAGES)/$(RUN_NAME)_congestion.png 700 \
+	  --low 0 --high 100 --unit % --label congestion > $(RUN_IMAGES)/$(RUN_NAME)_congestion.legend
+	@cat $(RUN_IMAGES)/$(RUN_NAME)_congestion.legend
+
+# Drop from the pin voltages that the sign-off drop check leaves, over the final layout. The
+# check solves at the typical corner, so VDD stands at 1.20 V.
+DROP_DB ?= $(RIE_RESULTS)/6_final.odb
+DROP_DIR ?= build/signoff/rie_top/ir
+DROP_NET ?= VDD
+DROP_SUPPLY ?= $(if $(filter VSS,$(DROP_NET)),0,1.20)
+
+drop-map:
+	@for file in $(DROP_DB) $(DROP_DIR)/$(DROP_NET).voltage.csv; do \
+	  test -f $$file || { echo "drop-map: $$file not found"; exit 1; }; \
+	done
+	@mkdir -p $(MAPS) $(RUN_IMAGES)
+	RIE_DB=$(DROP_DB) RIE_DUMP=$(MAPS)/drop.boxes $(RIE_OPENROAD) scripts/layout_dump.tcl > $(MAPS)/drop.log 2>&1 || \
+	  { tail -20 $(MAPS)/drop.log; exit 1; }
+	$(PYTHON_EXE) scripts/heat_picture.py $(DROP_DIR)/$(DROP_NET).voltage.csv $(RUN_IMAGES)/$(RUN_NAME)_drop.png 700 \
+	  --boxes $(MAPS)/drop.boxes --supply $(DROP_SUPPLY) --tile 10 --unit mV --label "$(DROP_NET) drop" \
+	  > $(RUN_IMAGES)/$(RUN_NAME)_drop.legend
+	@cat $(RUN_IMAGES)/$(RUN_NAME)_drop.legend
