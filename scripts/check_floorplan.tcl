@@ -201,12 +201,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Utilization: cells over the rows left after the macros and halos are cut out
+# Utilization: cells over the rows left after the macros and halos are cut out. Fill and decap
+# cells of a routed database only take up what is left, so they are not counted.
 puts "Utilization"
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} { set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}] }
+  if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]] ||
+      [string match sg13g2_decap_* [$master getName]]} continue
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
 }
 set row_area 0.0
 foreach row [$block getRows] {

@@ -14,9 +14,10 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # Unit = first level of the flattened name; repair and tie cells have none
+  # Unit = first level of the flattened name; tree, repair, fill and tie cells have none, though
+  # a tree buffer's name can hold the dotted name of the clock gate it follows
   set parts [split [$inst getName] .]
-  if {[llength $parts] < 2} continue
+  if {[llength $parts] < 2 || ![string match u_* [lindex $parts 0]]} continue
   puts $out "cell [lindex $parts 0] $coords"
 }
 
