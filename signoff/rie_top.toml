@@ -4,15 +4,17 @@ design = "design.json"
 # About 130,000 instances after routing, so every tool gets three times its time-out
 patience = 3
 
-# The layout stage that the layout and timing checks read; 6_final signs off, earlier stages only
-# serve working runs (-D stage=4_cts)
+# The flow variant and layout stage that the layout and timing checks read. The final stage of
+# main signs off, or of eco once the ECO stage has run (-D variant=eco); earlier stages only serve
+# working runs (-D stage=4_cts).
 [vars]
+variant = "main"
 stage = "6_final"
 
 [files]
 synth = "build/rie_top/results/ihp-sg13g2/rie_top/main/1_2_yosys.v"
-odb = "build/rie_top/results/ihp-sg13g2/rie_top/main/$stage.odb"
-gds = "build/rie_top/results/ihp-sg13g2/rie_top/main/6_final.gds"
+odb = "build/rie_top/results/ihp-sg13g2/rie_top/$variant/$stage.odb"
+gds = "build/rie_top/results/ihp-sg13g2/rie_top/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -124,7 +126,7 @@ scheme = "synchroniser"
 from = ["u_axi.core_ack", "u_axi.core_up", "u_axi.fabric_ack", "u_axi.fabric_up",
   "u_axi.u_ar_fifo.rd_gray", "u_axi.u_ar_fifo.wr_gray", "u_axi.u_ar_fifo.wr_bin[2]",
   "u_axi.u_aw_fifo.rd_gray", "u_axi.u_aw_fifo.wr_gray", "u_axi.u_aw_fifo.wr_bin[2]",
-  "u_axi.u_b_fifo.rd_gray", "u_axi.u_b_fifo.wr_gray",
+  "u_axi.u_b_fifo.rd_gray", "u_axi.u_b_fifo.wr_gray", "u_axi.u_b_fifo.rd_bin[2]",
   "u_axi.u_r_fifo.rd_gray", "u_axi.u_r_fifo.wr_gray",
   "u_axi.u_w_fifo.rd_gray", "u_axi.u_w_fifo.wr_gray", "u_axi.u_w_fifo.wr_bin[3]"]
 reason = "Gray pointers of the AXI4 FIFOs and the reset handshake flags, each through a rie_sync; synthesis merges a pointer's top Gray bit with its binary count's"
