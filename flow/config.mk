@@ -85,3 +85,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # for its diodes
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
+
+# ECO
+# Nets that the ECO changes are timed with placement estimates until they are routed, hence a setup
+# margin as for hold
+export ECO_SETUP_MARGIN = 0.05

@@ -18,7 +18,7 @@ RIE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   WORK_HOME=$(RIE_BUILD) FLOW_VARIANT=$(RIE_VARIANT) NUM_CORES=$(RIE_THREADS) RIE_FILES="$(RIE_FILES)"
 
 # Settings of one stage's section of flow/config.mk, comments left out
-rie_section = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing)$$/ { section = $$2; next } \
+rie_section = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|ECO)$$/ { section = $$2; next } \
   section == "$(1)" && !/^[[:space:]]*(\#|$$)/' $(RIE_ROOT)/flow/config.mk
 
 # Stage inputs
@@ -31,6 +31,8 @@ RIE_CTS_INPUTS = $(addprefix $(RIE_ROOT)/flow/,cts_pre.tcl cts_post.tcl plan.tcl
 RIE_GRT_INPUTS = $(RIE_ROOT)/flow/global_route_pre.tcl
 RIE_ROUTE_INPUTS = $(RIE_ROOT)/flow/global_route_pre.tcl
 RIE_GATE_INPUTS = $(RIE_ROOT)/flow/place_check.tcl $(RIE_ROOT)/flow/slack_report.tcl $(RIE_ROOT)/constraints/rie_top.flow.sdc
+RIE_ECO_INPUTS = $(addprefix $(RIE_ROOT)/flow/,eco.tcl global_route_pre.tcl slack_report.tcl) \
+  $(RIE_ROOT)/constraints/rie_top.flow.sdc
 
 # A stage runs again when the content of its inputs changes, not their dates: the stamp is rewritten
 # only when the hash differs, and ORFS steps are called through their do- targets, which never look
@@ -44,7 +46,7 @@ define rie_stamp
 endef
 
 .PHONY: synth floorplan place place-timing check-floorplan check-floorplan-selftest rie-force \
-  resize cts grt route final gds clock-report views
+  resize cts grt route final eco gds clock-report views
 
 $(RIE_STAMPS)/synth.hash: rie-force
 	$(call rie_stamp,synth,$(RIE_SYNTH_INPUTS),echo "$(notdir $(RIE_FILES))"; \
@@ -67,6 +69,9 @@ $(RIE_STAMPS)/route.hash: rie-force
 
 $(RIE_STAMPS)/gate.hash: rie-force
 	$(call rie_stamp,gate,$(RIE_GATE_INPUTS),true)
+
+$(RIE_STAMPS)/eco.hash: rie-force
+	$(call rie_stamp,eco,$(RIE_ECO_INPUTS),$(call rie_section,ECO))
 
 # Synthesis
 synth: $(RIE_STAMPS)/synth.done
@@ -169,6 +174,24 @@ $(RIE_STAMPS)/final.done: $(RIE_STAMPS)/route.done
 	touch $@
 
 gds: final
+
+# Timing ECO on the routed database, as the flow variant eco: setup and hold repair with sign-off's
+# parasitics, or the same extraction when sign-off has not run on this database, then routing of the
+# changed nets, fill, the final reports and the stream
+RIE_ECO_RESULTS = $(RIE_BUILD)/results/ihp-sg13g2/rie_top/eco
+ECO_SPEF_DIR ?= $(RIE_ROOT)/build/signoff/rie_top/parasitics
+
+eco: $(RIE_STAMPS)/eco.done
+
+$(RIE_STAMPS)/eco.done: $(RIE_STAMPS)/eco.hash $(RIE_STAMPS)/final.done
+	mkdir -p $(RIE_ECO_RESULTS)
+	rm -f $(RIE_ECO_RESULTS)/6_*
+	cp $(RIE_RESULTS)/5_route.sdc $(RIE_ECO_RESULTS)/5_route.sdc
+	$(RIE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(RIE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_DB=$(RIE_RESULTS)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	$(RIE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(RIE_ORFS) FLOW_VARIANT=eco do-gds
+	touch $@
 
 # Insertion delay and spread of both trees, one corner a session
 clock-report: cts
