@@ -28,7 +28,9 @@ Architecture review
        dropped when its address equals the port-B write address of that edge.
      - Bench run ``narrow`` (tiles of 1 to 5 groups against the model) and the
        assertion in ``rie_lane_array`` that no macro is read and written at one
-       address in one cycle.
+       address in one cycle. Both pass in the whole sign-off run of r08, on
+       RTL (bench, 15 of 15 items) and on the final netlist (gatesim, 22 of
+       22 items).
    * - R2
      - With transport stages to T0 and T1 the tail read-modify-write spans
        five edges, so in a 32-column tile the next row of group 0 reads a tail
@@ -36,7 +38,7 @@ Architecture review
      - serious
      - Every tail update still in flight is forwarded.
      - Bench run ``narrow``, every code and word number checked against the
-       model.
+       model. Passes on RTL and on the final netlist in r08.
    * - R3
      - Runs of exactly two pixels make one word a cycle, and with directories,
        padding and status records on the same drain a 64-row band falls below
@@ -46,7 +48,7 @@ Architecture review
        to 1,023, literals of six), so rotation writes at most a third of a
        word a cycle.
      - Bench run ``workload`` (uniform 2-pixel runs), figure
-       rotate_pixels_per_clock.
+       rotate_pixels_per_clock: 8.0 in r08, and the goal passes.
    * - R4
      - A band of single-pixel vertical runs followed by solid rows averages
        two pixels a run but makes two words a cycle for a million cycles.
@@ -54,6 +56,7 @@ Architecture review
      - Literal codes as in R3, and one-byte run-length tokens, so input and
        output both carry 8 pixels a clock for any band.
      - Bench run ``workload`` (skewed band and 1-pixel vertical stripes).
+       Passes in r08 at 8.0 pixels a clock.
    * - R5
      - The chunk stall rule at the decoder stalled a group while its last
        chunk was undrained, and two-row horizontal stripes fell to about 5.3
@@ -63,7 +66,8 @@ Architecture review
        holds the head of the buffer, and the decoder issues only while the
        buffer has room for everything in flight.
      - Bench runs ``workload`` (2-row stripes) and ``wstall`` (long W stalls,
-       every DRAM word checked, the run must end).
+       every DRAM word checked, the run must end). Both pass on RTL and on the
+       final netlist in r08.
    * - R6
      - With five pages and four sources, pass 2 may read the intermediate of
        pass 1 before its writes are answered, and AXI4 does not order them.
@@ -71,7 +75,8 @@ Architecture review
      - A job starts only after every write of every earlier job has its
        response.
      - Bench run ``multipass`` with a DRAM model that applies writes at their
-       response and answers reads at once.
+       response and answers reads at once. Passes on RTL and on the final
+       netlist in r08.
    * - R7
      - A core reset alone clears the write pointer of a FIFO while the fabric
        read pointer stays, giving phantom entries, and a fabric reset alone
@@ -82,23 +87,26 @@ Architecture review
        reset fails the job in flight, and the ports stay not ready until both
        halves are released.
      - Bench runs ``reset_core`` and ``reset_fabric``, each with an access in
-       the first cycle after the reset ends.
+       the first cycle after the reset ends. Both pass on RTL and on the final
+       netlist in r08.
    * - R8
      - With the macro chosen by group bit 0, an 8-column tile loads two
        staging macros at 100%.
      - moderate
      - The macro in a bank is word-number bit 0 and the row is
        ``{group, word number bit 1}``, so every group uses all four macros.
-     - Bench run ``narrow`` (one-group tile at full rate).
+     - Bench run ``narrow`` (one-group tile at full rate). Passes on RTL and
+       on the final netlist in r08.
    * - R9
      - A core of 1,920 x 1,480 um leaves about 1.1 mm2 after halos, while the
        cells with tree and repairs need about 1.36 mm2 at 56%.
      - moderate
      - First trial at about 2,000 x 1,540 um, utilization defined on the
        routed design, outline fixed from the first full pass.
-     - Runs r01 to r06. The cells need a core of 2,000 x 2,695 um at 46% at
-       placement, so the outline is open until a routed pass gives the
-       final cell area.
+     - Run r08, ``make area-report`` on the final database: 2,414,957 um2 of
+       cells fill 59.0% of the rows of the 2,000 x 2,695 um trial core. At
+       56% and 1.3:1 the core is about 2,080 x 2,704 um. Not met until the
+       flow takes that outline.
    * - R10
      - Data and mask need 1.05 ns of hold at the slow corner, so a register
        beside the pin misses by about 0.8 ns on 580 pins, and the tree has
@@ -106,11 +114,12 @@ Architecture review
      - moderate
      - The macro clock pins hang on their own branch about 0.8 ns ahead of
        the registers, and the remaining hold cells are counted in the budget.
-     - Run r06 after the tree: the staging macros are clocked about 2.8 ns
-       and the two-port macros 0.15 to 0.5 ns ahead of the mean register,
-       and after hold repair the worst hold slack of the block is -0.01 ns at
-       the fast corner (placement estimates, slow 0.05 ns). Not yet judged
-       with extracted parasitics.
+     - Run r08, sign-off timing with extracted parasitics: hold misses by
+       0.371 ns at the slow corner and 0.218 ns at the fast one, worst at
+       two-port macro address and data pins, after a hold repair judged on
+       placement estimates. Not met. The ECO stage (r09) repaired it to
+       +0.069 ns slow and +0.050 ns fast with estimates for the changed
+       nets, and its routing did not finish in that run.
    * - R11
      - The grid was sized to the full 2% drop, while the chip's own drop
        adds to the block's.
@@ -118,8 +127,8 @@ Architecture review
      - The limit stays 2% per rail, measured from the block's own supply pins,
        and the integration notes state the feed points and that the chip's
        drop comes on top.
-     - Sign-off ir with the feed points as power sources. The sources are
-       written by ``make power-sources``; the check has not run yet.
+     - Sign-off ir with the feed points of ``make power-sources`` as power
+       sources passes in r08: VDD 1.78%, VSS 0.27%.
 
 Second review of the plan
 -------------------------

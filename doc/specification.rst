@@ -864,7 +864,7 @@ Area and outline
      - 2,040.48 x 2,740.50 um
      - flow setting
    * - Placement density in the flow
-     - 0.60
+     - 0.65
      - flow setting
 
 The flow stacks the macro rows from the south edge with the channel heights
@@ -892,6 +892,30 @@ Note that the cell area behind it, about 2.0 mm2, is well above the plan's
 0.76 mm2 (1.36 mm2 of rows at 56%). The outline
 is fixed at RTL freeze from the first full pass, at 56% utilization of the
 routed design and an aspect ratio of about 1.3:1.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit a7b6065. That is the RTL of run r08, the first
+pass through routing, GDS and the whole sign-off run, and its last change
+came from that pass (the four-state check found the compactor taking a
+stale tail word into the merge). From here on an RTL change must name its
+reason in the commit message: a report, a row of the design review or a
+failing test.
+
+The outline follows from the routed design of r08 (``make area-report`` on
+its final database). The routed design has
+2,414,957 um2 of placed standard cells (tree, repair, hold and antenna cells
+included, fill out), and the macros with their halos take 1,312,833 um2. At
+56% the rows must hold 4.31 mm2, so the core is 5.63 mm2: about 2,080 x
+2,704 um at 1.3:1, and the die about 2,120 x 2,750 um with the present
+margins. The trial core of the flow (2,000.16 x 2,695.14 um) leaves 4.09 mm2
+of rows, which the cells fill to 59.0%. The flow takes the new outline in the
+next pass. The rows of A0/A1 and T0/T1 abut in r08. The kit's deck marks
+their Metal2 and NWell shapes at the shared edge (2,072 M2.b and 8 NW.b1
+markers), which sign-off does not count because they lie inside the
+black-boxed macros, so a gap between the two rows in the new outline is the
+safer choice.
 
 Verification plan
 -----------------

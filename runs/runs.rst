@@ -94,9 +94,36 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not run
      - see record
 
+   * - r08
+     - a7b6065, flow of 79ea501
+     - GDS and the whole sign-off run
+     - -4.324 (extracted)
+     - -0.639 (extracted)
+     - -770.8 (1,171 endpoints)
+     - -0.371 slow, -0.218 fast
+     - 0
+     - 0 (sign-off)
+     - 2,414,957 placed, 59.0% of the rows
+
+   * - r09
+     - ECO stage on the final database of r08
+     - repair with estimates for the changed nets, then detailed routing; stopped
+     - +0.050 (estimated)
+     - +0.077 (estimated)
+     - 0 (estimated)
+     - +0.069 slow, +0.050 fast (estimated)
+     - 0
+     - 366 (router, stopped)
+     - 1,026 cells added, 668 resized
+
+``runs/signoff.csv`` holds the main figures of the whole sign-off run of r08,
+as ``signoff run --record`` wrote them.
+
 Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r04, first round of RTL timing fixes <r04_timing_round_one.rst>`_,
 `r05, second round <r05_timing_round_two.rst>`_,
 `r06, first pass through the tree and routing <r06_first_full_pass.rst>`_,
 `r07, third round <r07_timing_round_three.rst>`_,
+`r08, first pass to GDS and the whole sign-off run <r08_first_routed_pass.rst>`_,
+`r09, ECO stage <r09_eco.rst>`_,
 `m01, mutation survivors <m01_mutants.rst>`_.

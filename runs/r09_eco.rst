@@ -1,0 +1,54 @@
+r09: ECO stage on the routed database
+=====================================
+
+The whole sign-off run of r08 missed setup by 4.324 ns at the slow corner and
+hold by up to 0.371 ns, on nets whose routed length the flow had never seen
+(see r08). ``make eco`` repairs them on the final database of r08 as the flow
+variant ``eco``. This record covers its first run (``make eco
+RIE_THREADS=6``, flow of commit 79ea501).
+
+Extraction and repair
+---------------------
+
+The stage extracts the routed database in a session of its own, as sign-off
+does: the cut resistances of the technology LEF, and the nominal capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast one. Its slacks before
+the repair equal sign-off's to the picosecond::
+
+  Routed, before the ECO
+    slow setup WNS  -4.324 ns  TNS  -1017.463 ns    hold WNS  -0.371 ns  TNS    -3.627 ns
+    fast setup WNS   1.951 ns  TNS      0.000 ns    hold WNS  -0.218 ns  TNS   -10.602 ns
+
+``global_route -start_incremental`` stops the repair on this database with
+RSZ-0074 or GRT-0703 at the first resized driver, so the repair runs with
+placement estimates for the nets it changes while every other net keeps its
+extracted parasitics. After setup repair, removal of 62 chained rebuffer
+cells, a second setup repair without new buffers, and hold repair::
+
+  After repair, changed nets estimated
+    slow setup WNS   0.050 ns  TNS      0.000 ns    hold WNS   0.069 ns  TNS     0.000 ns
+    fast setup WNS   2.095 ns  TNS      0.000 ns    hold WNS   0.050 ns  TNS     0.000 ns
+
+It added 1,026 cells (77 of them hold buffers), removed 23 and resized 668,
+and 3,599 nets lost their wires.
+
+Routing
+-------
+
+The first detailed route of the changed nets took about 40 minutes and ended
+with no violation. ``repair_antennas`` then found 73 violations and placed 122
+diodes, with every other cell held in place. The route that followed started
+at 3,180 violations and had 366 left after 45 minutes, when the run was
+stopped at its time limit. So this run has no routed timing, no GDS and no
+sign-off result, and none is claimed.
+
+Fix
+---
+
+In the routing stage the same repair placed 218 diodes without holding any
+cell, and its route converged in about 8 minutes. The ECO now places its
+diodes the same way. A second run of the stage with that change was started
+(``make eco RIE_THREADS=7``). It read sign-off's own SPEF of r08 and came to
+the same figures before and after the repair, and its first detailed route
+ended with no violation. It was still routing after the antenna repair when
+this record was written, so its result is not recorded here.

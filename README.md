@@ -9,45 +9,48 @@ them into sheet lines and send the sheet PackBits-coded to the video interface.
 The block is one flat `rie_top` on IHP SG13G2 with ten SRAM macros, a 118 MHz
 core clock and a 150 MHz DRAM fabric clock.
 
-![rie_top after global placement, run r04](runs/images/placed.png)
+![rie_top after routing, run r08](runs/images/r08_final.png)
 
 ## Targets and results
 
 The design is **not signed off**. The table gives the requirements' targets and
-what the latest recorded runs measured; `runs/runs.rst` names each run.
+what the latest recorded runs measured; `runs/runs.rst` names each run. Run
+r08 took commit a7b6065 to GDS and through the whole sign-off run.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Rotation throughput | 8 pixels a clock | 8.000000 (`FIGURE rotate_pixels_per_clock`) | bench `+test=workload`, RTL |
-| Testbench on RTL | all runs pass | 11 of 11 pass | `make function`, commit 6e368ff |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | `make function`, commit 6e368ff |
-| Mutants | 26 of 30, 14 of 20 control | passes (survivors in `runs/m01_mutants.rst`) | `make function`, commit 6e368ff |
-| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C, placed WNS no worse than -0.42 ns | -0.204 ns after placement and repair | r07 |
-| Fabric clock | 150 MHz (6.666 ns), placed WNS no worse than -0.33 ns | -0.010 ns after placement and repair | r07 |
-| Core clock after the tree | WNS 0 at sign-off | -1.925 ns (placement estimates, RTL before r07) | r06 |
-| Global routing | no overflow | 0 | r06 |
-| Detailed routing | no violation | 0 after 25 iterations, then the antenna repair failed | r06 |
-| Utilization | 56% of the area left by macros and halos | 46.0% at placement on a trial core of 2,000 x 2,695 um | r04 |
-| Placed cells | about 32,000 (estimate) | about 98,000 instances at placement (79,500 cells without ABC buffers, 18,500 tie cells, 19,010 flops) | r04 |
-| Static IR drop | 2% per rail | not run yet | |
-| Sign-off | SIGNOFF PASS | not run whole; see below | |
+| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | r08 |
+| Testbench | all runs pass, on RTL and the final netlist | bench 15 of 15 items, gatesim 22 of 22 items (staging read bound included) | r08 |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | r08 |
+| Mutants | 26 of 30, 14 of 20 control | passes (survivors in `runs/m01_mutants.rst`) | r08 |
+| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | setup -4.324 ns (1,171 endpoints), hold -0.371 ns | r08, extracted |
+| Fabric clock | 150 MHz (6.666 ns) | setup -0.639 ns (7 endpoints), hold met | r08, extracted |
+| Hold at fast, 1.32 V, -40 C | met | -0.218 ns, 323 endpoints | r08 |
+| Slew, capacitance, fanout | the library's limits | 346, 61 and 3 pins over at slow | r08 |
+| Global routing | no overflow | 0 | r08 |
+| Detailed routing | no violation | 0 (17 iterations, three antenna rounds) | r08 |
+| DRC | no marker | passes (3 of 3 items, the kit's main and extra rules; density not checked) | r08 |
+| LVS | clean | passes (11 of 11 items) | r08 |
+| Static IR drop | 2% per rail | VDD 1.78%, VSS 0.27% | r08 |
+| Utilization | 56% of the area left by macros and halos | 59.0% on the trial core of 2,000 x 2,695 um | r08 |
+| Placed cells | about 32,000 (estimate) | 125,743 standard cells, 2.41 mm2 (19,618 registers, 18,962 tie cells, 7,878 tree, 14,329 repair and port buffers, 2,699 hold cells) | r08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, crossings, slack, clocks and electrical fail | r08 |
 
-Closed: function on RTL (testbench, throughput, coverage, mutants), the
-constraints as `signoff --early` reads them, and placed timing within its
-targets at global placement (r07, commit 6e368ff). The core clock keeps only
-about 0.2 ns of that margin, and other placements of nearly the same RTL
-ended up to 0.4 ns past the target (see the r07 record). On the clock-tree
-database of r06, `signoff --only structure,crossings,equiv,rtl,gatesim`
-passes, and so does the scan shift simulation (`make scan-shift`) on a
-netlist of that database. The four-state check (`make xcheck`) passes on the
-synthesis netlist of commit 23f7ee8.
+Closed: function on RTL and on the final netlist, equivalence, structure,
+power grid, antenna rules, DRC, LVS and the static drop of r08, crossings
+once the merged B FIFO pointer bit was listed (commit 5f4a1a2), and our
+own scan shift simulation on the final netlist (all eight chains) and
+four-state check on the synthesis netlist. RTL is frozen at commit a7b6065
+(see the specification, under RTL freeze): an RTL change now names its reason
+from a report, a review row or a failing test in its commit message.
 
-Open: run r06 routed the design of commit 23f7ee8 without violations but
-stopped in the antenna repair that follows routing, so there is no GDS and no
-whole sign-off run yet; the flow now places fill after routing (commit
-8d848a0). The outline is a trial taller than the planned 1.3:1 because the
-cells are about three times the estimate. RTL is not frozen. The block is
-flat, so its own timing is the flat timing.
+Open: setup and hold after routing, and the slew and capacitance limits on
+the same long wires, which the flow repaired only on placement estimates.
+The ECO stage (`make eco`, run r09) repaired them to +0.050 ns setup and hold
+with estimates for the changed nets, but its routing was stopped before it
+converged, so no routed ECO result is signed. The trial core is too small for
+56%. Every open item stands in `signoff/pending` with its figure. The
+block is flat, so its own timing is the flat timing.
 
 ## Tools
 
@@ -64,20 +67,28 @@ CI runs `.ci/run`, which calls
 
     make ci
 
-It runs the lock, design, testbench and mutation checks of `signoff` on RTL,
-checks that the committed test cases match the reference model, synthesizes and
-places the design through global placement with its gate checks, holds the
-placed database to the floorplan rules, and runs `signoff --early` on it.
+It runs the lock, design, testbench, coverage and mutation checks of
+`signoff` on RTL, checks that the committed test cases match the reference
+model, synthesizes and places the design through global placement with its
+gate checks, holds the placed database to the floorplan rules, runs
+`signoff --early` on it, and runs the four-state check on the synthesis
+netlist with its selftest.
 
 `make xcheck` simulates the synthesis netlist in Icarus Verilog (four-state)
 and fails if a control output of `rie_top` is X or Z after the resets have
 acted, and `make xcheck-selftest` shows it rejecting a netlist with one reset
 removed. `make scan-shift` shifts a pattern through each of the eight scan
 chains of a netlist (the final one by default) in Verilator, and
-`make scan-shift-selftest` shows it rejecting two broken chains. None of these
-is part of `make ci` yet. `make signoff` builds everything to GDS, runs the
-whole sign-off command and then these scripts, the floorplan check on the
-final database and the clock report; it takes hours and runs outside CI.
+`make scan-shift-selftest` shows it rejecting two broken chains. `make formal`
+runs the two mutant proofs (one is still undecided, so it fails), and
+`make formal-selftest` shows the proof failing on a broken staging copy.
+`make signoff` builds everything to GDS, runs the whole sign-off command and
+then the scan shift, the four-state check, the floorplan check on the final
+database and the clock report; it takes hours and runs outside CI.
+`make eco` repairs the last setup and hold misses on the routed database as
+the flow variant `eco`, and `signoff run signoff/rie_top.toml -D variant=eco`
+judges its result. `make area-report`, `make picture`, `make congestion-map`
+and `make drop-map` give the figures and pictures of a run record.
 
 ## Layout of the repository
 
@@ -89,7 +100,8 @@ final database and the clock report; it takes hours and runs outside CI.
 | `tests/cases/` | test cases written by `model/gen_cases.py` |
 | `constraints/` | SDC for the functional and shift modes, and the flow's SDC |
 | `flow/` | ORFS configuration and the floorplan, pin, grid and scan hooks |
-| `scripts/` | the floorplan check |
+| `scripts/` | the floorplan check, area, clock and scan reports, layout and map pictures |
+| `formal/` | proofs of two mutants of the staging unit and the drain |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes, memory map |
 | `runs/` | run table and run records |
