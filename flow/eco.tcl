@@ -219,10 +219,10 @@ lappend route_args -verbose 1 -drc_report_iter_step 5 -output_drc $::env(REPORTS
 
 # The router can stop at its pin access with DRT-1231, on a pin of a net that the ECO did not touch,
 # when the old wires leave it no access point. Those nets' wires go too, and the router runs again.
-proc rie_detailed_route {route_args} {
+proc rie_detailed_route {route_args stem} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
-    set log $::env(LOG_DIR)/6_eco_route_$attempt.log
+    set log $::env(LOG_DIR)/${stem}_$attempt.log
     if {![catch {tee -file $log [list detailed_route {*}$route_args]} message]} return
     if {$message ne "DRT-1231" || $attempt == 3} { error $message }
     set nets {}
@@ -248,16 +248,14 @@ proc rie_detailed_route {route_args} {
   }
 }
 
-rie_detailed_route $route_args
+rie_detailed_route $route_args 6_eco_route
 
-# Antennas, with every cell held in place
+# Antennas, with the diodes placed as in the routing stage
 set cell_count [llength [$block getInsts]]
-set locked [rie_lock]
 set repaired [repair_antennas]
-rie_unlock $locked
 puts $figures "Antenna diodes: [expr {[llength [$block getInsts]] - $cell_count}]"
 if {$repaired} {
-  rie_detailed_route $route_args
+  rie_detailed_route $route_args 6_eco_antenna_route
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed -verbose]} { utl::error FLW 31 "eco: the design has unrouted nets" }

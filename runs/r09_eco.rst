@@ -37,18 +37,21 @@ Routing
 
 The first detailed route of the changed nets took about 40 minutes and ended
 with no violation. ``repair_antennas`` then found 73 violations and placed 122
-diodes, with every other cell held in place. The route that followed started
-at 3,180 violations and had 366 left after 45 minutes, when the run was
+diodes, with every other cell held in place. The route that followed had
+2,416 violations after its first iteration and 366 after 45 minutes, when the run was
 stopped at its time limit. So this run has no routed timing, no GDS and no
 sign-off result, and none is claimed.
 
-Fix
----
+Second run
+----------
 
-In the routing stage the same repair placed 218 diodes without holding any
-cell, and its route converged in about 8 minutes. The ECO now places its
-diodes the same way. A second run of the stage with that change was started
-(``make eco RIE_THREADS=7``). It read sign-off's own SPEF of r08 and came to
-the same figures before and after the repair, and its first detailed route
-ended with no violation. It was still routing after the antenna repair when
-this record was written, so its result is not recorded here.
+We first took the held cells for the cause, since the routing stage had placed
+218 diodes without holding any cell and its route converged in about 8
+minutes. The stage now places its diodes the same way, and a second run
+(``make eco RIE_THREADS=7``) read sign-off's own SPEF of r08. It came to the
+same figures before and after the repair, its first detailed route again
+ended with no violation, and the route after the 122 diodes went through the
+same counts as before (2,416, 1,163, 1,256 violations in its first three
+iterations). So holding the cells was not the cause, and the slow route
+after the antenna repair is still open. That run was still routing when this
+record was written, and its result is not recorded here.
