@@ -38,7 +38,7 @@ signoff: final
 
 # Floorplan rules on the final database
 check-floorplan-final: final
-	RIE_DB=$(RIE_RESULTS)/6_final.odb $(RIE_CHECK_FLOORPLAN)
+	RIE_FINAL=1 RIE_DB=$(RIE_RESULTS)/6_final.odb $(RIE_CHECK_FLOORPLAN)
 
 # Cell area by kind, utilization and the outline at 56% of a database, the final one by default
 AREA_DB ?= $(RIE_RESULTS)/6_final.odb

@@ -38,13 +38,13 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8474
 
 # Floorplan
-# The core is 2000.16 um wide (4167 sites of 0.48 um) as planned, and 2695.14 um tall (713 rows of
-# 3.78 um) to hold the synthesized logic: 1.83 mm2 of cells once scan flops and tie cells are in,
-# against 1.77 mm2 of free rows in the planned 1,540 um. The channel heights are derived in plan.tcl.
-# The margins of 20.16 um (42 sites) and 22.68 um (6 rows) keep the core on the site and track grids
-# and hold the power ring: 4.5 um offset, two 5 um rings 2 um apart.
-export DIE_AREA = 0 0 2040.48 2740.50
-export CORE_AREA = 20.16 22.68 2020.32 2717.82
+# Outline from the first routed pass: its 2.415 mm2 of placed cells at 56% of the rows that the macros
+# and their halos leave, at about 1.3:1. The core is 2,080.32 um wide (4,334 sites of 0.48 um) and
+# 2,706.48 um tall (716 rows of 3.78 um); the channel heights are derived in plan.tcl. The margins of
+# 20.16 um (42 sites) and 22.68 um (6 rows) keep the core on the site and track grids and hold the power
+# ring (4.5 um offset, two 5 um rings 2 um apart). The die is 5.836 mm2.
+export DIE_AREA = 0 0 2120.64 2751.84
+export CORE_AREA = 20.16 22.68 2100.48 2729.16
 
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl

@@ -109,14 +109,14 @@ RIE_CHECK_FLOORPLAN = RIE_CONFIG=$(RIE_ROOT)/flow/config.mk $(RIE_OPENROAD) $(RI
 check-floorplan: place
 	RIE_DB=$(RIE_BUILD)/placed.odb $(RIE_CHECK_FLOORPLAN)
 
-# The checker must reject a copy with one macro rotated and a copy with one pin moved, each for
-# that reason, and accept the database they were made from
+# The checker must reject each spoiled copy for its own reason, and accept the database they were
+# made from
 check-floorplan-selftest: place
 	mkdir -p $(RIE_BUILD)/selftest
 	RIE_DB=$(RIE_BUILD)/placed.odb RIE_SELFTEST_DIR=$(RIE_BUILD)/selftest \
 	  $(RIE_OPENROAD) $(RIE_ROOT)/flow/spoil_floorplan.tcl
 	@passed=0; failed=0; \
-	for case in rotated_macro:macro moved_pin:pin chain_end_on_stage:scan_end; do \
+	for case in rotated_macro:macro moved_pin:pin chain_end_on_stage:scan_end unfed_rail:grid; do \
 	  name=$${case%%:*}; topic=$${case##*:}; \
 	  RIE_DB=$(RIE_BUILD)/selftest/$$name.odb $(RIE_CHECK_FLOORPLAN) > $(RIE_BUILD)/selftest/$$name.log 2>&1; \
 	  status=$$?; \

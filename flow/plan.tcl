@@ -3,20 +3,23 @@
 namespace eval plan {
   # Channel heights between the macro rows (um); the staging channel takes what is left of the core.
   #
-  # Cell area by region, from a hierarchical synthesis of the RTL scaled by 1.31 to the placed area
-  # (scan flops and tie cells), against the rows left after the macros and their halos:
-  #   staging channel and the spines beside S0-S3: staging 527,000 um2, drain 101,000, AXI4 master
-  #     122,000, so 0.98 mm2 of cells. The channel of 983 um gives 1.93 mm2 of rows and the two
-  #     spines 0.16 mm2, so the rows are 47% full.
-  #   middle band and the T0/T1 spine: merge 348,000, compactor 94,000, decoder 52,000, PackBits
-  #     28,000, configuration 26,000, band input 14,000, sheet output 14,000, so 0.76 mm2 of cells.
-  #     816.48 um (216 rows) gives 1.59 mm2 and the spine 0.08 mm2, so 45% full.
-  #   lane channel and the A0-A3 spines: lanes 67,000, so 0.09 mm2 of cells, which the two spines
-  #     (0.16 mm2) nearly hold alone. The channel is sized for the pins of A0 and A2 that run side
-  #     by side to the spine, about 240 nets on Metal3 and Metal5: 102.06 um (27 rows).
+  # Placed cell area of the first routed pass (tree, repair and hold cells in, fill out), by band,
+  # against the rows that the band had there:
+  #   middle band with the S2/S3 row and its spine: 1.076 mm2 of cells, 64% of its rows
+  #   staging channel with the S0/S1 row and its spine: 1.192 mm2, 59%
+  #   lane channel, the A and T rows and their spines: 0.147 mm2
+  # On the core of 2,080.32 x 2,706.48 um, with 20 um between the A0/A1 and T0/T1 rows, the middle
+  # band and the staging channel share 1,790.8 um. Equal fill of the two (59.2% each before the lane
+  # rows are counted) gives the middle band 848 um, so 846.72 um (224 rows) and the staging channel
+  # 944.1 um.
+  #
+  # The lane channel is sized for the pins of A0 and A2 that run side by side to the spine, about 240
+  # nets on Metal3 and Metal5: 102.06 um (27 rows).
   variable lane_channel 102.06
-  variable middle_band 816.48
+  variable middle_band 846.72
   variable halo 10.0
+  # Macros never touch: A0/A1 and T0/T1 stand one halo on each side apart
+  variable macro_gap 20.0
 
   variable sram_1p RM_IHPSG13_1P_512x64_c2_bm_bist
   variable sram_2p RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -70,22 +73,52 @@ namespace eval plan {
     return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
 
+  # A Metal1 rail that touches a macro's halo gets no vias from the grid, so each halo edge inside the
+  # core must fall well inside a row. The first routed pass had the first rail above S2 and S3 fed only
+  # from the spine, which gave the whole static drop of the block (21 mV).
+  variable row_height 3.78
+  variable rail_clearance 0.6
+
+  proc clear_of_rails {y height} {
+    variable halo
+    variable row_height
+    variable rail_clearance
+    lassign [core] x0 y0 x1 y1
+    foreach edge [list [expr {$y - $halo}] [expr {$y + $height + $halo}]] {
+      if {$edge <= 0.0 || $edge >= $y1 - $y0} continue
+      set offset [expr {fmod($edge, $row_height)}]
+      if {$offset < $rail_clearance || $offset > $row_height - $rail_clearance} { return 0 }
+    }
+    return 1
+  }
+
+  # Nearest place for a macro row at or beyond y (um above the core's south edge), in 5 nm steps
+  proc snap_row {y height direction} {
+    for {set step 0} {$step < 800} {incr step} {
+      set candidate [expr {$y + $direction * $step * 0.005}]
+      if {[clear_of_rails $candidate $height]} { return [grid $candidate] }
+    }
+    error "plan: no row position near $y clears the rails"
+  }
+
   # Bottom edge of each macro row above the core's south edge (um)
   proc rows {} {
     variable lane_channel
     variable middle_band
+    variable macro_gap
     variable sram_1p
     variable sram_2p
     lassign [core] x0 y0 x1 y1
     set height_1p [lindex [master_size $sram_1p] 1]
     set height_2p [lindex [master_size $sram_2p] 1]
 
-    set rows [dict create south 0.0]
-    dict set rows lane_top [expr {$height_2p + $lane_channel}]
+    set rows [dict create]
+    dict set rows south [snap_row 0.0 $height_2p 1]
+    dict set rows lane_top [snap_row [expr {[dict get $rows south] + $height_2p + $lane_channel}] $height_2p 1]
     # T0/T1 sit back to back on A0/A1, where no pins face each other
-    dict set rows tail [expr {[dict get $rows lane_top] + $height_2p}]
-    dict set rows staging [expr {[dict get $rows tail] + $height_2p + $middle_band}]
-    dict set rows north [expr {$y1 - $y0 - $height_1p}]
+    dict set rows tail [snap_row [expr {[dict get $rows lane_top] + $height_2p + $macro_gap}] $height_2p 1]
+    dict set rows staging [snap_row [expr {[dict get $rows tail] + $height_2p + $middle_band}] $height_1p 1]
+    dict set rows north [snap_row [expr {$y1 - $y0 - $height_1p}] $height_1p -1]
     if {[dict get $rows staging] + $height_1p >= [dict get $rows north]} {
       error "plan: the staging channel has no height left"
     }

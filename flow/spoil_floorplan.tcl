@@ -1,5 +1,5 @@
 # Bad copies of a placed database for the floorplan checker's self-test: one macro rotated, one pin moved,
-# one chain ending on a synchronizer's first stage
+# one chain ending on a synchronizer's first stage, one supply rail without vias
 source [file join [file dirname [info script]] plan.tcl]
 
 read_db $::env(RIE_DB)
@@ -45,3 +45,23 @@ foreach chain [[$block getDft] getScanChains] {
 }
 $stage_list add $stage
 write_db $out/chain_end_on_stage.odb
+
+# The VDD rail nearest the core's middle cut off from its straps
+set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set rail_y ""
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal1"} continue
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$rail_y eq "" || abs($y - $middle) < abs($rail_y - $middle)} { set rail_y $y }
+  }
+}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia]} continue
+    set via [$box getTechVia]
+    set via_name [expr {$via eq "NULL" ? [[$box getBlockVia] getName] : [$via getName]}]
+    if {[string match via1_* $via_name] && [$box yMin] <= $rail_y && [$box yMax] >= $rail_y} { odb::dbSBox_destroy $box }
+  }
+}
+write_db $out/unfed_rail.odb

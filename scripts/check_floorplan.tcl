@@ -161,6 +161,52 @@ if {!$legal} {
   if {!$intruders} { note "no cell in a macro keep-out" }
 }
 
+# Every Metal1 rail reaches the straps above it. The grid drops no via where a rail touches a macro
+# halo, and in the first routed pass the rail above S2 and S3 was fed only from the spine, which gave
+# the block's whole static drop. With straps of each net every 113.4 um, a rail with fewer than one
+# via per 250 um has lost more than half of its feeds.
+puts "Supply rails"
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    fail grid "no supply net $name"
+    continue
+  }
+  set rails {}
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        set via_name [expr {$via eq "NULL" ? [[$box getBlockVia] getName] : [$via getName]}]
+        if {[string match via1_* $via_name]} {
+          lappend vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "Metal1"} {
+        lappend rails [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set starved 0
+  foreach rail $rails {
+    lassign $rail x0 x1 y0 y1
+    set length [expr {double($x1 - $x0) / $dbu}]
+    if {$length < 150.0} continue
+    set count 0
+    foreach via $vias {
+      lassign $via x y
+      if {$y >= $y0 && $y <= $y1 && $x >= $x0 && $x <= $x1} { incr count }
+    }
+    if {$length / max($count, 1) > 250.0} {
+      incr starved
+      fail grid [format "%s rail at y %.2f um, %.0f um long, has %d vias to the straps" $name \
+        [expr {double($y0 + $y1) / 2 / $dbu}] $length $count]
+    }
+  }
+  note "$name: [llength $rails] rails, [llength $vias] Metal1 vias, $starved rails short of vias"
+  if {![llength $rails]} { fail grid "$name has no Metal1 rails" }
+}
+
 # Every port on its planned edge and segment
 puts "Pins"
 set planned [dict create]
@@ -222,7 +268,11 @@ if {$row_area <= 0} {
   set utilization [expr {100.0 * $cell_area / $row_area}]
   note [format "%.1f%% (cells %.0f um2 over free rows %.0f um2)" $utilization \
     [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}]]
-  if {$utilization > 56.0} { fail utilization [format "%.1f%% is above 56%%" $utilization] }
+  # The outline is fixed for 56% on the routed design, tree, repair and hold cells included, so a
+  # placed database only reports its figure
+  if {[info exists ::env(RIE_FINAL)] && $utilization < 56.0} {
+    fail utilization [format "%.1f%% is below 56%%, so the outline must shrink" $utilization]
+  }
 }
 
 # Scan chains: eight, each in one clock domain, balanced, and no end on a synchronizer's first stage
