@@ -56,14 +56,17 @@ export MACRO_PLACE_HALO = 10 10
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
 # Placement
-# Scan insertion on IHP is known to work only with timing-driven global placement off
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 # Global placement charges the lower region with every macro of the block, which puts it at 62% full
 export PLACE_DENSITY = 0.65
+# Liberty's limits with room for the routed wires, from the resize step on
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree
 # Port budgets follow the built tree, so the SDC is read again in the hook before timing repair
@@ -79,8 +82,13 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
-# Timing is repaired after the tree; repair on global-route parasitics is left to the ECO stage
-export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
+# Slew, capacitance, setup and hold are repaired again on global-route parasitics, which see the
+# detours around the macros that placement estimates miss. Setup repair works on the worst tenth of
+# the failing endpoints for TNS, as after the tree.
+export SKIP_INCREMENTAL_REPAIR = 0
+export SETUP_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 10
 # Fill without decap, after detailed routing: the antenna repair that follows it needs free sites
 # for its diodes
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

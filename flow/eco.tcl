@@ -56,7 +56,7 @@ foreach corner $::env(CORNERS) {
 if {[dict size $spef_files] != [llength $::env(CORNERS)]} {
   set spef_files [rie_extract $::env(ECO_DB) $::env(OBJECTS_DIR)/6_eco_before]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 dict for {corner file} $spef_files { rie_read_spef $corner $file }
 
 # Constraints of the built tree
@@ -104,6 +104,9 @@ est::set_parasitics_src placement
 rename design_is_routed rie_design_is_routed
 proc design_is_routed {args} { return 0 }
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Slew, capacitance and fanout first, so that setup repair sees the buffered nets
+log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # Rebuffering can leave chains of single-fanout buf_1 cells on a path, as after the clock tree. They
@@ -204,6 +207,13 @@ puts $figures $changes
 # the others.
 source $::env(RIE_FLOW_DIR)/global_route_pre.tcl
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Antennas of the new routes, judged on their global routes so that the diodes go in before detailed
+# routing. In the first ECO runs the diodes came after it, and the second detailed route, which
+# starts over from the router's first pass, stood at 366 violations after 45 minutes.
+set cell_count [llength [$block getInsts]]
+log_cmd repair_antennas -iterations 3
+puts $figures "Antenna diodes on global routes: [expr {[llength [$block getInsts]] - $cell_count}]"
 
 # Detailed routing with the routing stage's arguments
 set route_args {}

@@ -24,14 +24,14 @@ rie_section = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing
 # Stage inputs
 RIE_SYNTH_INPUTS = $(RIE_FILES) $(RIE_ROOT)/constraints/rie_top.flow.sdc
 RIE_FLOORPLAN_INPUTS = $(addprefix $(RIE_ROOT)/flow/,plan.tcl make_tracks.tcl fastroute.tcl scan_replace.tcl \
-  pins.tcl macro_place.tcl regions.tcl tapcell.tcl pdn.tcl)
+  pins.tcl macro_place.tcl regions.tcl tapcell.tcl pdn.tcl rc.tcl)
 RIE_PLACE_INPUTS = $(addprefix $(RIE_ROOT)/flow/,scan_stitch.tcl global_place_post.tcl)
 RIE_CTS_INPUTS = $(addprefix $(RIE_ROOT)/flow/,cts_pre.tcl cts_post.tcl plan.tcl slack_report.tcl) \
   $(RIE_ROOT)/constraints/rie_top.flow.sdc
-RIE_GRT_INPUTS = $(RIE_ROOT)/flow/global_route_pre.tcl
+RIE_GRT_INPUTS = $(addprefix $(RIE_ROOT)/flow/,global_route_pre.tcl global_route_post.tcl slack_report.tcl)
 RIE_ROUTE_INPUTS = $(RIE_ROOT)/flow/global_route_pre.tcl
 RIE_GATE_INPUTS = $(RIE_ROOT)/flow/place_check.tcl $(RIE_ROOT)/flow/slack_report.tcl $(RIE_ROOT)/constraints/rie_top.flow.sdc
-RIE_ECO_INPUTS = $(addprefix $(RIE_ROOT)/flow/,eco.tcl global_route_pre.tcl slack_report.tcl) \
+RIE_ECO_INPUTS = $(addprefix $(RIE_ROOT)/flow/,eco.tcl global_route_pre.tcl slack_report.tcl rc.tcl) \
   $(RIE_ROOT)/constraints/rie_top.flow.sdc
 
 # A stage runs again when the content of its inputs changes, not their dates: the stamp is rewritten
