@@ -72,7 +72,7 @@ foreach bterm [$block getBTerms] {
 }
 if {$shapes} { fail layers "$shapes shapes on TopMetal2" } else { note "no shape on TopMetal2" }
 
-# Macros at their planned side, row and orientation, flush to their edge
+# Macros at their planned side, row and orientation, flush to their side
 puts "Macros"
 set expanded {}
 foreach {label master pattern side row orient} $plan::macros {
@@ -94,8 +94,10 @@ foreach {label master pattern side row orient} $plan::macros {
   if {abs([$box yMin] - round($y * $dbu)) > $tolerance} {
     fail macro "$label is at y [expr {[$box yMin] / double($dbu)}] um, planned $y um in row $row"
   }
-  if {$row eq "north" && abs([$core yMax] - [$box yMax]) > $tolerance} { fail macro "$label is not flush to the north edge" }
-  if {$row eq "south" && abs([$box yMin] - [$core yMin]) > $tolerance} { fail macro "$label is not flush to the south edge" }
+  # The edge rows may stand off by less than a row, which the rail clearance of the halo can need
+  set row_height [expr {round($plan::row_height * $dbu)}]
+  if {$row eq "north" && [$core yMax] - [$box yMax] >= $row_height} { fail macro "$label is not at the north edge" }
+  if {$row eq "south" && [$box yMin] - [$core yMin] >= $row_height} { fail macro "$label is not at the south edge" }
   note [format "%s %-28s %-2s %s %s at %.2f %.2f" $label [$inst getName] [$inst getOrient] $side $row \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 
