@@ -1050,6 +1050,8 @@ module rie_tb;
     int mismatches = 0;
     int unwritten = 0;
     int status_records = 0;
+    int read_bound_records = 0;
+    int read_bound_max = 0;
     real figure = 0.0;
 
     finished = 1'b1;
@@ -1068,6 +1070,11 @@ module rie_tb;
         if (rotation_status.exists(addr)) begin
           status_records++;
           mask[26:24] = 3'd0;
+          if (written.exists(addr) && !seen[20]) begin
+            read_bound_records++;
+            if (int'(seen[26:24]) > read_bound_max)
+              read_bound_max = int'(seen[26:24]);
+          end
           if (written.exists(addr) && (seen[26:24] < 3'd1 || seen[26:24] > 3'd4)) begin
             if (!(want[20] && seen[26:24] == 3'd0)) begin
               mismatches++;
@@ -1125,9 +1132,13 @@ module rie_tb;
     if (figure_on)
       $display("CHECK figure: %0d rotation windows, %0d pixels in %0d core cycles",
                windows_measured, window_pixels, window_cycles);
+    $display("CHECK read bound: longest staging read %0d core cycles in %0d rotation status records",
+             read_bound_max, read_bound_records);
     $display("BENCH run: %0d core cycles, %0.1f us simulated", core_cycle, $realtime / 1000.0);
     if (figure_on && window_cycles != 0)
       $display("FIGURE rotate_pixels_per_clock %0.6f", figure);
+    if (read_bound_records != 0)
+      $display("FIGURE staging_read_cycles %0d", read_bound_max);
 
     clocks_stopped = 1'b1;
     if (errors + axi_errors == 0) begin
