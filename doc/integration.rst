@@ -1,292 +1,287 @@
 Huacho-RIE integration notes
 ============================
 
-``rie_top`` goes onto the chip as one hard block of IHP SG13G2 standard cells
-and ten SRAM macros. It has three data interfaces (the band input, the sheet
-output and an AXI4 master to DRAM), two asynchronous clocks with their resets,
-and eight scan chains. There is no register port. Jobs arrive as
-configuration packets on the band input and report through status records in
-DRAM. The formats are in the specification and the behaviour at the pins in
-the interface description. This page gives what the chip needs to place,
-clock, reset, power and time the block.
+``rie_top`` is placed on the chip as one flat hard block of IHP SG13G2
+standard cells and ten SRAM macros. It has three data interfaces (the band
+input, the sheet output and an AXI4 master to DRAM), two asynchronous clocks
+with one reset each, and eight scan chains. There is no register port. Jobs
+arrive as configuration packets on the band input and report through status
+records that the block writes to DRAM. The formats are in the specification
+and the behaviour at the pins is in the interface description.
 
-Outline and pins
-----------------
+Every figure below names the run that produced it. Figures marked r08 come
+from run r08, the first pass to GDS and the whole sign-off run, and will be
+replaced by those of the closure run.
 
-The outline is not fixed yet. It is fixed at RTL freeze from the first full
-pass (specification, section "Sizes and margins"), and until then the flow
-works with a die of 2,040.48 x 2,740.50 um. The pins of each interface lie on
-one edge, in the spine or band where the logic of that interface sits.
+Outline
+-------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 30 8 8 36
+The outline in the flow settings today is the trial outline of run r08:
 
-   * - Interface
-     - Ports
-     - Pins
-     - Edge
-     - Segment, in the working outline (um from the die's lower left corner)
-   * - AXI4 master
-     - ``m_axi_*``
-     - 258
-     - north
-     - spine between S0 and S1, x from 814.64 to 1,225.84
-   * - Band input
-     - ``s_band_*``
-     - 76
-     - west
-     - middle band, y from 545.65 to 1,342.13
-   * - Sheet output
-     - ``m_sheet_*``
-     - 75
-     - east
-     - middle band, y from 545.65 to 1,342.13
-   * - Clocks, resets and test
-     - ``clk_core``, ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``,
-       ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 22
-     - south
-     - spine between A2 and A3, x from 732.99 to 1,307.49
+=================  =========================  ==============================
+item               size (um)                  note
+=================  =========================  ==============================
+die                2,040.48 x 2,740.50        5.59 mm2
+core               2,000.16 x 2,695.14        4,167 sites of 0.48 um,
+                                              713 rows of 3.78 um
+core offset        20.16 (x), 22.68 (y)       holds the power ring
+=================  =========================  ==============================
+
+That core is too small for the target utilization. The routed design of r08
+has 2,414,957 um2 of placed standard cells (tree, repair, hold and antenna
+cells included, fill left out), which fill 59.0% of the rows that the macros
+and their 10 um halos leave. The closure run takes the outline that the
+specification fixes at RTL freeze, derived as follows:
+
+#. At 56% the cells need 2,414,957 / 0.56 = 4.31 mm2 of rows.
+#. The macros with their halos take 1.31 mm2, so the core is 5.63 mm2.
+#. At 1.3:1 that is about 2,080 x 2,704 um, rounded up to the site and row
+   grid as 2,080.32 x 2,706.48 um (4,334 sites, 716 rows).
+#. With the same margins the die is about 2,121 x 2,752 um, or 5.84 mm2.
+
+The die never grows beyond that area. The exact figures of the new outline
+will be those of the closure run's flow settings and LEF.
+
+Pins
+----
+
+The pins of each interface lie on one edge, in the channel where the logic of
+that interface sits. The segments are computed from the macro rows, so they
+move with the outline, and the LEF of the closure run gives the final
+positions. The table below was extracted from the final DEF of run r08 with
+``scripts/pin_table.py`` (positions from the die's lower left corner, along
+the edge).
+
+==============  =====  ======  ====  =========  ========
+interface       edge   layer   pins  from (um)  to (um)
+==============  =====  ======  ====  =========  ========
+AXI4 master     north  Metal2  258   815.52     1,225.44
+Band input      west   Metal3  76    1,162.14   1,330.98
+Sheet output    east   Metal3  75    611.94     1,021.02
+Clocks          south  Metal2  2     742.56     925.92
+Resets          south  Metal2  2     1,163.04   1,174.56
+Scan and test   south  Metal2  18    733.92     1,307.04
+==============  =====  ======  ====  =========  ========
+
+The allowed segments in r08 are the spine between S0 and S1 on the north
+edge (x from 814.64 to 1,225.84 um), the spine between A2 and A3 on the south
+edge (x from 732.99 to 1,307.49 um), and the middle band on the west and east
+edges (y from 545.65 to 1,342.13 um). Every signal pin is a 0.2 x 0.72 um
+rectangle, with its long side across the edge. The single control pins were
+placed as follows in r08:
+
+================  =====  ======  ========
+pin               edge   layer   x (um)
+================  =====  ======  ========
+``clk_core``      south  Metal2  742.56
+``scan_en``       south  Metal2  743.52
+``clk_fabric``    south  Metal2  925.92
+``rst_core_n``    south  Metal2  1,163.04
+``rst_fabric_n``  south  Metal2  1,174.56
+``test_mode``     south  Metal2  1,178.40
+================  =====  ======  ========
 
 The chip should therefore bring the DRAM interconnect to the north edge, the
 band source to the west, the video interface to the east, and clocks, resets
-and test control to the south. The segments move with the outline, and the
-LEF gives the final pin positions and layers once it is built.
+and test control to the south.
 
 Clocks
 ------
 
-=======================  ==========  ============  ===================
-clock                    period      frequency     uncertainty in the
-                                                   block's SDC (setup,
-                                                   hold)
-=======================  ==========  ============  ===================
-``clk_core``             8.474 ns    118 MHz       0.25 ns, 0.05 ns
-``clk_fabric``           6.666 ns    150 MHz       0.2 ns, 0.05 ns
-both, in scan shift      40 ns       25 MHz        as above
-=======================  ==========  ============  ===================
+================  =========  =========  ====================================
+clock             period     frequency  uncertainty in the block's SDC
+================  =========  =========  ====================================
+``clk_core``      8.474 ns   118 MHz    0.25 ns setup, 0.05 ns hold
+``clk_fabric``    6.666 ns   150 MHz    0.2 ns setup, 0.05 ns hold
+both, scan shift  40 ns      25 MHz     as above
+================  =========  =========  ====================================
 
 The two clocks are asynchronous, and the chip needs no phase or frequency
 relation between them. Every signal that crosses goes through a two-flop
-synchronizer or a Gray-coded FIFO inside the block, and the block bounds those
-paths itself (6.0 ns), so the chip times no path between the two clocks at
-the block's pins. The block builds its own trees from the two clock pins, and
-the sixteen macro clock pins are planned on an early branch of the core tree.
+synchronizer or a Gray-coded FIFO inside the block, and the block bounds
+those paths itself (6.0 ns), so the chip times no path between the clocks at
+the block's pins. The block builds its own trees from the two clock pins.
 
-Both clocks must run for the block to come out of any reset, because each
-side opens its ports only after the other side has acknowledged.
+Insertion delay and spread, from the clock report of run r08 on the
+database after clock tree synthesis (``make clock-report``, placement
+parasitics, late edge with the 5% derate):
 
-For scan, both clocks run at 40 ns with ``scan_en`` and ``test_mode`` high.
-``scan_en`` is also the test enable of every clock gate. Each of the eight
-chains stays in one clock domain. The chains are stitched after global
-placement, and which chain belongs to which clock is decided there, so the
-chip's test logic takes that list from the flow. The SRAMs are outside the
-chains and their BIST ports are tied off inside the block, so the memories
-have no test access from the pins. There is no SDC for scan capture.
+=========================  ======  ==============  ==============
+sinks                      count   slow: mean,     fast: mean,
+                                   spread (ns)     spread (ns)
+=========================  ======  ==============  ==============
+``clk_core`` registers     18,522  4.683, 0.951    2.350, 0.383
+``clk_core`` SRAM clocks   16      3.852, 2.999    1.957, 1.299
+``clk_fabric`` registers   1,096   2.296, 0.309    1.320, 0.197
+=========================  ======  ==============  ==============
 
-Resets
-------
-
-=================  =======  =================================================
-pin                domain   behaviour
-=================  =======  =================================================
-``rst_core_n``     core     active low, asserted asynchronously, released
-                            after two ``clk_core`` edges
-``rst_fabric_n``   fabric   active low, asserted asynchronously, released
-                            after two ``clk_fabric`` edges
-=================  =======  =================================================
-
-The block is designed so that either reset may be asserted and released at
-any time and in either order, with no relation to the clocks. Each reset also
-reaches the other domain through a synchronizer, both at assertion and at
-release, and no port accepts a transfer until both sides are released and
-each has seen the other's release, a few cycles of each clock. The block's
-constraints bound the assertion to 6.0 ns from the pin to every flop.
-
-The DRAM slave must be reset together with ``rst_fabric_n``. A fabric reset
-abandons every outstanding transaction, and the job in flight is reported as
-failed once the fabric side is back. A core reset alone needs no reset of the
-slave, which keeps answering, because the fabric side finishes every write
-burst whose address it has issued (beats it no longer holds go out with
-``WSTRB`` zero) and collects every outstanding response before it stops.
-
-``test_mode`` bypasses the reset synchronizers so that the reset pins reach
-every flop directly. It is for scan only and must be held low in functional
-mode, as must ``scan_en``. The testbench holds the resets for 20 core cycles
-at start-up and for 40 core cycles in its reset runs. Shorter pulses are not
-simulated.
-
-AXI4 master
------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Property
-     - Value
-   * - Data and address
-     - 64-bit data, 32-bit address
-   * - Bursts
-     - INCR (``AxBURST`` 1) with 8-byte beats (``AxSIZE`` 3) and one to four
-       beats. Segment, directory and intermediate bursts lie in one aligned
-       32-byte block, and status records and directory reads are single beats
-       at a multiple of 8, so no burst crosses 4 KB
-   * - IDs
-     - four bits. ``AWID`` is always 0, and ``ARID`` is the merge source
-       number, 0 to 3
-   * - Write strobes
-     - all set, except the beats sent with ``WSTRB`` zero after a core reset
-   * - Outstanding bursts
-     - the fabric side issues a new address only while fewer than 30 bursts
-       of that direction are unanswered, so at most 31 writes and 31 reads
-       are outstanding
-   * - Write data and address
-     - the first W beat of a burst is never sent before its address is in the
-       AW output register. The slave may take W beats before the address
-   * - Read data
-     - in order within one ID. The block steers R beats by ``RID`` and counts
-       them, and does not use ``RLAST``
-   * - Write responses
-     - only counted, so their order does not matter. ``BID`` is not used
-   * - Ready outputs
-     - ``BREADY`` and ``RREADY`` come from registers. ``RREADY`` falls while
-       the R FIFO has fewer than two free entries, which happens when the
-       slave streams at the full fabric rate
-   * - Absent signals
-     - ``AxLOCK``, ``AxCACHE``, ``AxPROT``, ``AxQOS``, ``AxREGION`` and user
-       signals. The interconnect must supply its own values for them
-
-The block orders its own traffic where it matters. A job starts only after
-every write of every earlier job has its response, so the interconnect need
-not order a read behind an earlier write to the same address. A response
-other than OKAY is reported in the job's status record, and the job goes on.
-
-Beats of different IDs may interleave on R as far as the RTL is concerned.
-The testbench's slave returns every burst whole and in request order, so
-interleaving is not simulated.
+On the final database of r08 with extracted parasitics, sign-off gives a mean
+clock arrival at the registers of 4.297 ns (slow), 2.767 ns (typical) and
+1.931 ns (fast) for ``clk_core``, and 1.849, 1.225 and 0.865 ns for
+``clk_fabric``. The skew at the port registers is 0.685 ns for ``clk_core``
+(318 registers, 0.5 ns allowed, so it fails in r08) and 0.152 ns for
+``clk_fabric`` (230 registers), both at the slow corner. The core tree and
+the macro branch are being redesigned for the closure run, so all these
+figures will change.
 
 Port budgets
 ------------
 
-=================  ===========  ============  ============  ================
-interface          clock        input delay   output delay  driver and load
-                                (min, max)    (min, max)
-=================  ===========  ============  ============  ================
-band input         clk_core     0, 3.4 ns     0, 3.4 ns     sg13g2_buf_4,
-                                                            10 fF
-sheet output       clk_core     0, 4.6 ns     0, 4.6 ns     sg13g2_buf_4,
-                                                            10 fF
-AXI4 master        clk_fabric   0, 3.0 ns     0, 3.0 ns     sg13g2_buf_4,
-                                                            10 fF
-=================  ===========  ============  ============  ================
+The budgets are the specification's targets. Each is the time the chip may
+spend outside the block, from its launching edge to the pin for an input and
+from the pin to its capturing edge for an output.
 
-A budget is the time the chip may spend outside the block, from its launching
-edge to the pin for an input and from the pin to its capturing edge for an
-output. It counts from the mean clock arrival at the block's port registers,
-not from the clock pin, so the chip's clock to the far end of an interface
-must be balanced against the block's own insertion delay to those registers.
-The Liberty model will carry that delay once it is built. Every port is
-registered next to its pin, with at most a handshake gate between.
+================  ============  ===========  ============  =======================
+ports             clock         input delay  output delay  driver and load
+                                (min, max)   (min, max)    assumed by the block
+================  ============  ===========  ============  =======================
+``s_band_*``      clk_core      0, 3.4 ns    0, 3.4 ns     sg13g2_buf_4, 10 fF
+``m_sheet_*``     clk_core      0, 4.6 ns    0, 4.6 ns     sg13g2_buf_4, 10 fF
+``m_axi_*``       clk_fabric    0, 3.0 ns    0, 3.0 ns     sg13g2_buf_4, 10 fF
+``scan_in*``,     own chain's   0, 2.0 ns    0, 2.0 ns     sg13g2_buf_4, 10 fF
+``scan_out*``     clock         (8.0 ns in   (8.0 ns in
+                                shift)       shift)
+================  ============  ===========  ============  =======================
 
-The block's SDC files compute the mean arrival with a procedure of the
-sign-off tool, so a chip-level constraint takes the budgets above as
-numbers.
+A budget counts from the mean clock arrival at the block's registers, not
+from the clock pin. The functional and shift SDC files compute that arrival
+from the layout and offset every input and output delay by it. For example,
+the band input of r08 had 8.474 - 0.25 - 3.4 = 4.82 ns inside the block,
+counted from a clock edge that reached the registers 4.30 ns after the clock
+pin at the slow corner. A chip-level constraint therefore takes the budgets
+as numbers and must balance the chip's clock at the far end of each interface
+against the block's insertion delay, which the Liberty model carries. Every
+port is registered next to its pin, with at most a handshake gate between.
+
+The reset pins are bounded to 6.0 ns from the pin to every flop in
+functional mode and to 8.0 ns in shift, where the test-mode bypass reaches
+every register. In r08 the bypass misses its 8.0 ns bound by 0.419 ns
+(348 endpoints), which the closure run must fix with a buffered reset tree.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is released
+through a two-flop synchronizer in its own domain, and each also reaches the
+other domain through a synchronizer, at assertion and at release. Either
+reset may be asserted and released at any time and in either order, with no
+relation to the clocks. No port accepts a transfer while the logic behind it
+is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Reset alone
+     - What it does
+     - When the ports are ready again
+   * - ``rst_core_n``
+     - Clears the core logic from the assertion. ``s_band_tready`` and
+       ``m_sheet_tvalid`` go low, and the job in flight is lost with no
+       status record. The fabric side finishes every write burst whose
+       address it has issued, sends the beats it no longer holds with
+       ``WSTRB`` zero, completes every issued read, accepts every
+       outstanding response, and then issues nothing more.
+     - Once the fabric side has collected every response and both sides
+       have seen the other's release. With nothing left to collect, the
+       RTL needs about nine ``clk_core`` and three ``clk_fabric`` edges after
+       the pin rises (read from the RTL, not measured). ``s_band_tready``
+       rises then, and ``m_sheet_tvalid`` and the AXI4 address channels
+       carry new work only after that.
+   * - ``rst_fabric_n``
+     - Clears the fabric logic from the assertion. Every AXI4 valid and
+       ready output goes low and every outstanding transaction is abandoned.
+       The core side clears its FIFO halves and its outstanding counts,
+       closes ``s_band_tready`` and holds ``m_sheet_tvalid`` low, and aborts
+       the job in flight.
+     - Once both sides have seen the release, about seven ``clk_fabric``
+       and five ``clk_core`` edges after the pin rises (read from the RTL,
+       not measured). The AXI4 outputs stay low for at least three fabric edges
+       after the pin rises. The aborted job's status record is written
+       first, with the failed bit, and then the next packet is read.
+
+The DRAM slave must be reset together with ``rst_fabric_n``, because the
+block forgets what it had outstanding. It needs no reset with ``rst_core_n``,
+since the block completes every open burst itself. Both clocks must run for
+the block to leave any reset, because each side opens its ports only after
+the other has acknowledged. ``test_mode`` bypasses the reset synchronizers so
+that the reset pins reach every flop directly. It and ``scan_en`` must be held
+low in functional mode. The testbench holds the resets for 20 core cycles at
+start-up and for 40 core cycles in its reset runs, and shorter pulses are not
+simulated.
+
+Scan
+----
+
+There are eight chains, shifted at 25 MHz with ``scan_en`` and ``test_mode``
+high. ``scan_en`` is also the test enable of every clock gate. A chain never
+mixes the two clocks. The flow stitches them after global placement and
+balances their lengths within each domain, so the chip's test logic must
+take the chain lengths and clocks from the flow of the final run.
+
+=========  ==============  ==============  =====
+chains     clock           registers each  run
+=========  ==============  ==============  =====
+0 to 6     ``clk_core``    2,646           r08
+7          ``clk_fabric``  1,096           r08
+=========  ==============  ==============  =====
+
+The scan shift simulation (``make scan-shift``) passed on all eight chains of
+the final netlist of r08. The SRAMs are outside the chains and their BIST
+ports are tied off inside the block, so the memories have no test access from
+the pins. There is no SDC for scan capture.
 
 Power
 -----
 
-The block has one supply domain, VDD and VSS. Its supply pins are the
-TopMetal1 straps, which run north to south, 2.2 um wide, with one VDD and one
-VSS strap every 113.4 um (54.5 um apart, at an offset of 28.35 um). A ring of
-Metal5 and TopMetal1 (5 um wide, 2 um apart, 4.5 um from the core) joins
-them, Metal1 followpins feed the rows, and Metal5 straps every 20 um feed the
-macros. The macros' own supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``) are
-joined to VDD and VSS inside the block.
+The block has one supply domain, VDD and VSS at 1.2 V. Its supply pins are
+the TopMetal1 straps, which run north to south, 2.2 um wide, with one VDD and
+one VSS strap every 113.4 um. A ring of Metal5 and TopMetal1 (5 um wide, 2 um
+apart, 4.5 um from the core) joins them, Metal1 followpins feed the rows, and
+Metal5 straps every 20 um feed the macros. The macros' own supplies
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) are joined to VDD and VSS inside the block.
 
-TopMetal2 belongs to the chip. The chip runs its TopMetal2 straps east to west
-across the block, one of each net every 200 um (VDD at 50 um above the block's
-south edge and VSS at 150 um, then every 200 um), and connects them to the
-block's TopMetal1 straps where they cross. Those crossings are the power
-sources of the block's sign-off IR analysis, which keeps the static drop of
-each rail within 2% from those points. ``make power-sources`` writes them from
-the floorplan into the sign-off configuration, so a chip grid of another pitch
-needs the generator changed and the analysis run again. The chip's own drop, from its pads to the crossings, comes on top of
-the block's 2%. The drop analysis has not been run yet. The grid was sized
-for about 60 mW at 1.2 V (estimate, no power analysis run).
+The chip is expected to run its TopMetal2 straps east to west across the
+block, one of each net every 200 um, with VDD at 50 um above the block's
+south edge and VSS at 150 um, and to connect them to the block's TopMetal1
+straps where they cross. Those crossings are the power sources of the
+block's static drop analysis. ``make power-sources`` writes them from the
+floorplan (``scripts/power_sources.tcl``) into the sign-off power settings.
+In r08 there were 266 VDD points (17 straps and the two ring sides, 14 chip
+straps) and 260 VSS points (18 straps and the ring, 13 chip straps). A chip
+grid of another pitch or offset needs the generator changed and the analysis
+run again.
+
+The static drop of run r08, from those points, with the 116.94 mW that
+sign-off computes from the workload's activity:
+
+=====  ========  ===============  =======
+rail   drop      share of 1.2 V   limit
+=====  ========  ===============  =======
+VDD    21.3 mV   1.78%            2%
+VSS    3.3 mV    0.27%            2%
+=====  ========  ===============  =======
+
+In r08 nearly all of the VDD drop lies along the supply pins of S2 and S3. The 2%
+limit per rail is the specification's and covers the block alone, measured
+from the feed points. The chip's own drop, from its pads to those points,
+comes on top.
 
 Routing layers
 --------------
 
 Signals route on Metal2 to TopMetal1, and Metal1 holds the cell pins and the
 followpins. TopMetal1 carries both the supply straps and signals, so the chip
-routes nothing on TopMetal1 or below over the block. TopMetal2 is free for the
-chip's straps and wires.
+must route nothing on TopMetal1 or below over the block. The block uses no
+TopMetal2 at all (r08 has no TopMetal2 wire), which leaves that layer free for
+the chip's power straps and global routes.
 
 Hand-off views
 --------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 46 28
-
-   * - View
-     - How it is made
-     - Status
-   * - Synthesized netlist
-     - ``make synth``, the yosys stage of the flow
-     - built by the flow, not a hand-off netlist
-   * - Placed database
-     - ``make place``, global placement and its checks
-     - built by the flow, for checks only
-   * - Final netlist
-     - written by the sign-off run from the routed database
-     - not built yet
-   * - SPEF
-     - extracted by the sign-off run from the routed database
-     - not built yet
-   * - GDS
-     - needs routing and finishing stages, which the flow does not have yet
-     - not built yet
-   * - LEF abstract
-     - no target yet
-     - not built yet
-   * - Liberty timing model
-     - no target yet
-     - not built yet
-   * - SDC, functional mode
-     - ``constraints/rie_top.func.sdc``
-     - written
-   * - SDC, scan shift
-     - ``constraints/rie_top.shift.sdc``
-     - written
-   * - SDC of the implementation flow
-     - ``constraints/rie_top.flow.sdc``, with ``scan_en`` and ``test_mode``
-       left free so that the scan enable tree is built
-     - written, not a hand-off view
-
-The make targets that exist are these. Each flow stage runs again only when
-the content of its inputs changes.
-
-=============================  ==============================================
-target                         what it does
-=============================  ==============================================
-``synth``                      synthesis
-``floorplan``                  floorplan, macros, rows and power grid
-``place``                      global placement and the checks that gate it
-``check-floorplan``            floorplan rules on the placed database
-``check-floorplan-selftest``   shows that the floorplan check rejects a
-                               rotated macro and a moved pin
-``function``                   the testbench on the RTL through the sign-off
-                               tool
-``cases``, ``cases-check``     writes or checks the test cases from the
-                               reference model
-``early``                      constraints and taps on the placed database
-``signoff``                    the whole sign-off run
-``ci``                         ``function``, ``cases-check``, ``place``, both
-                               floorplan checks and ``early``
-=============================  ==============================================
-
-The whole sign-off run needs a routed database and a GDS, which the flow does
-not build yet.
+``make views`` builds the hand-off views from the final database: the GDS,
+the LEF abstract, Liberty timing models at the slow and fast corners, the
+final netlist, SPEF at the slow and fast corners, and the SDC of each mode
+(functional and scan shift). Each timing model is written with its corner
+alone. The views are being built for the closure run and have not been
+compared with the signed-off database yet.
