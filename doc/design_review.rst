@@ -88,7 +88,8 @@ Architecture review
        halves are released.
      - Bench runs ``reset_core`` and ``reset_fabric``, each with an access in
        the first cycle after the reset ends. Both pass on RTL and on the final
-       netlist in r08.
+       netlist in r08. The table under "Reset tests" below lists what each
+       run covers and which cases no run covers yet.
    * - R8
      - With the macro chosen by group bit 0, an 8-column tile loads two
        staging macros at 100%.
@@ -191,3 +192,67 @@ Second review of the plan
        ``W - 1 - n``, read top to bottom.
      - The model checks its sheet output against a pixel-domain rotation of
        every page.
+
+Reset tests
+-----------
+
+Each reset alone is asserted in mid-traffic by one bench run, and the same
+run offers an access in the first cycle after the reset ends. The runs below
+pass on the RTL and, from three random starts and from all ones, on the
+synthesis and final netlists of run r08 (sign-off bench and gatesim checks).
+The rows marked open have no test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 34 16
+
+   * - Reset
+     - Asserted in mid-traffic
+     - Access in the first cycle after it ends
+     - Status
+   * - ``rst_core_n`` alone
+     - ``reset_core``: 40 core cycles, a quarter into a 512 x 96 rotation
+       band, once the slave has held ``m_axi_wready`` low long enough that a
+       W beat waits at the pins and at least two more are owed (4 beats of
+       one burst in the run). The DRAM model takes W ahead of AW.
+     - ``reset_core``: the next configuration packet is driven valid on
+       ``s_band_tvalid`` from the first core cycle after the release, and the
+       slave and the sheet sink keep driving their ready inputs. The run
+       checks ``s_band_tready`` and ``m_sheet_tvalid`` low until the block is
+       ready, the owed beats with ``WSTRB`` zero, every response collected
+       first, and exact results of the later rotation and merge.
+     - covered
+   * - ``rst_fabric_n`` alone
+     - ``reset_fabric``: 40 core cycles at the same point of the band, with
+       the slave model reset alongside (no W beat was owed at that moment in
+       the run).
+     - ``reset_fabric``: the next band beat is driven valid from the first
+       core cycle after the release, and the slave model drives its ready
+       outputs from the first fabric edge after it. The AXI4 monitor checks
+       every valid and ready output low in reset and for three fabric edges
+       after, and the run checks the failed bit of the aborted job and exact
+       results of the later jobs.
+     - covered
+   * - ``rst_core_n`` alone during a merge pass
+     - No run. The core reset of ``reset_core`` falls in a rotation job, so
+       no read burst is outstanding and no sheet beat is in flight when it is
+       asserted.
+     - No run.
+     - open
+   * - ``rst_fabric_n`` alone with W beats owed, or during a merge pass
+     - No run. In ``reset_fabric`` no W beat is owed and no merge runs when
+       the reset is asserted. The interface description states what the RTL
+       does to a sheet in flight, which has not been simulated.
+     - No run.
+     - open
+   * - Both resets together
+     - No run in mid-traffic. Every run starts with both resets asserted for
+       20 core cycles and releases the fabric first.
+     - The start-up reset of every run offers the first packet from the
+       first core cycle after the core release.
+     - open in mid-traffic
+   * - Reset pins in test mode (synchronizers bypassed)
+     - No run. The scan shift simulation (``make scan-shift``) holds both
+       resets high during shift.
+     - No run.
+     - open
