@@ -16,31 +16,33 @@ replaced by those of the closure run.
 Outline
 -------
 
-The outline in the flow settings today is the trial outline of run r08:
+The outline was fixed at RTL freeze from the routed design of run r08, and
+the flow now carries it for the closure run:
 
 =================  =========================  ==============================
 item               size (um)                  note
 =================  =========================  ==============================
-die                2,040.48 x 2,740.50        5.59 mm2
-core               2,000.16 x 2,695.14        4,167 sites of 0.48 um,
-                                              713 rows of 3.78 um
+die                2,120.64 x 2,751.84        5.836 mm2
+core               2,080.32 x 2,706.48        4,334 sites of 0.48 um,
+                                              716 rows of 3.78 um
 core offset        20.16 (x), 22.68 (y)       holds the power ring
 =================  =========================  ==============================
 
-That core is too small for the target utilization. The routed design of r08
-has 2,414,957 um2 of placed standard cells (tree, repair, hold and antenna
-cells included, fill left out), which fill 59.0% of the rows that the macros
-and their 10 um halos leave. The closure run takes the outline that the
-specification fixes at RTL freeze, derived as follows:
+It is derived from the 2,414,957 um2 of placed standard cells of r08 (tree,
+repair, hold and antenna cells included, fill left out):
 
-#. At 56% the cells need 2,414,957 / 0.56 = 4.31 mm2 of rows.
-#. The macros with their halos take 1.31 mm2, so the core is 5.63 mm2.
+#. At the 56% utilization target the cells need 2,414,957 / 0.56 = 4.31 mm2
+   of rows.
+#. The ten macros with their 10 um halos take 1.31 mm2, so the core is
+   5.63 mm2.
 #. At 1.3:1 that is about 2,080 x 2,704 um, rounded up to the site and row
-   grid as 2,080.32 x 2,706.48 um (4,334 sites, 716 rows).
-#. With the same margins the die is about 2,121 x 2,752 um, or 5.84 mm2.
+   grid as 2,080.32 x 2,706.48 um.
+#. The same margins as before give the die of 2,120.64 x 2,751.84 um.
 
-The die never grows beyond that area. The exact figures of the new outline
-will be those of the closure run's flow settings and LEF.
+The die never grows beyond this. No run has used the new outline yet. Run r08
+ran on a trial outline with a die of 2,040.48 x 2,740.50 um and a core of
+2,000.16 x 2,695.14 um, which its cells filled to 59.0%. Every position and
+figure below that names r08 comes from that trial outline.
 
 Pins
 ----

@@ -396,7 +396,7 @@ sides have seen every release.
 Note that a fabric reset during a merge pass to the sheet output clears the
 merge and the PackBits encoder but not the sheet output's beat assembly. The
 sheet of the aborted pass ends without ``m_sheet_tlast`` on its last line,
-and bytes of that line already packed into a partial beat lead the first
+and bytes of that line already packed into a partial beat come ahead of the first
 beat of the next pass to the sheet output. This follows from the RTL and has
 not been simulated, since the reset runs of the testbench reset the fabric
 during a rotation job only. The receiver should discard the sheet of a pass
