@@ -69,7 +69,7 @@ The allowed segments in r08 are the spine between S0 and S1 on the north
 edge (x from 814.64 to 1,225.84 um), the spine between A2 and A3 on the south
 edge (x from 732.99 to 1,307.49 um), and the middle band on the west and east
 edges (y from 545.65 to 1,342.13 um). Every signal pin is a 0.2 x 0.72 um
-rectangle, with its long side across the edge. The single control pins were
+rectangle, with its long side at right angles to the edge. The single control pins were
 placed as follows in r08:
 
 ================  =====  ======  ========
@@ -122,9 +122,8 @@ clock arrival at the registers of 4.297 ns (slow), 2.767 ns (typical) and
 1.931 ns (fast) for ``clk_core``, and 1.849, 1.225 and 0.865 ns for
 ``clk_fabric``. The skew at the port registers is 0.685 ns for ``clk_core``
 (318 registers, 0.5 ns allowed, so it fails in r08) and 0.152 ns for
-``clk_fabric`` (230 registers), both at the slow corner. The core tree and
-the macro branch are being redesigned for the closure run, so all these
-figures will change.
+``clk_fabric`` (230 registers), both at the slow corner. The closure run
+will replace all these figures.
 
 Port budgets
 ------------
@@ -157,8 +156,8 @@ port is registered next to its pin, with at most a handshake gate between.
 
 The reset pins are bounded to 6.0 ns from the pin to every flop in
 functional mode and to 8.0 ns in shift, where the test-mode bypass reaches
-every register. In r08 the bypass misses its 8.0 ns bound by 0.419 ns
-(348 endpoints), which the closure run must fix with a buffered reset tree.
+every register. In r08 the bypass missed its 8.0 ns bound by 0.419 ns
+(348 endpoints).
 
 Resets
 ------
@@ -221,12 +220,12 @@ mixes the two clocks. The flow stitches them after global placement and
 balances their lengths within each domain, so the chip's test logic must
 take the chain lengths and clocks from the flow of the final run.
 
-=========  ==============  ==============  =====
-chains     clock           registers each  run
-=========  ==============  ==============  =====
-0 to 6     ``clk_core``    2,646           r08
-7          ``clk_fabric``  1,096           r08
-=========  ==============  ==============  =====
+========================  ==============  ==============  =====
+chains (scan port bits)   clock           registers each  run
+========================  ==============  ==============  =====
+0 to 6                    ``clk_core``    2,646           r08
+7                         ``clk_fabric``  1,096           r08
+========================  ==============  ==============  =====
 
 The scan shift simulation (``make scan-shift``) passed on all eight chains of
 the final netlist of r08. The SRAMs are outside the chains and their BIST
@@ -236,7 +235,7 @@ the pins. There is no SDC for scan capture.
 Power
 -----
 
-The block has one supply domain, VDD and VSS at 1.2 V. Its supply pins are
+The block has one supply domain, VDD and VSS at 1.2 V nominal. Its supply pins are
 the TopMetal1 straps, which run north to south, 2.2 um wide, with one VDD and
 one VSS strap every 113.4 um. A ring of Metal5 and TopMetal1 (5 um wide, 2 um
 apart, 4.5 um from the core) joins them, Metal1 followpins feed the rows, and
@@ -264,9 +263,9 @@ VDD    21.3 mV   1.78%            2%
 VSS    3.3 mV    0.27%            2%
 =====  ========  ===============  =======
 
-In r08 nearly all of the VDD drop lies along the supply pins of S2 and S3. The 2%
-limit per rail is the specification's and covers the block alone, measured
-from the feed points. The chip's own drop, from its pads to those points,
+In r08 nearly all of the VDD drop lay along the supply pins of S2 and S3.
+The 2% limit per rail is the specification's and covers the block alone,
+measured from the feed points. The chip's own drop, from its pads to those points,
 comes on top.
 
 Routing layers
