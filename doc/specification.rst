@@ -1013,7 +1013,8 @@ AWID, payload stability and that no W beat comes ahead of its AWVALID. A
 status record must not be written while an earlier write still waits for its
 response. Bits
 26:24 of every rotation status record are masked in the comparison and must
-lie between 1 and 4 (0 is accepted in a record with the failed bit set). The
+lie between 1 and 4 (0 is accepted in a record with the failed bit set). Each
+run prints the longest of them as the figure staging_read_cycles. The
 slave and the sheet sink are ready on a random six cycles in eight (except in
 ``workload`` and, for W, in ``wstall``), and a run fails after 20,000 core
 cycles without a transfer on any port. The model checks its own
