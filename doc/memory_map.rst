@@ -111,8 +111,9 @@ Cycle 0 is the cycle in which ``rd_req`` is high with ``rd_group``,
 
 The path meets the bound of four cycles with no slack in cycles, and no
 stage can be added. The single-port macro needs about 6.8 ns from its clock
-to valid data at the slow corner with the 5% derate, out of the 8.22 ns left
-of the period after the setup uncertainty. That leaves no time for logic
+to valid data at the slow corner with the 5% derate (an estimate from the
+macro's Liberty at a sharp clock edge and light load), out of the 8.22 ns
+left of the period after the setup uncertainty. That leaves no time for logic
 before the capture registers, so the bank select comes after them and takes
 a cycle of its own. The macro number travels with the request through the
 three stages, and its one-hot select is registered beside the capture
