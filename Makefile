@@ -5,6 +5,7 @@ CONFIG := signoff/rie_top.toml
 PYTHON_EXE ?= python3
 
 include flow/flow.mk
+include flow/views.mk
 
 .PHONY: ci function cases cases-check early signoff check-floorplan-final picture power-sources
 

@@ -46,7 +46,7 @@ define rie_stamp
 endef
 
 .PHONY: synth floorplan place place-timing check-floorplan check-floorplan-selftest rie-force \
-  resize cts grt route final eco gds clock-report views
+  resize cts grt route final eco gds clock-report
 
 $(RIE_STAMPS)/synth.hash: rie-force
 	$(call rie_stamp,synth,$(RIE_SYNTH_INPUTS),echo "$(notdir $(RIE_FILES))"; \
@@ -199,19 +199,3 @@ clock-report: cts
 	  RIE_DB=$(RIE_RESULTS)/4_cts.odb RIE_SDC=$(RIE_ROOT)/constraints/rie_top.flow.sdc RIE_CORNER=$$corner \
 	    RIE_OUT=$(RIE_REPORTS)/clock_$$corner.txt $(RIE_OPENROAD) $(RIE_ROOT)/scripts/clock_report.tcl || exit 1; \
 	done
-
-# Hand-off views of the final layout. Each timing model is written in a session with its corner
-# alone, because with both loaded the fast model gets the slow clock-to-output delays.
-RIE_VIEWS = $(RIE_BUILD)/views
-
-views: final
-	$(RIE_ORFS) do-generate_abstract CORNERS=slow
-	$(RIE_ORFS) do-generate_abstract CORNERS=fast
-	mkdir -p $(RIE_VIEWS)
-	cp $(RIE_RESULTS)/6_final.gds $(RIE_VIEWS)/rie_top.gds
-	cp $(RIE_RESULTS)/rie_top.lef $(RIE_VIEWS)/rie_top.lef
-	cp $(RIE_RESULTS)/rie_top_slow.lib $(RIE_RESULTS)/rie_top_fast.lib $(RIE_VIEWS)/
-	cp $(RIE_RESULTS)/6_final.v $(RIE_VIEWS)/rie_top.v
-	cp $(RIE_RESULTS)/6_final.spef $(RIE_VIEWS)/rie_top.spef
-	cp $(RIE_ROOT)/constraints/rie_top.func.sdc $(RIE_ROOT)/constraints/rie_top.shift.sdc $(RIE_VIEWS)/
-	ls -l $(RIE_VIEWS)

@@ -1,0 +1,81 @@
+# Hand-off views of rie_top, included by the top Makefile
+
+# The database that sign-off judges, as set in its configuration, or VIEWS_VARIANT=eco
+VIEWS_CONFIG_VAR = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["vars"][sys.argv[2]])' \
+  $(RIE_ROOT)/signoff/rie_top.toml $(1))
+VIEWS_VARIANT ?= $(call VIEWS_CONFIG_VAR,variant)
+VIEWS_STAGE ?= $(call VIEWS_CONFIG_VAR,stage)
+VIEWS_RESULTS ?= $(RIE_BUILD)/results/ihp-sg13g2/rie_top/$(VIEWS_VARIANT)
+VIEWS_DB = $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb
+VIEWS_SPEF_DIR ?= $(RIE_ROOT)/build/signoff/rie_top/parasitics
+VIEWS_SIGNOFF_REPORT ?= $(RIE_ROOT)/build/signoff/rie_top/report.json
+RIE_VIEWS ?= $(RIE_BUILD)/views
+VIEWS_WORK = $(RIE_VIEWS)/work
+VIEWS_THREADS ?= 4
+VIEWS_OPENROAD = openroad -no_init -threads $(VIEWS_THREADS) -exit
+VIEWS_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+.PHONY: views views-inputs views-selftest
+
+# The views never start the flow: the database must have been built by make final, or make eco
+views-inputs:
+	@for file in $(VIEWS_DB) $(VIEWS_RESULTS)/$(VIEWS_STAGE).v $(VIEWS_RESULTS)/6_final.gds; do \
+	  test -f $$file || { echo "views: $$file not found; build the database first (make final or make eco)"; exit 1; }; \
+	done
+
+# Sign-off's SPEF of a corner is used when its run read this database, found by the database's
+# hash among the run's inputs; otherwise the corner is extracted in the session
+views: views-inputs
+	mkdir -p $(RIE_VIEWS) $(VIEWS_WORK)
+	sed '/set_driving_cell/d' $(RIE_ROOT)/constraints/rie_top.func.sdc > $(VIEWS_WORK)/rie_top.model.sdc
+	@! grep -q set_driving_cell $(VIEWS_WORK)/rie_top.model.sdc
+	rm -f $(RIE_VIEWS)/rie_top*
+	@hash=$$(sha256sum < $(VIEWS_DB) | cut -d' ' -f1); \
+	current=$$(python3 -c 'import json, sys; print(int(sys.argv[2] in json.load(open(sys.argv[1]))["inputs"].values()))' \
+	  $(VIEWS_SIGNOFF_REPORT) $$hash 2>/dev/null || echo 0); \
+	for pair in $(VIEWS_CORNERS); do \
+	  corner=$${pair%%:*}; name=$${pair##*:}; spef=$(VIEWS_SPEF_DIR)/$$name.spef; \
+	  if [ "$$current" = 1 ] && [ -f $$spef ]; then \
+	    echo "views: $$corner corner from sign-off's $$spef"; parasitics=$$spef; \
+	    cp $$spef $(RIE_VIEWS)/rie_top_$$corner.spef; \
+	  else \
+	    echo "views: no sign-off SPEF of $$corner for this database, extracting"; parasitics=extract; \
+	  fi; \
+	  lef=; [ $$corner = slow ] && lef="RIE_LEF=$(RIE_VIEWS)/rie_top.lef RIE_PORTS=$(VIEWS_WORK)/rie_top.ports"; \
+	  echo "views: timing model, $$corner corner"; \
+	  env RIE_CORNER=$$corner RIE_DB=$(VIEWS_DB) RIE_PARASITICS=$$parasitics RIE_SPEF_OUT=$(RIE_VIEWS)/rie_top_$$corner.spef \
+	    RIE_SDC=$(VIEWS_WORK)/rie_top.model.sdc RIE_LIB=$(RIE_VIEWS)/rie_top_$$corner.lib $$lef \
+	    $(VIEWS_OPENROAD) $(RIE_ROOT)/scripts/views_write.tcl > $(VIEWS_WORK)/write_$$corner.log 2>&1 || \
+	    { tail -20 $(VIEWS_WORK)/write_$$corner.log; echo "views: see $(VIEWS_WORK)/write_$$corner.log"; exit 1; }; \
+	  test -s $(RIE_VIEWS)/rie_top_$$corner.lib || { echo "views: no model written for $$corner"; exit 1; }; \
+	done
+	cp $(VIEWS_RESULTS)/6_final.gds $(RIE_VIEWS)/rie_top.gds
+	cp $(VIEWS_RESULTS)/$(VIEWS_STAGE).v $(RIE_VIEWS)/rie_top.v
+	cp $(RIE_ROOT)/constraints/rie_top.func.sdc $(RIE_ROOT)/constraints/rie_top.shift.sdc $(RIE_VIEWS)/
+	$(PYTHON_EXE) $(RIE_ROOT)/scripts/views_lef_check.py $(RIE_VIEWS)/rie_top.lef $(VIEWS_WORK)/rie_top.ports
+	@cmp -s $(VIEWS_RESULTS)/6_final.gds $(RIE_VIEWS)/rie_top.gds || { echo "views: GDS copy differs"; exit 1; }
+	ls -l $(RIE_VIEWS)
+
+# The abstract's check must reject a copy with a TopMetal2 obstruction, one without m_axi_rvalid and
+# one with VDD on Metal5, each for that reason
+views-selftest:
+	@test -f $(RIE_VIEWS)/rie_top.lef || { echo "views-selftest: no abstract, run make views first"; exit 1; }
+	@passed=0; failed=0; \
+	for case in obstruction:obstruction port:pin supply:supply; do \
+	  kind=$${case%%:*}; topic=$${case##*:}; copy=$(VIEWS_WORK)/spoiled_$$kind.lef; \
+	  $(PYTHON_EXE) $(RIE_ROOT)/scripts/views_lef_check.py $(RIE_VIEWS)/rie_top.lef $(VIEWS_WORK)/rie_top.ports \
+	    --spoil $$kind --out $$copy || exit 2; \
+	  $(PYTHON_EXE) $(RIE_ROOT)/scripts/views_lef_check.py $$copy $(VIEWS_WORK)/rie_top.ports > $$copy.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL $$topic:" $$copy.log; then \
+	    echo "$$kind: rejected"; grep "^FAIL" $$copy.log; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$kind: not rejected for its $$topic (exit $$status)"; cat $$copy.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if $(PYTHON_EXE) $(RIE_ROOT)/scripts/views_lef_check.py $(RIE_VIEWS)/rie_top.lef $(VIEWS_WORK)/rie_top.ports \
+	  > $(VIEWS_WORK)/abstract.log 2>&1; then \
+	  echo "abstract: accepted"; passed=$$((passed + 1)); \
+	else \
+	  echo "abstract: rejected, see $(VIEWS_WORK)/abstract.log"; failed=$$((failed + 1)); \
+	fi; \
+	echo "views-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0

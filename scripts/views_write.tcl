@@ -1,0 +1,36 @@
+# Timing model of one corner, and with RIE_LEF the abstract and the port list of the database
+source [file join [file dirname [info script]] views_corner.tcl]
+
+read_db $::env(RIE_DB)
+load_parasitics
+
+# The SDC has no driving cells, because write_timing_model would count the clock port's driver
+# into every arc. Port budgets follow the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(RIE_SDC)
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name rie_top_$corner -cell_name rie_top $::env(RIE_LIB)
+
+if {![info exists ::env(RIE_LEF)]} { exit }
+
+# Every layer that the block uses is closed over its whole area, so the chip routes only on TopMetal2
+write_abstract_lef -bloat_occupied_layers $::env(RIE_LEF)
+
+# Ports as the database has them, for the abstract's check
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set channel [open $::env(RIE_PORTS) w]
+set die [$block getDieArea]
+puts $channel [format "die %.3f %.3f %.3f %.3f" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+  {expr {double($value) / $units}}]]
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      puts $channel [format "pin %s %s %s %s %.3f %.3f %.3f %.3f" [$term getName] [$term getIoType] [$term getSigType] \
+        [[$box getTechLayer] getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        {expr {double($value) / $units}}]]
+    }
+  }
+}
+close $channel
