@@ -15,7 +15,7 @@ VIEWS_THREADS ?= 4
 VIEWS_OPENROAD = openroad -no_init -threads $(VIEWS_THREADS) -exit
 VIEWS_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
 
-.PHONY: views views-inputs views-selftest
+.PHONY: views views-inputs views-selftest views-check views-check-selftest
 
 # The views never start the flow: the database must have been built by make final, or make eco
 views-inputs:
@@ -79,3 +79,51 @@ views-selftest:
 	  echo "abstract: rejected, see $(VIEWS_WORK)/abstract.log"; failed=$$((failed + 1)); \
 	fi; \
 	echo "views-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Port paths through each timing model against the flat database at its corner. VIEWS_CHECK_OCV=1
+# keeps the SDC's derates on both sides, which the models do not carry.
+VIEWS_CHECK_OCV ?= 0
+VIEWS_COMPARE = $(RIE_ROOT)/scripts/views_compare.tcl
+
+VIEWS_MODEL_SIDE = env RIE_SIDE=model RIE_WORK=$(VIEWS_WORK) sta -no_init -no_splash -exit $(VIEWS_COMPARE)
+
+views-check:
+	@for corner in slow fast; do \
+	  test -f $(RIE_VIEWS)/rie_top_$$corner.lib -a -f $(RIE_VIEWS)/rie_top_$$corner.spef || \
+	    { echo "views-check: no $$corner model or SPEF, run make views first"; exit 1; }; \
+	done
+	@status=0; \
+	for corner in slow fast; do \
+	  echo "views-check: flat timing, $$corner corner"; \
+	  env RIE_SIDE=flat RIE_CORNER=$$corner RIE_WORK=$(VIEWS_WORK) RIE_DB=$(VIEWS_DB) RIE_OCV=$(VIEWS_CHECK_OCV) \
+	    RIE_PARASITICS=$(RIE_VIEWS)/rie_top_$$corner.spef RIE_SDC=$(VIEWS_WORK)/rie_top.model.sdc \
+	    $(VIEWS_OPENROAD) $(VIEWS_COMPARE) > $(VIEWS_WORK)/flat_$$corner.log 2>&1 || \
+	    { tail -20 $(VIEWS_WORK)/flat_$$corner.log; echo "views-check: flat timing failed to run"; exit 1; }; \
+	  table=$(VIEWS_WORK)/compare_$$corner.txt; \
+	  RIE_CORNER=$$corner RIE_LIB=$(RIE_VIEWS)/rie_top_$$corner.lib RIE_TABLE=$$table \
+	    $(VIEWS_MODEL_SIDE) > $${table%.txt}.log 2>&1; result=$$?; \
+	  if grep -q "Warning\|Error" $${table%.txt}.log; then grep "Warning\|Error" $${table%.txt}.log | head; result=1; fi; \
+	  test -s $$table || { tail -20 $${table%.txt}.log; echo "views-check: no table for $$corner"; exit 1; }; \
+	  grep -v " ok$$" $$table; \
+	  [ $$result -eq 0 ] && echo "views-check: $$corner PASS" || { echo "views-check: $$corner FAIL, see $$table"; status=1; }; \
+	done; \
+	exit $$status
+
+# A model written from the clock tree stage, with placement estimates, must fail against the final
+# database at the slow corner
+views-check-selftest:
+	@test -f $(VIEWS_WORK)/flat_slow.txt || { echo "views-check-selftest: no flat timing, run make views-check first"; exit 1; }
+	@test -f $(VIEWS_RESULTS)/4_cts.odb || { echo "views-check-selftest: $(VIEWS_RESULTS)/4_cts.odb not found"; exit 1; }
+	env RIE_CORNER=slow RIE_DB=$(VIEWS_RESULTS)/4_cts.odb RIE_PARASITICS=placement RIE_SDC=$(VIEWS_WORK)/rie_top.model.sdc \
+	  RIE_LIB=$(VIEWS_WORK)/rie_top_slow_cts.lib $(VIEWS_OPENROAD) $(RIE_ROOT)/scripts/views_write.tcl \
+	  > $(VIEWS_WORK)/write_slow_cts.log 2>&1 || { tail -20 $(VIEWS_WORK)/write_slow_cts.log; exit 1; }
+	@table=$(VIEWS_WORK)/compare_slow_cts.txt; \
+	RIE_CORNER=slow RIE_LIB=$(VIEWS_WORK)/rie_top_slow_cts.lib RIE_TABLE=$$table \
+	  $(VIEWS_MODEL_SIDE) > $${table%.txt}.log 2>&1; status=$$?; \
+	test -s $$table || { tail -20 $${table%.txt}.log; echo "views-check-selftest: no table"; exit 1; }; \
+	tail -1 $$table; \
+	if [ $$status -eq 1 ] && grep -q " FAIL$$" $$table; then \
+	  echo "views-check-selftest: the clock tree stage's model is rejected"; \
+	else \
+	  echo "views-check-selftest: the clock tree stage's model was not rejected (exit $$status)"; exit 1; \
+	fi
