@@ -24,7 +24,10 @@ views-inputs:
 	done
 
 # Sign-off's SPEF of a corner is used when its run read this database, found by the database's
-# hash among the run's inputs; otherwise the corner is extracted in the session
+# hash among the run's inputs; otherwise the corner is extracted in the session.
+# Scan shift gets no model of its own. Case analysis on scan_en leaves the scan data checks in
+# place, so the functional model already carries the arcs of scan_in and scan_out, and the shift
+# SDC differs only in the resets' test-mode bypass, which the tester holds static.
 views: views-inputs
 	mkdir -p $(RIE_VIEWS) $(VIEWS_WORK)
 	sed '/set_driving_cell/d' $(RIE_ROOT)/constraints/rie_top.func.sdc > $(VIEWS_WORK)/rie_top.model.sdc

@@ -10,12 +10,25 @@ set ::clock_tree_built 1
 read_sdc $::env(RIE_SDC)
 set_propagated_clock [all_clocks]
 
+# Generator line on top of each view, with nothing that changes between runs
+proc add_header {file line} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set channel [open $file w]
+  puts -nonewline $channel "$line\n$text"
+  close $channel
+}
+set origin "written by make views (scripts/views_write.tcl) from [file tail $::env(RIE_DB)] of [file tail [file dirname $::env(RIE_DB)]]"
+
 write_timing_model -library_name rie_top_$corner -cell_name rie_top $::env(RIE_LIB)
+add_header $::env(RIE_LIB) "/* rie_top timing model, $corner_name, functional mode, $origin */"
 
 if {![info exists ::env(RIE_LEF)]} { exit }
 
 # Every layer that the block uses is closed over its whole area, so the chip routes only on TopMetal2
 write_abstract_lef -bloat_occupied_layers $::env(RIE_LEF)
+add_header $::env(RIE_LEF) "# rie_top abstract, $origin"
 
 # Ports as the database has them, for the abstract's check
 set block [ord::get_db_block]
