@@ -1,0 +1,132 @@
+# Hand-off views of rie_top, included by the top Makefile
+
+# The database that sign-off judges, as set in its configuration, or VIEWS_VARIANT=eco
+VIEWS_CONFIG_VAR = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["vars"][sys.argv[2]])' \
+  $(RIE_ROOT)/signoff/rie_top.toml $(1))
+VIEWS_VARIANT ?= $(call VIEWS_CONFIG_VAR,variant)
+VIEWS_STAGE ?= $(call VIEWS_CONFIG_VAR,stage)
+VIEWS_RESULTS ?= $(RIE_BUILD)/results/ihp-sg13g2/rie_top/$(VIEWS_VARIANT)
+VIEWS_DB = $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb
+VIEWS_SPEF_DIR ?= $(RIE_ROOT)/build/signoff/rie_top/parasitics
+VIEWS_SIGNOFF_REPORT ?= $(RIE_ROOT)/build/signoff/rie_top/report.json
+RIE_VIEWS ?= $(RIE_BUILD)/views
+VIEWS_WORK = $(RIE_VIEWS)/work
+VIEWS_THREADS ?= 4
+VIEWS_OPENROAD = openroad -no_init -threads $(VIEWS_THREADS) -exit
+VIEWS_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+.PHONY: views views-inputs views-selftest views-check views-check-selftest
+
+# The views never start the flow: the database must have been built by make final, or make eco
+views-inputs:
+	@for file in $(VIEWS_DB) $(VIEWS_RESULTS)/$(VIEWS_STAGE).v $(VIEWS_RESULTS)/6_final.gds; do \
+	  test -f $$file || { echo "views: $$file not found; build the database first (make final or make eco)"; exit 1; }; \
+	done
+
+# Sign-off's SPEF of a corner is used when its run read this database, found by the database's
+# hash among the run's inputs; otherwise the corner is extracted in the session.
+# Scan shift gets no model of its own. Case analysis on scan_en leaves the scan data checks in
+# place, so the functional model already carries the arcs of scan_in and scan_out, and the shift
+# SDC differs only in the resets' test-mode bypass, which the tester holds static.
+views: views-inputs
+	mkdir -p $(RIE_VIEWS) $(VIEWS_WORK)
+	sed '/set_driving_cell/d' $(RIE_ROOT)/constraints/rie_top.func.sdc > $(VIEWS_WORK)/rie_top.model.sdc
+	@! grep -q set_driving_cell $(VIEWS_WORK)/rie_top.model.sdc
+	rm -f $(RIE_VIEWS)/rie_top*
+	@hash=$$(sha256sum < $(VIEWS_DB) | cut -d' ' -f1); \
+	current=$$(python3 -c 'import json, sys; print(int(sys.argv[2] in json.load(open(sys.argv[1]))["inputs"].values()))' \
+	  $(VIEWS_SIGNOFF_REPORT) $$hash 2>/dev/null || echo 0); \
+	for pair in $(VIEWS_CORNERS); do \
+	  corner=$${pair%%:*}; name=$${pair##*:}; spef=$(VIEWS_SPEF_DIR)/$$name.spef; \
+	  if [ "$$current" = 1 ] && [ -f $$spef ]; then \
+	    echo "views: $$corner corner from sign-off's $$spef"; parasitics=$$spef; \
+	    cp $$spef $(RIE_VIEWS)/rie_top_$$corner.spef; \
+	  else \
+	    echo "views: no sign-off SPEF of $$corner for this database, extracting"; parasitics=extract; \
+	  fi; \
+	  lef=; [ $$corner = slow ] && lef="RIE_LEF=$(RIE_VIEWS)/rie_top.lef RIE_PORTS=$(VIEWS_WORK)/rie_top.ports"; \
+	  echo "views: timing model, $$corner corner"; \
+	  env RIE_CORNER=$$corner RIE_DB=$(VIEWS_DB) RIE_PARASITICS=$$parasitics RIE_SPEF_OUT=$(RIE_VIEWS)/rie_top_$$corner.spef \
+	    RIE_SDC=$(VIEWS_WORK)/rie_top.model.sdc RIE_LIB=$(RIE_VIEWS)/rie_top_$$corner.lib $$lef \
+	    $(VIEWS_OPENROAD) $(RIE_ROOT)/scripts/views_write.tcl > $(VIEWS_WORK)/write_$$corner.log 2>&1 || \
+	    { tail -20 $(VIEWS_WORK)/write_$$corner.log; echo "views: see $(VIEWS_WORK)/write_$$corner.log"; exit 1; }; \
+	  test -s $(RIE_VIEWS)/rie_top_$$corner.lib || { echo "views: no model written for $$corner"; exit 1; }; \
+	done
+	cp $(VIEWS_RESULTS)/6_final.gds $(RIE_VIEWS)/rie_top.gds
+	cp $(VIEWS_RESULTS)/$(VIEWS_STAGE).v $(RIE_VIEWS)/rie_top.v
+	cp $(RIE_ROOT)/constraints/rie_top.func.sdc $(RIE_ROOT)/constraints/rie_top.shift.sdc $(RIE_VIEWS)/
+	$(PYTHON_EXE) $(RIE_ROOT)/scripts/views_lef_check.py $(RIE_VIEWS)/rie_top.lef $(VIEWS_WORK)/rie_top.ports
+	@cmp -s $(VIEWS_RESULTS)/6_final.gds $(RIE_VIEWS)/rie_top.gds || { echo "views: GDS copy differs"; exit 1; }
+	ls -l $(RIE_VIEWS)
+
+# The abstract's check must reject a copy with a TopMetal2 obstruction, one without m_axi_rvalid and
+# one with VDD on Metal5, each for that reason
+views-selftest:
+	@test -f $(RIE_VIEWS)/rie_top.lef || { echo "views-selftest: no abstract, run make views first"; exit 1; }
+	@passed=0; failed=0; \
+	for case in obstruction:obstruction port:pin supply:supply; do \
+	  kind=$${case%%:*}; topic=$${case##*:}; copy=$(VIEWS_WORK)/spoiled_$$kind.lef; \
+	  $(PYTHON_EXE) $(RIE_ROOT)/scripts/views_lef_check.py $(RIE_VIEWS)/rie_top.lef $(VIEWS_WORK)/rie_top.ports \
+	    --spoil $$kind --out $$copy || exit 2; \
+	  $(PYTHON_EXE) $(RIE_ROOT)/scripts/views_lef_check.py $$copy $(VIEWS_WORK)/rie_top.ports > $$copy.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL $$topic:" $$copy.log; then \
+	    echo "$$kind: rejected"; grep "^FAIL" $$copy.log; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$kind: not rejected for its $$topic (exit $$status)"; cat $$copy.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if $(PYTHON_EXE) $(RIE_ROOT)/scripts/views_lef_check.py $(RIE_VIEWS)/rie_top.lef $(VIEWS_WORK)/rie_top.ports \
+	  > $(VIEWS_WORK)/abstract.log 2>&1; then \
+	  echo "abstract: accepted"; passed=$$((passed + 1)); \
+	else \
+	  echo "abstract: rejected, see $(VIEWS_WORK)/abstract.log"; failed=$$((failed + 1)); \
+	fi; \
+	echo "views-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Port paths through each timing model against the flat database at its corner. VIEWS_CHECK_OCV=1
+# keeps the SDC's derates on both sides, which the models do not carry.
+VIEWS_CHECK_OCV ?= 0
+VIEWS_COMPARE = $(RIE_ROOT)/scripts/views_compare.tcl
+
+VIEWS_MODEL_SIDE = env RIE_SIDE=model RIE_WORK=$(VIEWS_WORK) sta -no_init -no_splash -exit $(VIEWS_COMPARE)
+
+views-check:
+	@for corner in slow fast; do \
+	  test -f $(RIE_VIEWS)/rie_top_$$corner.lib -a -f $(RIE_VIEWS)/rie_top_$$corner.spef || \
+	    { echo "views-check: no $$corner model or SPEF, run make views first"; exit 1; }; \
+	done
+	@status=0; \
+	for corner in slow fast; do \
+	  echo "views-check: flat timing, $$corner corner"; \
+	  env RIE_SIDE=flat RIE_CORNER=$$corner RIE_WORK=$(VIEWS_WORK) RIE_DB=$(VIEWS_DB) RIE_OCV=$(VIEWS_CHECK_OCV) \
+	    RIE_PARASITICS=$(RIE_VIEWS)/rie_top_$$corner.spef RIE_SDC=$(VIEWS_WORK)/rie_top.model.sdc \
+	    $(VIEWS_OPENROAD) $(VIEWS_COMPARE) > $(VIEWS_WORK)/flat_$$corner.log 2>&1 || \
+	    { tail -20 $(VIEWS_WORK)/flat_$$corner.log; echo "views-check: flat timing failed to run"; exit 1; }; \
+	  table=$(VIEWS_WORK)/compare_$$corner.txt; \
+	  RIE_CORNER=$$corner RIE_LIB=$(RIE_VIEWS)/rie_top_$$corner.lib RIE_TABLE=$$table \
+	    $(VIEWS_MODEL_SIDE) > $${table%.txt}.log 2>&1; result=$$?; \
+	  if grep -q "Warning\|Error" $${table%.txt}.log; then grep "Warning\|Error" $${table%.txt}.log | head; result=1; fi; \
+	  test -s $$table || { tail -20 $${table%.txt}.log; echo "views-check: no table for $$corner"; exit 1; }; \
+	  grep -v " ok$$" $$table; \
+	  [ $$result -eq 0 ] && echo "views-check: $$corner PASS" || { echo "views-check: $$corner FAIL, see $$table"; status=1; }; \
+	done; \
+	exit $$status
+
+# A model written from the clock tree stage, with placement estimates, must fail against the final
+# database at the slow corner
+views-check-selftest:
+	@test -f $(VIEWS_WORK)/flat_slow.txt || { echo "views-check-selftest: no flat timing, run make views-check first"; exit 1; }
+	@test -f $(VIEWS_RESULTS)/4_cts.odb || { echo "views-check-selftest: $(VIEWS_RESULTS)/4_cts.odb not found"; exit 1; }
+	env RIE_CORNER=slow RIE_DB=$(VIEWS_RESULTS)/4_cts.odb RIE_PARASITICS=placement RIE_SDC=$(VIEWS_WORK)/rie_top.model.sdc \
+	  RIE_LIB=$(VIEWS_WORK)/rie_top_slow_cts.lib $(VIEWS_OPENROAD) $(RIE_ROOT)/scripts/views_write.tcl \
+	  > $(VIEWS_WORK)/write_slow_cts.log 2>&1 || { tail -20 $(VIEWS_WORK)/write_slow_cts.log; exit 1; }
+	@table=$(VIEWS_WORK)/compare_slow_cts.txt; \
+	RIE_CORNER=slow RIE_LIB=$(VIEWS_WORK)/rie_top_slow_cts.lib RIE_TABLE=$$table \
+	  $(VIEWS_MODEL_SIDE) > $${table%.txt}.log 2>&1; status=$$?; \
+	test -s $$table || { tail -20 $${table%.txt}.log; echo "views-check-selftest: no table"; exit 1; }; \
+	tail -1 $$table; \
+	if [ $$status -eq 1 ] && grep -q " FAIL$$" $$table; then \
+	  echo "views-check-selftest: the clock tree stage's model is rejected"; \
+	else \
+	  echo "views-check-selftest: the clock tree stage's model was not rejected (exit $$status)"; exit 1; \
+	fi
