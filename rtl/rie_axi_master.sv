@@ -249,6 +249,7 @@ module rie_axi_master (
   logic [70:0] r_word;
 
   logic        aw_pop;
+  logic        aw_fetch;
   logic        w_pop;
   logic        ar_pop;
   logic        ar_fetch;
@@ -272,7 +273,7 @@ module rie_axi_master (
     .rd_clk        (clk_fabric),
     .rd_rst_n      (fabric_rst_n),
     .rd_clear      (fabric_clear),
-    .rd_pop        (aw_pop),
+    .rd_pop        (aw_fetch),
     .rd_empty      (aw_empty),
     .rd_data       (aw_word)
   );
@@ -468,12 +469,40 @@ module rie_axi_master (
     end
   end
 
-  // Write address channel
-  logic aw_free;
-  logic aw_clk;
+  // Write address channel. As on the read address channel, the FIFO pops
+  // into a skid register whenever that register is free, so AWREADY never
+  // reaches the FIFO read pointer. The AW register takes its enable in the
+  // data path rather than through a clock gate, so that AWREADY ends at
+  // register inputs and not at a gate enable, whose check comes at the
+  // ungated clock.
+  logic        aw_free;
+  logic        aw_skid_full;
+  logic [39:0] aw_skid_word;
+  logic        aw_skid_clk;
 
-  assign aw_free = !m_axi_awvalid || m_axi_awready;
-  assign aw_pop  = fabric_live && !aw_empty && aw_free && burst_room && (writes_owed < 5'd30);
+  assign aw_fetch = fabric_live && !aw_empty && !aw_skid_full;
+  assign aw_free  = !m_axi_awvalid || m_axi_awready;
+  assign aw_pop   = fabric_live && (aw_skid_full || !aw_empty) && aw_free && burst_room
+                 && (writes_owed < 5'd30);
+
+  always_ff @(posedge clk_fabric or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      aw_skid_full <= 1'b0;
+    end else begin
+      aw_skid_full <= fabric_live && (aw_skid_full || aw_fetch) && !aw_pop;
+    end
+  end
+
+  rie_clock_gate u_aw_skid_gate (
+    .clk     (clk_fabric),
+    .enable  (aw_fetch),
+    .scan_en (scan_en),
+    .gclk    (aw_skid_clk)
+  );
+
+  always_ff @(posedge aw_skid_clk) begin
+    aw_skid_word <= aw_word;
+  end
 
   always_ff @(posedge clk_fabric or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
@@ -483,15 +512,10 @@ module rie_axi_master (
     end
   end
 
-  rie_clock_gate u_aw_gate (
-    .clk     (clk_fabric),
-    .enable  (aw_pop),
-    .scan_en (scan_en),
-    .gclk    (aw_clk)
-  );
-
-  always_ff @(posedge aw_clk) begin
-    {m_axi_awaddr, m_axi_awlen} <= aw_word;
+  always_ff @(posedge clk_fabric) begin
+    if (aw_pop) begin
+      {m_axi_awaddr, m_axi_awlen} <= aw_skid_full ? aw_skid_word : aw_word;
+    end
   end
 
   // Write data channel. Beats are fetched into a two-entry stage whenever it
