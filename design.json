@@ -73,7 +73,8 @@
       "+test=tall",
       "+test=packbits",
       "+test=random",
-      "+test=positions"
+      "+test=positions",
+      "+test=wfill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -706,6 +706,9 @@ words issued but not yet out of the compactor. The term ``- 2`` keeps room for
 the word that the new ``issue_ok`` will admit. Because ``pw_valid`` is the
 pending word gated by ``issue_ok`` in the same cycle, a word issued in this
 cycle is counted in both terms, which keeps one pixel word of extra margin.
+When nothing leaves the buffer, ``in_flight`` falls to 0 between words and
+the decoder still issues one word at a time while the buffer holds at most
+38 words, so it stops only once the buffer holds 39 or 40.
 
 At full rate ``in_flight`` is 10 and both ``pw_valid`` and ``issue_ok`` are
 high, so 26 words are reserved and the decoder keeps issuing while the buffer
@@ -1002,6 +1005,15 @@ function`` runs it on the RTL. Each run is selected with ``+test=NAME``.
      - The position compares of the advance step where run ends, starts and
        the line end first differ in the lowest bit of a 4-bit group, or in
        group 3 against the opposite order in a lower group.
+   * - ``wfill``
+     - One 8-column band of 1,920 rows in run-length tokens, one token a
+       pixel, in which every column changes level every 48 rows.
+       ``m_axi_wready`` is held low from the start until the band input has
+       refused a beat for 1,000 core cycles running.
+     - That the decoder keeps issuing until the write buffer holds 39 words.
+       The W path then holds five chunks and the two slots two more, so the
+       band input must have taken the beat of row 1,632, the 34th code row
+       (beat 1,636 counted from 0).
 
 Every run compares each DRAM word that the model writes (segments,
 directories, status records and intermediates) and each sheet beat with its

@@ -563,6 +563,32 @@ def case_positions():
     return case
 
 
+def case_wfill():
+    case = Case("wfill", 112, "one group filling the write buffer while WREADY is held low")
+    # Every column changes level on the same rows, so eight run codes (two
+    # words) come out every span rows and nothing in between
+    span = 48
+    height = 40 * span
+    case.page(pattern(8, height, lambda r, c: 1 + ((c + r // span) & 1)), [height],
+              rm.RUNLENGTH, single=True)
+
+    # Words that a one-group band leaves behind a W channel that never moves:
+    # five 4-beat chunks fill the W output register, the two-entry stage, the
+    # 8-entry W FIFO and the 10-beat W queue (a chunk starts only with four
+    # credits), two more chunks wait in their slots, and the write buffer of
+    # 40 words stops taking pixel words only once it holds 39.
+    held_beats = 1 + 2 + 8
+    queued = 0
+    chunks = 0
+    while 10 - queued >= 4:
+        chunks += 1
+        queued = max(0, 4 * chunks - held_beats)
+    words = 4 * chunks + 8 + 39
+    productions = -(-words // 2)
+    case.meta.append(4 + productions * span + 1)
+    return case
+
+
 CASES = [
     case_workload,
     case_narrow,
@@ -575,6 +601,7 @@ CASES = [
     case_packbits,
     case_random,
     case_positions,
+    case_wfill,
 ]
 
 

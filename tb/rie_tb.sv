@@ -39,6 +39,10 @@ module rie_tb;
   // WREADY stays low this many fabric cycles after a core reset is released
   localparam int W_HOLD_AFTER_RESET = 200;
 
+  // In the fill run WREADY is released once the band input has refused a
+  // beat for this many core cycles running
+  localparam int FILL_SETTLE = 1000;
+
   // Clocks
   real  period_ns = 8.474;
   logic clk_core = 1'b0;
@@ -346,6 +350,8 @@ module rie_tb;
   int  wready_mode = STALL_RANDOM;
   bit  write_at_response = 1'b0;
   bit  w_hold_at_reset = 1'b0;
+  bit  w_fill = 1'b0;
+  int  fill_beats = 0;
   bit  stray_check = 1'b1;
   bit  figure_on = 1'b0;
   bit  error_range_on = 1'b0;
@@ -377,6 +383,8 @@ module rie_tb;
       wready_mode = STALL_AFTER_VALID;
     if (test_name == "reset_core")
       w_hold_at_reset = 1'b1;
+    if (test_name == "wfill")
+      w_fill = 1'b1;
 
     // Beat numbers in meta.hex count from 0, stream entries from 1
     restart_beat = meta[1] + 1;
@@ -388,6 +396,10 @@ module rie_tb;
     reset_beat = meta[7] + 1;
     reset_kind = meta[8];
     reset_length = meta[9];
+    fill_beats = meta[10];
+    if (w_fill && (fill_beats < 1 || fill_beats > stream_count))
+      fail($sformatf("meta.hex: fill bound %0d outside the stream", fill_beats));
+    w_hold = w_fill;
     if (reset_kind != 0 && (reset_kind > 2 || reset_length < 1 ||
                             reset_beat < 1 || reset_beat > stream_count))
       fail($sformatf("meta.hex: reset kind %0d, beat %0d, length %0d unusable",
@@ -618,6 +630,27 @@ module rie_tb;
         core_reset_window = 1'b0;
         if (w_hold_at_reset)
           check_core_recovery();
+      end
+    end
+  end
+
+  // Write buffer fill: with WREADY low from the start, the block must take
+  // the stream up to the bound from meta.hex before it refuses a beat for good
+  int  fill_refused = 0;
+  int  fill_taken = -1;
+
+  always @(posedge clk_core) begin
+    if (running && w_fill && w_hold) begin
+      if (s_band_tvalid && !s_band_tready)
+        fill_refused++;
+      else
+        fill_refused = 0;
+      if (fill_refused >= FILL_SETTLE) begin
+        fill_taken = band_accepted;
+        if (fill_taken < fill_beats)
+          fail($sformatf("fill: band input stalled after %0d beats with WREADY low, at least %0d expected",
+                         fill_taken, fill_beats));
+        w_hold = 1'b0;
       end
     end
   end
@@ -1091,6 +1124,8 @@ module rie_tb;
         fail($sformatf("axi: %0d write bursts without all their W beats", axi_open));
       if (reset_kind != 0 && resets_applied == 0)
         fail("reset: the reset beat was never reached");
+      if (w_fill && fill_taken < 0)
+        fail("fill: the band input never stalled while WREADY was low");
     end
 
     if (figure_on) begin
@@ -1122,6 +1157,9 @@ module rie_tb;
                core_reset_checks, reset_owed_beats, reset_filler_beats, reset_data_beats);
     if (reset_kind == 2)
       $display("CHECK reset: %0d fabric cycles checked for AXI4 valid and ready low", axi_reset_cycles);
+    if (w_fill)
+      $display("CHECK fill: %0d beats taken with WREADY low, at least %0d expected",
+               fill_taken, fill_beats);
     if (figure_on)
       $display("CHECK figure: %0d rotation windows, %0d pixels in %0d core cycles",
                windows_measured, window_pixels, window_cycles);
