@@ -77,29 +77,36 @@ xcheck: synth
 xcheck-selftest: synth
 	$(XCHECK) --build $(RIE_BUILD)/xcheck/no_reset --drop-reset m_axi_awvalid --expect-unknown m_axi_awvalid
 
-# Proofs of two mutants of the staging unit and the drain. The selftest gives the drained proof a
-# staging copy that never clears drain_valid, which must fail within 16 steps of reset.
+# Proofs of two mutants of the staging unit and the drain. The selftest gives each proof a spoiled
+# copy that must fail within 32 steps (16 clock cycles) of reset: for drained a staging unit that
+# never clears drain_valid, for writes_idle a drain that sends a first beat ahead of its address.
 FORMAL_WORK = $(RIE_BUILD)/formal
+FORMAL_SPOILED = $(FORMAL_WORK)/spoiled
 
 formal:
 	mkdir -p $(FORMAL_WORK)
 	cd formal && sby -f --prefix $(FORMAL_WORK)/proof rie_drain.sby
 
 formal-selftest:
-	mkdir -p $(FORMAL_WORK)/spoiled
+	mkdir -p $(FORMAL_SPOILED)
 	sed '/end else if (drained) begin/{n;s/drain_valid <= 1.b0;/drain_valid <= 1'"'"'b1;/}' rtl/rie_staging.sv \
-	  > $(FORMAL_WORK)/spoiled/rie_staging.sv
-	@! cmp -s rtl/rie_staging.sv $(FORMAL_WORK)/spoiled/rie_staging.sv || { echo "formal-selftest: staging copy unchanged"; exit 1; }
-	sed -e 's|^\.\./rtl/rie_staging.sv|$(FORMAL_WORK)/spoiled/rie_staging.sv|' -e 's|^\.\./rtl/|$(CURDIR)/rtl/|' \
-	  -e 's|^\([a-z_0-9]*\.s\?v\)$$|$(CURDIR)/formal/\1|' -e 's/^mode prove/mode bmc/' -e 's/^depth 1$$/depth 16/' \
-	  formal/rie_drain.sby > $(FORMAL_WORK)/spoiled/rie_drain.sby
-	sby -f -d $(FORMAL_WORK)/spoiled/drained $(FORMAL_WORK)/spoiled/rie_drain.sby drained; status=$$?; \
-	  if [ $$status -ne 0 ] && grep -q "DONE (FAIL" $(FORMAL_WORK)/spoiled/drained/logfile.txt; then \
-	    grep -m1 "Assert failed\|failed assertion\|BMC failed" $(FORMAL_WORK)/spoiled/drained/logfile.txt; \
-	    echo "formal-selftest: the spoiled staging copy fails the drained proof"; \
+	  > $(FORMAL_SPOILED)/rie_staging.sv
+	@! cmp -s rtl/rie_staging.sv $(FORMAL_SPOILED)/rie_staging.sv || { echo "formal-selftest: staging copy unchanged"; exit 1; }
+	sed 's/(~queue_head.first | (aw_lead != 4.d0))/1'"'"'b1/' rtl/rie_drain.sv > $(FORMAL_SPOILED)/rie_drain.sv
+	@! cmp -s rtl/rie_drain.sv $(FORMAL_SPOILED)/rie_drain.sv || { echo "formal-selftest: drain copy unchanged"; exit 1; }
+	for task in drained writes_idle; do \
+	  spoiled=rie_staging.sv; [ $$task = writes_idle ] && spoiled=rie_drain.sv; \
+	  sed -e "s|^\.\./rtl/$$spoiled|$(FORMAL_SPOILED)/$$spoiled|" -e 's|^\.\./rtl/|$(CURDIR)/rtl/|' \
+	    -e 's|^\([a-z_0-9]*\.s\?v\)$$|$(CURDIR)/formal/\1|' -e 's/^mode prove/mode bmc/' \
+	    -e 's/^\([a-z_]*\): depth [0-9]*$$/\1: depth 32/' formal/rie_drain.sby > $(FORMAL_SPOILED)/$$task.sby; \
+	  sby -f -d $(FORMAL_SPOILED)/$$task $(FORMAL_SPOILED)/$$task.sby $$task; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "DONE (FAIL" $(FORMAL_SPOILED)/$$task/logfile.txt; then \
+	    grep -m1 "Assert failed\|failed assertion\|BMC failed" $(FORMAL_SPOILED)/$$task/logfile.txt; \
+	    echo "formal-selftest: the spoiled $$spoiled fails the $$task proof"; \
 	  else \
-	    echo "formal-selftest: the spoiled staging copy was not rejected (sby exit $$status)"; exit 1; \
-	  fi
+	    echo "formal-selftest: the spoiled $$spoiled was not rejected by $$task (sby exit $$status)"; exit 1; \
+	  fi; \
+	done
 
 # Scan shift through every chain of a netlist; SCAN_NETLIST can name any netlist of rie_top
 SCAN_NETLIST ?= $(RIE_RESULTS)/6_final.v

@@ -151,6 +151,16 @@ module rie_drain_proof (
 
   always @(*) if (!started) assume (!rst_n);
 
+  // Every formal step is half a clock period. The gated registers load
+  // through the latch and AND of the gate model, so they keep their value
+  // while their enable is low, as in the cell.
+  (* gclk *) logic formal_step;
+  logic clock_before = 1'b0;
+
+  always @(posedge formal_step) clock_before <= clk;
+
+  always @(*) assume (clk != clock_before);
+
 `ifdef DRAINED
   // The staging unit's chunk in the drain and the drain's read sequencer
   logic       drain_valid;
@@ -174,12 +184,91 @@ module rie_drain_proof (
 `endif
 
 `ifdef WRITES_IDLE
-  // The mutant drops ~aw_valid from writes_idle. While an address waits, the
-  // first beat of its burst should be owed, in the W queue or being built.
+  // Intermediate bursts have one to four beats
+  always @(*) if (mw_valid) assume (mw_beats >= 3'd1 && mw_beats <= 3'd4);
+
+  // W queue pointers as indices
+  localparam int QUEUE_BEATS = 10;
+
+  function automatic int slot_index(input logic [QUEUE_BEATS-1:0] slot);
+    int index = 0;
+    for (int i = 0; i < QUEUE_BEATS; i++) begin
+      if (slot[i]) index = i;
+    end
+    return index;
+  endfunction
+
+  int read_index;
+  int write_index;
+  int queue_count;
+
+  assign read_index = slot_index(u_drain.queue_read);
+  assign write_index = slot_index(u_drain.queue_write);
+  assign queue_count = int'(u_drain.queue_count);
+
+  // Beats still to enter the queue: the rest of an immediate burst, the rest
+  // of a chunk's reads and the reads waiting for data
+  int imm_left;
+  int read_left;
+  int pending_reads;
+
+  assign imm_left = u_drain.imm_busy ? int'(u_drain.imm_last_beat) - int'(u_drain.imm_beat) + 1 : 0;
+  assign read_left = u_drain.rd_req ? int'(u_drain.read_last_word) - int'(rd_word) + 1 : 0;
+  assign pending_reads = $countones(u_drain.pending_valid);
+
+  // First beats in the queue and on their way to it
+  int first_queued;
+  int first_flying;
+
+  always @(*) begin
+    first_queued = 0;
+    for (int i = 0; i < QUEUE_BEATS; i++) begin
+      if ((i - read_index + QUEUE_BEATS) % QUEUE_BEATS < queue_count && u_drain.queue[i].first)
+        first_queued = first_queued + 1;
+    end
+    first_flying = int'(rd_req && rd_word == 2'd0);
+    for (int k = 0; k < 7; k++) begin
+      if (u_drain.pending_valid[k] && u_drain.pending_first[k])
+        first_flying = first_flying + 1;
+    end
+  end
+
   always @(*) if (rst_n) begin
+    // The mutant drops ~aw_valid from writes_idle. While an address waits, the
+    // first beat of its burst should be owed, in the W queue or being built.
     mutant_same: assert (!u_drain.aw_valid || u_drain.queue_count != 4'd0 || u_drain.read_owed
                          || u_drain.imm_busy || u_drain.outstanding != 8'd0
                          || u_drain.word_full != 4'd0);
+
+    // Helpers that make it inductive. Every first beat that has not left the
+    // queue belongs to an address that waits or has been pushed.
+    first_owed: assert (first_queued + first_flying >= int'(u_drain.aw_lead) + int'(u_drain.aw_valid));
+
+    // Queue ring and credits
+    ring_read: assert ($countones(u_drain.queue_read) == 1);
+    ring_write: assert ($countones(u_drain.queue_write) == 1);
+    ring_count: assert (queue_count <= QUEUE_BEATS
+                        && write_index == (read_index + queue_count) % QUEUE_BEATS);
+    credits_kept: assert (int'(u_drain.credits) + queue_count + imm_left + read_left + pending_reads
+                          == QUEUE_BEATS);
+    imm_beats: assert (!u_drain.imm_busy
+                       || (u_drain.imm_beat >= 2'd1 && u_drain.imm_beat <= u_drain.imm_last_beat));
+    read_words: assert (!rd_req || rd_word <= u_drain.read_last_word);
+    chunk_size: assert (!chunk_valid || (chunk_beats >= 3'd1 && chunk_beats <= 3'd4));
+
+    // Read data comes three cycles after the request, once a flush has let
+    // the requests before it pass
+    flush_clear: assert (u_drain.flush_count == 4'd0 || (!rd_req && u_drain.pending_valid == 7'd0));
+    read_timing: assert (u_drain.flush_count > 4'd12
+                         || u_staging.read_stage_valid == u_drain.pending_valid[2:0]);
+    read_age: assert (u_drain.pending_valid[6:3] == 4'd0);
+    flush_tail: assert ((u_drain.flush_count != 4'd14 || !u_staging.read_stage_valid[1])
+                        && (u_drain.flush_count != 4'd13 || u_staging.read_stage_valid[2:1] == 2'd0));
+
+    // Chunk data never lands on a beat of an immediate burst
+    imm_apart: assert (imm_left < 1 || !u_drain.pending_valid[2]);
+    imm_apart2: assert (imm_left < 2 || !u_drain.pending_valid[1]);
+    imm_apart3: assert (imm_left < 3 || !u_drain.pending_valid[0]);
   end
 `endif
 

@@ -6,9 +6,10 @@ module sg13g2_slgcp_1 (
   input  SCE
 );
 
-  // The clock passes and the gate is ignored. This is sound only for an
-  // induction in one step whose proved registers are not gated, because the
-  // step state leaves every gated register free.
-  assign GCLK = CLK;
+  reg enable_latch;
+
+  always @(*) if (!CLK) enable_latch = GATE | SCE;
+
+  assign GCLK = CLK & enable_latch;
 
 endmodule
