@@ -116,6 +116,17 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 366 (router, stopped)
      - 1,026 cells added, 668 resized
 
+   * - m02
+     - AW skid register (cff0da8), bench of f323c58
+     - RTL bench, coverage and mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of r08,
 as ``signoff run --record`` wrote them.
 
@@ -126,4 +137,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r07, third round <r07_timing_round_three.rst>`_,
 `r08, first pass to GDS and the whole sign-off run <r08_first_routed_pass.rst>`_,
 `r09, ECO stage <r09_eco.rst>`_,
-`m01, mutation survivors <m01_mutants.rst>`_.
+`m01, mutation survivors <m01_mutants.rst>`_,
+`m02, survivors after the AW skid register <m02_mutants.rst>`_.

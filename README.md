@@ -80,8 +80,8 @@ acted, and `make xcheck-selftest` shows it rejecting a netlist with one reset
 removed. `make scan-shift` shifts a pattern through each of the eight scan
 chains of a netlist (the final one by default) in Verilator, and
 `make scan-shift-selftest` shows it rejecting two broken chains. `make formal`
-runs the two mutant proofs (one is still undecided, so it fails), and
-`make formal-selftest` shows the proof failing on a broken staging copy.
+proves two mutants equivalent, and `make formal-selftest` shows each proof
+failing on a broken copy of the staging unit or the drain.
 `make signoff` builds everything to GDS, runs the whole sign-off command and
 then the scan shift, the four-state check, the floorplan check on the final
 database and the clock report; it takes hours and runs outside CI.
