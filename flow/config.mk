@@ -77,7 +77,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 # The cells' fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# Repeaters every 200 um rather than 100 took the mean register latency at slow from 4.10 to 3.41 ns
+# (spread 0.70 and 0.83 ns) and met clk_fabric after the tree's repair
+export CTS_BUF_DISTANCE = 200
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing

@@ -10,7 +10,7 @@ foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
 read_db $::env(RIE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(RIE_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [info script]] .. flow rc.tcl]
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 1 > /dev/null
 
