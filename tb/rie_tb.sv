@@ -80,7 +80,7 @@ module rie_tb;
   logic [7:0]  m_sheet_tkeep;
   logic        m_sheet_tlast;
   logic        m_sheet_tvalid;
-  logic        m_sheet_tready = 1'b0;
+  logic        m_sheet_tready;
 
   logic [3:0]  m_axi_awid;
   logic [31:0] m_axi_awaddr;
@@ -480,6 +480,271 @@ module rie_tb;
   longint window_pixels = 0;
   int     windows_measured = 0;
 
+  // Reset events
+  localparam int RESET_CORE   = 1;
+  localparam int RESET_FABRIC = 2;
+  localparam int RESET_BOTH   = 3;
+
+  localparam int TRIGGER_BEAT          = 0;
+  localparam int TRIGGER_W_OWED        = 1;
+  localparam int TRIGGER_SHEET_WAITING = 2;
+  localparam int TRIGGER_SHEET_TAKEN   = 3;
+
+  // meta.hex entry 10 counts the events after the first, whose fields follow
+  localparam int EVENT_BASE   = 10;
+  localparam int EVENT_FIELDS = 7;
+
+  // A reset crosses to the other domain through a synchronizer. The ports of
+  // that domain must show it from these edges after the assertion on.
+  localparam int FOLLOW_CORE_EDGES   = 8;
+  localparam int FOLLOW_FABRIC_EDGES = 4;
+
+  // RVALID stays low this many fabric cycles into a core reset, so that reads
+  // are still owed when the fabric side sees it
+  localparam int R_HOLD_CYCLES = 20;
+
+  int     events_total = 0;
+  int     events_extra = 0;
+  int     event_next = 0;
+  int     event_kind = 0;
+  int     event_beat = 0;
+  int     event_length = 0;
+  int     event_trigger = TRIGGER_BEAT;
+  int     event_restart = 0;
+  int     event_fire = 0;
+  int     event_resume = 0;
+  int     applied_kind = 0;
+  int     applied_trigger = TRIGGER_BEAT;
+  int     applied_resume = 0;
+  int     reads_owed_at_reset = 0;
+  longint fabric_at_reset = 0;
+  int     fabric_edges_in_reset = 0;
+  int     core_edges_in_reset = 0;
+  int     tready_low_edge = 0;
+  bit     ar_waiting_before = 1'b0;
+  bit     aw_waiting_before = 1'b0;
+  int     late_addresses = 0;
+  int     fabric_window_checks = 0;
+  string  event_notes [$];
+
+  logic        sheet_ready_q = 1'b0;
+  bit          sheet_hold = 1'b0;
+  bit          r_hold = 1'b0;
+  bit          sheet_leftover = 1'b0;
+  int          sheet_leftovers = 0;
+  int          sheet_skipped = 0;
+  int          leftover_mark = 0;
+  bit          sheet_offered = 1'b0;
+  bit          sheet_waited = 1'b0;
+  logic [72:0] sheet_offered_beat;
+  bit          sheet_withdrawn = 1'b0;
+  logic [72:0] sheet_withdrawn_beat;
+  int          sheet_withdrawals = 0;
+  int          sheet_returned = 0;
+
+  assign m_sheet_tready = sheet_ready_q && !sheet_hold;
+
+  function automatic void load_reset_events();
+    event_kind = reset_kind;
+    event_beat = reset_beat;
+    event_length = reset_length;
+    event_restart = restart_beat;
+    event_trigger = reset_kind == RESET_CORE && w_hold_at_reset ? TRIGGER_W_OWED : TRIGGER_BEAT;
+    events_total = reset_kind != 0 ? 1 : 0;
+    events_extra = meta[EVENT_BASE];
+    if (events_extra < 0 || EVENT_BASE + EVENT_FIELDS * events_extra > META_MAX) begin
+      fail($sformatf("meta.hex: %0d further reset events unusable", events_extra));
+      events_extra = 0;
+    end
+    for (int e = 0; e < events_extra; e++) begin
+      int base = EVENT_BASE + 1 + EVENT_FIELDS * e;
+      if (meta[base] >= stream_count || meta[base + 1] < RESET_CORE ||
+          meta[base + 1] > RESET_BOTH || meta[base + 2] < 1 || meta[base + 3] > TRIGGER_SHEET_TAKEN ||
+          meta[base + 4] >= stream_count || meta[base + 6] > sheet_count)
+        fail($sformatf("meta.hex: reset event %0d unusable", e + 1));
+    end
+    events_total += events_extra;
+    if (reset_kind == 0)
+      void'(next_reset_event());
+  endfunction
+
+  function automatic bit next_reset_event();
+    int base = EVENT_BASE + 1 + EVENT_FIELDS * event_next;
+    if (event_next >= events_extra) begin
+      event_kind = 0;
+      return 1'b0;
+    end
+    event_beat = meta[base] + 1;
+    event_kind = meta[base + 1];
+    event_length = meta[base + 2];
+    event_trigger = meta[base + 3];
+    event_restart = meta[base + 4] + 1;
+    event_fire = meta[base + 5];
+    event_resume = meta[base + 6];
+    event_next++;
+    return 1'b1;
+  endfunction
+
+  function automatic bit in_merge(int trigger);
+    return trigger == TRIGGER_SHEET_WAITING || trigger == TRIGGER_SHEET_TAKEN;
+  endfunction
+
+  function automatic string kind_name(int kind);
+    if (kind == RESET_CORE)
+      return "core reset";
+    if (kind == RESET_FABRIC)
+      return "fabric reset";
+    return "core and fabric resets";
+  endfunction
+
+  // Called at the assertion. A sheet beat that waits at the reset keeps
+  // waiting, because the sink holds m_sheet_tready low until the release.
+  function automatic void reset_asserted();
+    applied_kind = event_kind;
+    applied_trigger = event_trigger;
+    applied_resume = event_resume;
+    reads_owed_at_reset = r_queue.size();
+    fabric_at_reset = fabric_cycle;
+    fabric_edges_in_reset = 0;
+    core_edges_in_reset = 0;
+    tready_low_edge = 0;
+    ar_waiting_before = m_axi_arvalid;
+    aw_waiting_before = m_axi_awvalid;
+    late_addresses = 0;
+    if (!in_merge(event_trigger))
+      return;
+    sheet_hold = event_trigger == TRIGGER_SHEET_WAITING;
+    if (event_kind == RESET_CORE) begin
+      r_hold = 1'b1;
+      sheet_skipped += event_resume - sheet_received;
+      sheet_received = event_resume;
+    end else begin
+      sheet_leftover = 1'b1;
+    end
+  endfunction
+
+  function automatic void reset_released();
+    sheet_hold = 1'b0;
+    leftover_mark = band_accepted;
+    event_notes.push_back($sformatf("%s after band beat %0d: %0d read beats owed at the assertion, sheet beat %0s",
+                                    kind_name(applied_kind), last_band_beat, reads_owed_at_reset,
+                                    applied_trigger == TRIGGER_SHEET_WAITING ? "waiting" :
+                                    applied_trigger == TRIGGER_SHEET_TAKEN ? "just taken" : "not held"));
+    if (applied_kind == RESET_FABRIC)
+      event_notes.push_back($sformatf("fabric reset: s_band_tready low from core edge %0d after the assertion",
+                                      tready_low_edge));
+  endfunction
+
+  // Core reset during a merge pass: every read answered and nothing open
+  // before the band input opens again
+  function automatic void check_event_recovery();
+    r_hold = 1'b0;
+    if (!in_merge(applied_trigger))
+      return;
+    if (reads_owed_at_reset == 0)
+      fail("core reset: no read beat owed when the reset was asserted");
+    if (axi_open != 0 || b_queue.size() != 0 || r_queue.size() != 0)
+      fail($sformatf("core reset: s_band_tready rose with %0d write bursts open, %0d write and %0d read responses owed",
+                     axi_open, b_queue.size(), r_queue.size()));
+    event_notes.push_back($sformatf("core reset recovery: s_band_tready rose %0d fabric cycles after the assertion, reads answered, %0d new addresses after the reset",
+                                    fabric_cycle - fabric_at_reset, late_addresses));
+  endfunction
+
+  // A sheet-triggered reset must fire inside its pass
+  always @(posedge clk_core) begin
+    if (running && reset_armed && in_merge(event_trigger) &&
+        sheet_received >= event_resume) begin
+      fail("reset: the merge pass ended before the reset was due");
+      reset_armed = 1'b0;
+    end
+  end
+
+  // Fabric reset alone: s_band_tready low once the core side has seen it
+  always @(posedge clk_core) begin
+    if (running && !finished && !rst_fabric_n && rst_core_n) begin
+      core_edges_in_reset++;
+      if (!s_band_tready && tready_low_edge == 0)
+        tready_low_edge = core_edges_in_reset;
+      if (core_edges_in_reset >= FOLLOW_CORE_EDGES) begin
+        fabric_window_checks++;
+        if (s_band_tready)
+          fail($sformatf("fabric reset: s_band_tready high %0d core edges after the assertion",
+                         core_edges_in_reset));
+      end
+    end
+  end
+
+  // Sheet beats of a pass aborted by a fabric reset may still leave until the
+  // next packet is taken, and are not compared
+  always @(posedge clk_core) begin
+    if (sheet_leftover && rst_fabric_n && band_accepted > leftover_mark) begin
+      sheet_leftover = 1'b0;
+      sheet_skipped += applied_resume - sheet_received;
+      sheet_received = applied_resume;
+    end
+  end
+
+  // A sheet beat still waiting from the last edge. A beat that is new at an
+  // edge has just left the beat assembly, which then holds few bytes.
+  always @(posedge clk_core)
+    sheet_waited <= m_sheet_tvalid && !m_sheet_tready;
+
+  // A withdrawn sheet beat must come back unchanged
+  always @(posedge clk_core) begin
+    if (running && !finished) begin
+      if (!rst_core_n) begin
+        sheet_withdrawn = 1'b0;
+      end else if (m_sheet_tvalid && sheet_withdrawn) begin
+        sheet_withdrawn = 1'b0;
+        if ({m_sheet_tlast, m_sheet_tkeep, m_sheet_tdata} != sheet_withdrawn_beat)
+          fail($sformatf("sheet: withdrawn beat offered again changed (data %016h keep %02h last %b, was %016h keep %02h last %b)",
+                         m_sheet_tdata, m_sheet_tkeep, m_sheet_tlast, sheet_withdrawn_beat[63:0],
+                         sheet_withdrawn_beat[71:64], sheet_withdrawn_beat[72]));
+        else
+          sheet_returned++;
+      end else if (!m_sheet_tvalid && sheet_offered) begin
+        sheet_withdrawn = 1'b1;
+        sheet_withdrawn_beat = sheet_offered_beat;
+        sheet_withdrawals++;
+      end
+      sheet_offered = rst_core_n && m_sheet_tvalid && !m_sheet_tready;
+      sheet_offered_beat = {m_sheet_tlast, m_sheet_tkeep, m_sheet_tdata};
+    end
+  end
+
+  // Core reset alone: RVALID held for a while, and no new address once the
+  // fabric side has seen the reset
+  always @(posedge clk_fabric) begin
+    if (running && core_reset_window && rst_fabric_n) begin
+      fabric_edges_in_reset++;
+      if (r_hold && fabric_edges_in_reset >= R_HOLD_CYCLES)
+        r_hold <= #(HOLD_NS) 1'b0;
+      if (fabric_edges_in_reset > FOLLOW_FABRIC_EDGES) begin
+        if (m_axi_arvalid && !ar_waiting_before) begin
+          late_addresses++;
+          fail($sformatf("core reset: new read address %08h presented %0d fabric edges after the assertion",
+                         m_axi_araddr, fabric_edges_in_reset));
+        end
+        if (m_axi_awvalid && !aw_waiting_before) begin
+          late_addresses++;
+          fail($sformatf("core reset: new write address %08h presented %0d fabric edges after the assertion",
+                         m_axi_awaddr, fabric_edges_in_reset));
+        end
+      end
+      ar_waiting_before = m_axi_arvalid && !m_axi_arready;
+      aw_waiting_before = m_axi_awvalid && !m_axi_awready;
+    end
+  end
+
+  function automatic void report_reset_events();
+    foreach (event_notes[i])
+      $display("CHECK reset event: %s", event_notes[i]);
+    if (events_extra != 0)
+      $display("CHECK reset sheet: %0d beats of reset passes skipped, %0d left over after a fabric reset, %0d withdrawn, %0d offered again unchanged; %0d core cycles checked for s_band_tready low in a fabric reset",
+               sheet_skipped, sheet_leftovers, sheet_withdrawals, sheet_returned,
+               fabric_window_checks);
+  endfunction
+
   // Reset and band input
   initial begin : band_driver
     bit pending_reset;
@@ -497,6 +762,7 @@ module rie_tb;
       stall_init(r_stall, 5);
       stall_init(delay_random, 6);
       stall_init(sheet_stall, 7);
+      load_reset_events();
     end
     if (errors != 0) begin
       finish_run();
@@ -517,7 +783,7 @@ module rie_tb;
       rst_core_n = 1'b1;
       running = 1'b1;
 
-      pending_reset = reset_kind != 0;
+      pending_reset = event_kind != 0;
       release_pending = 1'b0;
       while (band_next <= stream_count) begin
         automatic int index = band_next;
@@ -540,12 +806,14 @@ module rie_tb;
           note_band_beat(index);
           band_next = index + 1;
 
-          // With the W hold, the core reset waits until a W beat is stuck at
+          // With the W hold, the reset waits until a W beat is stuck at
           // the pins and more are owed
-          if (pending_reset && index == reset_beat) begin
-            if (reset_kind == 1 && w_hold_at_reset) begin
+          if (pending_reset && index == event_beat) begin
+            if (event_trigger == TRIGGER_W_OWED) begin
               reset_armed = 1'b1;
               w_hold = 1'b1;
+            end else if (in_merge(event_trigger)) begin
+              reset_armed = 1'b1;
             end else begin
               reset_now = 1'b1;
             end
@@ -560,24 +828,30 @@ module rie_tb;
           resets_applied++;
           #(HOLD_NS);
           s_band_tvalid = 1'b0;
-          if (reset_kind == 1) begin
+          reset_asserted();
+          if (event_kind != RESET_FABRIC) begin
             rst_core_n = 1'b0;
             core_reset_window = 1'b1;
-            reset_owed_beats = axi_owed;
-            band_next = restart_beat;
-          end else begin
-            rst_fabric_n = 1'b0;
+            if (event_trigger == TRIGGER_W_OWED)
+              reset_owed_beats = axi_owed;
+            band_next = event_restart;
           end
-          $display("BENCH %0s reset asserted after beat %0d for %0d core cycles, %0d W beats owed on %0d bursts",
-                   reset_kind == 1 ? "core" : "fabric", last_band_beat, reset_length, axi_owed,
-                   axi_open);
-          repeat (reset_length) @(posedge clk_core);
+          if (event_kind != RESET_CORE) begin
+            rst_fabric_n = 1'b0;
+            w_hold = 1'b0;
+          end
+          $display("BENCH %0s asserted after beat %0d for %0d core cycles, %0d W beats owed on %0d bursts, %0d read beats owed, m_sheet_tvalid %b",
+                   kind_name(event_kind), last_band_beat, event_length, axi_owed, axi_open,
+                   r_queue.size(), m_sheet_tvalid);
+          repeat (event_length) @(posedge clk_core);
           #(HOLD_NS);
           rst_core_n = 1'b1;
           rst_fabric_n = 1'b1;
           release_pending = 1'b1;
           if (w_hold)
             w_hold_end = fabric_cycle + longint'(W_HOLD_AFTER_RESET);
+          reset_released();
+          pending_reset = next_reset_event();
         end
       end
       if (!release_pending)
@@ -587,8 +861,16 @@ module rie_tb;
     end
   end
 
-  // Owed beats and a beat waiting at the pins
+  // Owed beats and a beat waiting at the pins, or in a merge pass with reads
+  // outstanding, a sheet beat that has just been loaded and waits, or one just
+  // taken
   function automatic bit reset_due();
+    if (event_trigger == TRIGGER_SHEET_WAITING)
+      return reset_armed && sheet_received >= event_fire && m_sheet_tvalid && !m_sheet_tready &&
+             !sheet_waited && r_queue.size() != 0;
+    if (event_trigger == TRIGGER_SHEET_TAKEN)
+      return reset_armed && sheet_received >= event_fire && m_sheet_tvalid && m_sheet_tready &&
+             r_queue.size() != 0;
     return reset_armed && axi_owed >= 2 && m_axi_wvalid;
   endfunction
 
@@ -616,8 +898,10 @@ module rie_tb;
                        rst_core_n));
       if (rst_core_n && s_band_tready) begin
         core_reset_window = 1'b0;
-        if (w_hold_at_reset)
+        if (w_hold_at_reset && applied_kind == RESET_CORE && applied_trigger == TRIGGER_W_OWED)
           check_core_recovery();
+        else
+          check_event_recovery();
       end
     end
   end
@@ -645,7 +929,7 @@ module rie_tb;
         fail("sheet: m_sheet_tvalid dropped before m_sheet_tready");
         sheet_wait = 1'b0;
       end
-      m_sheet_tready <= #(HOLD_NS) stall_draw(sheet_stall, stall_mode);
+      sheet_ready_q <= #(HOLD_NS) stall_draw(sheet_stall, stall_mode);
     end
   end
 
@@ -654,6 +938,10 @@ module rie_tb;
     logic [95:0] entry;
     last_activity = core_cycle;
     last_sheet_ns = $realtime;
+    if (sheet_leftover) begin
+      sheet_leftovers++;
+      return;
+    end
     sheet_received++;
     if (sheet_received > sheet_count) begin
       sheet_mismatches++;
@@ -931,7 +1219,7 @@ module rie_tb;
           end
         end
         if (!rvalid_next) begin
-          rvalid_next = r_queue.size() != 0 && stall_draw(r_stall, stall_mode);
+          rvalid_next = r_queue.size() != 0 && !r_hold && stall_draw(r_stall, stall_mode);
           if (rvalid_next)
             r_next = r_queue[0];
         end
@@ -1098,6 +1386,8 @@ module rie_tb;
         fail($sformatf("axi: %0d write bursts without all their W beats", axi_open));
       if (reset_kind != 0 && resets_applied == 0)
         fail("reset: the reset beat was never reached");
+      else if (resets_applied < events_total)
+        fail($sformatf("reset: %0d of %0d resets applied", resets_applied, events_total));
     end
 
     if (figure_on) begin
@@ -1111,7 +1401,7 @@ module rie_tb;
     end
 
     $display("CHECK stream: %0d beats accepted of %0d in the stream, %0d of %0d resets applied",
-             band_accepted, stream_count, resets_applied, reset_kind != 0 ? 1 : 0);
+             band_accepted, stream_count, resets_applied, events_total);
     $display("CHECK sheet: %0d of %0d beats received and compared, %0d mismatches",
              sheet_received, sheet_count, sheet_mismatches);
     $display("CHECK dram: %0d words compared, %0d rotation status records, %0d mismatches, %0d never written",
@@ -1129,6 +1419,7 @@ module rie_tb;
                core_reset_checks, reset_owed_beats, reset_filler_beats, reset_data_beats);
     if (reset_kind == 2)
       $display("CHECK reset: %0d fabric cycles checked for AXI4 valid and ready low", axi_reset_cycles);
+    report_reset_events();
     if (figure_on)
       $display("CHECK figure: %0d rotation windows, %0d pixels in %0d core cycles",
                windows_measured, window_pixels, window_cycles);
