@@ -69,6 +69,7 @@
       "+test=multipass",
       "+test=reset_core",
       "+test=reset_fabric",
+      "+test=reset_sheet",
       "+test=errors",
       "+test=tall",
       "+test=packbits",

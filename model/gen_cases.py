@@ -20,6 +20,12 @@ DATA_LIMIT = 0x0010_0000
 DIRECTORY_BYTES = 8 * rm.DIRECTORY_WORDS
 CYCLE_BUDGET = 60_000
 
+# When the bench asserts a reset after its armed beat
+TRIGGER_BEAT = 0
+TRIGGER_W_OWED = 1
+TRIGGER_SHEET_WAITING = 2
+TRIGGER_SHEET_TAKEN = 3
+
 
 def roundup(value, multiple):
     return -(-value // multiple) * multiple
@@ -90,6 +96,7 @@ class Case:
         self.error_range = None
         self.fabric_reset_beat = None
         self.restart = 0
+        self.events = []
 
     def allocate(self, size):
         addr = self.next_addr
@@ -166,6 +173,16 @@ class Case:
                                        base, stride, directory)
         return Page(base, directory, stride, 0, lines, 1, intermediate=True)
 
+    def reset_event(self, kind, trigger, arm, length=40):
+        """A reset in the job just added, armed at a beat of it.
+
+        The trigger tells the bench when to assert the reset after the armed beat is taken:
+        at once, once W beats are owed, or in a merge pass with reads outstanding once a sheet
+        beat waits or has just been taken. A core reset resumes the stream at the next packet.
+        """
+        self.events.append({"arm": arm, "kind": kind, "length": length, "trigger": trigger,
+                            "restart": len(self.stream), "job": self.next_id - 1})
+
     @staticmethod
     def source(page, offset, first, width=None, bands=None):
         return rm.Source(page.seg_base, page.dir_addr, page.seg_stride, page.band_stride,
@@ -179,9 +196,13 @@ class Case:
         reset = None
         if self.fabric_reset_beat is not None:
             reset = self.fabric_reset_beat - self.restart
-        result = rm.run_stream(stream, error_range=self.error_range, fabric_reset_beat=reset)
+        aborts = {event["arm"] - self.restart:
+                  rm.FAILED if event["kind"] == rm.FABRIC_RESET else rm.LOST
+                  for event in self.events}
+        result = rm.run_stream(stream, error_range=self.error_range, fabric_reset_beat=reset,
+                               aborts=aborts)
         for job in result.jobs:
-            if not isinstance(job, rm.RotationJob) or job.failed:
+            if not isinstance(job, rm.RotationJob) or job.failed or job.lost:
                 continue
             rows, flags = self.expected[job.job_id]
             if rows is not None and job.rows != rows:
@@ -192,8 +213,23 @@ class Case:
         self.meta[3] = len(result.statuses)
         if self.error_range is not None:
             self.meta[5], self.meta[6] = self.error_range
+        if self.events:
+            self.meta[rm.EVENT_BASE:] = [len(self.events)]
+            for event in self.events:
+                self.meta += self.event_fields(event, result)
         self.result = result
         return result
+
+    def event_fields(self, event, result):
+        """Arm beat, kind, length, trigger, restart beat, and for a merge pass the sheet beat
+        after which the trigger may fire and the first sheet beat of the next pass."""
+        fire = resume = 0
+        if event["job"] in result.resume:
+            job = next(job for job in result.jobs if job.job_id == event["job"])
+            resume = result.resume[event["job"]]
+            fire = resume - job.sheet_beats + job.sheet_beats // 3
+        return [event["arm"], event["kind"], event["length"], event["trigger"],
+                event["restart"], fire, resume]
 
     def cycles(self):
         """Rough core cycles: pixel words or input beats per band, merge reads and output."""
@@ -317,6 +353,29 @@ def reset_case(name, seed, kind):
         case.meta[1] = restart
     else:
         case.fabric_reset_beat = case.meta[7]
+
+    if kind == rm.CORE_RESET:
+        case.merge(64, 160, [case.source(page, 4, 0), case.source(page, 80, 10)])
+        case.reset_event(rm.CORE_RESET, TRIGGER_SHEET_WAITING, len(case.stream) - 1)
+        case.merge(48, 120, [case.source(page, 30, 8)])
+    else:
+        for kind in (rm.FABRIC_RESET, rm.BOTH_RESETS):
+            start = len(case.stream)
+            case.page(texture(rng, 256, 48, span=2, change=0.4), [48], rm.RUNLENGTH)
+            case.reset_event(kind, TRIGGER_W_OWED, start + 4 + (len(case.stream) - start) // 4)
+        last = case.page(texture(rng, 48, 24), [24], rm.PACKBITS)
+        case.merge(64, 96, [case.source(page, 0, 0), case.source(last, 40, 8)])
+    return case
+
+
+def case_reset_sheet():
+    case = Case("reset_sheet", 111, "fabric reset during a merge pass to the sheet output")
+    rng = case.rng
+    page = case.page(texture(rng, 64, 40), [40], rm.PACKBITS)
+    for trigger in (TRIGGER_SHEET_WAITING, TRIGGER_SHEET_TAKEN):
+        case.merge(64, 160, [case.source(page, 4, 0), case.source(page, 80, 10)])
+        case.reset_event(rm.FABRIC_RESET, trigger, len(case.stream) - 1)
+        case.merge(48, 120, [case.source(page, 30, 8)])
     return case
 
 
@@ -570,6 +629,7 @@ CASES = [
     case_multipass,
     lambda: reset_case("reset_core", 109, 1),
     lambda: reset_case("reset_fabric", 110, 2),
+    case_reset_sheet,
     case_errors,
     case_tall,
     case_packbits,

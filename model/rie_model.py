@@ -18,6 +18,16 @@ TYPE_MERGE = 2
 TO_SHEET = 0
 TO_DRAM = 1
 
+LOST = "lost"
+FAILED = "failed"
+
+# Reset events after the first in meta.hex: their count, then these fields each
+EVENT_BASE = 10
+EVENT_FIELDS = 7
+CORE_RESET = 1
+FABRIC_RESET = 2
+BOTH_RESETS = 3
+
 
 class ModelError(Exception):
     pass
@@ -473,6 +483,7 @@ class RotationJob:
     framing_error: bool = False
     axi_error: bool = False
     failed: bool = False
+    lost: bool = False
     status: int = 0
 
 
@@ -492,6 +503,8 @@ class MergeJob:
     sheet_beats: int = 0
     read_words: int = 0
     axi_error: bool = False
+    failed: bool = False
+    lost: bool = False
     status: int = 0
 
 
@@ -502,6 +515,7 @@ class Result:
     jobs: list = field(default_factory=list)
     statuses: list = field(default_factory=list)
     discarded: int = 0
+    resume: dict = field(default_factory=dict)
 
 
 class Engine:
@@ -549,7 +563,10 @@ class Engine:
 
     # Stream
 
-    def run(self, stream, fabric_reset_beat=None):
+    def run(self, stream, fabric_reset_beat=None, aborts=None):
+        """aborts maps a beat to LOST (core reset) or FAILED (fabric reset) for the job that
+        holds it: its packet, or for a rotation job also its band data."""
+        aborts = aborts or {}
         i = 0
         n = len(stream)
         while i < n:
@@ -574,12 +591,16 @@ class Engine:
             job.first_beat = start
             self.job = job
             self.result.jobs.append(job)
+            end = band_end(stream, i) if isinstance(job, RotationJob) else i
+            abort = [kind for beat, kind in aborts.items() if start <= beat < end]
+            job.lost = LOST in abort
+            job.failed = FAILED in abort
             if isinstance(job, RotationJob):
-                i = self.band(job, stream, i, fabric_reset_beat)
+                i = end if job.lost else self.band(job, stream, i, fabric_reset_beat)
             else:
                 self.merge(job)
         if fabric_reset_beat is not None and not any(
-                getattr(job, "failed", False) for job in self.result.jobs):
+                isinstance(job, RotationJob) and job.failed for job in self.result.jobs):
             raise ModelError("the reset beat is not inside band data")
         return self.result
 
@@ -747,6 +768,8 @@ class Engine:
         runs_of_line = [self.merge_line(job, line) for line in range(job.lines)]
         expected = self.pixel_merge(job)
         job.pixels = expected
+        if (job.lost or job.failed) and job.destination != TO_SHEET:
+            raise ModelError(f"merge {job.job_id}: only a pass to the sheet may be reset")
         if job.destination == TO_SHEET:
             start = len(self.result.sheet)
             for runs in runs_of_line:
@@ -757,6 +780,13 @@ class Engine:
             job.sheet_beats = len(beats)
             if sheet_lines(beats, job.length) != expected:
                 raise ModelError(f"merge {job.job_id}: sheet output differs from the pixel path")
+
+            # A reset pass keeps its beats, of which the receiver sees only a first part
+            if job.lost or job.failed:
+                self.result.resume[job.job_id] = len(self.result.sheet)
+                if job.failed:
+                    self.write_status(job, TYPE_MERGE | job.job_id << 8 | 1 << 16 | 1 << 20)
+                return
         else:
             dir_words = (job.lines + 3) // 4
             lengths = []
@@ -823,8 +853,18 @@ class Engine:
         return out
 
 
-def run_stream(stream, merge_sources=MERGE_SOURCES, error_range=None, fabric_reset_beat=None):
-    return Engine(merge_sources, error_range).run(stream, fabric_reset_beat)
+def band_end(stream, i):
+    """First beat after the band data that start at beat i."""
+    while i < len(stream) and not stream[i].user:
+        i += 1
+        if stream[i - 1].last:
+            break
+    return i
+
+
+def run_stream(stream, merge_sources=MERGE_SOURCES, error_range=None, fabric_reset_beat=None,
+               aborts=None):
+    return Engine(merge_sources, error_range).run(stream, fabric_reset_beat, aborts)
 
 
 # Case replay
@@ -850,7 +890,13 @@ def replay(folder):
     error_range = (meta[5], meta[6]) if meta[5] or meta[6] else None
     restart = meta[1] if meta[8] == 1 else 0
     reset = meta[7] if meta[8] == 2 else None
-    result = run_stream(stream[restart:], error_range=error_range, fabric_reset_beat=reset)
+    aborts = {}
+    if len(meta) > EVENT_BASE:
+        for e in range(meta[EVENT_BASE]):
+            arm, kind = meta[EVENT_BASE + 1 + EVENT_FIELDS * e:EVENT_BASE + 3 + EVENT_FIELDS * e]
+            aborts[arm - restart] = FAILED if kind == FABRIC_RESET else LOST
+    result = run_stream(stream[restart:], error_range=error_range, fabric_reset_beat=reset,
+                        aborts=aborts)
     dram = {entry >> 64: entry & ((1 << 64) - 1) for entry in read_hex(f"{folder}/dram.hex")}
     sheet = [entry for entry in read_hex(f"{folder}/sheet.hex")]
     produced = [beat.last << 72 | beat.keep << 64 | beat.data for beat in result.sheet]
