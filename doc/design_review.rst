@@ -196,11 +196,21 @@ Second review of the plan
 Reset tests
 -----------
 
-Each reset alone is asserted in mid-traffic by one bench run, and the same
-run offers an access in the first cycle after the reset ends. The runs below
-pass on the RTL and, from three random starts and from all ones, on the
-synthesis and final netlists of run r08 (sign-off bench and gatesim checks).
-The rows marked open have no test.
+Every reset below is asserted for 40 core cycles in mid-traffic by a bench
+run, and the same run offers an access in the first cycle after the reset
+ends: the next band beat is driven valid from the first core cycle after the
+release, the sheet sink keeps drawing ``m_sheet_tready``, and the DRAM slave
+drives its ready outputs from the first fabric edge after it. A run may hold
+several resets, each armed at a beat of its stream and asserted once the
+traffic named in the table is in flight. Every run then checks the later jobs
+word for word and beat for beat against the model.
+
+The results are those of the sign-off bench check on the RTL, with the 12
+runs taking about 14.5 s of simulation. Run r08 ran only the first reset of
+``reset_core`` and of ``reset_fabric``, without the checks added since, and
+both passed there on the synthesis and final netlists as well. The later
+resets have not been run on a netlist, and coverage and mutants have not
+been run with them.
 
 .. list-table::
    :header-rows: 1
@@ -208,51 +218,91 @@ The rows marked open have no test.
 
    * - Reset
      - Asserted in mid-traffic
-     - Access in the first cycle after it ends
-     - Status
-   * - ``rst_core_n`` alone
-     - ``reset_core``: 40 core cycles, a quarter into a 512 x 96 rotation
-       band, once the slave has held ``m_axi_wready`` low long enough that a
-       W beat waits at the pins and at least two more are owed (4 beats of
-       one burst in the run). The DRAM model takes W ahead of AW.
-     - ``reset_core``: the next configuration packet is driven valid on
-       ``s_band_tvalid`` from the first core cycle after the release, and the
-       slave and the sheet sink keep driving their ready inputs. The run
-       checks ``s_band_tready`` and ``m_sheet_tvalid`` low until the block is
+     - Checked from the assertion to the first access after it
+     - Result
+   * - ``rst_core_n`` alone in a rotation band
+     - ``reset_core``, first reset: a quarter into a 512 x 96 band, once the
+       slave has held ``m_axi_wready`` low long enough that a W beat waits
+       at the pins and more are owed (4 beats of one burst). The DRAM model
+       takes W ahead of AW.
+     - ``s_band_tready`` and ``m_sheet_tvalid`` low until the block is
        ready, the owed beats with ``WSTRB`` zero, every response collected
-       first, and exact results of the later rotation and merge.
-     - covered
-   * - ``rst_fabric_n`` alone
-     - ``reset_fabric``: 40 core cycles at the same point of the band, with
-       the slave model reset alongside (no W beat was owed at that moment in
-       the run).
-     - ``reset_fabric``: the next band beat is driven valid from the first
-       core cycle after the release, and the slave model drives its ready
-       outputs from the first fabric edge after it. The AXI4 monitor checks
-       every valid and ready output low in reset and for three fabric edges
-       after, and the run checks the failed bit of the aborted job and exact
-       results of the later jobs.
-     - covered
+       first, no new AXI4 address from the fifth fabric edge after the
+       assertion, and the next packet taken when ``s_band_tready`` rises.
+     - passes
    * - ``rst_core_n`` alone during a merge pass
-     - No run. The core reset of ``reset_core`` falls in a rotation job, so
-       no read burst is outstanding and no sheet beat is in flight when it is
-       asserted.
-     - No run.
-     - open
-   * - ``rst_fabric_n`` alone with W beats owed, or during a merge pass
-     - No run. In ``reset_fabric`` no W beat is owed and no merge runs when
-       the reset is asserted. The interface description states what the RTL
-       does to a sheet in flight, which has not been simulated.
-     - No run.
-     - open
+     - ``reset_core``, second reset: a third into the sheet of a two-source
+       pass of 64 lines of 160 pixels, at an edge where a newly loaded
+       sheet beat waits for ``m_sheet_tready`` and read bursts are
+       outstanding (6 read beats owed). The sink holds ``m_sheet_tready``
+       low in the reset, and the slave holds ``m_axi_rvalid`` low for its
+       first 20 fabric cycles.
+     - As above, with every read answered before ``s_band_tready`` rises,
+       no status record for the lost pass, and the next pass exact from its
+       first sheet beat.
+     - passes
+   * - ``rst_fabric_n`` alone in a rotation band
+     - ``reset_fabric``, first reset: at the same point of the 512 x 96 band
+       with no W beat owed, and the slave reset alongside.
+     - The AXI4 monitor checks every valid and ready output low in reset and
+       for three fabric edges after it. ``s_band_tready`` must be low from
+       the eighth core edge after the assertion until the release (it was
+       low from the first). The aborted job's record has the failed bit.
+     - passes
+   * - ``rst_fabric_n`` alone with W beats owed
+     - ``reset_fabric``, second reset: a quarter into a 256 x 48 band, with
+       ``m_axi_wready`` held low until a W beat waits at the pins and more
+       are owed (8 beats of two bursts), and the slave reset alongside.
+     - As above, and no W beat of an abandoned burst after the release
+       (``s_band_tready`` was low from the fifth core edge).
+     - passes
    * - Both resets together
-     - No run in mid-traffic. Every run starts with both resets asserted for
-       20 core cycles and releases the fabric first.
-     - The start-up reset of every run offers the first packet from the
-       first core cycle after the core release.
-     - open in mid-traffic
+     - ``reset_fabric``, third reset: both pins fall and rise at the same
+       instants, a quarter into another 256 x 48 band with W beats owed
+       (4 beats of one burst).
+     - ``s_band_tready`` and ``m_sheet_tvalid`` low until the block is
+       ready, the AXI4 monitor's checks, and no status record for the lost
+       job.
+     - passes
+   * - ``rst_fabric_n`` alone during a merge pass, sheet beat waiting
+     - ``reset_sheet``, first reset: a third into the sheet of a two-source
+       pass, at an edge where a newly loaded sheet beat waits and read
+       bursts are outstanding (6 read beats owed). The sink holds
+       ``m_sheet_tready`` low until the release.
+     - ``m_sheet_tvalid`` must stay high until ``m_sheet_tready`` takes the
+       beat, as AXI4-Stream requires. A withdrawn beat must come back
+       unchanged, the failed bit is set and the next pass must be exact.
+     - fails: ``sheet: m_sheet_tvalid dropped before m_sheet_tready``. The
+       beat is offered again unchanged and the next pass is exact.
+   * - ``rst_fabric_n`` alone during a merge pass, sheet beat just taken
+     - ``reset_sheet``, second reset: a third into the sheet of the next
+       such pass, at an edge where the sink takes a beat and read bursts are
+       outstanding (3 read beats owed). The sink keeps its random
+       ``m_sheet_tready``.
+     - As above.
+     - fails: ``sheet beat 591 of 710: expected data 00000000000000e3 keep
+       03 last 1, seen data ff00f85455050254 keep ff last 0``. Beat 591 is
+       the first of the next pass.
    * - Reset pins in test mode (synchronizers bypassed)
      - No run. The scan shift simulation (``make scan-shift``) holds both
        resets high during shift.
      - No run.
      - open
+
+The two misses of ``reset_sheet`` are the faults that the interface
+description foresaw from the RTL. A fabric reset aborts the merge and the
+PackBits encoder but leaves the sheet output as it is. Its port enable then
+takes ``m_sheet_tvalid`` low under a waiting beat, although the video
+interface is not reset with the fabric and AXI4-Stream does not let a valid
+fall before its ready. Bytes of the aborted line that wait in a partial beat
+leave in front of the first line of the next pass, as one line with it, and
+every later beat of that pass comes one beat late. Both are serious, because
+a receiver cannot tell where the failed sheet ends.
+
+They are not fixed yet, and the run stays in the bench as a listed miss
+(``signoff/pending``). Until it passes, the gatesim and mutants checks cannot
+pass either, because both need every run to pass on the unchanged design. A
+fix would keep a waiting beat valid through a fabric reset and drop or close
+the partial beat on the abort, and the interface description would then lose
+its exception for the sheet output in a fabric reset. Such a change of the
+frozen RTL names this run as its reason.

@@ -397,10 +397,12 @@ Note that a fabric reset during a merge pass to the sheet output clears the
 merge and the PackBits encoder but not the sheet output's beat assembly. The
 sheet of the aborted pass ends without ``m_sheet_tlast`` on its last line,
 and bytes of that line already packed into a partial beat come ahead of the first
-beat of the next pass to the sheet output. This follows from the RTL and has
-not been simulated, since the reset runs of the testbench reset the fabric
-during a rotation job only. The receiver should discard the sheet of a pass
-whose status record has the failed bit.
+beat of the next pass to the sheet output. The bench run ``reset_sheet``
+shows the partial beat ahead of the next pass, and also that a beat waiting
+at the reset is withdrawn, which AXI4-Stream does not allow. Both are listed
+as faults in the design review. The missing ``m_sheet_tlast`` is read from
+the RTL and is not checked by the bench. The receiver should discard the
+sheet of a pass whose status record has the failed bit.
 
 Staging read bound
 ------------------

@@ -960,16 +960,29 @@ function`` runs it on the RTL. Each run is selected with ``+test=NAME``.
    * - ``reset_core``
      - A core reset of 40 core cycles a quarter into a 512 x 96 band, taken
        while the slave holds ``m_axi_wready`` low with beats owed, then a
-       PackBits page and a merge. The DRAM model takes W ahead of AW.
+       PackBits page and a merge. A second core reset falls in a merge pass
+       while a sheet beat waits and reads are outstanding, and a last pass
+       follows. The DRAM model takes W ahead of AW.
      - ``s_band_tready`` and ``m_sheet_tvalid`` low until the block is ready,
        owed bursts completed with the owed beats at ``WSTRB`` zero, every
-       response collected before new work, a beat taken in the first cycle
-       after the release, and exact results of the later jobs.
+       response collected before new work, no new AXI4 address from the
+       fifth fabric edge after the assertion, a beat taken in the first
+       cycle after the release, and exact results of the later jobs.
    * - ``reset_fabric``
-     - A fabric reset of 40 core cycles at the same point, with the slave
-       model reset alongside.
-     - AXI4 valid and ready outputs low in reset, the failed bit in the
-       aborted job's status record, and exact results of the later jobs.
+     - A fabric reset of 40 core cycles at the same point, then one a
+       quarter into a 256 x 48 band with W beats owed, and both resets
+       together in a second such band, each with the slave model reset
+       alongside.
+     - AXI4 valid and ready outputs low in reset, ``s_band_tready`` low from
+       the eighth core edge of a fabric reset, the failed bit in the
+       aborted job's status record, no record for a job lost to both
+       resets, and exact results of the later jobs.
+   * - ``reset_sheet``
+     - Two fabric resets during merge passes to the sheet output, with reads
+       outstanding, one while a sheet beat waits for ``m_sheet_tready`` and
+       one just after a beat is taken, each followed by a pass.
+     - The sheet handshake through the reset, the failed bit, and the next
+       pass exact from its first beat.
    * - ``errors``
      - Packets and tokens past a row end, early and late ``tlast``, a
        configuration beat inside band data, discarded packets, data beats
@@ -1006,7 +1019,7 @@ function`` runs it on the RTL. Each run is selected with ``+test=NAME``.
 Every run compares each DRAM word that the model writes (segments,
 directories, status records and intermediates) and each sheet beat with its
 ``tkeep`` and ``tlast``. A write to any other address fails the run, except in
-the two reset runs. The sheet payload must stay stable while
+``reset_core`` and ``reset_fabric``. The sheet payload must stay stable while
 ``m_sheet_tready`` is low, the number of status records must match, and an
 AXI4 monitor checks burst size, type, length, alignment, 4 KB boundaries,
 AWID, payload stability and that no W beat comes ahead of its AWVALID. A
