@@ -206,7 +206,7 @@ traffic named in the table is in flight. Every run then checks the later jobs
 word for word and beat for beat against the model.
 
 The results are those of the sign-off bench check on the RTL, with the 12
-runs taking about 14.5 s of simulation. Run r08 ran only the first reset of
+runs taking about 15 s of simulation. Run r08 ran only the first reset of
 ``reset_core`` and of ``reset_fabric``, without the checks added since, and
 both passed there on the synthesis and final netlists as well. The later
 resets have not been run on a netlist, and coverage and mutants have not
