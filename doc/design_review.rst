@@ -206,11 +206,15 @@ traffic named in the table is in flight. Every run then checks the later jobs
 word for word and beat for beat against the model.
 
 The results are those of the sign-off bench check on the RTL, with the 12
-runs taking about 15 s of simulation. Run r08 ran only the first reset of
-``reset_core`` and of ``reset_fabric``, without the checks added since, and
-both passed there on the synthesis and final netlists as well. The later
-resets have not been run on a netlist, and coverage and mutants have not
-been run with them.
+runs taking about 15 s of simulation. The long sheet stalls since added to
+``wstall`` make the runs about a tenth longer (18.3 s against 20.1 s for the
+12 runs one after another on this machine). Run r08 ran only the first reset
+of ``reset_core`` and of ``reset_fabric``, without the checks added since,
+and both passed there on the synthesis and final netlists as well. The later
+resets have not been run on a netlist. With the sheet output fix below, the
+lock, design, bench, coverage and mutants checks pass on the RTL: lines
+99.5% and branches 98.4% covered, 29 of 30 mutants caught over all modules
+and 19 of 20 in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -270,39 +274,45 @@ been run with them.
        bursts are outstanding (6 read beats owed). The sink holds
        ``m_sheet_tready`` low until the release.
      - ``m_sheet_tvalid`` must stay high until ``m_sheet_tready`` takes the
-       beat, as AXI4-Stream requires. A withdrawn beat must come back
-       unchanged, the failed bit is set and the next pass must be exact.
-     - fails: ``sheet: m_sheet_tvalid dropped before m_sheet_tready``. The
-       beat is offered again unchanged and the next pass is exact.
+       beat, as AXI4-Stream requires. The cut line must end with
+       ``m_sheet_tlast`` before the next pass, the failed bit is set and the
+       next pass must be exact.
+     - passes since the sheet output fix below (failed before on ``sheet:
+       m_sheet_tvalid dropped before m_sheet_tready``)
    * - ``rst_fabric_n`` alone during a merge pass, sheet beat just taken
      - ``reset_sheet``, second reset: a third into the sheet of the next
        such pass, at an edge where the sink takes a beat and read bursts are
        outstanding (3 read beats owed). The sink keeps its random
        ``m_sheet_tready``.
      - As above.
-     - fails: ``sheet beat 591 of 710: expected data 00000000000000e3 keep
-       03 last 1, seen data ff00f85455050254 keep ff last 0``. Beat 591 is
-       the first of the next pass.
+     - passes since the sheet output fix below (failed before on ``sheet
+       beat 591 of 710: expected data 00000000000000e3 keep 03 last 1, seen
+       data ff00f85455050254 keep ff last 0``, beat 591 being the first of
+       the next pass)
    * - Reset pins in test mode (synchronizers bypassed)
      - No run. The scan shift simulation (``make scan-shift``) holds both
        resets high during shift.
      - No run.
      - open
 
-The two misses of ``reset_sheet`` are the faults that the interface
-description foresaw from the RTL. A fabric reset aborts the merge and the
-PackBits encoder but leaves the sheet output as it is. Its port enable then
-takes ``m_sheet_tvalid`` low under a waiting beat, although the video
+Both resets of ``reset_sheet`` first failed. A fabric reset aborted the
+merge and the PackBits encoder but left the sheet output as it was. Its port
+enable took ``m_sheet_tvalid`` low under a waiting beat, although the video
 interface is not reset with the fabric and AXI4-Stream does not let a valid
-fall before its ready. Bytes of the aborted line that wait in a partial beat
-leave in front of the first line of the next pass, as one line with it, and
-every later beat of that pass comes one beat late. Both are serious, because
-a receiver cannot tell where the failed sheet ends.
+fall before its ready. In the second reset, seven bytes of the cut line that
+waited in a partial beat left in front of the first line of the next pass,
+followed by four bytes of one more run. The merge clears its run register a
+cycle after the encoder clears, so the encoder had taken that run after the
+abort. Every later beat of the pass came one beat late. Both faults were
+serious, because a receiver could not tell where the failed sheet ended.
 
-They are not fixed yet, and the run stays in the bench as a listed miss
-(``signoff/pending``). Until it passes, the gatesim and mutants checks cannot
-pass either, because both need every run to pass on the unchanged design. A
-fix would keep a waiting beat valid through a fabric reset and drop or close
-the partial beat on the abort, and the interface description would then lose
-its exception for the sheet output in a fabric reset. Such a change of the
-frozen RTL names this run as its reason.
+The sheet output now registers ``job_abort`` itself. A beat already offered
+stays until ``m_sheet_tready`` takes it, and only new beats wait for the port
+enable. A line in progress is closed with the bytes already packed and
+``m_sheet_tlast``, on a beat with ``m_sheet_tkeep`` 0 when none of its bytes
+is left. The merge withholds ``run_valid`` while its own abort register is
+high. The bench now also checks that the cut line ends with ``m_sheet_tlast``
+before the next pass. In ``reset_sheet`` the first cut falls on a line end,
+and the second closes a partial beat of seven bytes. No run cuts a line
+whose bytes have all left, so the empty closing beat is read from the RTL
+only.

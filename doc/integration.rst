@@ -193,8 +193,9 @@ is in reset.
      - Clears the fabric logic from the assertion. Every AXI4 valid and
        ready output goes low and every outstanding transaction is abandoned.
        The core side clears its FIFO halves and its outstanding counts,
-       closes ``s_band_tready`` and holds ``m_sheet_tvalid`` low, and aborts
-       the job in flight.
+       closes ``s_band_tready``, offers no new sheet beat, and aborts the
+       job in flight. A sheet beat already offered stays until it is taken,
+       and a sheet line cut short still ends with ``m_sheet_tlast``.
      - Once both sides have seen the release, about seven ``clk_fabric``
        and five ``clk_core`` edges after the pin rises (read from the RTL,
        not measured). The AXI4 outputs stay low for at least three fabric edges

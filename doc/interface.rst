@@ -167,8 +167,12 @@ line a whole number of beats with ``m_sheet_tlast`` on its last beat.
 ``m_sheet_tkeep`` is all ones on every other beat, and the bytes above
 ``m_sheet_tkeep`` on a last beat are 0. ``m_sheet_tvalid`` stays high and the
 payload stays stable until ``m_sheet_tready`` takes the beat, except in a
-reset (see Resets). The video interface may hold ``m_sheet_tready`` low for
-any time, and the merge waits.
+core reset (see Resets). The video interface may hold ``m_sheet_tready`` low
+for any time, and the merge waits.
+
+A line that a fabric reset cuts short is closed with the bytes already
+coded, so it also ends with ``m_sheet_tlast``. That last beat has
+``m_sheet_tkeep`` 0 and data 0 when every byte of the line has already left.
 
 The status record of a pass to the sheet output is written once the merge has
 handed its last run to the encoder, so it may reach DRAM while the last beats
@@ -377,11 +381,12 @@ sides have seen every release.
        Outstanding transactions are abandoned, and the slave is expected to
        be reset with the fabric. The core side aborts the job in flight, and
        a rotation job so aborted takes and drops the rest of its band up to
-       ``s_band_tlast`` or the next configuration beat. ``s_band_tready`` and
-       ``m_sheet_tvalid`` fall within a few core cycles and stay low until
-       the fabric is back. A sheet beat that was waiting for
-       ``m_sheet_tready`` is withdrawn and offered again, unchanged, when the
-       ports reopen.
+       ``s_band_tlast`` or the next configuration beat. ``s_band_tready``
+       falls within a few core cycles and stays low until the fabric is
+       back. A sheet beat already offered stays until ``m_sheet_tready``
+       takes it, no further sheet beat is offered until the fabric is back,
+       and a merge pass so aborted closes its current line (see Sheet
+       output).
    * - ``rst_fabric_n`` released
      - The AXI4 outputs stay low for at least three fabric edges and start
        again once both sides have seen the release. The aborted job's status
@@ -393,15 +398,9 @@ sides have seen every release.
      - The reset synchronizers are bypassed, so the reset pins act on every
        flop directly. For scan only.
 
-Note that a fabric reset during a merge pass to the sheet output clears the
-merge and the PackBits encoder but not the sheet output's beat assembly. The
-sheet of the aborted pass ends without ``m_sheet_tlast`` on its last line,
-and bytes of that line already packed into a partial beat come ahead of the first
-beat of the next pass to the sheet output. The bench run ``reset_sheet``
-shows the partial beat ahead of the next pass, and also that a beat waiting
-at the reset is withdrawn, which AXI4-Stream does not allow. Both are listed
-as faults in the design review. The missing ``m_sheet_tlast`` is read from
-the RTL and is not checked by the bench. The receiver should discard the
+Note that the sheet of a merge pass aborted by a fabric reset has fewer
+lines than its packet gives, and its last line is cut short. The next pass
+to the sheet output starts on a new line. The receiver should discard the
 sheet of a pass whose status record has the failed bit.
 
 Staging read bound

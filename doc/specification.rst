@@ -240,6 +240,10 @@ The coded bytes of a line are packed eight to a beat from ``tdata[7:0]`` up,
 ``tkeep`` marks the bytes of the last beat, and ``m_sheet_tlast`` is high on
 the last beat of every line. Lines never share a beat.
 
+A job abort closes the sheet line in progress with the bytes already coded,
+so that line also ends with ``m_sheet_tlast``, on a beat with ``tkeep`` 0 if
+none of its bytes is left.
+
 Status record
 -------------
 
@@ -445,7 +449,9 @@ A fabric reset alone clears the fabric logic and holds every AXI4 valid and
 ready low. The core side, on seeing it, clears its FIFO halves and its count
 of outstanding responses, aborts the job in flight, and, once the fabric side
 is back, writes that job's status record with the failed bit set. A rotation
-job so aborted discards the rest of its band data up to ``tlast``.
+job so aborted discards the rest of its band data up to ``tlast``. A sheet
+beat already offered stays until ``m_sheet_tready`` takes it, and no further
+sheet beat is offered until the FIFOs are usable again.
 
 Either way the FIFOs are usable again only once both halves have been released
 and each has seen the other's release, and until then no port accepts a
@@ -491,7 +497,8 @@ when both are high at a rising edge. Every unit has ``clk`` and an active-low
 ``rst_n`` (the synchronized reset of its domain), and ``scan_en`` for its clock
 gates. ``job_abort`` is a one-cycle pulse from ``rie_config`` after which every
 unit drops the state of the current job within 16 cycles and ignores its
-remaining traffic.
+remaining traffic. The sheet output instead closes the line in progress, and
+the merge offers no run to the encoder from the cycle after the pulse.
 
 Band input to decoder and configuration (``rie_band_in``)
 
@@ -947,9 +954,11 @@ function`` runs it on the RTL. Each run is selected with ``+test=NAME``.
        model, literals whose pixels 2 to 6 are all 0.
    * - ``wstall``
      - A 512-column page of two 40-row bands and a 64-column PackBits page,
-       with ``m_axi_wready`` held low for 200 to 700 fabric cycles at a time.
-     - That the write buffer and the store stall without loss, and that the
-       run ends.
+       with ``m_axi_wready`` held low for 200 to 700 fabric cycles at a time
+       and ``m_sheet_tready`` for 200 to 700 core cycles at a time.
+     - That the write buffer and the store stall without loss, that the
+       sheet output holds a full beat behind its two waiting beats, and that
+       the run ends.
    * - ``multipass``
      - Five pages merged in two passes through a DRAM intermediate (the three
        lowest-priority pages, then pages 1 and 2 with the intermediate). The DRAM
@@ -981,7 +990,8 @@ function`` runs it on the RTL. Each run is selected with ``+test=NAME``.
      - Two fabric resets during merge passes to the sheet output, with reads
        outstanding, one while a sheet beat waits for ``m_sheet_tready`` and
        one just after a beat is taken, each followed by a pass.
-     - The sheet handshake through the reset, the failed bit, and the next
+     - The sheet handshake through the reset, the cut line closed by
+       ``m_sheet_tlast`` before the next pass, the failed bit, and the next
        pass exact from its first beat.
    * - ``errors``
      - Packets and tokens past a row end, early and late ``tlast``, a
@@ -1028,10 +1038,11 @@ response. Bits
 26:24 of every rotation status record are masked in the comparison and must
 lie between 1 and 4 (0 is accepted in a record with the failed bit set). Each
 run prints the longest of them as the figure staging_read_cycles. The
-slave and the sheet sink are ready on a random six cycles in eight (except in
-``workload`` and, for W, in ``wstall``), and a run fails after 20,000 core
-cycles without a transfer on any port. The model checks its own
-sheet output against a rotation of every page in the pixel domain.
+slave and the sheet sink are ready on a random six cycles in eight (except
+in ``workload`` and, for W and the sheet sink, in ``wstall``), and a run
+fails after 20,000 core cycles without a transfer on any port. The model
+checks its own sheet output against a rotation of every page in the pixel
+domain.
 
 ``make xcheck`` runs a four-state simulation of the synthesis netlist in
 Icarus Verilog with the kit's cell and SRAM models, because Icarus cannot

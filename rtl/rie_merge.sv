@@ -423,7 +423,9 @@ module rie_merge #(
     end
   end
 
-  assign run_valid = run_pending && !destination;
+  // Withhold the run while abort is high. The encoder cleared on job_abort a
+  // cycle earlier and would otherwise carry this run into the next pass.
+  assign run_valid = run_pending && !destination && !abort;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

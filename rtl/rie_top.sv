@@ -565,6 +565,7 @@ module rie_top #(
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .port_enable    (port_enable),
+    .job_abort      (job_abort),
     .pk_valid       (pk_valid),
     .pk_ready       (pk_ready),
     .pk_byte        (pk_byte),

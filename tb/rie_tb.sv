@@ -344,6 +344,7 @@ module rie_tb;
   int  seed = 1;
   int  stall_mode = STALL_RANDOM;
   int  wready_mode = STALL_RANDOM;
+  int  sheet_ready_mode = STALL_RANDOM;
   bit  write_at_response = 1'b0;
   bit  w_hold_at_reset = 1'b0;
   bit  stray_check = 1'b1;
@@ -368,9 +369,12 @@ module rie_tb;
     if (test_name == "workload") begin
       stall_mode = STALL_NONE;
       wready_mode = STALL_NONE;
+      sheet_ready_mode = STALL_NONE;
     end
-    if (test_name == "wstall")
+    if (test_name == "wstall") begin
       wready_mode = STALL_LONG;
+      sheet_ready_mode = STALL_LONG;
+    end
     if (test_name == "multipass")
       write_at_response = 1'b1;
     if (test_name == "narrow" || test_name == "packbits" || test_name == "random")
@@ -532,6 +536,8 @@ module rie_tb;
   bit          r_hold = 1'b0;
   bit          sheet_leftover = 1'b0;
   int          sheet_leftovers = 0;
+  int          sheet_lines_closed = 0;
+  bit          sheet_last_taken = 1'b1;
   int          sheet_skipped = 0;
   int          leftover_mark = 0;
   bit          sheet_offered = 1'b0;
@@ -675,10 +681,15 @@ module rie_tb;
   end
 
   // Sheet beats of a pass aborted by a fabric reset may still leave until the
-  // next packet is taken, and are not compared
+  // next packet is taken, and are not compared. The last of them must close
+  // the cut line with m_sheet_tlast.
   always @(posedge clk_core) begin
     if (sheet_leftover && rst_fabric_n && band_accepted > leftover_mark) begin
       sheet_leftover = 1'b0;
+      if (sheet_last_taken)
+        sheet_lines_closed++;
+      else
+        fail("sheet: the line cut by a fabric reset ended without m_sheet_tlast");
       sheet_skipped += applied_resume - sheet_received;
       sheet_received = applied_resume;
     end
@@ -740,8 +751,8 @@ module rie_tb;
     foreach (event_notes[i])
       $display("CHECK reset event: %s", event_notes[i]);
     if (events_extra != 0)
-      $display("CHECK reset sheet: %0d beats of reset passes skipped, %0d left over after a fabric reset, %0d withdrawn, %0d offered again unchanged; %0d core cycles checked for s_band_tready low in a fabric reset",
-               sheet_skipped, sheet_leftovers, sheet_withdrawals, sheet_returned,
+      $display("CHECK reset sheet: %0d beats of reset passes skipped, %0d left over after a fabric reset, %0d cut lines closed by m_sheet_tlast, %0d withdrawn, %0d offered again unchanged; %0d core cycles checked for s_band_tready low in a fabric reset",
+               sheet_skipped, sheet_leftovers, sheet_lines_closed, sheet_withdrawals, sheet_returned,
                fabric_window_checks);
   endfunction
 
@@ -929,7 +940,7 @@ module rie_tb;
         fail("sheet: m_sheet_tvalid dropped before m_sheet_tready");
         sheet_wait = 1'b0;
       end
-      sheet_ready_q <= #(HOLD_NS) stall_draw(sheet_stall, stall_mode);
+      sheet_ready_q <= #(HOLD_NS) stall_draw(sheet_stall, sheet_ready_mode);
     end
   end
 
@@ -938,6 +949,7 @@ module rie_tb;
     logic [95:0] entry;
     last_activity = core_cycle;
     last_sheet_ns = $realtime;
+    sheet_last_taken = m_sheet_tlast;
     if (sheet_leftover) begin
       sheet_leftovers++;
       return;
