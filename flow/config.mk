@@ -60,6 +60,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
 # Placement
 export GPL_TIMING_DRIVEN = 1
+# The buffers of timing-driven placement join no unit region, so the placer keeps them out of the
+# lower region, above the S2/S3 row. Kept, they left 76,546 global-route overflow over that row.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 # Global placement charges the lower region with every macro of the block, which puts it at 62% full
