@@ -461,6 +461,60 @@ Scan uses eight chains, each in one clock domain. The clock gates
 (``rie_clock_gate`` on sg13g2_slgcp_1) open in shift through their test enable,
 which is ``scan_en``. The SRAMs are outside the chains.
 
+Clock trees
+-----------
+
+The core tree starts at the ``clk_core`` pin on the south edge. The tree
+builder gives the clock gates a tree of their own and the registers another,
+and it balances the two, so that a register behind a gate and an ungated one
+see about the same latency. Both trees are built from sg13g2_buf_16, with a
+repeater every 200 um of wire and at most eight sinks on a leaf, because the
+cells' fanout limit of 8 holds on clock nets too.
+
+The insertion delay follows from the number of stages. At the slow corner a
+buf_16 driving 40 to 70 fF of wire and pins takes 0.11 to 0.14 ns, about
+0.125 ns a stage. The pin itself, driven by the buf_4 of the port budget into
+about 0.4 pF, takes 0.5 ns. From the south pin to the far corner of the
+staging channel is about 2.8 mm of wire, so the gate tree has about ten
+stages, then the clock gate (0.21 ns), then two to eight stages behind the
+gate for the 12 to 198 registers that a gate serves. The deepest gated
+register is therefore about 0.5 + 10 x 0.125 + 0.21 + 8 x 0.125 = 2.96 ns
+behind the pin, plus wire, and the ungated registers are delayed to match.
+The spread comes from the gates with short subtrees and from the stage delay
+varying by 0.03 ns over 20 stages.
+
+=============================  ==========  ==========  ======================
+tree (slow corner)             mean        spread      built in this pass
+=============================  ==========  ==========  ======================
+``clk_core`` registers         3.6 ns      0.9 ns      3.41 ns, 0.83 ns
+``clk_fabric`` registers       2.2 ns      0.25 ns     1.95 ns, 0.14 ns
+=============================  ==========  ==========  ======================
+
+The targets are the derivation above with 20% for wire. ``make clock-report``
+holds the built tree to them and to the macro table below. Port registers
+must lie within 0.5 ns of the mean, and clock pins must stay under 150 ps of
+slew at the typical corner (both judged by sign-off).
+
+The sixteen SRAM clock pins hang on a branch of their own, timed from their
+read and write paths:
+
+========  ===================  ===============  =================================
+macros    clock from           lead on mean     reason
+========  ===================  ===============  =================================
+S0 to S3  the pin, one buf_8   1.2 to 2.6 ns    the read takes 6.9 ns at slow
+          per spine, one                        into a register of the next
+          buf_4 a macro                         cycle, so the macro is clocked
+                                                early by design
+A0 to A3  the nearest ungated  0.05 to 0.8 ns   written by the lanes in the
+T0, T1    buffer of the                         same cycle as their registers,
+          register tree, one                    so the lead covers the input
+          buf_4 a macro                         hold and leaves setup to the
+                                                write path
+========  ===================  ===============  =================================
+
+The fabric tree is a trunk up the central spine to the north edge, where the
+AXI4 logic sits.
+
 Floorplan
 ---------
 

@@ -46,7 +46,7 @@ define rie_stamp
 endef
 
 .PHONY: synth floorplan place place-timing check-floorplan check-floorplan-selftest rie-force \
-  resize cts grt route final eco gds clock-report
+  resize cts grt route final eco gds clock-report clock-report-selftest
 
 $(RIE_STAMPS)/synth.hash: rie-force
 	$(call rie_stamp,synth,$(RIE_SYNTH_INPUTS),echo "$(notdir $(RIE_FILES))"; \
@@ -199,3 +199,14 @@ clock-report: cts
 	  RIE_DB=$(RIE_RESULTS)/4_cts.odb RIE_SDC=$(RIE_ROOT)/constraints/rie_top.flow.sdc RIE_CORNER=$$corner \
 	    RIE_OUT=$(RIE_REPORTS)/clock_$$corner.txt $(RIE_OPENROAD) $(RIE_ROOT)/scripts/clock_report.tcl || exit 1; \
 	done
+
+# The report must fail the built tree against a register mean target of 1 ns
+clock-report-selftest: cts
+	RIE_DB=$(RIE_RESULTS)/4_cts.odb RIE_SDC=$(RIE_ROOT)/constraints/rie_top.flow.sdc RIE_CORNER=slow \
+	  RIE_OUT=$(RIE_REPORTS)/clock_selftest.txt RIE_CLOCK_TARGETS="clk_core {mean 1.0 spread 0.9}" \
+	  $(RIE_OPENROAD) $(RIE_ROOT)/scripts/clock_report.tcl; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^MISS clk_core mean" $(RIE_REPORTS)/clock_selftest.txt; then \
+	  echo "clock-report-selftest: the 1 ns target was missed, as it must be"; \
+	else \
+	  echo "clock-report-selftest: not rejected (exit $$status)"; exit 1; \
+	fi

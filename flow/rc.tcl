@@ -30,8 +30,8 @@ proc rie_set_rc {corner layer_scale wire_scale} {
 }
 
 # Sessions with one corner take the slow values
-if {[catch {
+if {[sta::find_scene slow] ne "NULL" && [sta::find_scene fast] ne "NULL"} {
   dict for {corner scale} $rie_scale { rie_set_rc $corner {*}$scale }
-}]} {
+} else {
   rie_set_rc "" {*}[dict get $rie_scale slow]
 }
