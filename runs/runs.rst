@@ -127,6 +127,17 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not run
      - not run
 
+   * - r10
+     - 3f829f3 (AW skid register), flow to c5f796f; fixed outline
+     - global routing, stopped with overflow
+     - -0.499 after the tree (estimated)
+     - +0.186 after the tree (estimated)
+     - -12.6 after the tree (estimated)
+     - not judged
+     - 76,546 (S2/S3 row)
+     - not run
+     - not measured
+
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of r08,
 as ``signoff run --record`` wrote them.
 
@@ -138,4 +149,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r08, first pass to GDS and the whole sign-off run <r08_first_routed_pass.rst>`_,
 `r09, ECO stage <r09_eco.rst>`_,
 `m01, mutation survivors <m01_mutants.rst>`_,
-`m02, survivors after the AW skid register <m02_mutants.rst>`_.
+`m02, survivors after the AW skid register <m02_mutants.rst>`_,
+`r10, fixed outline and repair at global route <r10_outline_repair_at_grt.rst>`_.
