@@ -74,8 +74,7 @@
       "+test=tall",
       "+test=packbits",
       "+test=random",
-      "+test=positions",
-      "+test=wfill"
+      "+test=positions"
     ]
   },
   "spec": "doc/specification.rst",

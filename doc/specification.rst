@@ -933,6 +933,11 @@ Verification plan
 The testbench ``rie_tb`` drives ``rie_top`` from case files that the reference
 model writes (``make cases``, checked by ``make cases-check``), and ``make
 function`` runs it on the RTL. Each run is selected with ``+test=NAME``.
+Sign-off allows the testbench at most 12 runs, so a case may carry several
+tests one after another. The write buffer fill test is the first band of
+``tall``, whose narrow single-band traffic it shares. Its fill bound in
+``meta.hex`` makes the slave hold ``m_axi_wready`` low from the start, and
+the 4,096-row band follows once the bound has been checked.
 
 .. list-table::
    :header-rows: 1
@@ -1004,11 +1009,18 @@ function`` runs it on the RTL. Each run is selected with ``+test=NAME``.
      - The input error, framing error and response error bits, no status
        record for a discarded packet, and the decoded pixels of every band.
    * - ``tall``
-     - A 4,096-row band of 16 columns in run-length tokens, with runs longer
-       than 1,023 pixels and a column of single-pixel runs, merged into 16
-       lines of 4,096 pixels.
-     - Run codes split at 1,023 pixels, and segments near the bound of 1,376
-       words at the stride of 11,008 bytes.
+     - First an 8-column band of 1,920 rows in run-length tokens, one token a
+       pixel, in which every column changes level every 48 rows.
+       ``m_axi_wready`` is held low from the start until the band input has
+       refused a beat for 1,000 core cycles running. Then a 4,096-row band of
+       16 columns in run-length tokens, with runs longer than 1,023 pixels
+       and a column of single-pixel runs, merged into 16 lines of 4,096
+       pixels.
+     - That the decoder keeps issuing until the write buffer holds 39 words.
+       The W path then holds five chunks and the two slots two more, so the
+       band input must have taken the beat of row 1,632, the 34th code row
+       (beat 1,636 counted from 0). Run codes split at 1,023 pixels, and
+       segments near the bound of 1,376 words at the stride of 11,008 bytes.
    * - ``packbits``
      - PackBits bands 13 to 600 columns wide with unusual but valid packets
        and beats of fewer bytes, and two merges with narrowed sources.
@@ -1028,15 +1040,6 @@ function`` runs it on the RTL. Each run is selected with ``+test=NAME``.
      - The position compares of the advance step where run ends, starts and
        the line end first differ in the lowest bit of a 4-bit group, or in
        group 3 against the opposite order in a lower group.
-   * - ``wfill``
-     - One 8-column band of 1,920 rows in run-length tokens, one token a
-       pixel, in which every column changes level every 48 rows.
-       ``m_axi_wready`` is held low from the start until the band input has
-       refused a beat for 1,000 core cycles running.
-     - That the decoder keeps issuing until the write buffer holds 39 words.
-       The W path then holds five chunks and the two slots two more, so the
-       band input must have taken the beat of row 1,632, the 34th code row
-       (beat 1,636 counted from 0).
 
 Every run compares each DRAM word that the model writes (segments,
 directories, status records and intermediates) and each sheet beat with its

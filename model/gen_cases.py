@@ -92,7 +92,7 @@ class Case:
         self.next_id = 1
         self.next_band = 0
         self.expected = {}
-        self.meta = [0] * 10
+        self.meta = [0] * 11
         self.error_range = None
         self.fabric_reset_beat = None
         self.restart = 0
@@ -520,7 +520,9 @@ def case_errors():
 
 
 def case_tall():
-    case = Case("tall", 106, "4,096-row band of two groups")
+    case = Case("tall", 106, "write buffer fill with WREADY held low, then a 4,096-row band "
+                "of two groups")
+    fill_band(case)
     rng = case.rng
     height = 4096
     columns = []
@@ -622,10 +624,11 @@ def case_positions():
     return case
 
 
-def case_wfill():
-    case = Case("wfill", 112, "one group filling the write buffer while WREADY is held low")
+def fill_band(case):
+    """One group filling the write buffer while WREADY is held low from the start."""
     # Every column changes level on the same rows, so eight run codes (two
     # words) come out every span rows and nothing in between
+    start = len(case.stream)
     span = 48
     height = 40 * span
     case.page(pattern(8, height, lambda r, c: 1 + ((c + r // span) & 1)), [height],
@@ -644,8 +647,7 @@ def case_wfill():
         queued = max(0, 4 * chunks - held_beats)
     words = 4 * chunks + 8 + 39
     productions = -(-words // 2)
-    case.meta.append(4 + productions * span + 1)
-    return case
+    case.meta[10] = start + 4 + productions * span + 1
 
 
 CASES = [
@@ -661,7 +663,6 @@ CASES = [
     case_packbits,
     case_random,
     case_positions,
-    case_wfill,
 ]
 
 

@@ -22,7 +22,7 @@ LOST = "lost"
 FAILED = "failed"
 
 # Reset events after the first in meta.hex: their count, then these fields each
-EVENT_BASE = 10
+EVENT_BASE = 11
 EVENT_FIELDS = 7
 CORE_RESET = 1
 FABRIC_RESET = 2

@@ -127,6 +127,17 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not run
      - not run
 
+   * - m03
+     - bench of 08058cb, wfill folded into tall
+     - RTL bench, coverage and mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of r08,
 as ``signoff run --record`` wrote them.
 
@@ -138,4 +149,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r08, first pass to GDS and the whole sign-off run <r08_first_routed_pass.rst>`_,
 `r09, ECO stage <r09_eco.rst>`_,
 `m01, mutation survivors <m01_mutants.rst>`_,
-`m02, survivors after the AW skid register <m02_mutants.rst>`_.
+`m02, survivors after the AW skid register <m02_mutants.rst>`_,
+`m03, the testbench back to 12 runs <m03_bench_runs.rst>`_.

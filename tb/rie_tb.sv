@@ -11,7 +11,7 @@ module rie_tb;
   localparam int DRAM_MAX   = 1 << 20;
   localparam int SHEET_MAX  = 1 << 20;
   localparam int META_MAX   = 63;
-  localparam int META_USED  = 9;
+  localparam int META_USED  = 10;
 
   localparam real FABRIC_PERIOD_NS = 6.666;
   localparam real FABRIC_PHASE_NS  = 1.2345;
@@ -39,8 +39,8 @@ module rie_tb;
   // WREADY stays low this many fabric cycles after a core reset is released
   localparam int W_HOLD_AFTER_RESET = 200;
 
-  // In the fill run WREADY is released once the band input has refused a
-  // beat for this many core cycles running
+  // With a fill bound in meta.hex, WREADY is released once the band input
+  // has refused a beat for this many core cycles running
   localparam int FILL_SETTLE = 1000;
 
   // Clocks
@@ -387,8 +387,6 @@ module rie_tb;
       wready_mode = STALL_AFTER_VALID;
     if (test_name == "reset_core")
       w_hold_at_reset = 1'b1;
-    if (test_name == "wfill")
-      w_fill = 1'b1;
 
     // Beat numbers in meta.hex count from 0, stream entries from 1
     restart_beat = meta[1] + 1;
@@ -401,6 +399,7 @@ module rie_tb;
     reset_kind = meta[8];
     reset_length = meta[9];
     fill_beats = meta[10];
+    w_fill = fill_beats != 0;
     if (w_fill && (fill_beats < 1 || fill_beats > stream_count))
       fail($sformatf("meta.hex: fill bound %0d outside the stream", fill_beats));
     w_hold = w_fill;
@@ -506,8 +505,8 @@ module rie_tb;
   localparam int TRIGGER_SHEET_WAITING = 2;
   localparam int TRIGGER_SHEET_TAKEN   = 3;
 
-  // meta.hex entry 10 counts the events after the first, whose fields follow
-  localparam int EVENT_BASE   = 10;
+  // meta.hex entry 11 counts the events after the first, whose fields follow
+  localparam int EVENT_BASE   = 11;
   localparam int EVENT_FIELDS = 7;
 
   // A reset crosses to the other domain through a synchronizer. The ports of
