@@ -138,6 +138,17 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not run
      - not measured
 
+   * - m03
+     - bench of 08058cb, wfill folded into tall
+     - RTL bench, coverage and mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of r08,
 as ``signoff run --record`` wrote them.
 
@@ -150,4 +161,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r09, ECO stage <r09_eco.rst>`_,
 `m01, mutation survivors <m01_mutants.rst>`_,
 `m02, survivors after the AW skid register <m02_mutants.rst>`_,
-`r10, fixed outline and repair at global route <r10_outline_repair_at_grt.rst>`_.
+`r10, fixed outline and repair at global route <r10_outline_repair_at_grt.rst>`_,
+`m03, the testbench back to 12 runs <m03_bench_runs.rst>`_.
