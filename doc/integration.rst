@@ -285,5 +285,35 @@ Hand-off views
 the LEF abstract, Liberty timing models at the slow and fast corners, the
 final netlist, SPEF at the slow and fast corners, and the SDC of each mode
 (functional and scan shift). Each timing model is written with its corner
-alone. The views are being built for the closure run and have not been
-compared with the signed-off database yet.
+alone. The views are being built for the closure run. No database is signed
+off yet, so the models have been compared with run r08's routed database
+only.
+
+The models are written with no load on the outputs. A clock-to-output table
+is indexed by the whole capacitance at the pin, which is the block's own wire
+(declared as the pin capacitance) plus what the chip connects, so the chip
+sets its own load on the block's outputs. The models carry no derate either,
+and the chip must apply its own OCV at the block's ports.
+
+``make views-check`` times every port path at each corner twice, flat on the
+extracted database and through the model in a wrapper, with the same port
+budgets and the SDC's 10 fF output load on both sides. A check passes when
+the two slacks agree within 20 ps. ``make views-check-selftest`` gives it a
+model written from the clock tree stage, which must fail. On r08 with
+sign-off's SPEF the results are:
+
+======  ===========  =======================  =======================  ======
+Corner  Port checks  Inputs, worst            Outputs, worst           Failed
+======  ===========  =======================  =======================  ======
+slow    792          0.0 ps                   4.6 ps (scan_out[5])     0
+fast    792          0.0 ps                   5.2 ps (scan_out[5])     0
+======  ===========  =======================  =======================  ======
+
+The reset inputs are not compared. Their bound is a ``set_max_delay
+-ignore_clock_latency`` to the synchronizers, which a model cannot hold, and
+the model gives a recovery check against the clock in its place. With the
+SDC's 5% OCV kept on both sides (``VIEWS_CHECK_OCV=1``) the outputs still
+agree within 5.2 ps, but the model's setup and hold checks at the inputs are
+optimistic by 77 to 260 ps at the slow corner and 36 to 118 ps at the fast
+corner. The checks inside the model take no derate on the block's clock tree
+and input paths, so the chip must keep that margin at the block's inputs.

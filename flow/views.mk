@@ -25,13 +25,18 @@ views-inputs:
 
 # Sign-off's SPEF of a corner is used when its run read this database, found by the database's
 # hash among the run's inputs; otherwise the corner is extracted in the session.
+# The model is written without the output loads. write_timing_model keeps the session's port load
+# inside every clock-to-output table, on top of the pin capacitance that it declares, so a load set
+# where the model is used would be counted twice (10 fF, about 45 ps at the slow corner).
 # Scan shift gets no model of its own. Case analysis on scan_en leaves the scan data checks in
 # place, so the functional model already carries the arcs of scan_in and scan_out, and the shift
 # SDC differs only in the resets' test-mode bypass, which the tester holds static.
 views: views-inputs
 	mkdir -p $(RIE_VIEWS) $(VIEWS_WORK)
-	sed '/set_driving_cell/d' $(RIE_ROOT)/constraints/rie_top.func.sdc > $(VIEWS_WORK)/rie_top.model.sdc
-	@! grep -q set_driving_cell $(VIEWS_WORK)/rie_top.model.sdc
+	sed '/set_driving_cell/d' $(RIE_ROOT)/constraints/rie_top.func.sdc > $(VIEWS_WORK)/rie_top.check.sdc
+	sed '/set_load/d' $(VIEWS_WORK)/rie_top.check.sdc > $(VIEWS_WORK)/rie_top.model.sdc
+	@! grep -q set_driving_cell $(VIEWS_WORK)/rie_top.check.sdc
+	@! grep -q 'set_driving_cell\|set_load' $(VIEWS_WORK)/rie_top.model.sdc
 	rm -f $(RIE_VIEWS)/rie_top*
 	@hash=$$(sha256sum < $(VIEWS_DB) | cut -d' ' -f1); \
 	current=$$(python3 -c 'import json, sys; print(int(sys.argv[2] in json.load(open(sys.argv[1]))["inputs"].values()))' \
@@ -83,8 +88,9 @@ views-selftest:
 	fi; \
 	echo "views-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Port paths through each timing model against the flat database at its corner. VIEWS_CHECK_OCV=1
-# keeps the SDC's derates on both sides, which the models do not carry.
+# Port paths through each timing model against the flat database at its corner. Both sides take
+# the SDC's output loads, which the budgets carry over to the wrapper. VIEWS_CHECK_OCV=1 keeps the
+# SDC's derates on both sides, which the models do not carry.
 VIEWS_CHECK_OCV ?= 0
 VIEWS_COMPARE = $(RIE_ROOT)/scripts/views_compare.tcl
 
@@ -95,11 +101,12 @@ views-check:
 	  test -f $(RIE_VIEWS)/rie_top_$$corner.lib -a -f $(RIE_VIEWS)/rie_top_$$corner.spef || \
 	    { echo "views-check: no $$corner model or SPEF, run make views first"; exit 1; }; \
 	done
+	@test -f $(VIEWS_WORK)/rie_top.check.sdc || { echo "views-check: no check SDC, run make views first"; exit 1; }
 	@status=0; \
 	for corner in slow fast; do \
 	  echo "views-check: flat timing, $$corner corner"; \
 	  env RIE_SIDE=flat RIE_CORNER=$$corner RIE_WORK=$(VIEWS_WORK) RIE_DB=$(VIEWS_DB) RIE_OCV=$(VIEWS_CHECK_OCV) \
-	    RIE_PARASITICS=$(RIE_VIEWS)/rie_top_$$corner.spef RIE_SDC=$(VIEWS_WORK)/rie_top.model.sdc \
+	    RIE_PARASITICS=$(RIE_VIEWS)/rie_top_$$corner.spef RIE_SDC=$(VIEWS_WORK)/rie_top.check.sdc \
 	    $(VIEWS_OPENROAD) $(VIEWS_COMPARE) > $(VIEWS_WORK)/flat_$$corner.log 2>&1 || \
 	    { tail -20 $(VIEWS_WORK)/flat_$$corner.log; echo "views-check: flat timing failed to run"; exit 1; }; \
 	  table=$(VIEWS_WORK)/compare_$$corner.txt; \

@@ -4,8 +4,9 @@ source [file join [file dirname [info script]] views_corner.tcl]
 read_db $::env(RIE_DB)
 load_parasitics
 
-# The SDC has no driving cells, because write_timing_model would count the clock port's driver
-# into every arc. Port budgets follow the built tree.
+# The SDC has no driving cells and no output loads. write_timing_model would count the clock
+# port's driver into every arc, and the loads into the output tables, where the chip's own load is
+# added again. Port budgets follow the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(RIE_SDC)
 set_propagated_clock [all_clocks]
