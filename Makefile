@@ -27,12 +27,13 @@ cases-check:
 early: place
 	signoff run $(CONFIG) --early build/rie_top/placed.odb --out build/signoff/early
 
-# Everything from a clean checkout to GDS, the whole sign-off run and our own scripts. It takes
-# hours and runs outside CI; every script runs even when the command fails.
+# Everything from a clean checkout to GDS, the hand-off views, the whole sign-off run and our own
+# scripts. It takes hours and runs outside CI; every script runs even when the command fails.
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory views || { echo "signoff: views failed"; status=1; }; \
 	signoff run $(CONFIG) -j 8 || status=1; \
-	for target in check-floorplan-final clock-report scan-shift xcheck; do \
+	for target in check-floorplan-final clock-report scan-shift xcheck views-check; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
