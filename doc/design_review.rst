@@ -322,3 +322,108 @@ before the next pass. In ``reset_sheet`` the first cut falls on a line end,
 and the second closes a partial beat of seven bytes. No run cuts a line
 whose bytes have all left, so the empty closing beat is read from the RTL
 only.
+
+Closure review
+--------------
+
+The first routed pass (run r08) was read against the targets class by class.
+Each row gives the failing case, the fix, and the run or check that covers
+it. Where the fix has not yet reached a routed and signed database, the row
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The trial core held the cells at 59% against 56%, and A0/A1 abutted
+       T0/T1, where the kit's deck marked 2,072 M2.b and 8 NW.b1 on the
+       shared edge.
+     - serious
+     - Die of 2,120.64 x 2,751.84 um from r08's placed area at 56%, 20 um
+       between the A and T rows, channel heights derived again by band.
+     - The floorplan check on the placed databases of r10 and r11 (macros,
+       halos, pins, rails, chains). Utilization is judged on a final
+       database and the deck on its GDS; neither exists for this outline
+       yet.
+   * - F2
+     - Setup was -0.675 ns after the tree on placement estimates and
+       -4.324 ns once routed: cells below S2 drove flip-flops above it, and
+       the flow never repaired on global-route parasitics.
+     - serious
+     - Layer parasitics matched to sign-off's extraction (``flow/rc.tcl``),
+       repair of slew, capacitance, setup and hold on global-route
+       parasitics, timing-driven placement without its buffers.
+     - ``scripts/rc_compare.tcl`` on r08 (run record r10), and the global
+       route figures of r11. No routed database has been extracted since.
+   * - F3
+     - The core tree had 4.683 ns of mean insertion delay at slow and
+       0.951 ns of spread, port skew 0.685 ns and one clock pin at 187 ps.
+     - moderate
+     - Repeaters every 200 um, targets derived in the specification, and
+       ``make clock-report`` holding the tree and each macro's lead to them.
+     - The clock report of r10's second tree (3.413 ns, 0.827 ns, targets
+       met). Port skew and clock pin slew wait for sign-off on a routed pass.
+       The upper-layer trunk with a wider rule was not built.
+   * - F4
+     - 323 hold misses at the fast corner: 64 two-port macro pins and 259
+       registers, 210 of them scan data inputs.
+     - serious
+     - Hold repaired on global-route parasitics at both corners, with the
+       fast corner's own layer capacitance. The chains are not yet ordered
+       by clock leaf.
+     - The global-route figures of r11. Open until a routed pass is signed.
+   * - F5
+     - In shift the reset bypass reached 348 registers 0.419 ns after the
+       8.0 ns bound.
+     - serious
+     - The shorter tree moves the budget's reference 0.7 ns earlier, and
+       the repair at global route times the bypass as the flow leaves
+       ``test_mode`` free. No dedicated reset tree is built.
+     - Open until sign-off on a routed pass.
+   * - F6
+     - ``m_axi_awready`` reached the enable of ``u_axi.u_aw_gate`` and the
+       AW FIFO read pointer in one fabric cycle (-0.639 ns).
+     - serious
+     - AW skid register, AW register enabled in the data path (commit
+       3f829f3).
+     - Bench, coverage, mutants and the four-state check after the change.
+       The fabric clock met after the tree in r10 and missed by 0.257 ns on
+       22 ``u_axi`` endpoints after the tree in r11.
+   * - F7
+     - 346 slew, 61 capacitance and 3 fanout misses at slow, and the
+       two-port address pins at 0.86 ns at fast.
+     - serious
+     - repair_design with 20% margins from the resize step on, and again on
+       global-route parasitics.
+     - r11 at global route: 166 slew, 101 capacitance and 2 fanout misses
+       found and repaired (235 buffers). Open until sign-off.
+   * - F8
+     - The mutants caught exactly the bars in r08, and the ``writes_idle``
+       proof was undecided.
+     - moderate
+     - New fill test (first band of ``tall``) and a sound clock-gate model
+       with invariants for the proof.
+     - Run records m02 and m03: 30 of 30 and 19 of 20 in control logic,
+       ``make formal`` proves both properties.
+   * - F9
+     - VDD drop 1.78% along the first rails above and below S2/S3, which got
+       no vias from the grid because they touched the macro halos.
+     - moderate
+     - Macro rows placed so that every halo edge falls 0.6 um or more inside
+       a row, and a supply-rail rule in the floorplan check.
+     - The floorplan check fails r08's final database on those two rails
+       and passes r10 and r11. The drop is judged by sign-off on the next
+       routed pass.
+   * - F10
+     - The run records and the README did not say which run and commit each
+       figure came from.
+     - minor
+     - Every figure in the README names its run and commit, and each
+       closure run has a record.
+     - Run records r10 and r11, ``runs/runs.rst``.

@@ -149,6 +149,17 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not run
      - not run
 
+   * - r11
+     - RTL of 08058cb, flow of 8646212; fixed outline
+     - global routing with repair; detailed routing not started
+     - -0.353 at global route (estimated)
+     - -0.257 after the tree (estimated)
+     - -195.9 at global route, endpoint TNS as repair_timing counts it (estimated)
+     - -0.136, one scan input (estimated)
+     - 0
+     - not run
+     - 45.3% of the rows placed, before the tree
+
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of r08,
 as ``signoff run --record`` wrote them.
 
@@ -162,4 +173,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `m01, mutation survivors <m01_mutants.rst>`_,
 `m02, survivors after the AW skid register <m02_mutants.rst>`_,
 `r10, fixed outline and repair at global route <r10_outline_repair_at_grt.rst>`_,
-`m03, the testbench back to 12 runs <m03_bench_runs.rst>`_.
+`m03, the testbench back to 12 runs <m03_bench_runs.rst>`_,
+`r11, first pass on the fixed outline <r11_first_pass_on_outline.rst>`_.

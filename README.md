@@ -13,44 +13,47 @@ core clock and a 150 MHz DRAM fabric clock.
 
 ## Targets and results
 
-The design is **not signed off**. The table gives the requirements' targets and
-what the latest recorded runs measured; `runs/runs.rst` names each run. Run
-r08 took commit a7b6065 to GDS and through the whole sign-off run.
+The design is **not signed off**. Run r08 (commit a7b6065) is the last pass
+that reached GDS and the whole sign-off run; it ran on a trial outline and an
+older RTL. Run r11 (RTL of commit 08058cb, flow of commit 8646212) is the
+first pass on the fixed outline and stopped by design after global routing,
+because setup was not yet within 0.1 ns of zero there. `runs/runs.rst` lists
+every run, and each record in `runs/` gives its reports.
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | r08 |
-| Testbench | all runs pass, on RTL and the final netlist | bench 15 of 15 items, gatesim 22 of 22 items (staging read bound included) | r08 |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | r08 |
-| Mutants | 26 of 30, 14 of 20 control | passes (survivors in `runs/m01_mutants.rst`) | r08 |
-| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | setup -4.324 ns (1,171 endpoints), hold -0.371 ns | r08, extracted |
-| Fabric clock | 150 MHz (6.666 ns) | setup -0.639 ns (7 endpoints), hold met | r08, extracted |
-| Hold at fast, 1.32 V, -40 C | met | -0.218 ns, 323 endpoints | r08 |
-| Slew, capacitance, fanout | the library's limits | 346, 61 and 3 pins over at slow | r08 |
-| Global routing | no overflow | 0 | r08 |
-| Detailed routing | no violation | 0 (17 iterations, three antenna rounds) | r08 |
-| DRC | no marker | passes (3 of 3 items, the kit's main and extra rules; density not checked) | r08 |
-| LVS | clean | passes (11 of 11 items) | r08 |
-| Static IR drop | 2% per rail | VDD 1.78%, VSS 0.27% | r08 |
-| Utilization | 56% of the area left by macros and halos | 59.0% on the trial core of 2,000 x 2,695 um | r08 |
-| Placed cells | about 32,000 (estimate) | 125,743 standard cells, 2.41 mm2 (19,618 registers, 18,962 tie cells, 7,878 tree, 14,329 repair and port buffers, 2,699 hold cells) | r08 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, crossings, slack, clocks and electrical fail | r08 |
+| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | m03, RTL of 08058cb |
+| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | m03, e46a7fe |
+| Testbench on the final netlist | all runs pass | gatesim 22 of 22 items on r08's netlist; not run on the current RTL | r08, a7b6065 |
+| Coverage | 90% of lines and branches | lines 99.5%, branches 98.4% | m03, e46a7fe |
+| Mutants | 85% overall, 70% in control logic | 30 of 30, 19 of 20 (the survivor is proved equivalent by `make formal`) | m03, e46a7fe |
+| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | r11 at global route, after repair: -0.353 ns (estimated); r08 routed: -4.324 ns (extracted) | r11; r08 |
+| Fabric clock setup | 150 MHz (6.666 ns) | r11 after the tree: -0.257 ns, 22 endpoints (estimated); r08 routed: -0.639 ns | r11; r08 |
+| Hold | met at every corner | r11 at global route: 1,035 endpoints repaired to -0.136 ns on one scan input (estimated); r08 routed: -0.371 ns slow, -0.218 ns fast | r11; r08 |
+| Slew, capacitance, fanout | the library's limits | r11 at global route: 166, 101 and 2 found with 20% margins and repaired (235 buffers); r08 routed: 346, 61 and 3 over | r11; r08 |
+| Global routing | no overflow | r11: 0 (7 extra iterations); r10: 76,546, cause found and fixed | r11, r10 |
+| Detailed routing | no violation | r08: 0 (17 iterations, three antenna rounds); not run on the fixed outline | r08 |
+| DRC | no marker, no marker at a macro edge | r08: passes (3 of 3 items); the kit's deck marked 2,072 M2.b and 8 NW.b1 where A0/A1 touched T0/T1, now 20 um apart; not run on the fixed outline | r08 |
+| LVS | clean | r08: passes (11 of 11 items); not run on the fixed outline | r08 |
+| Static IR drop | 2% per rail | r08: VDD 1.78%, VSS 0.27%, all of it on two rails the grid did not feed; the floorplan check now finds none on r11 | r08; r11 |
+| Die area | at most 5,840,000 um2 | 5,835,681 um2 (2,120.64 x 2,751.84 um) | r11, 13be3c1 |
+| Utilization | 56% of the area left by macros and halos, on the routed design | 45.3% placed before the tree and repairs on r11 (judged on a final database only); r08: 59.0% on the trial core | r11; r08 |
+| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.413 ns, 0.827 ns (`make clock-report`, targets met) | r10, 0018384 |
+| Sign-off | SIGNOFF PASS | r08: SIGNOFF FAIL (25 checks pass; crossings, slack, clocks and electrical fail) | r08 |
 
-Closed: function on RTL and on the final netlist, equivalence, structure,
-power grid, antenna rules, DRC, LVS and the static drop of r08, crossings
-once the merged B FIFO pointer bit was listed (commit 5f4a1a2), and our
-own scan shift simulation on the final netlist (all eight chains) and
-four-state check on the synthesis netlist. RTL is frozen at commit a7b6065
-(see the specification, under RTL freeze): an RTL change now names its reason
-from a report, a review row or a failing test in its commit message.
+Closed since r08: the fabric clock's AWREADY path in RTL (AW skid register),
+the sheet output's handshake and line framing through a fabric reset (found by
+the new reset tests), the mutant survivors and the undecided `writes_idle`
+proof, the outline and the macro spacing, the unfed supply rails, and the
+model-against-block check of the hand-off views (within 5.2 ps on r08).
+RTL changed after the freeze of a7b6065 twice, each time naming its failing
+path or test in the commit message (3f829f3, 49bdc30).
 
-Open: setup and hold after routing, and the slew and capacitance limits on
-the same long wires, which the flow repaired only on placement estimates.
-The ECO stage (`make eco`, run r09) repaired them to +0.050 ns setup and hold
-with estimates for the changed nets, but its routing was stopped before it
-converged, so no routed ECO result is signed. The trial core is too small for
-56%. Every open item stands in `signoff/pending` with its figure. The
-block is flat, so its own timing is the flat timing.
+Open: setup, hold, slew and capacitance on a routed database of the fixed
+outline, the reset bypass recovery in shift, port skew and clock pin slew,
+DRC, LVS and drop on the new outline, utilization on the final database,
+and release 1.0. Every open item stands in `signoff/pending` with its last
+figure. The block is flat, so its own timing is the flat timing.
 
 ## Tools
 
@@ -82,9 +85,18 @@ chains of a netlist (the final one by default) in Verilator, and
 `make scan-shift-selftest` shows it rejecting two broken chains. `make formal`
 proves two mutants equivalent, and `make formal-selftest` shows each proof
 failing on a broken copy of the staging unit or the drain.
-`make signoff` builds everything to GDS, runs the whole sign-off command and
-then the scan shift, the four-state check, the floorplan check on the final
-database and the clock report; it takes hours and runs outside CI.
+`make clock-report` holds the built trees to the targets of the
+specification, and `make clock-report-selftest` shows it failing a 1 ns
+target. `make views` writes the hand-off views of the database that sign-off
+judges (GDS, LEF abstract, Liberty models at slow and fast, netlist, SPEF and
+the SDC of each mode), `make views-selftest` shows the LEF check rejecting
+three spoiled abstracts, and `make views-check` times every port path through
+each model and through the flat extracted block (`make views-check-selftest`
+shows it rejecting a model of the clock tree stage).
+`make signoff` builds everything to GDS and the views, runs the whole sign-off
+command and then the scan shift, the four-state check, the floorplan check on
+the final database, the clock report and the model check; it takes hours and
+runs outside CI.
 `make eco` repairs the last setup and hold misses on the routed database as
 the flow variant `eco`, and `signoff run signoff/rie_top.toml -D variant=eco`
 judges its result. `make area-report`, `make picture`, `make congestion-map`
