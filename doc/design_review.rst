@@ -382,10 +382,15 @@ says so.
      - In shift the reset bypass reached 348 registers 0.419 ns after the
        8.0 ns bound.
      - serious
-     - The shorter tree moves the budget's reference 0.7 ns earlier, and
-       the repair at global route times the bypass as the flow leaves
-       ``test_mode`` free. No dedicated reset tree is built.
-     - Open until sign-off on a routed pass.
+     - The shorter tree moves the budget's reference 0.7 ns earlier. Before
+       the clock tree, ``flow/control_trees.tcl`` replaces the repair's
+       buf_1 and buf_2 chains on ``scan_en``, ``test_mode`` and both reset
+       bypass nets by trees of at most eight loads a buffer, grouped by
+       place, with the first buffer beside the driver.
+     - On r11's tree with placement estimates, the bounds' slack went from
+       -0.028 to +1.954 ns (``scan_en``), 0.001 to 0.115 (``test_mode``),
+       0.005 to 0.413 (``rst_core_n``) and 1.786 to 3.758 ns
+       (``rst_fabric_n``). No pass has been routed with the trees yet.
    * - F6
      - ``m_axi_awready`` reached the enable of ``u_axi.u_aw_gate`` and the
        AW FIFO read pointer in one fabric cycle (-0.639 ns).

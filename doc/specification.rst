@@ -515,6 +515,14 @@ T0, T1    buffer of the                         same cycle as their registers,
 The fabric tree is a trunk up the central spine to the north edge, where the
 AXI4 logic sits.
 
+``scan_en``, ``test_mode`` and the output of each reset synchronizer's
+bypass multiplexer reach thousands of registers, and their bounds of 8.0 ns
+count from the mean register arrival, which leaves about 4.5 ns. Each gets a
+buffer tree of its own before the clock tree is built: the loads are split in
+halves along the longer side until a buffer drives at most eight of them,
+with buf_4 at the leaves, buf_8 up to 512 loads and buf_16 above, and the
+first buffer beside the driver.
+
 Floorplan
 ---------
 

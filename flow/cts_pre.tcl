@@ -15,3 +15,9 @@ puts "cts: [llength $::rie_sram_clock_pins] SRAM clock pins detached from $sram_
 if {[llength $::rie_sram_clock_pins] != 16 || [llength $sram_nets] != 1} {
   utl::error FLW 21 "cts: expected 16 SRAM clock pins on one net"
 }
+
+# Test enable, test mode and reset bypass trees, legalized before the clock tree
+source [file join $::env(RIE_FLOW_DIR) control_trees.tcl]
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
