@@ -387,10 +387,11 @@ says so.
        buf_1 and buf_2 chains on ``scan_en``, ``test_mode`` and both reset
        bypass nets by trees of at most eight loads a buffer, grouped by
        place, with the first buffer beside the driver.
-     - On r11's tree with placement estimates, the bounds' slack went from
-       -0.028 to +1.954 ns (``scan_en``), 0.001 to 0.115 (``test_mode``),
-       0.005 to 0.413 (``rst_core_n``) and 1.786 to 3.758 ns
-       (``rst_fabric_n``). No pass has been routed with the trees yet.
+     - Run r12 (trees in the flow, placement estimates after the clock
+       tree): ``scan_en`` from -0.028 to +1.840 ns, ``rst_fabric_n`` from
+       1.786 to 3.744 ns, ``test_mode`` and ``rst_core_n`` unchanged at
+       about 0. The core reset bypass is still open, and no pass has been
+       routed with the trees yet.
    * - F6
      - ``m_axi_awready`` reached the enable of ``u_axi.u_aw_gate`` and the
        AW FIFO read pointer in one fabric cycle (-0.639 ns).

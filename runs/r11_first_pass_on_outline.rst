@@ -92,3 +92,28 @@ Detailed routing, the final reports, sign-off, the scan shift and the views
 were not run on this pass, because setup at global route was 0.35 ns from
 zero after repair, against the 0.1 ns that detailed routing waits for. The
 four-state check passed on its synthesis netlist.
+
+r12: the control trees, judged after the clock tree
+---------------------------------------------------
+
+The trees of ``flow/control_trees.tcl`` (commit dc574be) were then built in
+the hook before the clock tree, on r11's placement, and the tree and its
+repair run again. Global routing was not run. Slack of the 8.0 ns bounds at
+slow with placement estimates, after the tree's repair:
+
+=================  ======================  ======================
+bound from         r11 (repair's chains)   r12 (control trees)
+=================  ======================  ======================
+``scan_en``        -0.028 ns               +1.840 ns
+``test_mode``      +0.001 ns               +0.009 ns
+``rst_core_n``     +0.005 ns               -0.008 ns
+``rst_fabric_n``   +1.786 ns               +3.744 ns
+=================  ======================  ======================
+
+The test enable, whose tree reaches every register, gained 1.9 ns. The core
+reset bypass did not: its tree holds the 2,877 loads of the bypass
+multiplexer's own net, and the worst path runs past them. That path was not
+read in this session. The clock tree came out at 3.437 ns mean and 0.555 ns
+spread (targets met). After the tree's repair clk_core stood at -0.489 ns on
+two ``u_compactor`` endpoints (31 failing, -1.989 ns total) against -0.071 ns
+in r11, and clk_fabric at -0.255 ns (11 endpoints); hold was +0.068 ns.

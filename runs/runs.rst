@@ -160,6 +160,17 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not run
      - 45.3% of the rows placed, before the tree
 
+   * - r12
+     - r11's placement, flow of dc574be (control trees)
+     - clock tree with repair
+     - -0.489 after the tree (estimated)
+     - -0.255 after the tree (estimated)
+     - -1.989 after the tree (estimated)
+     - +0.068 (estimated)
+     - not run
+     - not run
+     - not measured
+
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of r08,
 as ``signoff run --record`` wrote them.
 
@@ -174,4 +185,4 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `m02, survivors after the AW skid register <m02_mutants.rst>`_,
 `r10, fixed outline and repair at global route <r10_outline_repair_at_grt.rst>`_,
 `m03, the testbench back to 12 runs <m03_bench_runs.rst>`_,
-`r11, first pass on the fixed outline <r11_first_pass_on_outline.rst>`_.
+`r11 and r12, first pass on the fixed outline and the control trees <r11_first_pass_on_outline.rst>`_.
