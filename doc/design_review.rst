@@ -388,10 +388,10 @@ says so.
        bypass nets by trees of at most eight loads a buffer, grouped by
        place, with the first buffer beside the driver.
      - Run r12 (trees in the flow, placement estimates after the clock
-       tree): ``scan_en`` from -0.028 to +1.840 ns, ``rst_fabric_n`` from
-       1.786 to 3.744 ns, ``test_mode`` and ``rst_core_n`` unchanged at
-       about 0. The core reset bypass is still open, and no pass has been
-       routed with the trees yet.
+       tree): ``scan_en`` from -0.028 to +1.840 ns, ``test_mode`` from
+       0.001 to 1.204 ns, ``rst_core_n`` from 0.005 to 1.187 ns and
+       ``rst_fabric_n`` from 1.786 to 3.744 ns. No pass has been routed
+       with the trees yet, so sign-off has not judged them.
    * - F6
      - ``m_axi_awready`` reached the enable of ``u_axi.u_aw_gate`` and the
        AW FIFO read pointer in one fabric cycle (-0.639 ns).

@@ -13,7 +13,7 @@ proc rie_tree_loads {net} {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] && [regexp {^(fanout|wire|split|place|rebuffer|max_length)} [$inst getName]]} {
+    if {[string match sg13g2_buf_* $master] && [regexp {^(fanout|wire|split|place|rebuffer|max_length|max_cap|load_slew)} [$inst getName]]} {
       lassign [rie_tree_loads [[$inst findITerm X] getNet]] inner inner_buffers
       lappend loads {*}$inner
       lappend buffers $inst {*}$inner_buffers

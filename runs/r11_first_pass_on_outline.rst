@@ -96,24 +96,36 @@ four-state check passed on its synthesis netlist.
 r12: the control trees, judged after the clock tree
 ---------------------------------------------------
 
-The trees of ``flow/control_trees.tcl`` (commit dc574be) were then built in
-the hook before the clock tree, on r11's placement, and the tree and its
-repair run again. Global routing was not run. Slack of the 8.0 ns bounds at
-slow with placement estimates, after the tree's repair:
+The trees of ``flow/control_trees.tcl`` were then built in the hook before
+the clock tree, on r11's placement, and the tree and its repair run again,
+twice. Global routing was not run. In the first attempt (commit dc574be) the
+core reset bypass stayed at about zero; its worst path ran from a leaf of the
+new tree through a ``max_cap`` buffer of the resize step into two more buf_1
+stages::
 
-=================  ======================  ======================
-bound from         r11 (repair's chains)   r12 (control trees)
-=================  ======================  ======================
-``scan_en``        -0.028 ns               +1.840 ns
-``test_mode``      +0.001 ns               +0.009 ns
-``rst_core_n``     +0.005 ns               -0.008 ns
-``rst_fabric_n``   +1.786 ns               +3.744 ns
-=================  ======================  ======================
+     6    0.052    0.104    0.236    5.996 ^ ctrltree_u_core_reset_6_5_1/X (sg13g2_buf_4)
+     1    0.115    0.108    0.205    6.201 ^ max_cap81950/X (sg13g2_buf_8)
+     7    0.098    0.619    0.589    6.789 ^ fanout81948/X (sg13g2_buf_1)
+     8    0.108    0.682    0.762    7.552 ^ fanout81946/X (sg13g2_buf_1)
+                   0.682    0.010    7.561 ^ u_sheet_out.skid_valid$_DFFE_PN0P_/RESET_B
+                                    -0.008   slack (VIOLATED)
 
-The test enable, whose tree reaches every register, gained 1.9 ns. The core
-reset bypass did not: its tree holds the 2,877 loads of the bypass
-multiplexer's own net, and the worst path runs past them. That path was not
-read in this session. The clock tree came out at 3.437 ns mean and 0.555 ns
-spread (targets met). After the tree's repair clk_core stood at -0.489 ns on
-two ``u_compactor`` endpoints (31 failing, -1.989 ns total) against -0.071 ns
-in r11, and clk_fabric at -0.255 ns (11 endpoints); hold was +0.068 ns.
+The script had not counted ``max_cap`` and ``load_slew`` buffers as the
+repair's own, and now does. Slack of the 8.0 ns bounds at slow with
+placement estimates, after the tree's repair:
+
+=================  ======================  ==============  ==============
+bound from         r11 (repair's chains)   r12, first      r12, second
+=================  ======================  ==============  ==============
+``scan_en``        -0.028 ns               +1.840 ns       +1.840 ns
+``test_mode``      +0.001 ns               +0.009 ns       +1.204 ns
+``rst_core_n``     +0.005 ns               -0.008 ns       +1.187 ns
+``rst_fabric_n``   +1.786 ns               +3.744 ns       +3.744 ns
+=================  ======================  ==============  ==============
+
+The clock tree came out at 3.437 ns mean and 0.555 ns spread (targets met)
+in the first attempt. After the tree's repair clk_core stood at -0.489 ns on
+two ``u_compactor`` endpoints (34 failing, -2.068 ns total in the second
+attempt) against -0.071 ns in r11, and clk_fabric at -0.255 ns
+(11 endpoints); hold was +0.068 ns. The two compactor paths were not read in
+this session.

@@ -161,11 +161,11 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 45.3% of the rows placed, before the tree
 
    * - r12
-     - r11's placement, flow of dc574be (control trees)
+     - r11's placement, control trees (dc574be and its correction)
      - clock tree with repair
      - -0.489 after the tree (estimated)
      - -0.255 after the tree (estimated)
-     - -1.989 after the tree (estimated)
+     - -2.068 after the tree (estimated)
      - +0.068 (estimated)
      - not run
      - not run

@@ -38,7 +38,7 @@ every run, and each record in `runs/` gives its reports.
 | Static IR drop | 2% per rail | r08: VDD 1.78%, VSS 0.27%, all of it on two rails the grid did not feed; the floorplan check now finds none on r11 | r08; r11 |
 | Die area | at most 5,840,000 um2 | 5,835,681 um2 (2,120.64 x 2,751.84 um) | r11, 13be3c1 |
 | Utilization | 56% of the area left by macros and halos, on the routed design | 45.3% placed before the tree and repairs on r11 (judged on a final database only); r08: 59.0% on the trial core | r11; r08 |
-| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.336 ns, 0.666 ns (`make clock-report`, targets met); 3.437 ns, 0.555 ns with the control trees | r11, 8646212; r12, dc574be |
+| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.336 ns, 0.666 ns (`make clock-report`, targets met); 3.437 ns, 0.555 ns with the control trees | r11, 8646212; r12 |
 | Sign-off | SIGNOFF PASS | r08: SIGNOFF FAIL (25 checks pass; crossings, slack, clocks and electrical fail) | r08 |
 
 Closed since r08: the fabric clock's AWREADY path in RTL (AW skid register),
