@@ -171,6 +171,17 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not run
      - not measured
 
+   * - r15
+     - r11's placement, clock trunk (be17286)
+     - clock tree with repair
+     - -0.295 after the tree (estimated)
+     - -0.224 after the tree (estimated)
+     - -1.435 after the tree (estimated)
+     - +0.141 (estimated)
+     - not run
+     - not run
+     - not measured
+
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of r08,
 as ``signoff run --record`` wrote them.
 
@@ -185,4 +196,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `m02, survivors after the AW skid register <m02_mutants.rst>`_,
 `r10, fixed outline and repair at global route <r10_outline_repair_at_grt.rst>`_,
 `m03, the testbench back to 12 runs <m03_bench_runs.rst>`_,
-`r11 and r12, first pass on the fixed outline and the control trees <r11_first_pass_on_outline.rst>`_.
+`r11 and r12, first pass on the fixed outline and the control trees <r11_first_pass_on_outline.rst>`_,
+`r15, clock trunk on the upper layers <r15_clock_trunk.rst>`_.
