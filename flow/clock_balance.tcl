@@ -42,6 +42,9 @@ proc rie_tap_means {} {
 set block [ord::get_db_block]
 set stage_delay 0.13
 set means [rie_tap_means]
+if {[dict exists $means clk_core clk_core]} {
+  utl::error FLW 24 "clock balance: clk_core registers found behind no tap of the trunk"
+}
 dict for {clock groups} $means {
   set reference [lindex [lsort -real [dict values $groups]] end]
   dict for {group mean} $groups {

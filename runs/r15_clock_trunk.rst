@@ -120,6 +120,13 @@ The slowest clock pin slew rose from 0.143 to 0.172 ns at the slow corner. The
 150 ps limit of the specification is at the typical corner and was not
 measured here.
 
+The trunk hook stops with FLW-0023 when fewer than 1,000 sinks are left on
+the port net. It did so once in a trial where the builder had been called
+before the trunk was built and had moved the registers off ``clk_core``. The
+balancing stops with FLW-0024 when registers of ``clk_core`` sit behind no tap,
+and it did so on the base tree (exit 1). That check came after the run and
+changes nothing on the trunk tree, where every register is behind a tap.
+
 The global route of the trunk tree is in the next section if it finished.
 Detailed routing was not run. The global router has no layer range for one
 net, and ``set_routing_layers -clock`` would move every clock net that drives
