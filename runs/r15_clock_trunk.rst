@@ -127,7 +127,22 @@ balancing stops with FLW-0024 when registers of ``clk_core`` sit behind no tap,
 and it did so on the base tree (exit 1). That check came after the run and
 changes nothing on the trunk tree, where every register is behind a tap.
 
-The global route of the trunk tree is in the next section if it finished.
-Detailed routing was not run. The global router has no layer range for one
-net, and ``set_routing_layers -clock`` would move every clock net that drives
-no sink, so nothing here keeps the trunk on TopMetal1 except its rule.
+Global routing of the trunk tree (``global_route -congestion_iterations 30``
+with the flow's layer settings and no repair, as in
+``/var/cache/huacho-rie/ana/grtpaths.tcl``) finished without an error, but
+it did not print its overflow table, so overflow is not shown here. It did
+not put the trunk on the upper layers. Guide lengths by layer (um)::
+
+  clk_core_trunk   Metal1 14  Metal2 1374  Metal3 237
+  clk_core_branch  Metal1 35  Metal2 1802  Metal3 1186
+
+The rule widens the wires but does not choose their layers. The router has
+no layer range for one net, and ``set_routing_layers -clock`` would move every
+clock net that drives no sink, so the trunk would need such a range, or
+guides of its own, before it can be called an upper-layer trunk. On the
+global-route parasitics the centre buffer switches at 0.892 ns (slew 0.277
+ns) against 0.807 ns at placement, the ``clk_core`` registers average 3.059
+ns with 0.783 ns spread, and ``clk_fabric`` has 0.317 ns spread. Setup at
+the slow corner is -4.658 ns WNS and -1,024 ns TNS before any repair, and
+hold at the fast corner -0.212 ns. The base tree was not routed in this run,
+so these have no counterpart in the table. Detailed routing was not run.
