@@ -512,15 +512,6 @@ T0, T1    buffer of the                         same cycle as their registers,
                                                 write path
 ========  ===================  ===============  =================================
 
-The flow of run r15 replaces the top of the core tree with a trunk. A buf_16
-beside the pin drives 1.33 mm of wire, under a rule of twice the width and
-spacing on Metal4 to TopMetal1, to a buf_16 at the centre of the sinks, which
-drives one buffer for each quarter of them. Each quarter has a tap for its
-registers, one for its gates with short subtrees and one for the rest, and
-the early taps are delayed to the latest with buf_4 stages of 0.13 ns. The
-pin then costs 0.18 ns instead of 0.5 ns, and the taps switch about 1.07 ns
-after the edge. The targets above are unchanged.
-
 The fabric tree is a trunk up the central spine to the north edge, where the
 AXI4 logic sits.
 

@@ -1,6 +1,4 @@
-# Taps of the clock trunk balanced, then the SRAM clock branch, then timing repair against port
-# budgets that follow the built tree
-source [file join $::env(RIE_FLOW_DIR) clock_balance.tcl]
+# SRAM clock branch, then timing repair against port budgets that follow the built tree
 source [file join $::env(RIE_FLOW_DIR) plan.tcl]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -86,7 +84,7 @@ set tap_target [expr {$register_latency - 0.45}]
 set taps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^(clkbuf|delaybuf)_.*_clk_core(_tap\d+)?(_regs)?$} $name]} continue
+  if {![regexp {^(clkbuf|delaybuf)_.*_clk_core(_regs)?$} $name]} continue
   lappend taps [list $inst [get_property [get_pins $name/X] arrival_max_rise]]
 }
 foreach entry $two_port {

@@ -18,10 +18,6 @@ if {[llength $::rie_sram_clock_pins] != 16 || [llength $sram_nets] != 1} {
 
 # Test enable, test mode and reset bypass trees, legalized before the clock tree
 source [file join $::env(RIE_FLOW_DIR) control_trees.tcl]
-
-# clk_core trunk and the taps below it
-source [file join $::env(RIE_FLOW_DIR) clock_trunk.tcl]
-
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

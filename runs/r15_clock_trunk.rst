@@ -146,3 +146,13 @@ ns with 0.783 ns spread, and ``clk_fabric`` has 0.317 ns spread. Setup at
 the slow corner is -4.658 ns WNS and -1,024 ns TNS before any repair, and
 hold at the fast corner -0.212 ns. The base tree was not routed in this run,
 so these have no counterpart in the table. Detailed routing was not run.
+
+Outcome
+-------
+
+The trunk is not adopted. It is not on the upper layers once routed, and
+``clk_fabric`` misses its spread target on this tree, so the flow keeps the
+stock core tree of r12. The commit after the merge of this run takes the two
+hook files and the specification paragraph out again; the hooks stand in
+be17286 and 51c4a4c. A next trial needs guides or a layer range of its own for
+the trunk net, and the tap balancing for the fabric taps too.
