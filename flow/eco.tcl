@@ -4,48 +4,7 @@ read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 source $::env(RIE_FLOW_DIR)/slack_report.tcl
 
-# Parasitics
-# Sign-off writes '|' between the parts of a name when a name holds '/'
-proc rie_read_spef {corner file} {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
-  log_cmd read_spef -corner $corner $file
-  sta::set_path_divider /
-}
-
-# Extraction as sign-off runs it: cut resistances of the technology LEF in place of the flow's
-# set_layer_rc values, which the database holds, and the nominal capacitance scaled by 1.12 at the
-# slow corner and 0.88 at the fast one. It runs in a session of its own, because the extractor
-# rewrites the wires it reads, and the router then stops on them (DRT-1010).
-proc rie_extract {odb stem} {
-  set channel [open $stem.tcl w]
-  puts $channel [list read_db $odb]
-  puts $channel {
-    set layer ""
-    foreach line [split [read [set lef [open $::env(TECH_LEF)]]][close $lef] \n] {
-      if {[regexp {^\s*LAYER\s+(\w+)\s*$} $line -> name]} {
-        set layer [[ord::get_db_tech] findLayer $name]
-      } elseif {[regexp {^\s*END\s} $line]} {
-        set layer ""
-      } elseif {$layer ne "" && $layer ne "NULL" && [$layer getType] eq "CUT"
-        && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-        $layer setResistance $ohms
-      }
-    }
-    define_process_corner -ext_model_index 0 X
-  }
-  puts $channel [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
-  puts $channel [list write_spef $stem.spef]
-  close $channel
-  log_cmd exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $stem.tcl > $stem.log 2>@1
-
-  set files {}
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $stem.spef > ${stem}_$corner.spef
-    dict set files $corner ${stem}_$corner.spef
-  }
-  file delete $stem.spef
-  return $files
-}
+source $::env(RIE_FLOW_DIR)/eco_common.tcl
 
 # Sign-off's own extraction when it is newer than the database, else the same here
 set spef_files {}
@@ -63,18 +22,6 @@ dict for {corner file} $spef_files { rie_read_spef $corner $file }
 set ::clock_tree_built 1
 read_sdc $::env(RIE_SDC)
 set_propagated_clock [all_clocks]
-
-# Slack at both corners, with the slow corner's by clock and unit
-proc rie_figures {channel title} {
-  puts $channel $title
-  foreach corner $::env(CORNERS) {
-    puts $channel [format "  %-4s setup WNS %7.3f ns  TNS %10.3f ns    hold WNS %7.3f ns  TNS %9.3f ns" $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-  }
-  report_slack $channel "  by clock and unit, slow corner"
-  flush $channel
-}
 
 set figures [open $::env(REPORTS_DIR)/eco_slack.txt w]
 rie_figures $figures "Routed, before the ECO"
@@ -128,7 +75,8 @@ if {[llength $chain]} {
 }
 
 # Hold repair
-log_cmd repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+log_cmd repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 500 \
+  -verbose
 rename design_is_routed {}
 rename rie_design_is_routed design_is_routed
 
@@ -215,72 +163,53 @@ set cell_count [llength [$block getInsts]]
 log_cmd repair_antennas -iterations 3
 puts $figures "Antenna diodes on global routes: [expr {[llength [$block getInsts]] - $cell_count}]"
 
-# Detailed routing with the routing stage's arguments
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1 -drc_report_iter_step 5 -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt
 
-# The router can stop at its pin access with DRT-1231, on a pin of a net that the ECO did not touch,
-# when the old wires leave it no access point. Those nets' wires go too, and the router runs again.
-proc rie_detailed_route {route_args stem} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    set log $::env(LOG_DIR)/${stem}_$attempt.log
-    if {![catch {tee -file $log [list detailed_route {*}$route_args]} message]} return
-    if {$message ne "DRT-1231" || $attempt == 3} { error $message }
+# Detailed routing in a session of its own
+# The router can stop with DRT-1231 (a pin without access point), mostly on pins of nets that the ECO
+# did not touch. After that error it keeps its state in the session: a second detailed_route there
+# started from 93,367 violations, and one from a database routed globally a second time from
+# 274,802 in a fresh session (trials of this stage on r08). So each attempt runs in a fresh session
+# from the written database and keeps the global routes. The second attempt also routes the nets
+# named in the messages again. The third routes every signal net again from a new global route, as
+# the routing stage does.
+close $figures
+for {set attempt 1} {1} {incr attempt} {
+  set stem $::env(OBJECTS_DIR)/6_eco_grt
+  orfs_write_db $stem.odb
+  set log $::env(LOG_DIR)/6_eco_route_$attempt.log
+  set status [catch {
+    exec env ECO_ROUTE_DB=$stem.odb $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
+      $::env(RIE_FLOW_DIR)/eco_route.tcl > $log 2>@1
+  } message]
+  if {!$status} break
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  if {$attempt == 3 || ![string match *DRT-1231* $text]} {
+    utl::error FLW 32 "eco: detailed routing failed in attempt $attempt, see $log"
+  }
+
+  if {$attempt == 1} {
     set nets {}
-    foreach line [split [read [set channel [open $log]]][close $channel] \n] {
-      if {![string match *DRT-1231* $line]} continue
-      set words [lmap word [regexp -all -inline {\S+} $line] { string trim $word ".,;:()'\"" }]
-      foreach word $words previous [concat {{}} $words] {
-        set net "NULL"
-        if {$previous eq "net"} {
-          set net [$block findNet $word]
-        } elseif {[string match */* $word] && [set iterm [$block findITerm $word]] ne "NULL"} {
-          set net [$iterm getNet]
-        }
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { lappend nets $net }
-      }
+    foreach line [split $text \n] {
+      if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} { lappend nets $net }
     }
-    if {![llength $nets]} { error "eco: no net named in the DRT-1231 messages of $log" }
     foreach net [lsort -unique $nets] {
       puts "eco: unrouting [$net getName] for its pin access"
       odb::dbWire_destroy [$net getWire]
     }
+  } else {
+    set unrouted 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+    puts "eco: every signal net routed again ($unrouted nets)"
     log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   }
 }
-
-rie_detailed_route $route_args 6_eco_route
-
-# Antennas, with the diodes placed as in the routing stage
-set cell_count [llength [$block getInsts]]
-set repaired [repair_antennas]
-puts $figures "Antenna diodes: [expr {[llength [$block getInsts]] - $cell_count}]"
-if {$repaired} {
-  rie_detailed_route $route_args 6_eco_antenna_route
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed -verbose]} { utl::error FLW 31 "eco: the design has unrouted nets" }
-
-# Fill
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Timing of the routed change
-dict for {corner file} [rie_extract $::env(RESULTS_DIR)/6_1_fill.odb $::env(OBJECTS_DIR)/6_eco_after] {
-  rie_read_spef $corner $file
-}
-rie_figures $figures "Routed, after the ECO"
-close $figures
 puts [read [set channel [open $::env(REPORTS_DIR)/eco_slack.txt]]][close $channel]
