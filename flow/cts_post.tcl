@@ -115,6 +115,10 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# Scan chains follow the clock leaves, so that hold repair on the shift paths is left with the leaf to
+# leaf hops
+source $::env(RIE_FLOW_DIR)/scan_reorder.tcl
+
 # Port budgets from the mean arrival of the built tree
 read_sdc $::env(RIE_SDC)
 set_propagated_clock [all_clocks]

@@ -26,7 +26,8 @@ RIE_SYNTH_INPUTS = $(RIE_FILES) $(RIE_ROOT)/constraints/rie_top.flow.sdc
 RIE_FLOORPLAN_INPUTS = $(addprefix $(RIE_ROOT)/flow/,plan.tcl make_tracks.tcl fastroute.tcl scan_replace.tcl \
   pins.tcl macro_place.tcl regions.tcl tapcell.tcl pdn.tcl rc.tcl)
 RIE_PLACE_INPUTS = $(addprefix $(RIE_ROOT)/flow/,scan_stitch.tcl global_place_post.tcl)
-RIE_CTS_INPUTS = $(addprefix $(RIE_ROOT)/flow/,cts_pre.tcl cts_post.tcl control_trees.tcl plan.tcl slack_report.tcl) \
+RIE_CTS_INPUTS = $(addprefix $(RIE_ROOT)/flow/,cts_pre.tcl cts_post.tcl control_trees.tcl plan.tcl \
+  scan_reorder.tcl slack_report.tcl) \
   $(RIE_ROOT)/constraints/rie_top.flow.sdc
 RIE_GRT_INPUTS = $(addprefix $(RIE_ROOT)/flow/,global_route_pre.tcl global_route_post.tcl slack_report.tcl)
 RIE_ROUTE_INPUTS = $(RIE_ROOT)/flow/global_route_pre.tcl
