@@ -47,7 +47,7 @@ define rie_stamp
 endef
 
 .PHONY: synth floorplan place place-timing check-floorplan check-floorplan-selftest rie-force \
-  resize cts grt route final eco gds clock-report clock-report-selftest
+  resize cts grt route final eco gds clock-report clock-report-selftest scan-reorder-selftest
 
 $(RIE_STAMPS)/synth.hash: rie-force
 	$(call rie_stamp,synth,$(RIE_SYNTH_INPUTS),echo "$(notdir $(RIE_FILES))"; \
@@ -152,6 +152,11 @@ cts: $(RIE_STAMPS)/cts.done
 $(RIE_STAMPS)/cts.done: $(RIE_STAMPS)/cts.hash $(RIE_STAMPS)/resize.done
 	$(RIE_ORFS) do-4_1_cts do-4_cts
 	touch $@
+
+# The scan reorder hook must pass the built database, and stop on a chain with two scan data nets
+# swapped and on one with a register left out
+scan-reorder-selftest: cts
+	$(RIE_ORFS) run RUN_SCRIPT=$(RIE_ROOT)/scripts/scan_reorder_selftest.tcl RUN_LOG_NAME_STEM=4_9_scan_reorder_selftest
 
 # Global routing; detailed routing starts only from a result without overflow
 grt: $(RIE_STAMPS)/grt.done
