@@ -171,6 +171,17 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not run
      - not measured
 
+   * - r14
+     - r11's placement, scan chains reordered by clock leaf after the tree (d9286db)
+     - clock tree with repair
+     - -0.205 after the tree (estimated)
+     - -0.236 after the tree (estimated)
+     - -0.962 after the tree (estimated)
+     - +0.050 at fast, no scan data input under the 0.05 ns margin, 407 hold cells (estimated)
+     - not run
+     - not run
+     - not measured
+
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of r08,
 as ``signoff run --record`` wrote them.
 
@@ -185,4 +196,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `m02, survivors after the AW skid register <m02_mutants.rst>`_,
 `r10, fixed outline and repair at global route <r10_outline_repair_at_grt.rst>`_,
 `m03, the testbench back to 12 runs <m03_bench_runs.rst>`_,
-`r11 and r12, first pass on the fixed outline and the control trees <r11_first_pass_on_outline.rst>`_.
+`r11 and r12, first pass on the fixed outline and the control trees <r11_first_pass_on_outline.rst>`_,
+`r14, scan chains ordered by clock leaf <r14_scan_reorder.rst>`_.
