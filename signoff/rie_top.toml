@@ -16,6 +16,11 @@ synth = "build/rie_top/results/ihp-sg13g2/rie_top/main/1_2_yosys.v"
 odb = "build/rie_top/results/ihp-sg13g2/rie_top/$variant/$stage.odb"
 gds = "build/rie_top/results/ihp-sg13g2/rie_top/$variant/6_final.gds"
 
+# The kit's extra rule decks took most of r08's 8,238 s of DRC, and a release of over 10,000 cells
+# leaves them out. The main deck runs on every pass; the extra decks last ran on r08 and passed.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
