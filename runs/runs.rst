@@ -193,6 +193,39 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not run
      - not measured
 
+   * - r13
+     - r12's tree, flow of 2527fa4
+     - global routing with repair; stopped in hold repair, no database
+     - -0.312 at global route, 117 endpoints (estimated)
+     - not reported
+     - -5.2 at global route, endpoint TNS as repair_timing counts it (estimated)
+     - -0.107 at fast, TNS -4.086, when stopped (estimated)
+     - 0
+     - not run
+     - not measured
+
+   * - r16
+     - r14's tree, flow of 9e78827
+     - global routing with repair; segmentation fault in the report hook, no database
+     - -0.224 at global route, 30 endpoints (estimated)
+     - not reported
+     - -0.2 at global route, endpoint TNS as repair_timing counts it (estimated)
+     - +0.050 at fast after repair, 298 hold buffers (estimated)
+     - 0
+     - not run
+     - not measured
+
+   * - r17
+     - r08's final database, ECO stage of 5037b70
+     - ECO with a full second route, its own extraction
+     - -1.085 (extracted, not by sign-off)
+     - +0.169 (extracted)
+     - -64.429 (extracted)
+     - +0.087 slow, -0.036 fast (extracted)
+     - 0
+     - 0 router violations; sign-off not run
+     - not measured
+
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of r08,
 as ``signoff run --record`` wrote them.
 
@@ -209,4 +242,6 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `m03, the testbench back to 12 runs <m03_bench_runs.rst>`_,
 `r11 and r12, first pass on the fixed outline and the control trees <r11_first_pass_on_outline.rst>`_,
 `r14, scan chains ordered by clock leaf <r14_scan_reorder.rst>`_,
-`r15, clock trunk on the upper layers <r15_clock_trunk.rst>`_.
+`r15, clock trunk on the upper layers <r15_clock_trunk.rst>`_,
+`r13 and r16, global routing with repair on two trees <r16_grt_two_trees.rst>`_,
+`r17, the ECO stage on r08's routed database <r17_eco_trial.rst>`_.
