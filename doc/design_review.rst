@@ -369,15 +369,20 @@ says so.
        ``make clock-report`` holding the tree and each macro's lead to them.
      - The clock report of r10's second tree (3.413 ns, 0.827 ns, targets
        met). Port skew and clock pin slew wait for sign-off on a routed pass.
-       The upper-layer trunk with a wider rule was not built.
+       An upper-layer trunk with a wider rule was built in r15 and not
+       adopted: the router left it on Metal2 and Metal3, and the fabric tree
+       missed its spread target.
    * - F4
      - 323 hold misses at the fast corner: 64 two-port macro pins and 259
        registers, 210 of them scan data inputs.
      - serious
      - Hold repaired on global-route parasitics at both corners, with the
-       fast corner's own layer capacitance. The chains are not yet ordered
-       by clock leaf.
-     - The global-route figures of r11. Open until a routed pass is signed.
+       fast corner's own layer capacitance, and the scan chains ordered by
+       clock leaf after the tree (``flow/scan_reorder.tcl``).
+     - Runs r14 and r16: after the tree 20 hold cells on scan data paths
+       where r12's tree took 662, and at global route 332 hold endpoints
+       (1,317 on r12's tree in r13), repaired to the 0.05 ns margin. Open
+       until a routed pass is signed.
    * - F5
      - In shift the reset bypass reached 348 registers 0.419 ns after the
        8.0 ns bound.
@@ -407,8 +412,9 @@ says so.
      - serious
      - repair_design with 20% margins from the resize step on, and again on
        global-route parasitics.
-     - r11 at global route: 166 slew, 101 capacitance and 2 fanout misses
-       found and repaired (235 buffers). Open until sign-off.
+     - r11 and r16 at global route: 166 and 161 slew, 101 and 98
+       capacitance and 2 fanout misses found and repaired. Open until
+       sign-off.
    * - F8
      - The mutants caught exactly the bars in r08, and the ``writes_idle``
        proof was undecided.

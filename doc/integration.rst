@@ -218,8 +218,10 @@ Scan
 There are eight chains, shifted at 25 MHz with ``scan_en`` and ``test_mode``
 high. ``scan_en`` is also the test enable of every clock gate. A chain never
 mixes the two clocks. The flow stitches them after global placement and
-balances their lengths within each domain, so the chip's test logic must
-take the chain lengths and clocks from the flow of the final run.
+balances their lengths within each domain, and after the clock tree it orders
+each chain again by clock leaf, keeping its members and its two ends. The
+chip's test logic must take the chain lengths and clocks from the flow of the
+final run.
 
 ========================  ==============  ==============  =====
 chains (scan port bits)   clock           registers each  run

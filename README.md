@@ -15,10 +15,12 @@ core clock and a 150 MHz DRAM fabric clock.
 
 The design is **not signed off**. Run r08 (commit a7b6065) is the last pass
 that reached GDS and the whole sign-off run; it ran on a trial outline and an
-older RTL. Run r11 (RTL of commit 08058cb, flow of commit 8646212) is the
-first pass on the fixed outline and stopped by design after global routing,
-because setup was not yet within 0.1 ns of zero there. `runs/runs.rst` lists
-every run, and each record in `runs/` gives its reports.
+older RTL. On the fixed outline, runs r11, r13 and r16 (RTL of commit
+08058cb) reached global routing with repair, and none of them left a routed
+database: r11 and r13 were stopped in a hold repair that did not end, and r16
+finished its repairs and then crashed in the flow's report hook (fixed in
+f884863). `runs/runs.rst` lists every run, and each record in `runs/` gives
+its reports.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -27,11 +29,11 @@ every run, and each record in `runs/` gives its reports.
 | Testbench on the final netlist | all runs pass | gatesim 22 of 22 items on r08's netlist; not run on the current RTL | r08, a7b6065 |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 98.4% | m03, e46a7fe |
 | Mutants | 85% overall, 70% in control logic | 30 of 30, 19 of 20 (the survivor is proved equivalent by `make formal`) | m03, e46a7fe |
-| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | r11 at global route, after repair: -0.353 ns (estimated); r08 routed: -4.324 ns (extracted) | r11; r08 |
-| Fabric clock setup | 150 MHz (6.666 ns) | r11 after the tree: -0.257 ns, 22 endpoints (estimated); r08 routed: -0.639 ns | r11; r08 |
-| Hold | met at every corner | r11 at global route: 1,035 endpoints repaired to -0.136 ns on one scan input (estimated); r08 routed: -0.371 ns slow, -0.218 ns fast | r11; r08 |
-| Slew, capacitance, fanout | the library's limits | r11 at global route: 166, 101 and 2 found with 20% margins and repaired (235 buffers); r08 routed: 346, 61 and 3 over | r11; r08 |
-| Global routing | no overflow | r11: 0 (7 extra iterations); r10: 76,546, cause found and fixed | r11, r10 |
+| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | r16 at global route, after repair: -0.224 ns, 30 endpoints (estimated); r08 routed: -4.324 ns (extracted) | r16, 9e78827; r08 |
+| Fabric clock setup | 150 MHz (6.666 ns) | r14 after the tree: -0.236 ns, 22 endpoints (estimated); r08 routed: -0.639 ns | r14, 9e78827; r08 |
+| Hold | met at every corner | r16 at global route: 332 endpoints (1,317 in r13 before the scan chains followed the clock leaves) repaired to +0.050 ns with 298 buffers (estimated); r08 routed: -0.371 ns slow, -0.218 ns fast | r16, 9e78827; r13; r08 |
+| Slew, capacitance, fanout | the library's limits | r16 at global route: 161, 98 and 2 found with 20% margins and repaired (207 buffers); r08 routed: 346, 61 and 3 over | r16; r08 |
+| Global routing | no overflow | r11, r13, r16: 0; r10: 76,546, cause found and fixed | r16; r11; r10 |
 | Detailed routing | no violation | r08: 0 (17 iterations, three antenna rounds); not run on the fixed outline | r08 |
 | DRC | no marker, no marker at a macro edge | r08: passes (3 of 3 items); the kit's deck marked 2,072 M2.b and 8 NW.b1 where A0/A1 touched T0/T1, now 20 um apart; not run on the fixed outline | r08 |
 | LVS | clean | r08: passes (11 of 11 items); not run on the fixed outline | r08 |
@@ -44,15 +46,19 @@ every run, and each record in `runs/` gives its reports.
 Closed since r08: the fabric clock's AWREADY path in RTL (AW skid register),
 the sheet output's handshake and line framing through a fabric reset (found by
 the new reset tests), the mutant survivors and the undecided `writes_idle`
-proof, the outline and the macro spacing, the unfed supply rails, and the
-model-against-block check of the hand-off views (within 5.2 ps on r08).
-RTL changed after the freeze of a7b6065 twice, each time naming its failing
-path or test in the commit message (3f829f3, 49bdc30).
+proof, the outline and the macro spacing, the unfed supply rails, the
+model-against-block check of the hand-off views (within 5.2 ps on r08), scan
+chains ordered by clock leaf after the tree (r14, r16), and an ECO stage whose
+route converges (r17, on r08's database). RTL changed after the freeze of
+a7b6065 twice, each time naming its failing path or test in the commit message
+(3f829f3, 49bdc30). A clock trunk on the upper layers was tried (r15) and not
+adopted.
 
 Open: setup, hold, slew and capacitance on a routed database of the fixed
 outline, the reset bypass recovery in shift, port skew and clock pin slew,
 DRC, LVS and drop on the new outline, utilization on the final database,
-and release 1.0. Every open item stands in `signoff/pending` with its last
+and release 1.0. Hold repair at global route has no cap shown to end it (r13,
+r16 record). Every open item stands in `signoff/pending` with its last
 figure. The block is flat, so its own timing is the flat timing.
 
 ## Tools
@@ -97,9 +103,15 @@ shows it rejecting a model of the clock tree stage).
 command and then the scan shift, the four-state check, the floorplan check on
 the final database, the clock report and the model check; it takes hours and
 runs outside CI.
+`make scan-reorder-selftest` shows the hook that orders the scan chains by
+clock leaf after the tree accepting the built tree and stopping on a chain
+with two scan data nets swapped and on one with a register left out.
 `make eco` repairs the last setup and hold misses on the routed database as
 the flow variant `eco`, and `signoff run signoff/rie_top.toml -D variant=eco`
-judges its result. `make area-report`, `make picture`, `make congestion-map`
+judges its result. Its detailed routing runs in sessions of its own and, when
+the router finds a pin without access, routes every net again (r17). Sign-off's
+DRC runs the kit's main deck without its extra rule decks, as a release of
+this size does; the extra decks last ran on r08. `make area-report`, `make picture`, `make congestion-map`
 and `make drop-map` give the figures and pictures of a run record.
 
 ## Layout of the repository
