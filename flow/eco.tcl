@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 source $::env(RIE_FLOW_DIR)/slack_report.tcl
 
 source $::env(RIE_FLOW_DIR)/eco_common.tcl
+source $::env(RIE_FLOW_DIR)/global_route_pre.tcl
 
 # Sign-off's own extraction when it is newer than the database, else the same here
 set spef_files {}
@@ -75,8 +76,7 @@ if {[llength $chain]} {
 }
 
 # Hold repair
-log_cmd repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 500 \
-  -verbose
+rie_repair_hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 rename design_is_routed {}
 rename rie_design_is_routed design_is_routed
 
@@ -153,7 +153,6 @@ puts $figures $changes
 # Incremental global routing stops on the repair's first resized driver (GRT-0703). A plain
 # global_route on this database routes only the nets that have no wires, and keeps the guides of
 # the others.
-source $::env(RIE_FLOW_DIR)/global_route_pre.tcl
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Antennas of the new routes, judged on their global routes so that the diodes go in before detailed

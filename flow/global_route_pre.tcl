@@ -6,17 +6,26 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
-# Timing repair on global-route parasitics runs setup first, then hold with a cap on its passes.
-# In r11 the stock helper repaired hold in one call: total hold slack went from -19.5 ns to
-# -0.14 ns in 330 passes, then the repair kept inserting buffers on one scan data input
-# (u_merge.g_source[1].u_source.band_stride[1], -0.136 ns) for 350 more passes without changing
-# it, and the stage had to be stopped. The default cap is 10,000 passes, and -max_iterations does
-# not bound them (r13 went past 500 with it). What is left goes to the report and to the ECO stage.
+# Hold repair with a budget of buffers
+# A stalled hold repair does not end: in r13 the worst endpoint stood at -0.107 ns from pass 250
+# and the total at -4.086 ns from pass 700 until the stage was stopped at pass 760, and neither
+# -max_passes nor -max_iterations bounds the call. The buffer budget does, with RSZ-0060, which
+# keeps the buffers inserted so far. 0.4% of the instances is about 500 buffers, where r16 needed
+# 298. What is left goes to the report and to the ECO stage.
+proc ::rie_repair_hold {args} {
+  if {[catch {log_cmd repair_timing -hold -max_buffer_percent 0.4 {*}$args} message]} {
+    if {![string match *RSZ-0060* $message]} { error $message }
+    utl::warn FLW 33 "hold repair stopped at its buffer budget"
+  }
+}
+
+# Timing repair on global-route parasitics runs setup first, then hold
 # The flow sources this file again in the ECO stage, hence the guard.
 if {[info commands ::rie_stock_repair_timing_helper] eq "" && [info commands ::repair_timing_helper] ne ""} {
   rename ::repair_timing_helper ::rie_stock_repair_timing_helper
   proc ::repair_timing_helper {args} {
     ::rie_stock_repair_timing_helper -setup {*}$args
-    ::rie_stock_repair_timing_helper -hold -max_passes 500 {*}$args
+    set hold_args [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)]
+    ::rie_repair_hold {*}$hold_args {*}$args -verbose
   }
 }

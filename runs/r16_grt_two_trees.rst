@@ -86,14 +86,22 @@ outline in this session. A third global route of r14's tree takes about 2 h
 40 min and was not started, because it could not have been routed within
 the session.
 
-The buffer column of r13's table went back to zero at iterations 490, 610,
-690 and 730, which we read as the starts of passes: a pass takes every
-failing endpoint once. ``-max_passes`` then bounds the number of such passes,
-not the iterations of one. On r08's global-route database, hold repair with
-``-max_passes 20`` went past 500 iterations in 25 minutes within its first
-pass, stuck on ``u_lanes.u_acc1.u_ram/B_DIN[18]`` at -0.208 ns, and with
-``-max_iterations 30`` the count went past 50 and was stopped there. The flow
-now calls the hold repair with ``-max_passes 2`` (r16 needed one pass, r13
-made no progress after its third). This rests on reading the table, not on a
-run that shows the cap ending a stalled repair, and a first pass as long as
-r13's remains a cost of about an hour.
+None of the caps we tried bounds the hold repair's loop. On r08's
+global-route database, hold repair with ``-max_passes 20`` went past 500
+iterations in 25 minutes, stuck on ``u_lanes.u_acc1.u_ram/B_DIN[18]`` at
+-0.208 ns with the total growing again, and with ``-max_passes 1`` and with
+``-max_iterations 30`` the count went past 50 alike and was stopped there. A
+budget of buffers does end it, with an error that keeps the buffers inserted
+so far::
+
+  repair_timing -hold -setup_margin 0.1 -hold_margin 0.05 -max_passes 2 -max_buffer_percent 0.1 -verbose
+      final |   1 |  126 |   0 |  +0.1% |  -0.093 |  -3.709 | u_lanes.u_acc0.u_ram/A_ADDR[7]
+  [INFO RSZ-0032] Inserted 126 hold buffers.
+  [ERROR RSZ-0060] Max buffer count reached.
+
+The flow's hold repair at global route and in the ECO stage now runs with a
+budget of 0.4% of the instances (about 500 buffers, where r16 needed 298) and
+goes on after RSZ-0060 with a warning (FLW-0033). A trial of that procedure on
+r08's database with a smaller budget stopped after 101 buffers and went on.
+A stalled repair now costs at most its budget's worth of passes, about 50
+minutes at r13's pace.
