@@ -57,8 +57,9 @@ adopted.
 Open: setup, hold, slew and capacitance on a routed database of the fixed
 outline, the reset bypass recovery in shift, port skew and clock pin slew,
 DRC, LVS and drop on the new outline, utilization on the final database,
-and release 1.0. Hold repair at global route has no cap shown to end it (r13,
-r16 record). Every open item stands in `signoff/pending` with its last
+and release 1.0. Hold repair at global route now ends at a budget of buffers,
+shown on r08's global-route database but not yet in a whole pass (r16
+record). Every open item stands in `signoff/pending` with its last
 figure. The block is flat, so its own timing is the flat timing.
 
 ## Tools
