@@ -185,3 +185,6 @@ misses of a routed pass and on congestion is not known. All timing here is
 with placement estimates. ``make clock-report`` was not run, because the hook
 runs after the tree is built and does not change it. ``make check-floorplan``
 was not run on r14's database.
+
+This tree was then routed globally with repair in r16, where hold repair
+found 332 endpoints against 1,317 on r12's tree (r13).

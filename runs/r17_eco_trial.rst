@@ -6,7 +6,8 @@ routing) was run three times on r08's final database (old outline, RTL of
 a7b6065), in a build folder of its own at six threads, to find out why its
 route did not converge in r09 and to try the changes. Its own extraction
 served as parasitics, since sign-off's SPEF of r08 is older than the copy of
-the database. The third run is the flow of commit 5037b70.
+the database. The third run is the flow of commit 5037b70 without the
+``-max_passes`` option of its hold repair, which was added after it started.
 
 Cause
 -----
