@@ -15,6 +15,15 @@ Detailed routing was therefore not run on the fixed outline.
 Global routing and repair
 -------------------------
 
+.. image:: images/r14_cts.png
+   :width: 60%
+
+The picture is r14's database after the clock tree stage, the input of r16,
+units by colour (``make picture``). The staging logic (``u_staging``, violet)
+fills the band between the S0/S1 and S2/S3 rows, and the merge unit
+(``u_merge``, blue) most of the middle band.
+
+
 Neither pass overflowed. Repair of slew, capacitance and fanout was alike on
 both (161 slew, 2 fanout and 92 or 98 capacitance misses, about 210 buffers,
 29 and 44 minutes). Setup repair then worked on the worst tenth of the
