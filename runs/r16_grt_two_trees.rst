@@ -87,6 +87,15 @@ fault. The hook now counts fanout from that report (commit f884863), and the
 whole hook runs through on r08's database. Its hold WNS took the first path
 group only; it now takes ``sta::worst_slack`` over all groups.
 
+Rebuild
+-------
+
+After these runs the flow of commit 5dc6113 was run from an empty build folder
+to the end of the clock tree stage at eight threads (``make cts``). Its
+``3_place.odb`` equals r11's byte for byte, and its ``4_cts.odb`` equals
+r14's, so the tree of r16 is the one that main builds now, and the next pass
+can start at global routing from it.
+
 What was left open
 ------------------
 
