@@ -7,6 +7,9 @@ RIE_RESULTS = $(RIE_BUILD)/results/ihp-sg13g2/rie_top/$(RIE_VARIANT)
 RIE_REPORTS = $(RIE_BUILD)/reports/ihp-sg13g2/rie_top/$(RIE_VARIANT)
 RIE_STAMPS = $(RIE_BUILD)/stamps
 RIE_THREADS ?= 8
+# Detailed routing, fill, reports and the stream run at their own thread count, pinned like the
+# other, since a router's result repeats only at one thread count
+RIE_ROUTE_THREADS ?= 12
 RIE_OPENROAD = openroad -no_init -threads $(RIE_THREADS) -exit
 
 # Source files from design.json, or every rtl/*.sv until it exists
@@ -16,6 +19,7 @@ RIE_FILES ?= $(if $(wildcard $(RIE_ROOT)/design.json),$(addprefix $(RIE_ROOT)/,$
 
 RIE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RIE_ROOT)/flow/config.mk \
   WORK_HOME=$(RIE_BUILD) FLOW_VARIANT=$(RIE_VARIANT) NUM_CORES=$(RIE_THREADS) RIE_FILES="$(RIE_FILES)"
+RIE_ORFS_ROUTE = $(RIE_ORFS) NUM_CORES=$(RIE_ROUTE_THREADS)
 
 # Settings of one stage's section of flow/config.mk, comments left out
 rie_section = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|ECO)$$/ { section = $$2; next } \
@@ -168,15 +172,15 @@ $(RIE_STAMPS)/grt.done: $(RIE_STAMPS)/grt.hash $(RIE_STAMPS)/cts.done
 route: $(RIE_STAMPS)/route.done
 
 $(RIE_STAMPS)/route.done: $(RIE_STAMPS)/route.hash $(RIE_STAMPS)/grt.done
-	$(RIE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(RIE_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Metal fill, final reports and the stream
 final: $(RIE_STAMPS)/final.done
 
 $(RIE_STAMPS)/final.done: $(RIE_STAMPS)/route.done
-	$(RIE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(RIE_ORFS) do-gds
+	$(RIE_ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(RIE_ORFS_ROUTE) do-gds
 	touch $@
 
 gds: final
