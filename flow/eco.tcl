@@ -53,7 +53,10 @@ rename design_is_routed rie_design_is_routed
 proc design_is_routed {args} { return 0 }
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Slew, capacitance and fanout first, so that setup repair sees the buffered nets
+# Clock nets over the fanout limit first, which repair_design does not touch; then slew,
+# capacitance and fanout, so that setup repair sees the buffered nets
+source $::env(RIE_FLOW_DIR)/clock_fanout.tcl
+rie_split_clock_fanout 8
 log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
