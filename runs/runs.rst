@@ -225,6 +225,26 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 0
      - 0 router violations; sign-off not run
      - not measured
+   * - r18
+     - r14's tree (flow of 5dc6113), routed with d2cc435
+     - GDS and sign-off (release run); ECO route running
+     - -1.090 (extracted); -0.223 at global route
+     - +0.463 (extracted)
+     - -10.23 (extracted)
+     - +0.087 slow, -0.055 typ, -0.130 fast
+     - 0
+     - 0 markers, LVS clean
+     - 2,418,679
+   * - r19
+     - r18's placement, setup repaired to 0.6 ns after the tree (trial flow, not merged)
+     - global route with repair; not adopted
+     - -0.662 at global route
+     - +0.160 at global route
+     - -2.588 at global route
+     - +0.141 slow, -0.001 fast (estimated)
+     - 0
+     - not run
+     - not measured
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of r08,
 as ``signoff run --record`` wrote them.
@@ -244,4 +264,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r14, scan chains ordered by clock leaf <r14_scan_reorder.rst>`_,
 `r15, clock trunk on the upper layers <r15_clock_trunk.rst>`_,
 `r13 and r16, global routing with repair on two trees <r16_grt_two_trees.rst>`_,
-`r17, the ECO stage on r08's routed database <r17_eco_trial.rst>`_.
+`r17, the ECO stage on r08's routed database <r17_eco_trial.rst>`_,
+`r18 and r19, the first routed pass on the fixed outline <r18_routed_pass.rst>`_.

@@ -156,3 +156,16 @@ from = ["u_axi.u_aw_fifo.g_entry[*].stored", "u_axi.u_w_fifo.g_entry[*].stored",
   "u_axi.u_b_fifo.g_entry[*].stored", "u_axi.u_r_fifo.g_entry[*].stored",
   "u_axi.u_ar_fifo.g_entry[*].stored"]
 reason = "FIFO words, read only after the synchronized write pointer has passed them"
+
+# Hand-off views, committed from the database that sign-off judges; make views writes them
+[[rebuilt]]
+committed = "views/rie_top.lef"
+built = "build/rie_top/views/rie_top.lef"
+
+[[rebuilt]]
+committed = "views/rie_top_slow.lib"
+built = "build/rie_top/views/rie_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/rie_top_fast.lib"
+built = "build/rie_top/views/rie_top_fast.lib"

@@ -9,39 +9,40 @@ them into sheet lines and send the sheet PackBits-coded to the video interface.
 The block is one flat `rie_top` on IHP SG13G2 with ten SRAM macros, a 118 MHz
 core clock and a 150 MHz DRAM fabric clock.
 
-![rie_top after routing, run r08](runs/images/r08_final.png)
+![rie_top after routing, run r18](runs/images/r18_final.png)
 
 ## Targets and results
 
-The design is **not signed off**. Run r08 (commit a7b6065) is the last pass
-that reached GDS and the whole sign-off run; it ran on a trial outline and an
-older RTL. On the fixed outline, runs r11, r13 and r16 (RTL of commit
-08058cb) reached global routing with repair, and none of them left a routed
-database: r11 and r13 were stopped in a hold repair that did not end, and r16
-finished its repairs and then crashed in the flow's report hook (fixed in
-f884863). `runs/runs.rst` lists every run, and each record in `runs/` gives
-its reports.
+The design is **not signed off**. Run r18 is the first pass on the fixed
+outline that reached GDS and a whole sign-off run (RTL of commit 08058cb,
+flow of 5dc6113, built from an empty folder; detailed routing at the pinned
+twelve threads of d2cc435). Its release run (`signoff run --release`) gave
+SIGNOFF FAIL: DRC, LVS, gatesim, crossings and 21 more checks pass; setup,
+hold, electrical and two clock items fail, the static drop check did not run
+(stale feed points, regenerated since), and `runs/signoff.csv` still holds
+r08's figures. `runs/runs.rst` lists every run, and each record in `runs/`
+gives its reports.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | m03, RTL of 08058cb |
 | Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | m03, e46a7fe |
-| Testbench on the final netlist | all runs pass | gatesim 22 of 22 items on r08's netlist; not run on the current RTL | r08, a7b6065 |
+| Testbench on the final netlist | all runs pass | gatesim passes on r18's final netlist (release run) | r18 |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 98.4% | m03, e46a7fe |
 | Mutants | 85% overall, 70% in control logic | 30 of 30, 19 of 20 (the survivor is proved equivalent by `make formal`) | m03, e46a7fe |
-| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | r16 at global route, after repair: -0.224 ns, 30 endpoints (estimated); r08 routed: -4.324 ns (extracted) | r16, 9e78827; r08 |
-| Fabric clock setup | 150 MHz (6.666 ns) | r14 after the tree: -0.236 ns, 22 endpoints (estimated); r08 routed: -0.639 ns | r14, 9e78827; r08 |
-| Hold | met at every corner | r16 at global route: 332 endpoints (1,317 in r13 before the scan chains followed the clock leaves) repaired to +0.050 ns with 298 buffers (estimated); r08 routed: -0.371 ns slow, -0.218 ns fast | r16, 9e78827; r13; r08 |
-| Slew, capacitance, fanout | the library's limits | r16 at global route: 161, 98 and 2 found with 20% margins and repaired (207 buffers); r08 routed: 346, 61 and 3 over | r16; r08 |
-| Global routing | no overflow | r11, r13, r16: 0; r10: 76,546, cause found and fixed | r16; r11; r10 |
-| Detailed routing | no violation | r08: 0 (17 iterations, three antenna rounds); not run on the fixed outline | r08 |
-| DRC | no marker, no marker at a macro edge | r08: passes (3 of 3 items); the kit's deck marked 2,072 M2.b and 8 NW.b1 where A0/A1 touched T0/T1, now 20 um apart; not run on the fixed outline | r08 |
-| LVS | clean | r08: passes (11 of 11 items); not run on the fixed outline | r08 |
-| Static IR drop | 2% per rail | r08: VDD 1.78%, VSS 0.27%, all of it on two rails the grid did not feed; the floorplan check now finds none on r11 | r08; r11 |
-| Die area | at most 5,840,000 um2 | 5,835,681 um2 (2,120.64 x 2,751.84 um) | r11, 13be3c1 |
-| Utilization | 56% of the area left by macros and halos, on the routed design | 45.3% placed before the tree and repairs on r11 (judged on a final database only); r08: 59.0% on the trial core | r11; r08 |
+| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | -1.090 ns, 53 endpoints, TNS -10.23 ns (extracted); -0.223 ns at global route; ECO repair reached +0.053 ns before its route (not judged) | r18, d2cc435 |
+| Fabric clock setup | 150 MHz (6.666 ns) | +0.463 ns (extracted) | r18, d2cc435 |
+| Hold | met at every corner | slow +0.087 ns; typ -0.055 ns (1 endpoint); fast -0.130 ns (5 endpoints, worst scan_in[1] into a staging row register) | r18, d2cc435 |
+| Slew, capacitance, fanout | the library's limits | slow: 22 slew, 4 capacitance, 14 fanout over (13 of them gated-clock tree roots) | r18, d2cc435 |
+| Global routing | no overflow | r18: 0 (Metal2 54.7%, Metal3 50.5%); r10: 76,546, cause found and fixed | r18; r10 |
+| Detailed routing | no violation | 0 (57 min at 12 threads) | r18, d2cc435 |
+| DRC | no marker, no marker at a macro edge | 0 markers of the main deck (590 rules) | r18, d2cc435 |
+| LVS | clean | 11 of 11 items pass | r18, d2cc435 |
+| Static IR drop | 2% per rail | not run on r18 (feed points of the old outline, now regenerated); r08: VDD 1.78%, VSS 0.27% | r18; r08 |
+| Die area | at most 5,840,000 um2 | 5,835,662 um2 (sign-off, r18) | r18; outline of 13be3c1 |
+| Utilization | 56% of the area left by macros and halos, on the routed design | 56.3% (`make check-floorplan-final`) | r18, d2cc435 |
 | Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.336 ns, 0.666 ns (`make clock-report`, targets met); 3.437 ns, 0.555 ns with the control trees | r11, 8646212; r12 |
-| Sign-off | SIGNOFF PASS | r08: SIGNOFF FAIL (25 checks pass; crossings, slack, clocks and electrical fail) | r08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (release run: ir, slack, clocks, electrical, record) | r18, d2cc435 |
 
 Closed since r08: the fabric clock's AWREADY path in RTL (AW skid register),
 the sheet output's handshake and line framing through a fabric reset (found by
@@ -54,13 +55,20 @@ a7b6065 twice, each time naming its failing path or test in the commit message
 (3f829f3, 49bdc30). A clock trunk on the upper layers was tried (r15) and not
 adopted.
 
-Open: setup, hold, slew and capacitance on a routed database of the fixed
-outline, the reset bypass recovery in shift, port skew and clock pin slew,
-DRC, LVS and drop on the new outline, utilization on the final database,
-and release 1.0. Hold repair at global route now ends at a budget of buffers,
-shown on r08's global-route database but not yet in a whole pass (r16
-record). Every open item stands in `signoff/pending` with its last
-figure. The block is flat, so its own timing is the flat timing.
+Closed on r18: routing, DRC (no marker at a macro edge), LVS, utilization on
+the final database (56.3%), the reset bypass recovery in shift (+1.046 ns),
+the model-against-block check of the views on the routed database (3.8 ps
+slow, 4.6 ps fast), and the hand-off LEF and Liberty views committed in
+`views/` with `[[rebuilt]]` entries (the rebuilt check passes).
+
+Open: setup (-1.090 ns), hold at typ and fast, 22 slew, 4 capacitance and 14
+fanout misses, port skew (0.540 ns on one register) and clock pin slew (215 ps
+at typ), the static drop on the new feed points, `runs/signoff.csv`, and
+release 1.0. The ECO stage on r18's database (clock nets over the fanout limit
+split, repair on extracted parasitics to +0.053 ns setup and +0.050 ns hold)
+was still routing at the end of the session. Every open item stands in
+`signoff/pending` with its figure. The block is flat, so its own timing is the
+flat timing.
 
 ## Tools
 
