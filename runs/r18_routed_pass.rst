@@ -77,7 +77,15 @@ The static drop check did not run: ``power.sources: ['TopMetal1', 2034.32,
 50.0] lies on no wire of VDD``. The feed points in
 ``signoff/rie_top.power.toml`` were still those of r08's trial outline, since
 ``make power-sources`` had not been run again after the outline changed. They
-are regenerated now from r18's floorplan (280 VDD and 273 VSS points).
+are regenerated now from r18's floorplan (280 VDD and 273 VSS points), and
+``signoff run --only ir`` on r18 with them (commit c666b36, 782 s) passes::
+
+  drop/VDD  0.18175 % (at most 2), 2.18 mV at clkbuf_7_109__f_clk_core_regs (1432.56, 1614.57)
+  drop/VSS  0.24175 % (at most 2), 2.9 mV at clkbuf_sram_west (756.437, 67.737)
+
+r08's 1.78% on VDD lay along the S2/S3 supply pins; on the new outline, with
+the grid that feeds those rails and the chip's straps every 200 um, the worst
+VDD point is a clock buffer in the middle of the core.
 
 Worst setup paths (sign-off, func, slow)::
 
@@ -156,6 +164,5 @@ What is open
 ------------
 
 Setup, hold, electrical, port skew and clock pin slew stand in
-``signoff/pending`` with r18's figures. The drop check needs a run with the new
-feed points. ``runs/signoff.csv`` still holds r08's figures. The ECO stage's
+``signoff/pending`` with r18's figures. ``runs/signoff.csv`` still holds r08's figures. The ECO stage's
 route, its sign-off, and release 1.0 are left to the next session.

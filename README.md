@@ -19,7 +19,7 @@ flow of 5dc6113, built from an empty folder; detailed routing at the pinned
 twelve threads of d2cc435). Its release run (`signoff run --release`) gave
 SIGNOFF FAIL: DRC, LVS, gatesim, crossings and 21 more checks pass; setup,
 hold, electrical and two clock items fail, the static drop check did not run
-(stale feed points, regenerated since), and `runs/signoff.csv` still holds
+(stale feed points; with them regenerated it passes on its own run), and `runs/signoff.csv` still holds
 r08's figures. `runs/runs.rst` lists every run, and each record in `runs/`
 gives its reports.
 
@@ -38,7 +38,7 @@ gives its reports.
 | Detailed routing | no violation | 0 (57 min at 12 threads) | r18, d2cc435 |
 | DRC | no marker, no marker at a macro edge | 0 markers of the main deck (590 rules) | r18, d2cc435 |
 | LVS | clean | 11 of 11 items pass | r18, d2cc435 |
-| Static IR drop | 2% per rail | not run on r18 (feed points of the old outline, now regenerated); r08: VDD 1.78%, VSS 0.27% | r18; r08 |
+| Static IR drop | 2% per rail | VDD 0.182%, VSS 0.242% (`signoff run --only ir` on r18 with the regenerated feed points) | r18, c666b36 |
 | Die area | at most 5,840,000 um2 | 5,835,662 um2 (sign-off, r18) | r18; outline of 13be3c1 |
 | Utilization | 56% of the area left by macros and halos, on the routed design | 56.3% (`make check-floorplan-final`) | r18, d2cc435 |
 | Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.336 ns, 0.666 ns (`make clock-report`, targets met); 3.437 ns, 0.555 ns with the control trees | r11, 8646212; r12 |
@@ -63,7 +63,7 @@ slow, 4.6 ps fast), and the hand-off LEF and Liberty views committed in
 
 Open: setup (-1.090 ns), hold at typ and fast, 22 slew, 4 capacitance and 14
 fanout misses, port skew (0.540 ns on one register) and clock pin slew (215 ps
-at typ), the static drop on the new feed points, `runs/signoff.csv`, and
+at typ), `runs/signoff.csv`, and
 release 1.0. The ECO stage on r18's database (clock nets over the fanout limit
 split, repair on extracted parasitics to +0.053 ns setup and +0.050 ns hold)
 was still routing at the end of the session. Every open item stands in
