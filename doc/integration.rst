@@ -9,15 +9,16 @@ arrive as configuration packets on the band input and report through status
 records that the block writes to DRAM. The formats are in the specification
 and the behaviour at the pins is in the interface description.
 
-Every figure below names the run that produced it. Figures marked r08 come
-from run r08, the first pass to GDS and the whole sign-off run, and will be
-replaced by those of the closure run.
+Every figure below names the run that produced it. Figures marked r18 come
+from run r18, the first routed pass on the fixed outline, and from its sign-off
+release run. The ECO stage on r18's database has not been judged by sign-off
+yet, so the timing figures are r18's own and can still change.
 
 Outline
 -------
 
 The outline was fixed at RTL freeze from the routed design of run r08, and
-the flow now carries it for the closure run:
+run r18 is the first routed pass on it:
 
 =================  =========================  ==============================
 item               size (um)                  note
@@ -39,48 +40,51 @@ repair, hold and antenna cells included, fill left out):
    grid as 2,080.32 x 2,706.48 um.
 #. The same margins as before give the die of 2,120.64 x 2,751.84 um.
 
-The die never grows beyond this. No run has used the new outline yet. Run r08
-ran on a trial outline with a die of 2,040.48 x 2,740.50 um and a core of
-2,000.16 x 2,695.14 um, which its cells filled to 59.0%. Every position and
-figure below that names r08 comes from that trial outline.
+The die never grows beyond this. On r18 sign-off measures a die of
+5,835,662 um2 and 2,418,679 um2 of placed cells. The cells fill 56.3% of the
+free rows (``make check-floorplan-final``), close to the 56% that the
+derivation assumed. Run r08 ran on a trial outline with a die of
+2,040.48 x 2,740.50 um and a core of 2,000.16 x 2,695.14 um. The model check
+with OCV under Hand-off views is the only measurement below that still names
+r08, and it comes from that trial outline.
 
 Pins
 ----
 
 The pins of each interface lie on one edge, in the channel where the logic of
-that interface sits. The segments are computed from the macro rows, so they
-move with the outline, and the LEF of the closure run gives the final
-positions. The table below was extracted from the final DEF of run r08 with
+that interface sits. The segments are computed from the macro rows of the
+fixed outline, and the hand-off LEF of r18 carries the positions below. The
+table was extracted from the final DEF of run r18 with
 ``scripts/pin_table.py`` (positions from the die's lower left corner, along
 the edge).
 
 ==============  =====  ======  ====  =========  ========
 interface       edge   layer   pins  from (um)  to (um)
 ==============  =====  ======  ====  =========  ========
-AXI4 master     north  Metal2  258   815.52     1,225.44
-Band input      west   Metal3  76    1,162.14   1,330.98
-Sheet output    east   Metal3  75    611.94     1,021.02
-Clocks          south  Metal2  2     742.56     925.92
-Resets          south  Metal2  2     1,163.04   1,174.56
-Scan and test   south  Metal2  18    733.92     1,307.04
+AXI4 master     north  Metal2  258   815.52     1,305.12
+Band input      west   Metal3  76    1,215.06   1,387.26
+Sheet output    east   Metal3  75    946.26     1,122.66
+Clocks          south  Metal2  2     740.64     825.12
+Resets          south  Metal2  2     1,268.64   1,335.84
+Scan and test   south  Metal2  18    733.92     1,386.72
 ==============  =====  ======  ====  =========  ========
 
-The allowed segments in r08 are the spine between S0 and S1 on the north
-edge (x from 814.64 to 1,225.84 um), the spine between A2 and A3 on the south
-edge (x from 732.99 to 1,307.49 um), and the middle band on the west and east
-edges (y from 545.65 to 1,342.13 um). Every signal pin is a 0.2 x 0.72 um
-rectangle, with its long side at right angles to the edge. The single control pins were
-placed as follows in r08:
+The allowed segments in r18 are the spine between S0 and S1 on the north
+edge (x from 814.64 to 1,306.00 um), the spine between A2 and A3 on the south
+edge (x from 732.99 to 1,387.65 um), and the middle band on the west and east
+edges (y from 567.80 to 1,395.76 um). Every signal pin is a 0.2 x 0.72 um
+rectangle, with its long side at right angles to the edge. The single control
+pins were placed as follows in r18:
 
 ================  =====  ======  ========
 pin               edge   layer   x (um)
 ================  =====  ======  ========
-``clk_core``      south  Metal2  742.56
-``scan_en``       south  Metal2  743.52
-``clk_fabric``    south  Metal2  925.92
-``rst_core_n``    south  Metal2  1,163.04
-``rst_fabric_n``  south  Metal2  1,174.56
-``test_mode``     south  Metal2  1,178.40
+``clk_core``      south  Metal2  740.64
+``scan_en``       south  Metal2  741.60
+``clk_fabric``    south  Metal2  825.12
+``rst_fabric_n``  south  Metal2  1,268.64
+``test_mode``     south  Metal2  1,309.92
+``rst_core_n``    south  Metal2  1,335.84
 ================  =====  ======  ========
 
 The chip should therefore bring the DRAM interconnect to the north edge, the
@@ -104,7 +108,7 @@ synchronizer or a Gray-coded FIFO inside the block, and the block bounds
 those paths itself (6.0 ns), so the chip times no path between the clocks at
 the block's pins. The block builds its own trees from the two clock pins.
 
-Insertion delay and spread, from the clock report of run r08 on the
+Insertion delay and spread, from the clock report of run r18 on the
 database after clock tree synthesis (``make clock-report``, placement
 parasitics, late edge with the 5% derate):
 
@@ -112,18 +116,32 @@ parasitics, late edge with the 5% derate):
 sinks                      count   slow: mean,     fast: mean,
                                    spread (ns)     spread (ns)
 =========================  ======  ==============  ==============
-``clk_core`` registers     18,522  4.683, 0.951    2.350, 0.383
-``clk_core`` SRAM clocks   16      3.852, 2.999    1.957, 1.299
-``clk_fabric`` registers   1,096   2.296, 0.309    1.320, 0.197
+``clk_core`` registers     18,522  3.437, 0.555    1.528, 0.233
+``clk_fabric`` registers   1,133   2.017, 0.197    0.963, 0.167
 =========================  ======  ==============  ==============
 
-On the final database of r08 with extracted parasitics, sign-off gives a mean
-clock arrival at the registers of 4.297 ns (slow), 2.767 ns (typical) and
-1.931 ns (fast) for ``clk_core``, and 1.849, 1.225 and 0.865 ns for
-``clk_fabric``. The skew at the port registers is 0.685 ns for ``clk_core``
-(318 registers, 0.5 ns allowed, so it fails in r08) and 0.152 ns for
-``clk_fabric`` (230 registers), both at the slow corner. The closure run
-will replace all these figures.
+The report gives each of the sixteen SRAM clock pins of ``clk_core`` as a
+lead on the mean register arrival. In r18 the staging macros S0 to S3 lead
+by 1.881 to 1.935 ns at the slow corner and 0.758 to 0.807 ns at the fast
+corner, and the two-port macros by 0.203 to 0.221 ns and 0.076 to 0.131 ns.
+The staging macros are clocked early on purpose, as the specification
+explains under Clock trees, and at the slow corner both groups lie inside the
+windows planned there.
+
+Sign-off times the final database of r18 with extracted parasitics. Its mean
+clock arrival at the registers and its skew at the port registers (slow
+corner, 0.5 ns allowed) are:
+
+================  ======================  =========  ===============
+clock             mean arrival (ns),      port       port skew (ns)
+                  slow / typ / fast       registers
+================  ======================  =========  ===============
+``clk_core``      3.335 / 2.121 / 1.448   319        0.540, fails
+``clk_fabric``    1.929 / 1.289 / 0.913   223        0.100
+================  ======================  =========  ===============
+
+The ``clk_core`` skew exceeds the limit on one register only,
+``u_staging.g_group[168].row_q[3]``, which captures ``scan_in[1]``.
 
 Port budgets
 ------------
@@ -147,17 +165,18 @@ ports             clock         input delay  output delay  driver and load
 A budget counts from the mean clock arrival at the block's registers, not
 from the clock pin. The functional and shift SDC files compute that arrival
 from the layout and offset every input and output delay by it. For example,
-the band input of r08 had 8.474 - 0.25 - 3.4 = 4.82 ns inside the block,
-counted from a clock edge that reached the registers 4.30 ns after the clock
-pin at the slow corner. A chip-level constraint therefore takes the budgets
-as numbers and must balance the chip's clock at the far end of each interface
-against the block's insertion delay, which the Liberty model carries. Every
-port is registered next to its pin, with at most a handshake gate between.
+the band input has 8.474 - 0.25 - 3.4 = 4.82 ns inside the block, counted
+from a clock edge that reaches the registers at the mean arrival given under
+Clocks. A chip-level constraint therefore takes the budgets as numbers and
+must balance the chip's clock at the far end of each interface against the
+block's insertion delay, which the Liberty model carries. Every port is
+registered next to its pin, with at most a handshake gate between.
 
 The reset pins are bounded to 6.0 ns from the pin to every flop in
 functional mode and to 8.0 ns in shift, where the test-mode bypass reaches
-every register. In r08 the bypass missed its 8.0 ns bound by 0.419 ns
-(348 endpoints).
+every register. In r18's sign-off the bypass meets its bound, with a
+recovery slack of +1.046 ns at the slow corner in shift (``rst_core_n`` to
+``u_staging.ram_we[2]``).
 
 Resets
 ------
@@ -226,14 +245,14 @@ final run.
 ========================  ==============  ==============  =====
 chains (scan port bits)   clock           registers each  run
 ========================  ==============  ==============  =====
-0 to 6                    ``clk_core``    2,646           r08
-7                         ``clk_fabric``  1,096           r08
+0 to 6                    ``clk_core``    2,646           r18
+7                         ``clk_fabric``  1,133           r18
 ========================  ==============  ==============  =====
 
 The scan shift simulation (``make scan-shift``) passed on all eight chains of
-the final netlist of r08. The SRAMs are outside the chains and their BIST
-ports are tied off inside the block, so the memories have no test access from
-the pins. There is no SDC for scan capture.
+the final netlist of r18, 19,655 registers in all. The SRAMs are outside the
+chains and their BIST ports are tied off inside the block, so the memories
+have no test access from the pins. There is no SDC for scan capture.
 
 Power
 -----
@@ -251,25 +270,32 @@ south edge and VSS at 150 um, and to connect them to the block's TopMetal1
 straps where they cross. Those crossings are the power sources of the
 block's static drop analysis. ``make power-sources`` writes them from the
 floorplan (``scripts/power_sources.tcl``) into the sign-off power settings.
-In r08 there were 266 VDD points (17 straps and the two ring sides, 14 chip
-straps) and 260 VSS points (18 straps and the ring, 13 chip straps). A chip
-grid of another pitch or offset needs the generator changed and the analysis
-run again.
+On r18's floorplan there are 280 VDD points (18 straps and the two ring
+sides, 14 chip straps) and 273 VSS points (19 straps and the two ring sides,
+13 chip straps). A chip grid of another pitch or offset needs the generator
+changed and the analysis run again.
 
-The static drop of run r08, from those points, with the 116.94 mW that
-sign-off computes from the workload's activity:
+The static drop of run r18, from those points, with the power that sign-off
+computes from the workload's activity (114.22 mW in r18's release run):
 
 =====  ========  ===============  =======
 rail   drop      share of 1.2 V   limit
 =====  ========  ===============  =======
-VDD    21.3 mV   1.78%            2%
-VSS    3.3 mV    0.27%            2%
+VDD    2.18 mV   0.182%           2%
+VSS    2.90 mV   0.242%           2%
 =====  ========  ===============  =======
 
-In r08 nearly all of the VDD drop lay along the supply pins of S2 and S3.
+The release run of r18 could not run this check, because the feed points in
+the sign-off power settings were still those of the trial outline. They were
+written again from r18's floorplan, and the drop above comes from a sign-off
+run of the drop check alone on r18 (``signoff run --only ir``). The worst VDD
+point is a clock buffer near the middle of the core, and the worst VSS point
+is an SRAM clock buffer (``clkbuf_sram_west``) beside the clock pins on the
+south edge.
+
 The 2% limit per rail is the specification's and covers the block alone,
-measured from the feed points. The chip's own drop, from its pads to those points,
-comes on top.
+measured from the feed points. The chip's own drop, from its pads to those
+points, comes on top.
 
 Routing layers
 --------------
@@ -277,7 +303,7 @@ Routing layers
 Signals route on Metal2 to TopMetal1, and Metal1 holds the cell pins and the
 followpins. TopMetal1 carries both the supply straps and signals, so the chip
 must route nothing on TopMetal1 or below over the block. The block uses no
-TopMetal2 at all (r08 has no TopMetal2 wire), which leaves that layer free for
+TopMetal2 at all (r18 has no TopMetal2 wire), which leaves that layer free for
 the chip's power straps and global routes.
 
 Hand-off views
@@ -287,9 +313,10 @@ Hand-off views
 the LEF abstract, Liberty timing models at the slow and fast corners, the
 final netlist, SPEF at the slow and fast corners, and the SDC of each mode
 (functional and scan shift). Each timing model is written with its corner
-alone. The views are being built for the closure run. No database is signed
-off yet, so the models have been compared with run r08's routed database
-only.
+alone. The LEF and the two Liberty models of r18 are committed with the
+design, and sign-off's rebuilt check finds them equal to those that
+``make views`` writes from r18's final database. No database is signed off
+yet.
 
 The models are written with no load on the outputs. A clock-to-output table
 is indexed by the whole capacitance at the pin, which is the block's own wire
@@ -301,21 +328,23 @@ and the chip must apply its own OCV at the block's ports.
 extracted database and through the model in a wrapper, with the same port
 budgets and the SDC's 10 fF output load on both sides. A check passes when
 the two slacks agree within 20 ps. ``make views-check-selftest`` gives it a
-model written from the clock tree stage, which must fail. On r08 with
-sign-off's SPEF the results are:
+model written from the clock tree stage, which must fail. On r18 the views
+were built before sign-off ran, so ``make views`` extracted the final
+database itself, and the results are:
 
 ======  ===========  =======================  =======================  ======
 Corner  Port checks  Inputs, worst            Outputs, worst           Failed
 ======  ===========  =======================  =======================  ======
-slow    792          0.0 ps                   4.6 ps (scan_out[5])     0
-fast    792          0.0 ps                   5.2 ps (scan_out[5])     0
+slow    792          0.0 ps                   3.8 ps (scan_out[1])     0
+fast    792          0.0 ps                   4.6 ps (scan_out[1])     0
 ======  ===========  =======================  =======================  ======
 
 The reset inputs are not compared. Their bound is a ``set_max_delay
 -ignore_clock_latency`` to the synchronizers, which a model cannot hold, and
-the model gives a recovery check against the clock in its place. With the
-SDC's 5% OCV kept on both sides (``VIEWS_CHECK_OCV=1``) the outputs still
-agree within 5.2 ps, but the model's setup and hold checks at the inputs are
-optimistic by 77 to 260 ps at the slow corner and 36 to 118 ps at the fast
-corner. The checks inside the model take no derate on the block's clock tree
-and input paths, so the chip must keep that margin at the block's inputs.
+the model gives a recovery check against the clock in its place. The check
+with the SDC's 5% OCV kept on both sides (``VIEWS_CHECK_OCV=1``) was run on
+r08 and has not been run on r18. On r08 the outputs still agreed within
+5.2 ps, but the model's setup and hold checks at the inputs were optimistic
+by 77 to 260 ps at the slow corner and 36 to 118 ps at the fast corner. The
+checks inside the model take no derate on the block's clock tree and input
+paths, so the chip must keep that margin at the block's inputs.

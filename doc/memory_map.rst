@@ -146,23 +146,22 @@ and is accepted), and prints the longest value of the run as the figure
    * - Simulation
      - Longest read
      - Source
-   * - Sign-off gatesim check of run r08 on its final netlist, 11 bench runs
-       from three random starts and from all ones (22 of 22 items with the
-       synthesis netlist)
-     - between 1 and 4 in every record
-     - The bench of r08 checked the range and did not print the value.
-   * - The same 44 runs repeated on the final netlist of run r08 with the
-       bench that prints the figure (``signoff run --only gatesim``, 22 of
-       22 items)
-     - 4 in all 44 runs
-     - ``FIGURE staging_read_cycles 4``, 95 rotation status records without
-       the failed bit in each set of 11 runs
-   * - Bench on the RTL, 11 runs (``signoff run --only bench``)
-     - 4 in all 11 runs
-     - the same figure
+   * - Gatesim check of the sign-off release run of r18 on its final
+       netlist, 12 bench runs from three random starts and from all ones
+       (48 runs)
+     - 4 in all 48 runs
+     - ``FIGURE staging_read_cycles 4``, 98 rotation status records without
+       the failed bit in each set of 12 runs
+   * - The same check on the synthesis netlist of r18 (48 runs, 24 of 24
+       items with the final netlist)
+     - 4 in all 48 runs
+     - the same figure and record count
+   * - Bench check of the same run on the RTL, 12 runs
+     - 4 in all 12 runs
+     - ``bench_staging_read_cycles`` 4 (4 at least, 4 at most)
 
-The second row read the r08 databases themselves (the synthesis netlist and
-the final database had the hashes recorded by the r08 sign-off run). The
-read bound of four core cycles is therefore met at the ports on the final
-netlist of run r08. The closure run will repeat the gatesim check on its own
-netlist and replace these figures.
+The release run read r18's own databases, and the hashes of the synthesis
+netlist and the final database are recorded among its inputs. The read bound
+of four core cycles is therefore met at the ports on the final netlist of run
+r18. A database changed by the ECO stage gets a gatesim check of its own in
+its sign-off run.
