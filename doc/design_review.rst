@@ -28,9 +28,10 @@ Architecture review
        dropped when its address equals the port-B write address of that edge.
      - Bench run ``narrow`` (tiles of 1 to 5 groups against the model) and the
        assertion in ``rie_lane_array`` that no macro is read and written at one
-       address in one cycle. Both pass in the whole sign-off run of r08, on
-       RTL (bench, 15 of 15 items) and on the final netlist (gatesim, 22 of
-       22 items).
+       address in one cycle. In the sign-off release run of r18 both pass on
+       the RTL (bench, 16 of 16 items), and ``narrow`` passes on r18's
+       synthesis and final netlists (gatesim, 24 of 24 items, every run from
+       three random starts and from all ones).
    * - R2
      - With transport stages to T0 and T1 the tail read-modify-write spans
        five edges, so in a 32-column tile the next row of group 0 reads a tail
@@ -38,7 +39,8 @@ Architecture review
      - serious
      - Every tail update still in flight is forwarded.
      - Bench run ``narrow``, every code and word number checked against the
-       model. Passes on RTL and on the final netlist in r08.
+       model. Passes on the RTL and on the final netlist in r18's release
+       run.
    * - R3
      - Runs of exactly two pixels make one word a cycle, and with directories,
        padding and status records on the same drain a 64-row band falls below
@@ -47,8 +49,9 @@ Architecture review
      - Every code except a column's last covers at least six pixels (runs of 6
        to 1,023, literals of six), so rotation writes at most a third of a
        word a cycle.
-     - Bench run ``workload`` (uniform 2-pixel runs), figure
-       rotate_pixels_per_clock: 8.0 in r08, and the goal passes.
+     - Bench run ``workload`` (uniform 2-pixel runs). The figure
+       rotate_pixels_per_clock is 8.0 in r18's release run, on the RTL and on
+       the final netlist, and the goal passes.
    * - R4
      - A band of single-pixel vertical runs followed by solid rows averages
        two pixels a run but makes two words a cycle for a million cycles.
@@ -56,7 +59,7 @@ Architecture review
      - Literal codes as in R3, and one-byte run-length tokens, so input and
        output both carry 8 pixels a clock for any band.
      - Bench run ``workload`` (skewed band and 1-pixel vertical stripes).
-       Passes in r08 at 8.0 pixels a clock.
+       Passes in r18's release run at 8.0 pixels a clock.
    * - R5
      - The chunk stall rule at the decoder stalled a group while its last
        chunk was undrained, and two-row horizontal stripes fell to about 5.3
@@ -66,11 +69,11 @@ Architecture review
        holds the head of the buffer, and the decoder issues only while the
        buffer has room for everything in flight.
      - Bench runs ``workload`` (2-row stripes) and ``wstall`` (long W stalls,
-       every DRAM word checked, the run must end). Both pass on RTL and on the
-       final netlist in r08. The first band of ``tall`` fills the write buffer
-       with ``m_axi_wready`` held low and checks that the decoder issues until
-       the buffer holds 39 words. It passes on RTL and has not been run on a
-       netlist.
+       every DRAM word checked, the run must end). Both pass on the RTL and
+       on the final netlist in r18's release run. The first band of ``tall``
+       fills the write buffer with ``m_axi_wready`` held low and checks that
+       the decoder issues until the buffer holds 39 words. In the same run it
+       passes on the RTL and on r18's synthesis and final netlists.
    * - R6
      - With five pages and four sources, pass 2 may read the intermediate of
        pass 1 before its writes are answered, and AXI4 does not order them.
@@ -78,8 +81,8 @@ Architecture review
      - A job starts only after every write of every earlier job has its
        response.
      - Bench run ``multipass`` with a DRAM model that applies writes at their
-       response and answers reads at once. Passes on RTL and on the final
-       netlist in r08.
+       response and answers reads at once. Passes on the RTL and on the
+       final netlist in r18's release run.
    * - R7
      - A core reset alone clears the write pointer of a FIFO while the fabric
        read pointer stays, giving phantom entries, and a fabric reset alone
@@ -90,27 +93,30 @@ Architecture review
        reset fails the job in flight, and the ports stay not ready until both
        halves are released.
      - Bench runs ``reset_core`` and ``reset_fabric``, each with an access in
-       the first cycle after the reset ends. Both pass on RTL and on the final
-       netlist in r08. The table under "Reset tests" below lists what each
-       run covers and which cases no run covers yet.
+       the first cycle after the reset ends. Both pass on the RTL and on the
+       final netlist in r18's release run, with every reset of each run
+       applied. The table under "Reset tests" below lists what each run
+       covers and which case no run covers yet.
    * - R8
      - With the macro chosen by group bit 0, an 8-column tile loads two
        staging macros at 100%.
      - moderate
      - The macro in a bank is word-number bit 0 and the row is
        ``{group, word number bit 1}``, so every group uses all four macros.
-     - Bench run ``narrow`` (one-group tile at full rate). Passes on RTL and
-       on the final netlist in r08.
+     - Bench run ``narrow`` (one-group tile at full rate). Passes on the RTL
+       and on the final netlist in r18's release run.
    * - R9
      - A core of 1,920 x 1,480 um leaves about 1.1 mm2 after halos, while the
        cells with tree and repairs need about 1.36 mm2 at 56%.
      - moderate
      - First trial at about 2,000 x 1,540 um, utilization defined on the
        routed design, outline fixed from the first full pass.
-     - Run r08, ``make area-report`` on the final database: 2,414,957 um2 of
-       cells fill 59.0% of the rows of the 2,000 x 2,695 um trial core. At
-       56% and 1.3:1 the core is about 2,080 x 2,704 um. Not met until the
-       flow takes that outline.
+     - The outline of 2,120.64 x 2,751.84 um was derived from the
+       2,414,957 um2 of cells that filled 59.0% of r08's trial core. On it,
+       run r18 places 2,418,679 um2 of cells in a die of 5,835,662 um2
+       (sign-off's release run, goal 5,840,000 um2), and they fill 56.3% of
+       the free rows of the final database (``make check-floorplan-final``
+       passes). Met.
    * - R10
      - Data and mask need 1.05 ns of hold at the slow corner, so a register
        beside the pin misses by about 0.8 ns on 580 pins, and the tree has
@@ -118,12 +124,14 @@ Architecture review
      - moderate
      - The macro clock pins hang on their own branch about 0.8 ns ahead of
        the registers, and the remaining hold cells are counted in the budget.
-     - Run r08, sign-off timing with extracted parasitics: hold misses by
-       0.371 ns at the slow corner and 0.218 ns at the fast one, worst at
-       two-port macro address and data pins, after a hold repair judged on
-       placement estimates. Not met. The ECO stage (r09) repaired it to
-       +0.069 ns slow and +0.050 ns fast with estimates for the changed
-       nets, and its routing did not finish in that run.
+     - Sign-off timing of r18's release run with extracted parasitics gives
+       hold of +0.087 ns at slow, -0.055 ns at typ (1 endpoint) and
+       -0.130 ns at fast (5 endpoints). The worst slow path ends at a
+       two-port macro data pin (``u_compactor.u_tail1.u_ram``). At fast one
+       of the misses is a two-port macro pin (``u_lanes.u_acc3.u_ram``) and
+       the others are register inputs (row F4). Not met. The ECO stage on
+       r18's database repairs hold on extracted parasitics, and sign-off has
+       not judged its result yet.
    * - R11
      - The grid was sized to the full 2% drop, while the chip's own drop
        adds to the block's.
@@ -131,8 +139,13 @@ Architecture review
      - The limit stays 2% per rail, measured from the block's own supply pins,
        and the integration notes state the feed points and that the chip's
        drop comes on top.
-     - Sign-off ir with the feed points of ``make power-sources`` as power
-       sources passes in r08: VDD 1.78%, VSS 0.27%.
+     - The release run of r18 could not run the drop check, because the
+       feed points in the sign-off power settings were still those of r08's
+       trial outline (``lies on no wire of VDD``). ``make power-sources``
+       wrote them again from r18's floorplan, and sign-off's drop check run
+       alone on r18 (``signoff run --only ir``) passes with VDD at 0.182%
+       and VSS at 0.242%. No release run has used the new feed points
+       yet.
 
 Second review of the plan
 -------------------------
@@ -208,19 +221,18 @@ several resets, each armed at a beat of its stream and asserted once the
 traffic named in the table is in flight. Every run then checks the later jobs
 word for word and beat for beat against the model.
 
-The results are those of the sign-off bench check on the RTL, with the 12
-runs taking about 15 s of simulation. The long sheet stalls since added to
-``wstall`` make the runs about a tenth longer (18.3 s against 20.1 s for the
-12 runs one after another on this machine). Run r08 ran only the first reset
-of ``reset_core`` and of ``reset_fabric``, without the checks added since,
-and both passed there on the synthesis and final netlists as well. The later
-resets have not been run on a netlist. The write buffer fill test then came
-in as a 13th run, one more than sign-off allows, and it now runs as the first
-band of ``tall``. With the sheet output fix below and that change, the lock,
-design, bench, coverage and mutants checks pass on the RTL. The 12 runs take
-16.2 s of simulation, lines are 99.5% and branches 98.4% covered, and 30 of
-30 mutants are caught over all modules and 19 of 20 in control logic. The
-survivor is the ``writes_idle`` mutant of run record m02.
+The results are those of the sign-off release run of r18. Its bench check
+ran the 12 runs on the RTL (14.0 s of simulation), and its gatesim check ran
+them on r18's synthesis and final netlists, each from three random starts and
+from all ones. Each of the 96 netlist runs applied every reset of its run
+(two in ``reset_core``, three in ``reset_fabric`` and two in
+``reset_sheet``) with the checks of the table, and every one passed. Run r08
+had run only the first reset of ``reset_core`` and of ``reset_fabric``,
+without the checks added since. The write buffer fill test came in later as a
+13th run, one more than sign-off allows, and it now runs as the first band of
+``tall``. In the same release run lines are 99.5% and branches 98.4%
+covered, and 30 of 30 mutants are caught over all modules and 19 of 20 in
+control logic. The survivor is the ``writes_idle`` mutant of run record m02.
 
 .. list-table::
    :header-rows: 1
@@ -327,9 +339,13 @@ Closure review
 --------------
 
 The first routed pass (run r08) was read against the targets class by class.
-Each row gives the failing case, the fix, and the run or check that covers
-it. Where the fix has not yet reached a routed and signed database, the row
-says so.
+Each row gives r08's failing case, the fix, and the run or check that covers
+it. Run r18 is the first routed pass on the fixed outline, and its sign-off
+release run (``signoff run --release``) ended in SIGNOFF FAIL on slack,
+clocks, electrical and record, with an error in the drop check. Where a fix
+is judged by that run, the row names it and says what r18 still misses. The
+timing figures are r18's as sign-off extracted them, and the ECO stage on
+r18's database can still change them.
 
 .. list-table::
    :header-rows: 1
@@ -348,9 +364,12 @@ says so.
      - Die of 2,120.64 x 2,751.84 um from r08's placed area at 56%, 20 um
        between the A and T rows, channel heights derived again by band.
      - The floorplan check on the placed databases of r10 and r11 (macros,
-       halos, pins, rails, chains). Utilization is judged on a final
-       database and the deck on its GDS; neither exists for this outline
-       yet.
+       halos, pins, rails, chains), and on r18's final database, where the
+       cells fill 56.3% of the free rows (``make check-floorplan-final``).
+       In r18's release run the main deck (590 rules) finds no DRC marker at
+       all, so none on the edge between the A and T rows, and LVS passes 11
+       of 11 items. The kit's extra rule decks and the density check were
+       not run on r18.
    * - F2
      - Setup was -0.675 ns after the tree on placement estimates and
        -4.324 ns once routed: cells below S2 drove flip-flops above it, and
@@ -360,15 +379,28 @@ says so.
        repair of slew, capacitance, setup and hold on global-route
        parasitics, timing-driven placement without its buffers.
      - ``scripts/rc_compare.tcl`` on r08 (run record r10), and the global
-       route figures of r11. No routed database has been extracted since.
+       route figures of r11. Run r18 was repaired at global route to
+       -0.223 ns on 5 endpoints. Sign-off's release run of r18 gives setup of
+       -1.090 ns at slow on 53 endpoints (TNS -10.23 ns), +1.619 ns at typ
+       and +2.267 ns at fast. Not met at slow. Fifty of the misses are in
+       ``u_staging`` (``window_select`` to ``candidate_last``), and the
+       worst runs from ``u_merge.u_writer.port_dir_valid`` to
+       ``u_drain.aw_addr[20]``. They were all within 0.1 ns at global route,
+       so the estimate missed these paths by up to 0.9 ns, and the cause is
+       not known yet.
    * - F3
      - The core tree had 4.683 ns of mean insertion delay at slow and
        0.951 ns of spread, port skew 0.685 ns and one clock pin at 187 ps.
      - moderate
      - Repeaters every 200 um, targets derived in the specification, and
        ``make clock-report`` holding the tree and each macro's lead to them.
-     - The clock report of r10's second tree (3.413 ns, 0.827 ns, targets
-       met). Port skew and clock pin slew wait for sign-off on a routed pass.
+     - The clock report of r18's tree at slow (``make clock-report``),
+       3.437 ns mean and 0.555 ns spread at the registers, targets met.
+       Sign-off's release run of r18 puts the mean ``clk_core`` arrival at
+       3.335 ns at slow and finds two misses. Port skew is 0.540 ns against
+       0.5 ns on 1 of 319 port registers (``u_staging.g_group[168].row_q[3]``,
+       which captures ``scan_in[1]``), and clock pin slew is 215 ps against
+       150 ps at typ on 2 pins (worst ``u_drain.address_sum[7]``). Not met.
        An upper-layer trunk with a wider rule was built in r15 and not
        adopted: the router left it on Metal2 and Metal3, and the fabric tree
        missed its spread target.
@@ -381,8 +413,13 @@ says so.
        clock leaf after the tree (``flow/scan_reorder.tcl``).
      - Runs r14 and r16: after the tree 20 hold cells on scan data paths
        where r12's tree took 662, and at global route 332 hold endpoints
-       (1,317 on r12's tree in r13), repaired to the 0.05 ns margin. Open
-       until a routed pass is signed.
+       (1,317 on r12's tree in r13), repaired to the 0.05 ns margin. Run
+       r18 repaired the same 332 endpoints at global route, to +0.071 ns at
+       slow and +0.044 ns at fast. Sign-off's release run of r18 gives hold
+       of +0.087 ns at slow, -0.055 ns at typ on 1 endpoint and -0.130 ns at
+       fast on 5 endpoints. Not met. The worst is ``scan_in[1]`` into
+       ``u_staging.g_group[168].row_q[3]``, the port register at the far
+       end of its branch that also sets the port skew of row F3.
    * - F5
      - In shift the reset bypass reached 348 registers 0.419 ns after the
        8.0 ns bound.
@@ -395,17 +432,23 @@ says so.
      - Run r12 (trees in the flow, placement estimates after the clock
        tree): ``scan_en`` from -0.028 to +1.840 ns, ``test_mode`` from
        0.001 to 1.204 ns, ``rst_core_n`` from 0.005 to 1.187 ns and
-       ``rst_fabric_n`` from 1.786 to 3.744 ns. No pass has been routed
-       with the trees yet, so sign-off has not judged them.
+       ``rst_fabric_n`` from 1.786 to 3.744 ns. Run r18 is routed with the
+       trees, and its release run meets setup and recovery in shift at every
+       corner, with +1.046 ns at slow (recovery, ``rst_core_n`` to
+       ``u_staging.ram_we[2]``), +3.594 ns at typ and +4.813 ns at fast.
+       Met.
    * - F6
      - ``m_axi_awready`` reached the enable of ``u_axi.u_aw_gate`` and the
        AW FIFO read pointer in one fabric cycle (-0.639 ns).
      - serious
      - AW skid register, AW register enabled in the data path (commit
        3f829f3).
-     - Bench, coverage, mutants and the four-state check after the change.
-       The fabric clock met after the tree in r10 and missed by 0.257 ns on
-       22 ``u_axi`` endpoints after the tree in r11.
+     - Bench, coverage, mutants and the four-state check after the change,
+       and again on r18 (release run and ``make xcheck``). The fabric clock
+       met after the tree in r10 and missed by 0.257 ns on 22 ``u_axi``
+       endpoints after the tree in r11. Sign-off's release run of r18 gives
+       the fabric clock +0.463 ns of setup at slow, worst from
+       ``m_axi_awready`` to ``u_axi.m_axi_awaddr[25]``. Met.
    * - F7
      - 346 slew, 61 capacitance and 3 fanout misses at slow, and the
        two-port address pins at 0.86 ns at fast.
@@ -413,8 +456,16 @@ says so.
      - repair_design with 20% margins from the resize step on, and again on
        global-route parasitics.
      - r11 and r16 at global route: 166 and 161 slew, 101 and 98
-       capacitance and 2 fanout misses found and repaired. Open until
-       sign-off.
+       capacitance and 2 fanout misses found and repaired, and r18 left
+       global route with no slew or capacitance violation. Sign-off's
+       release run of r18 finds at slow 22 slew misses (worst 2.862 ns
+       against 2.507 ns, at a staging row clock gate enable), 4 capacitance
+       misses (worst 352 fF against 300 fF) and 14 fanout misses, 13 of
+       them gated-clock tree roots driving 16 or 32 buffers, which
+       repair_design does not touch. Not met. No pin misses slew at fast,
+       so the two-port address pins are within their limit. The ECO stage
+       on r18's database splits clock nets over the fanout limit, and
+       sign-off has not judged its result yet.
    * - F8
      - The mutants caught exactly the bars in r08, and the ``writes_idle``
        proof was undecided.
@@ -422,7 +473,9 @@ says so.
      - New fill test (first band of ``tall``) and a sound clock-gate model
        with invariants for the proof.
      - Run records m02 and m03: 30 of 30 and 19 of 20 in control logic,
-       ``make formal`` proves both properties.
+       ``make formal`` proves both properties. The mutants check of r18's
+       release run gives the same counts, with ``writes_idle`` as the
+       survivor.
    * - F9
      - VDD drop 1.78% along the first rails above and below S2/S3, which got
        no vias from the grid because they touched the macro halos.
@@ -430,12 +483,18 @@ says so.
      - Macro rows placed so that every halo edge falls 0.6 um or more inside
        a row, and a supply-rail rule in the floorplan check.
      - The floorplan check fails r08's final database on those two rails
-       and passes r10 and r11. The drop is judged by sign-off on the next
-       routed pass.
+       and passes r10, r11 and r18's final database. The release run of r18
+       did not run the drop check because of the stale feed points (row
+       R11). Sign-off's drop check run alone on r18 with the feed points
+       written again passes at VDD 0.182% and VSS 0.242%, and the worst VDD
+       point is now a clock buffer near the middle of the core.
    * - F10
      - The run records and the README did not say which run and commit each
        figure came from.
      - minor
      - Every figure in the README names its run and commit, and each
        closure run has a record.
-     - Run records r10 and r11, ``runs/runs.rst``.
+     - Run records r10 to r18 and ``runs/runs.rst``. ``runs/signoff.csv``
+       still holds r08's figures, so the record check of r18's release run
+       fails. The run of r18 with ``--record`` was stopped by the machine's
+       memory, and ``bench_staging_read_cycles`` is not in the file yet.
