@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in
-writing it, and each case below was worked through step by step. The table
+The plan was read against the requirements case by case, and each case below
+was worked through step by step. The table
 keeps the failing case, how serious it is, the fix in the plan, and the test or
 run that covers it. A later change of the architecture gets the same review
 and new rows.
