@@ -27,9 +27,14 @@ cases-check:
 early: place
 	signoff run $(CONFIG) --early build/rie_top/placed.odb --out build/signoff/early
 
-# Everything from a clean checkout to GDS, the hand-off views, the whole sign-off run and our own
-# scripts. It takes hours and runs outside CI; every script runs even when the command fails.
-signoff: final
+# The database that sign-off judges: the variant of its configuration, main or eco
+SIGNOFF_STAGE = $(if $(filter eco,$(VIEWS_VARIANT)),eco,final)
+SIGNOFF_RESULTS = $(VIEWS_RESULTS)
+
+# Everything from a clean checkout to GDS, the ECO when it is signed, the hand-off views, the whole
+# sign-off run and our own scripts. It takes hours and runs outside CI; every script runs even when
+# the command fails.
+signoff: $(SIGNOFF_STAGE)
 	status=0; \
 	$(MAKE) --no-print-directory views || { echo "signoff: views failed"; status=1; }; \
 	signoff run $(CONFIG) -j 8 || status=1; \
@@ -39,11 +44,11 @@ signoff: final
 	exit $$status
 
 # Floorplan rules on the final database
-check-floorplan-final: final
-	RIE_FINAL=1 RIE_DB=$(RIE_RESULTS)/6_final.odb $(RIE_CHECK_FLOORPLAN)
+check-floorplan-final: $(SIGNOFF_STAGE)
+	RIE_FINAL=1 RIE_DB=$(SIGNOFF_RESULTS)/6_final.odb $(RIE_CHECK_FLOORPLAN)
 
 # Cell area by kind, utilization and the outline at 56% of a database, the final one by default
-AREA_DB ?= $(RIE_RESULTS)/6_final.odb
+AREA_DB ?= $(SIGNOFF_RESULTS)/6_final.odb
 
 .PHONY: area-report
 
@@ -111,7 +116,7 @@ formal-selftest:
 	done
 
 # Scan shift through every chain of a netlist; SCAN_NETLIST can name any netlist of rie_top
-SCAN_NETLIST ?= $(RIE_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(SIGNOFF_RESULTS)/6_final.v
 SCAN_WORK ?= $(RIE_BUILD)/scan_shift
 SCAN_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SCAN_SHIFT = $(PYTHON_EXE) scripts/scan_shift.py --liberty $(SCAN_LIBERTY) --models tests/scan_shift_models.v
@@ -165,7 +170,7 @@ congestion-map:
 
 # Drop from the pin voltages that the sign-off drop check leaves, over the final layout. The
 # check solves at the typical corner, so VDD stands at 1.20 V.
-DROP_DB ?= $(RIE_RESULTS)/6_final.odb
+DROP_DB ?= $(SIGNOFF_RESULTS)/6_final.odb
 DROP_DIR ?= build/signoff/rie_top/ir
 DROP_NET ?= VDD
 DROP_SUPPLY ?= $(if $(filter VSS,$(DROP_NET)),0,1.20)

@@ -51,7 +51,8 @@ proc rie_split_clock_fanout {limit} {
     set groups [rie_fanout::split_groups $sinks $limit]
     set index 0
     foreach group $groups {
-      set name [string map {/ _ . _ \[ _ \] _} "clkfan_[$net getName]_$index"]
+      # Backslashes of escaped brackets are left out: the SPEF reader rejects them in a name
+      set name [string map {\\ "" / _ . _ \[ _ \] _} "clkfan_[$net getName]_$index"]
       set buffer [odb::dbInst_create $block $master $name]
       set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group]))}]
@@ -75,3 +76,4 @@ proc rie_split_clock_fanout {limit} {
   puts "clock fanout: $split clock nets split, $added buffers added"
   return $added
 }
+

@@ -167,13 +167,17 @@ puts $figures "Antenna diodes on global routes: [expr {[llength [$block getInsts
 
 
 # Detailed routing in a session of its own
-# The router can stop with DRT-1231 (a pin without access point), mostly on pins of nets that the ECO
-# did not touch. After that error it keeps its state in the session: a second detailed_route there
-# started from 93,367 violations, and one from a database routed globally a second time from
-# 274,802 in a fresh session (trials of this stage on r08). So each attempt runs in a fresh session
-# from the written database and keeps the global routes. The second attempt also routes the nets
-# named in the messages again. The third routes every signal net again from a new global route, as
-# the routing stage does.
+# The router can stop with DRT-1231 (a pin without access point) in its first pass, on pins of nets
+# that the ECO did not touch, one or two pins a try. After that error it keeps its state in the
+# session: a second detailed_route there started from 93,367 violations (trials of this stage on
+# r08). So each attempt runs in a fresh session from the written database.
+# On r18 the first attempt stopped on one scan data pin, and a second with that pin's net unrouted
+# stopped on two other pins. Chasing pins costs about 12 minutes a try, so the second attempt
+# routes every signal net again along the guides that the database keeps, which are the routing
+# stage's for untouched nets and this stage's for the changed ones. In r18's ECO a third attempt,
+# from a new global route of every net, routed clean in 2 h 16 min at 8 threads, but its new
+# routes broke 333 antenna rules; keeping the guides keeps the routing stage's diodes valid. A new
+# global route stays as the third attempt.
 close $figures
 for {set attempt 1} {1} {incr attempt} {
   set stem $::env(OBJECTS_DIR)/6_eco_grt
@@ -190,28 +194,23 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt == 3 || ![string match *DRT-1231* $text]} {
     utl::error FLW 32 "eco: detailed routing failed in attempt $attempt, see $log"
   }
-
+  foreach line [split $text \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      puts "eco: attempt $attempt stopped on pin access of $pin"
+    }
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
   if {$attempt == 1} {
-    set nets {}
-    foreach line [split $text \n] {
-      if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net isSpecial]} continue
-      if {[$net getWire] ne "NULL"} { lappend nets $net }
-    }
-    foreach net [lsort -unique $nets] {
-      puts "eco: unrouting [$net getName] for its pin access"
-      odb::dbWire_destroy [$net getWire]
-    }
+    puts "eco: every signal net routed again along its guides ($unrouted nets)"
   } else {
-    set unrouted 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
-    }
-    puts "eco: every signal net routed again ($unrouted nets)"
+    puts "eco: every signal net routed again from a new global route ($unrouted nets)"
     log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    log_cmd repair_antennas -iterations 3
   }
 }
 puts [read [set channel [open $::env(REPORTS_DIR)/eco_slack.txt]]][close $channel]

@@ -23,7 +23,8 @@ log_cmd detailed_route {*}$route_args
 # Antennas
 set figures [open $::env(REPORTS_DIR)/eco_slack.txt a]
 set cell_count [llength [$block getInsts]]
-if {[repair_antennas]} { log_cmd detailed_route {*}$route_args }
+# Three rounds, as the routing stage takes (r18: 73, then 7, then none)
+for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} { log_cmd detailed_route {*}$route_args }
 puts $figures "Antenna diodes after detailed routing: [expr {[llength [$block getInsts]] - $cell_count}]"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed -verbose]} { utl::error FLW 31 "eco: the design has unrouted nets" }

@@ -198,7 +198,7 @@ $(RIE_STAMPS)/eco.done: $(RIE_STAMPS)/eco.hash $(RIE_STAMPS)/final.done
 	mkdir -p $(RIE_ECO_RESULTS)
 	rm -f $(RIE_ECO_RESULTS)/6_*
 	cp $(RIE_RESULTS)/5_route.sdc $(RIE_ECO_RESULTS)/5_route.sdc
-	$(RIE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(RIE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	$(RIE_ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(RIE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_DB=$(RIE_RESULTS)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 	$(RIE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(RIE_ORFS) FLOW_VARIANT=eco do-gds

@@ -5,10 +5,10 @@ design = "design.json"
 patience = 3
 
 # The flow variant and layout stage that the layout and timing checks read. The final stage of
-# main signs off, or of eco once the ECO stage has run (-D variant=eco); earlier stages only serve
-# working runs (-D stage=4_cts).
+# the ECO signs off; main's serves working runs (-D variant=main), as do earlier stages
+# (-D variant=main -D stage=4_cts).
 [vars]
-variant = "main"
+variant = "eco"
 stage = "6_final"
 
 [files]
