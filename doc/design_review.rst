@@ -129,9 +129,10 @@ Architecture review
        -0.130 ns at fast (5 endpoints). The worst slow path ends at a
        two-port macro data pin (``u_compactor.u_tail1.u_ram``). At fast one
        of the misses is a two-port macro pin (``u_lanes.u_acc3.u_ram``) and
-       the others are register inputs (row F4). Not met. The ECO stage on
-       r18's database repairs hold on extracted parasitics, and sign-off has
-       not judged its result yet.
+       the others are register inputs (row F4). The ECO stage on r18's
+       database (run r20) repaired hold on extracted parasitics, and r20's
+       sign-off gives +0.136 ns at slow, +0.090 ns at typ and +0.029 ns at
+       fast, in both modes. Met.
    * - R11
      - The grid was sized to the full 2% drop, while the chip's own drop
        adds to the block's.
@@ -343,9 +344,9 @@ Each row gives r08's failing case, the fix, and the run or check that covers
 it. Run r18 is the first routed pass on the fixed outline, and its sign-off
 release run (``signoff run --release``) ended in SIGNOFF FAIL on slack,
 clocks, electrical and record, with an error in the drop check. Where a fix
-is judged by that run, the row names it and says what r18 still misses. The
-timing figures are r18's as sign-off extracted them, and the ECO stage on
-r18's database can still change them.
+is judged by that run, the row names it and says what r18 still misses. Run
+r20, the ECO stage on r18's database, is release 1.0, and its sign-off figures
+close each timing row.
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +387,13 @@ r18's database can still change them.
        ``u_staging`` (``window_select`` to ``candidate_last``), and the
        worst runs from ``u_merge.u_writer.port_dir_valid`` to
        ``u_drain.aw_addr[20]``. They were all within 0.1 ns at global route,
-       so the estimate missed these paths by up to 0.9 ns, and the cause is
-       not known yet.
+       so the estimate missed these paths by up to 0.9 ns. The ECO of r20
+       repaired them on extracted parasitics and sign-off gives -0.681 ns on
+       36 endpoints (TNS -3.63 ns), 34 of them in ``u_staging``. The routed
+       nets of those paths carry up to 2.3 times the wire capacitance that
+       the placement estimate gives, because they detour and because the
+       staging logic lies on both sides of the drain and AXI column (run
+       record r20). Not met.
    * - F3
      - The core tree had 4.683 ns of mean insertion delay at slow and
        0.951 ns of spread, port skew 0.685 ns and one clock pin at 187 ps.
@@ -400,7 +406,9 @@ r18's database can still change them.
        3.335 ns at slow and finds two misses. Port skew is 0.540 ns against
        0.5 ns on 1 of 319 port registers (``u_staging.g_group[168].row_q[3]``,
        which captures ``scan_in[1]``), and clock pin slew is 215 ps against
-       150 ps at typ on 2 pins (worst ``u_drain.address_sum[7]``). Not met.
+       150 ps at typ on 2 pins (worst ``u_drain.address_sum[7]``). In r20
+       port skew is 0.502 ns and clock pin slew 209 ps on the same pins.
+       Not met.
        An upper-layer trunk with a wider rule was built in r15 and not
        adopted: the router left it on Metal2 and Metal3, and the fabric tree
        missed its spread target.
@@ -419,7 +427,9 @@ r18's database can still change them.
        of +0.087 ns at slow, -0.055 ns at typ on 1 endpoint and -0.130 ns at
        fast on 5 endpoints. Not met. The worst is ``scan_in[1]`` into
        ``u_staging.g_group[168].row_q[3]``, the port register at the far
-       end of its branch that also sets the port skew of row F3.
+       end of its branch that also sets the port skew of row F3. The ECO
+       of r20 repaired it, and its sign-off meets hold at every corner in
+       both modes (+0.029 ns at fast). Met.
    * - F5
      - In shift the reset bypass reached 348 registers 0.419 ns after the
        8.0 ns bound.
@@ -448,7 +458,8 @@ r18's database can still change them.
        met after the tree in r10 and missed by 0.257 ns on 22 ``u_axi``
        endpoints after the tree in r11. Sign-off's release run of r18 gives
        the fabric clock +0.463 ns of setup at slow, worst from
-       ``m_axi_awready`` to ``u_axi.m_axi_awaddr[25]``. Met.
+       ``m_axi_awready`` to ``u_axi.m_axi_awaddr[25]``, and r20's +0.435 ns
+       on the same path. Met.
    * - F7
      - 346 slew, 61 capacitance and 3 fanout misses at slow, and the
        two-port address pins at 0.86 ns at fast.
@@ -464,8 +475,10 @@ r18's database can still change them.
        them gated-clock tree roots driving 16 or 32 buffers, which
        repair_design does not touch. Not met. No pin misses slew at fast,
        so the two-port address pins are within their limit. The ECO stage
-       on r18's database splits clock nets over the fanout limit, and
-       sign-off has not judged its result yet.
+       of r20 splits clock nets over the fanout limit and repairs on
+       extracted parasitics. Its sign-off finds 8 slew pins on four nets
+       (worst 2.723 ns at ``u_drain.aw_addr[18]``) and no capacitance or
+       fanout miss. Not met.
    * - F8
      - The mutants caught exactly the bars in r08, and the ``writes_idle``
        proof was undecided.
@@ -494,7 +507,7 @@ r18's database can still change them.
      - minor
      - Every figure in the README names its run and commit, and each
        closure run has a record.
-     - Run records r10 to r18 and ``runs/runs.rst``. ``runs/signoff.csv``
-       still holds r08's figures, so the record check of r18's release run
-       fails. The run of r18 with ``--record`` was stopped by the machine's
-       memory, and ``bench_staging_read_cycles`` is not in the file yet.
+     - Run records r10 to r20 and ``runs/runs.rst``. ``runs/signoff.csv``
+       holds r20's figures, ``bench_staging_read_cycles`` included, as
+       ``signoff run --record`` wrote them, and the record check of r20's
+       release run compares with it.

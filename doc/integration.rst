@@ -9,10 +9,11 @@ arrive as configuration packets on the band input and report through status
 records that the block writes to DRAM. The formats are in the specification
 and the behaviour at the pins is in the interface description.
 
-Every figure below names the run that produced it. Figures marked r18 come
-from run r18, the first routed pass on the fixed outline, and from its sign-off
-release run. The ECO stage on r18's database has not been judged by sign-off
-yet, so the timing figures are r18's own and can still change.
+Every figure below names the run that produced it. Run r18 is the first
+routed pass on the fixed outline, and run r20 is the ECO stage on r18's
+database, which is the released database (release 1.0). Placement, pins and
+the tree are r18's, since the ECO leaves them in place. Timing, drop and the
+views come from r20's sign-off run.
 
 Outline
 -------
@@ -40,8 +41,8 @@ repair, hold and antenna cells included, fill left out):
    grid as 2,080.32 x 2,706.48 um.
 #. The same margins as before give the die of 2,120.64 x 2,751.84 um.
 
-The die never grows beyond this. On r18 sign-off measures a die of
-5,835,662 um2 and 2,418,679 um2 of placed cells. The cells fill 56.3% of the
+The die never grows beyond this. On r20 sign-off measures a die of
+5,835,662 um2 and 2,422,852 um2 of placed cells. The cells fill 56.4% of the
 free rows (``make check-floorplan-final``), close to the 56% that the
 derivation assumed. Run r08 ran on a trial outline with a die of
 2,040.48 x 2,740.50 um and a core of 2,000.16 x 2,695.14 um. The model check
@@ -128,7 +129,7 @@ The staging macros are clocked early on purpose, as the specification
 explains under Clock trees, and at the slow corner both groups lie inside the
 windows planned there.
 
-Sign-off times the final database of r18 with extracted parasitics. Its mean
+Sign-off times the final database of r20 with extracted parasitics. Its mean
 clock arrival at the registers and its skew at the port registers (slow
 corner, 0.5 ns allowed) are:
 
@@ -136,12 +137,14 @@ corner, 0.5 ns allowed) are:
 clock             mean arrival (ns),      port       port skew (ns)
                   slow / typ / fast       registers
 ================  ======================  =========  ===============
-``clk_core``      3.335 / 2.121 / 1.448   319        0.540, fails
-``clk_fabric``    1.929 / 1.289 / 0.913   223        0.100
+``clk_core``      3.346 / 2.129 / 1.455   319        0.502, fails
+``clk_fabric``    1.951 / 1.308 / 0.929   223        0.104
 ================  ======================  =========  ===============
 
-The ``clk_core`` skew exceeds the limit on one register only,
-``u_staging.g_group[168].row_q[3]``, which captures ``scan_in[1]``.
+The ``clk_core`` skew exceeds the limit by 1.8 ps on one register only,
+``u_staging.g_group[168].row_q[3]``, which captures ``scan_in[1]``. Its row
+clock gate hangs behind a tree delay buffer that drives a long wire, so the
+gated branch arrives late. The chip should allow 0.502 ns at that input.
 
 Port budgets
 ------------
@@ -174,8 +177,8 @@ registered next to its pin, with at most a handshake gate between.
 
 The reset pins are bounded to 6.0 ns from the pin to every flop in
 functional mode and to 8.0 ns in shift, where the test-mode bypass reaches
-every register. In r18's sign-off the bypass meets its bound, with a
-recovery slack of +1.046 ns at the slow corner in shift (``rst_core_n`` to
+every register. In r20's sign-off the bypass meets its bound, with a
+recovery slack of +1.047 ns at the slow corner in shift (``rst_core_n`` to
 ``u_staging.ram_we[2]``).
 
 Resets
@@ -275,8 +278,8 @@ sides, 14 chip straps) and 273 VSS points (19 straps and the two ring sides,
 13 chip straps). A chip grid of another pitch or offset needs the generator
 changed and the analysis run again.
 
-The static drop of run r18, from those points, with the power that sign-off
-computes from the workload's activity (114.22 mW in r18's release run):
+The static drop of run r20, from those points, with the power that sign-off
+computes from the workload's activity (114.32 mW):
 
 =====  ========  ===============  =======
 rail   drop      share of 1.2 V   limit
@@ -285,10 +288,9 @@ VDD    2.18 mV   0.182%           2%
 VSS    2.90 mV   0.242%           2%
 =====  ========  ===============  =======
 
-The release run of r18 could not run this check, because the feed points in
-the sign-off power settings were still those of the trial outline. They were
-written again from r18's floorplan, and the drop above comes from a sign-off
-run of the drop check alone on r18 (``signoff run --only ir``). The worst VDD
+The feed points were written again from r18's floorplan after r18's release
+run found them still at the trial outline. r20's sign-off run gives the drop
+above, equal to that of a run of the drop check alone on r18. The worst VDD
 point is a clock buffer near the middle of the core, and the worst VSS point
 is an SRAM clock buffer (``clkbuf_sram_west``) beside the clock pins on the
 south edge.
@@ -313,10 +315,10 @@ Hand-off views
 the LEF abstract, Liberty timing models at the slow and fast corners, the
 final netlist, SPEF at the slow and fast corners, and the SDC of each mode
 (functional and scan shift). Each timing model is written with its corner
-alone. The LEF and the two Liberty models of r18 are committed with the
+alone. The LEF and the two Liberty models of r20 are committed with the
 design, and sign-off's rebuilt check finds them equal to those that
-``make views`` writes from r18's final database. No database is signed off
-yet.
+``make views`` writes from r20's final database. That database is not signed
+off (release 1.0 lists what is open).
 
 The models are written with no load on the outputs. A clock-to-output table
 is indexed by the whole capacitance at the pin, which is the block's own wire
@@ -328,22 +330,22 @@ and the chip must apply its own OCV at the block's ports.
 extracted database and through the model in a wrapper, with the same port
 budgets and the SDC's 10 fF output load on both sides. A check passes when
 the two slacks agree within 20 ps. ``make views-check-selftest`` gives it a
-model written from the clock tree stage, which must fail. On r18 the views
+model written from the clock tree stage, which must fail. On r20 the views
 were built before sign-off ran, so ``make views`` extracted the final
 database itself, and the results are:
 
 ======  ===========  =======================  =======================  ======
 Corner  Port checks  Inputs, worst            Outputs, worst           Failed
 ======  ===========  =======================  =======================  ======
-slow    792          0.0 ps                   3.8 ps (scan_out[1])     0
-fast    792          0.0 ps                   4.6 ps (scan_out[1])     0
+slow    792          0.0 ps                   3.6 ps                   0
+fast    792          0.0 ps                   3.9 ps                   0
 ======  ===========  =======================  =======================  ======
 
 The reset inputs are not compared. Their bound is a ``set_max_delay
 -ignore_clock_latency`` to the synchronizers, which a model cannot hold, and
 the model gives a recovery check against the clock in its place. The check
 with the SDC's 5% OCV kept on both sides (``VIEWS_CHECK_OCV=1``) was run on
-r08 and has not been run on r18. On r08 the outputs still agreed within
+r08 and has not been run on r18 or r20. On r08 the outputs still agreed within
 5.2 ps, but the model's setup and hold checks at the inputs were optimistic
 by 77 to 260 ps at the slow corner and 36 to 118 ps at the fast corner. The
 checks inside the model take no derate on the block's clock tree and input

@@ -146,13 +146,12 @@ and is accepted), and prints the longest value of the run as the figure
    * - Simulation
      - Longest read
      - Source
-   * - Gatesim check of the sign-off release run of r18 on its final
-       netlist, 12 bench runs from three random starts and from all ones
-       (48 runs)
+   * - Gatesim check of the sign-off run of r20 on its final netlist,
+       12 bench runs from three random starts and from all ones (48 runs)
      - 4 in all 48 runs
      - ``FIGURE staging_read_cycles 4``, 98 rotation status records without
        the failed bit in each set of 12 runs
-   * - The same check on the synthesis netlist of r18 (48 runs, 24 of 24
+   * - The same check on the synthesis netlist (48 runs, 24 of 24
        items with the final netlist)
      - 4 in all 48 runs
      - the same figure and record count
@@ -160,8 +159,8 @@ and is accepted), and prints the longest value of the run as the figure
      - 4 in all 12 runs
      - ``bench_staging_read_cycles`` 4 (4 at least, 4 at most)
 
-The release run read r18's own databases, and the hashes of the synthesis
-netlist and the final database are recorded among its inputs. The read bound
-of four core cycles is therefore met at the ports on the final netlist of run
-r18. A database changed by the ECO stage gets a gatesim check of its own in
-its sign-off run.
+The sign-off run of r20 read the released databases, and the hashes of the
+synthesis netlist and the final database are recorded among its inputs. The
+read bound of four core cycles is therefore met at the ports on the final
+netlist of release 1.0 (96 gatesim runs in all print
+``FIGURE staging_read_cycles 4``).

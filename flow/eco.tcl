@@ -175,7 +175,7 @@ puts $figures "Antenna diodes on global routes: [expr {[llength [$block getInsts
 # stopped on two other pins. Chasing pins costs about 12 minutes a try, so the second attempt
 # routes every signal net again along the guides that the database keeps, which are the routing
 # stage's for untouched nets and this stage's for the changed ones. In r18's ECO a third attempt,
-# from a new global route of every net, routed clean in 2 h 16 min at 8 threads, but its new
+# from a new global route of every net, routed clean in 2 h 16 min at four threads, but its new
 # routes broke 333 antenna rules; keeping the guides keeps the routing stage's diodes valid. A new
 # global route stays as the third attempt.
 close $figures

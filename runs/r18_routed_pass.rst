@@ -165,4 +165,4 @@ What is open
 
 Setup, hold, electrical, port skew and clock pin slew stand in
 ``signoff/pending`` with r18's figures. ``runs/signoff.csv`` still holds r08's figures. The ECO stage's
-route, its sign-off, and release 1.0 are left to the next session.
+route, its sign-off, and release 1.0 followed in run r20.

@@ -227,7 +227,7 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not measured
    * - r18
      - r14's tree (flow of 5dc6113), routed with d2cc435
-     - GDS and sign-off (release run); ECO route running
+     - GDS and sign-off (release run)
      - -1.090 (extracted); -0.223 at global route
      - +0.463 (extracted)
      - -10.23 (extracted)
@@ -245,9 +245,19 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 0
      - not run
      - not measured
+   * - r20
+     - ECO stage (flow of f69e43b) on r18's final database
+     - GDS, sign-off with --record and the release run; release 1.0
+     - -0.681 (extracted), 36 endpoints
+     - +0.435 (extracted)
+     - -3.63 (extracted)
+     - +0.136 slow, +0.090 typ, +0.029 fast
+     - 0
+     - 0 markers, LVS clean
+     - 2,422,852
 
-``runs/signoff.csv`` holds the main figures of the whole sign-off run of r08,
-as ``signoff run --record`` wrote them.
+``runs/signoff.csv`` holds the main figures of r20's sign-off run, as
+``signoff run --record`` wrote them (commit f69e43b).
 
 Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r04, first round of RTL timing fixes <r04_timing_round_one.rst>`_,
@@ -265,4 +275,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r15, clock trunk on the upper layers <r15_clock_trunk.rst>`_,
 `r13 and r16, global routing with repair on two trees <r16_grt_two_trees.rst>`_,
 `r17, the ECO stage on r08's routed database <r17_eco_trial.rst>`_,
-`r18 and r19, the first routed pass on the fixed outline <r18_routed_pass.rst>`_.
+`r18 and r19, the first routed pass on the fixed outline <r18_routed_pass.rst>`_,
+`r20, the ECO stage on r18 and release 1.0 <r20_eco_on_r18.rst>`_.

@@ -9,66 +9,79 @@ them into sheet lines and send the sheet PackBits-coded to the video interface.
 The block is one flat `rie_top` on IHP SG13G2 with ten SRAM macros, a 118 MHz
 core clock and a 150 MHz DRAM fabric clock.
 
-![rie_top after routing, run r18](runs/images/r18_final.png)
+![rie_top after routing, run r18 (r20 is the same at this size)](runs/images/r18_final.png)
 
 ## Targets and results
 
-The design is **not signed off**. Run r18 is the first pass on the fixed
-outline that reached GDS and a whole sign-off run (RTL of commit 08058cb,
-flow of 5dc6113, built from an empty folder; detailed routing at the pinned
-twelve threads of d2cc435). Its release run (`signoff run --release`) gave
-SIGNOFF FAIL: DRC, LVS, gatesim, crossings and 21 more checks pass; setup,
-hold, electrical and two clock items fail, the static drop check did not run
-(stale feed points; with them regenerated it passes on its own run), and `runs/signoff.csv` still holds
-r08's figures. `runs/runs.rst` lists every run, and each record in `runs/`
-gives its reports.
+The design is **not signed off**. Release 1.0 is run r20: the ECO stage on
+the routed database of run r18, which is the first pass on the fixed outline
+(RTL of commit 08058cb, flow of 5dc6113 built from an empty folder, detailed
+routing at the pinned twelve threads of d2cc435, ECO stage of f69e43b). Its
+sign-off gives SIGNOFF FAIL: DRC, LVS, the drop, gatesim, crossings, hold and
+22 more checks pass, while core clock setup (-0.681 ns), eight slew pins,
+port skew (by 1.8 ps) and the slew at two register clock pins fail.
+`runs/runs.rst` lists every run, and each record in `runs/` gives its reports.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | m03, RTL of 08058cb |
-| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | m03, e46a7fe |
-| Testbench on the final netlist | all runs pass | gatesim passes on r18's final netlist (release run) | r18 |
-| Coverage | 90% of lines and branches | lines 99.5%, branches 98.4% | m03, e46a7fe |
-| Mutants | 85% overall, 70% in control logic | 30 of 30, 19 of 20 (the survivor is proved equivalent by `make formal`) | m03, e46a7fe |
-| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | -1.090 ns, 53 endpoints, TNS -10.23 ns (extracted); -0.223 ns at global route; ECO repair reached +0.053 ns before its route (not judged) | r18, d2cc435 |
-| Fabric clock setup | 150 MHz (6.666 ns) | +0.463 ns (extracted) | r18, d2cc435 |
-| Hold | met at every corner | slow +0.087 ns; typ -0.055 ns (1 endpoint); fast -0.130 ns (5 endpoints, worst scan_in[1] into a staging row register) | r18, d2cc435 |
-| Slew, capacitance, fanout | the library's limits | slow: 22 slew, 4 capacitance, 14 fanout over (13 of them gated-clock tree roots) | r18, d2cc435 |
-| Global routing | no overflow | r18: 0 (Metal2 54.7%, Metal3 50.5%); r10: 76,546, cause found and fixed | r18; r10 |
-| Detailed routing | no violation | 0 (57 min at 12 threads) | r18, d2cc435 |
-| DRC | no marker, no marker at a macro edge | 0 markers of the main deck (590 rules) | r18, d2cc435 |
-| LVS | clean | 11 of 11 items pass | r18, d2cc435 |
-| Static IR drop | 2% per rail | VDD 0.182%, VSS 0.242% (`signoff run --only ir` on r18 with the regenerated feed points) | r18, c666b36 |
-| Die area | at most 5,840,000 um2 | 5,835,662 um2 (sign-off, r18) | r18; outline of 13be3c1 |
-| Utilization | 56% of the area left by macros and halos, on the routed design | 56.3% (`make check-floorplan-final`) | r18, d2cc435 |
-| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.336 ns, 0.666 ns (`make clock-report`, targets met); 3.437 ns, 0.555 ns with the control trees | r11, 8646212; r12 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (release run: ir, slack, clocks, electrical, record) | r18, d2cc435 |
+| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | r20, f69e43b |
+| Testbench on the final netlist | all runs pass | gatesim 24 of 24 items on the synthesis and final netlists | r20, f69e43b |
+| Staging read bound | 4 cycles | 4 cycles in all 96 gatesim runs | r20, f69e43b |
+| Coverage | 90% of lines and branches | lines 99.5%, branches 98.4% | r20, f69e43b |
+| Mutants | 85% overall, 70% in control logic | 100%, 95% (30 of 30, 19 of 20; the survivor is proved equivalent by `make formal`) | r20, f69e43b |
+| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | -0.681 ns, 36 endpoints, TNS -3.63 ns (extracted); typ +1.605, fast +2.264 | r20, f69e43b |
+| Fabric clock setup | 150 MHz (6.666 ns) | +0.435 ns (extracted) | r20, f69e43b |
+| Shift mode | met at every corner | setup +1.047 ns slow, +3.602 typ, +4.790 fast | r20, f69e43b |
+| Hold | met at every corner, both modes | slow +0.136 ns, typ +0.090 ns, fast +0.029 ns | r20, f69e43b |
+| Slew, capacitance, fanout | the library's limits | slow: 8 slew pins over (worst 2.723 ns against 2.507), no capacitance or fanout miss | r20, f69e43b |
+| Port skew | 0.5 ns at the port registers | 0.502 ns (1 of 319 registers) | r20, f69e43b |
+| Clock pin slew | 150 ps at typ | 209 ps on 2 pins | r20, f69e43b |
+| Global routing | no overflow | 0 (Metal2 54.7%, Metal3 50.5%) | r18, 5dc6113 |
+| Detailed routing | no violation | 0 (ECO route 51 min at 12 threads, three antenna rounds) | r20, f69e43b |
+| DRC | no marker, no marker at a macro edge | 0 markers of the main deck (590 rules) | r20, f69e43b |
+| LVS | clean | 11 of 11 items pass | r20, f69e43b |
+| Static IR drop | 2% per rail | VDD 0.182%, VSS 0.242% | r20, f69e43b |
+| Die area | at most 5,840,000 um2 | 5,835,662 um2 | r20; outline of 13be3c1 |
+| Utilization | 56% of the area left by macros and halos, on the routed design | 56.4% (`make check-floorplan-final`) | r20, f69e43b |
+| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.437 ns, 0.555 ns (`make clock-report`); sign-off mean arrival 3.346 ns | r18; r20 |
+| Hand-off views | match the block | 792 port checks a corner, within 3.6 ps slow and 3.9 ps fast (`make views-check`) | r20, f69e43b |
+| Power | recorded | 114.3 mW (sign-off power check, workload activity) | r20, f69e43b |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, release run: 28 passed; failed: slack, clocks, electrical | r20, 0ba77dc |
 
 Closed since r08: the fabric clock's AWREADY path in RTL (AW skid register),
 the sheet output's handshake and line framing through a fabric reset (found by
 the new reset tests), the mutant survivors and the undecided `writes_idle`
-proof, the outline and the macro spacing, the unfed supply rails, the
-model-against-block check of the hand-off views (within 5.2 ps on r08), scan
-chains ordered by clock leaf after the tree (r14, r16), and an ECO stage whose
-route converges (r17, on r08's database). RTL changed after the freeze of
-a7b6065 twice, each time naming its failing path or test in the commit message
-(3f829f3, 49bdc30). A clock trunk on the upper layers was tried (r15) and not
-adopted.
+proof, the outline and the macro spacing, the unfed supply rails, scan chains
+ordered by clock leaf after the tree (r14, r16), routing, DRC with no marker
+at a macro edge, LVS, utilization on the routed database, the reset bypass
+recovery in shift, the static drop, hold in both modes at every corner,
+capacitance and fanout, the hand-off views with their `[[rebuilt]]` entries,
+and `runs/signoff.csv`. RTL changed after the freeze of a7b6065 twice, each
+time naming its failing path or test in the commit message (3f829f3,
+49bdc30). A clock trunk on the upper layers (r15) and setup repair to a margin
+after the tree (r19) were tried and not adopted.
 
-Closed on r18: routing, DRC (no marker at a macro edge), LVS, utilization on
-the final database (56.3%), the reset bypass recovery in shift (+1.046 ns),
-the model-against-block check of the views on the routed database (3.8 ps
-slow, 4.6 ps fast), and the hand-off LEF and Liberty views committed in
-`views/` with `[[rebuilt]]` entries (the rebuilt check passes).
+Open, each in `signoff/pending` with its figure and cause: core clock setup
+(-0.681 ns on staging paths whose routed nets carry up to 2.3 times the
+estimated capacitance, because the staging logic is placed on both sides of
+the drain and AXI column), eight slew pins on four nets, port skew on the
+scan_in[1] register (0.502 ns), and the clock slew at two registers hung on a
+branch buffer (209 ps). The block is flat, so its own timing is the flat
+timing.
 
-Open: setup (-1.090 ns), hold at typ and fast, 22 slew, 4 capacitance and 14
-fanout misses, port skew (0.540 ns on one register) and clock pin slew (215 ps
-at typ), `runs/signoff.csv`, and
-release 1.0. The ECO stage on r18's database (clock nets over the fanout limit
-split, repair on extracted parasitics to +0.053 ns setup and +0.050 ns hold)
-was still routing at the end of the session. Every open item stands in
-`signoff/pending` with its figure. The block is flat, so its own timing is the
-flat timing.
+## Release 1.0
+
+Release 1.0 is the database of run r20 (ECO stage of commit f69e43b on r18's
+routed database). `signoff run --record` on it wrote `runs/signoff.csv`
+(f69e43b), and `signoff run signoff/rie_top.toml --release` ran on commit
+0ba77dc with the verdict SIGNOFF FAIL (28 checks pass; slack, clocks and
+electrical fail), recorded in `runs/r20_eco_on_r18.rst`. The commits after
+0ba77dc change only documents, run records and one comment of
+`flow/eco.tcl`. The database was built through several sessions from the
+committed flow, with the ECO stage's end run by hand once (the record says
+why); `make signoff` from an empty folder has not been run for this release.
+Closed and open items are the ones listed above. The design is not signed off.
 
 ## Tools
 
@@ -108,7 +121,7 @@ the SDC of each mode), `make views-selftest` shows the LEF check rejecting
 three spoiled abstracts, and `make views-check` times every port path through
 each model and through the flat extracted block (`make views-check-selftest`
 shows it rejecting a model of the clock tree stage).
-`make signoff` builds everything to GDS and the views, runs the whole sign-off
+`make signoff` builds everything to GDS, the ECO stage and the views, runs the whole sign-off
 command and then the scan shift, the four-state check, the floorplan check on
 the final database, the clock report and the model check; it takes hours and
 runs outside CI.
@@ -116,9 +129,10 @@ runs outside CI.
 clock leaf after the tree accepting the built tree and stopping on a chain
 with two scan data nets swapped and on one with a register left out.
 `make eco` repairs the last setup and hold misses on the routed database as
-the flow variant `eco`, and `signoff run signoff/rie_top.toml -D variant=eco`
-judges its result. Its detailed routing runs in sessions of its own and, when
-the router finds a pin without access, routes every net again (r17). Sign-off's
+the flow variant `eco`, which `signoff run signoff/rie_top.toml` judges
+(`-D variant=main` judges the database before it). Its detailed routing runs
+in sessions of its own and, when the router finds a pin without access, routes
+every net again along the kept guides (r20). Sign-off's
 DRC runs the kit's main deck without its extra rule decks, as a release of
 this size does; the extra decks last ran on r08. `make area-report`, `make picture`, `make congestion-map`
 and `make drop-map` give the figures and pictures of a run record.
