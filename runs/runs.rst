@@ -256,6 +256,17 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 0 markers, LVS clean
      - 2,422,852
 
+   * - r21
+     - second ECO round on r20's database, clock pins moved to leaf buffers (trial flow, not merged)
+     - ECO route; not adopted
+     - -0.835 (own extraction), 32 endpoints
+     - +0.491 (own extraction)
+     - -3.10 (own extraction)
+     - +0.122 slow, +0.024 fast (own extraction)
+     - 0
+     - not run
+     - not measured
+
 ``runs/signoff.csv`` holds the main figures of r20's sign-off run, as
 ``signoff run --record`` wrote them (commit f69e43b).
 
@@ -276,4 +287,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r13 and r16, global routing with repair on two trees <r16_grt_two_trees.rst>`_,
 `r17, the ECO stage on r08's routed database <r17_eco_trial.rst>`_,
 `r18 and r19, the first routed pass on the fixed outline <r18_routed_pass.rst>`_,
-`r20, the ECO stage on r18 and release 1.0 <r20_eco_on_r18.rst>`_.
+`r20, the ECO stage on r18 and release 1.0 <r20_eco_on_r18.rst>`_,
+`r21, a second ECO round <r21_eco_round_two.rst>`_.

@@ -67,7 +67,8 @@ Open, each in `signoff/pending` with its figure and cause: core clock setup
 estimated capacitance, because the staging logic is placed on both sides of
 the drain and AXI column), eight slew pins on four nets, port skew on the
 scan_in[1] register (0.502 ns), and the clock slew at two registers hung on a
-branch buffer (209 ps). The block is flat, so its own timing is the flat
+branch buffer (209 ps). A second ECO round (r21, trial) left the worst path at
+-0.835 ns and is not adopted. The block is flat, so its own timing is the flat
 timing.
 
 ## Release 1.0
