@@ -7,6 +7,13 @@
 # estimates) and 0.87 to 1.0 with placement estimates. Sign-off scales its extraction by 1.12 at the
 # slow corner and 0.88 at the fast one, so the capacitance here is the platform's times 1.22 and 0.96
 # on the layers, and 1.08 and 0.85 for placement estimates.
+#
+# Metal5 takes Metal4's capacitance. The platform gives Metal5 half of Metal4's (0.086 against 0.166
+# fF/um), but the extraction rules that sign-off uses (the flow's OpenRCX patterns) give the two layers
+# the same coupling and ground capacitance at every spacing to within 5%. The one median above hid
+# this, since few nets run far on Metal5. The long nets of the failing staging paths do: in r20 one of
+# them carried 0.226 fF/um extracted on Metal4 and Metal5, where this file counted 0.105 for Metal5 at
+# the slow corner.
 
 set rie_scale [dict create slow {1.22 1.08} fast {0.96 0.85}]
 
@@ -17,7 +24,7 @@ proc rie_set_rc {corner layer_scale wire_scale} {
     Metal2    4.4e-4    1.69121e-4
     Metal3    4.4e-4    1.82832e-4
     Metal4    4.4e-4    1.66454e-4
-    Metal5    4.4e-4    8.57431e-5
+    Metal5    4.4e-4    1.66454e-4
   } {
     set_layer_rc {*}$corner_args -layer $layer -resistance $resistance \
       -capacitance [expr {$capacitance * $layer_scale}]
