@@ -115,6 +115,65 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# Register clock pins on a branch buffer's long wire move to a leaf buffer
+# In r18 and r20 two registers missed the clock pin slew limit (150 ps at typ, 209 ps measured): the
+# tree builder had hung them straight on level-7 branch buffers of the register tree, which drive
+# 0.27 pF of wire. A register clock pin whose slew at the slow corner exceeds the threshold moves to
+# the nearest leaf buffer of its own tree that has room under the fanout limit. On r18's database
+# this took the two pins to 32 and 24 ps on placement estimates.
+proc rie_move_slow_clock_sinks {limit threshold} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> tree]} continue
+    lappend leaves [list $inst $tree]
+  }
+  set moved 0
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[string match RM_* $master] || [string match *lgcp* $master]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $threshold} continue
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL"} { utl::error FLW 40 "cts: no pin [get_full_name $pin] in the database" }
+    set net [$iterm getNet]
+    if {![regexp {_leaf_(.+)$} [$net getName] -> tree]} {
+      utl::warn FLW 41 "cts: [get_full_name $pin] ($slew ns) is on [$net getName], of no known tree"
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+      lassign $leaf inst leaf_tree
+      if {$leaf_tree ne $tree} continue
+      set leaf_net [[$inst findITerm X] getNet]
+      if {$leaf_net eq $net || [llength [$leaf_net getITerms]] > $limit} continue
+      lassign [$inst getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 42 "cts: no leaf buffer of $tree has room for [get_full_name $pin]"
+      continue
+    }
+    set leaf_net [[$best findITerm X] getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    incr moved
+    puts [format "cts: clock sink %s (%.3f ns) from %s to %s, %.1f um away" [get_full_name $pin] $slew \
+      [$net getName] [$leaf_net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+  puts "cts: $moved clock sinks moved to leaf buffers"
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+rie_move_slow_clock_sinks 8 0.12
+
 # Scan chains follow the clock leaves, so that hold repair on the shift paths is left with the leaf to
 # leaf hops
 source $::env(RIE_FLOW_DIR)/scan_reorder.tcl
