@@ -84,15 +84,18 @@ xcheck: synth
 xcheck-selftest: synth
 	$(XCHECK) --build $(RIE_BUILD)/xcheck/no_reset --drop-reset m_axi_awvalid --expect-unknown m_axi_awvalid
 
-# Proofs of two mutants of the staging unit and the drain. The selftest gives each proof a spoiled
-# copy that must fail within 32 steps (16 clock cycles) of reset: for drained a staging unit that
-# never clears drain_valid, for writes_idle a drain that sends a first beat ahead of its address.
+# Proofs of two mutants of the staging unit and the drain, and of the staging unit's candidate row
+# and one-hot window. The selftest gives each proof a spoiled copy that must fail within 32 steps
+# (16 clock cycles) of reset: for drained a staging unit that never clears drain_valid, for
+# writes_idle a drain that sends a first beat ahead of its address, for candidate_row a candidate
+# that misses a completion of its group, for window_one_hot a window that steps by two.
 FORMAL_WORK = $(RIE_BUILD)/formal
 FORMAL_SPOILED = $(FORMAL_WORK)/spoiled
 
 formal:
 	mkdir -p $(FORMAL_WORK)
 	cd formal && sby -f --prefix $(FORMAL_WORK)/proof rie_drain.sby
+	cd formal && sby -f --prefix $(FORMAL_WORK)/staging_candidate rie_staging_candidate.sby
 
 formal-selftest:
 	mkdir -p $(FORMAL_SPOILED)
@@ -112,6 +115,25 @@ formal-selftest:
 	    echo "formal-selftest: the spoiled $$spoiled fails the $$task proof"; \
 	  else \
 	    echo "formal-selftest: the spoiled $$spoiled was not rejected by $$task (sby exit $$status)"; exit 1; \
+	  fi; \
+	done
+	mkdir -p $(FORMAL_SPOILED)/candidate_row $(FORMAL_SPOILED)/window_one_hot
+	sed 's/candidate_row <= .{default: completion_word};/candidate_row <= candidate_row;/' rtl/rie_staging.sv \
+	  > $(FORMAL_SPOILED)/candidate_row/rie_staging.sv
+	@! cmp -s rtl/rie_staging.sv $(FORMAL_SPOILED)/candidate_row/rie_staging.sv || { echo "formal-selftest: candidate row copy unchanged"; exit 1; }
+	sed 's/: window_select << 1;/: window_select << 2;/' rtl/rie_staging.sv > $(FORMAL_SPOILED)/window_one_hot/rie_staging.sv
+	@! cmp -s rtl/rie_staging.sv $(FORMAL_SPOILED)/window_one_hot/rie_staging.sv || { echo "formal-selftest: window copy unchanged"; exit 1; }
+	for check in candidate_row window_one_hot; do \
+	  sed -e "s|^\.\./rtl/rie_staging\.sv|$(FORMAL_SPOILED)/$$check/rie_staging.sv|" -e 's|^\.\./rtl/|$(CURDIR)/rtl/|' \
+	    -e 's|^\([a-z_0-9]*\.s\?v\)$$|$(CURDIR)/formal/\1|' -e 's/^mode prove/mode bmc/' \
+	    -e 's/^depth [0-9]*$$/depth 32/' formal/rie_staging_candidate.sby > $(FORMAL_SPOILED)/$$check.sby; \
+	  sby -f -d $(FORMAL_SPOILED)/$$check/run $(FORMAL_SPOILED)/$$check.sby; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "DONE (FAIL" $(FORMAL_SPOILED)/$$check/run/logfile.txt \
+	     && grep -q "failed assertion rie_staging_candidate\.$$check " $(FORMAL_SPOILED)/$$check/run/logfile.txt; then \
+	    grep -m1 "failed assertion" $(FORMAL_SPOILED)/$$check/run/logfile.txt; \
+	    echo "formal-selftest: the spoiled rie_staging.sv fails $$check"; \
+	  else \
+	    echo "formal-selftest: the spoiled rie_staging.sv was not rejected by $$check (sby exit $$status)"; exit 1; \
 	  fi; \
 	done
 

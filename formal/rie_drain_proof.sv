@@ -154,12 +154,7 @@ module rie_drain_proof (
   // Every formal step is half a clock period. The gated registers load
   // through the latch and AND of the gate model, so they keep their value
   // while their enable is low, as in the cell.
-  (* gclk *) logic formal_step;
-  logic clock_before = 1'b0;
-
-  always @(posedge formal_step) clock_before <= clk;
-
-  always @(*) assume (clk != clock_before);
+  rie_formal_clock u_clock (.clk (clk));
 
 `ifdef DRAINED
   // The staging unit's chunk in the drain and the drain's read sequencer

@@ -849,9 +849,15 @@ module rie_staging (
 
   // Table row of the candidate group. It is read from the four rows of the
   // window when the candidate loads and then follows every completion of that
-  // group, which keeps the 256-row lookup off the offer path.
+  // group, which keeps the 256-row lookup off the offer path. All four rows of
+  // the window are kept, and the candidate's row is chosen behind the
+  // registers, so that the slot pick does not steer the table read in the same
+  // cycle. While no candidate is held the registers load every cycle; nothing
+  // reads them then, since every use of the candidate waits for
+  // candidate_valid.
   logic [WORD_BITS-1:0] window_row [4];
   logic [WORD_BITS-1:0] window_last [4];
+  logic [WORD_BITS-1:0] candidate_row [4];
   logic [WORD_BITS-1:0] candidate_last;
 
   always_comb begin
@@ -872,13 +878,15 @@ module rie_staging (
   end
 
   always_ff @(posedge clk) begin
-    if (candidate_load) begin
+    if (!candidate_valid) begin
       candidate_slot <= {window, pick};
-      candidate_last <= window_last[pick[2:1]];
+      candidate_row <= window_last;
     end else if (completion_valid && completion_group == candidate_slot[8:1]) begin
-      candidate_last <= completion_word;
+      candidate_row <= '{default: completion_word};
     end
   end
+
+  assign candidate_last = candidate_row[candidate_slot[2:1]];
 
   // Chunk behind a candidate slot. The slot of the last completed word's bank
   // holds that chunk, the other slot the full chunk before it.
