@@ -135,8 +135,8 @@ proc rie_move_slow_clock_sinks {limit threshold} {
     if {[string match RM_* $master] || [string match *lgcp* $master]} continue
     set slew [get_property $pin slew_max]
     if {$slew <= $threshold} continue
-    set iterm [$block findITerm [get_full_name $pin]]
-    if {$iterm eq "NULL"} { utl::error FLW 40 "cts: no pin [get_full_name $pin] in the database" }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} { utl::error FLW 40 "cts: no pin [get_full_name $pin] in the database" }
     set net [$iterm getNet]
     if {![regexp {_leaf_(.+)$} [$net getName] -> tree]} {
       utl::warn FLW 41 "cts: [get_full_name $pin] ($slew ns) is on [$net getName], of no known tree"
