@@ -393,7 +393,11 @@ close each timing row.
        nets of those paths carry up to 2.3 times the wire capacitance that
        the placement estimate gives, because they detour and because the
        staging logic lies on both sides of the drain and AXI column (run
-       record r20). Not met.
+       record r20). Run record r22 corrects that reading: placement keeps the
+       whole chunk table west of the column, and the nets are long inside
+       the table. r22 retimes the candidate row (RTL f95c674) and gives
+       Metal5 the extraction rules' capacitance; its global-route repair did
+       not finish in its session, so it is not judged. Not met.
    * - F3
      - The core tree had 4.683 ns of mean insertion delay at slow and
        0.951 ns of spread, port skew 0.685 ns and one clock pin at 187 ps.

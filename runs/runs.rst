@@ -266,6 +266,26 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 0
      - not run
      - not measured
+   * - r22
+     - RTL of f95c674 (candidate row retimed), flow of f9bd76b (Metal5 capacitance, clock sinks on leaves), from an empty folder
+     - global route, repair not finished in the session
+     - -0.840 at global route during setup repair (all clocks); +0.017 after the tree on the scan paths
+     - not finished
+     - not finished
+     - not reached
+     - 0
+     - not run
+     - not measured
+   * - r23
+     - RTL of r20 with the flow of f9bd76b (trial, not merged), from an empty folder
+     - global route with repair, then detailed route (measurement of the RC correction)
+     - -0.549 at global route, 231 endpoints
+     - -0.681 at global route
+     - -32.49 at global route
+     - +0.071 slow, +0.027 fast (global route)
+     - 0
+     - see record
+     - not measured
 
 ``runs/signoff.csv`` holds the main figures of r20's sign-off run, as
 ``signoff run --record`` wrote them (commit f69e43b).
@@ -288,4 +308,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r17, the ECO stage on r08's routed database <r17_eco_trial.rst>`_,
 `r18 and r19, the first routed pass on the fixed outline <r18_routed_pass.rst>`_,
 `r20, the ECO stage on r18 and release 1.0 <r20_eco_on_r18.rst>`_,
-`r21, a second ECO round <r21_eco_round_two.rst>`_.
+`r21, a second ECO round <r21_eco_round_two.rst>`_,
+`r22 and r23, the candidate row retimed and Metal5's capacitance <r22_retimed_candidate.rst>`_.

@@ -63,13 +63,24 @@ time naming its failing path or test in the commit message (3f829f3,
 after the tree (r19) were tried and not adopted.
 
 Open, each in `signoff/pending` with its figure and cause: core clock setup
-(-0.681 ns on staging paths whose routed nets carry up to 2.3 times the
-estimated capacitance, because the staging logic is placed on both sides of
-the drain and AXI column), eight slew pins on four nets, port skew on the
-scan_in[1] register (0.502 ns), and the clock slew at two registers hung on a
-branch buffer (209 ps). A second ECO round (r21, trial) left the worst path at
--0.835 ns and is not adopted. The block is flat, so its own timing is the flat
-timing.
+(-0.681 ns, 34 of 36 endpoints in the staging unit's slot scan), eight slew
+pins on four nets, port skew on the scan_in[1] register (0.502 ns), and the
+clock slew at two registers hung on a branch buffer (209 ps). A second ECO
+round (r21, trial) left the worst path at -0.835 ns and is not adopted. The
+block is flat, so its own timing is the flat timing.
+
+Since release 1.0, main has three changes that no sign-off run has judged yet
+(run record r22): the staging unit keeps the scanned window's four rows for
+the candidate and picks the row behind the registers (RTL commit f95c674,
+bench, coverage, mutants, four-state check and a new proof pass), the flow's
+Metal5 capacitance equals Metal4's as in the extraction rules, and register
+clock pins with slow clock slew after the tree move to leaf buffers. Their
+run from an empty folder (r22) did not finish global-route repair within the
+session. The same flow on release 1.0's RTL (r23) ended global-route repair
+at -0.549 ns (core) and -0.681 ns (fabric). Placement put the whole chunk
+table on one side of the drain column, so the earlier reading that the table
+was split across it (r20's record) does not hold; the scan's length and its
+weak long nets do (r22's record).
 
 ## Release 1.0
 
@@ -112,7 +123,8 @@ acted, and `make xcheck-selftest` shows it rejecting a netlist with one reset
 removed. `make scan-shift` shifts a pattern through each of the eight scan
 chains of a netlist (the final one by default) in Verilator, and
 `make scan-shift-selftest` shows it rejecting two broken chains. `make formal`
-proves two mutants equivalent, and `make formal-selftest` shows each proof
+proves two mutants equivalent and the staging unit's candidate row and
+one-hot window assertions, and `make formal-selftest` shows each proof
 failing on a broken copy of the staging unit or the drain.
 `make clock-report` holds the built trees to the targets of the
 specification, and `make clock-report-selftest` shows it failing a 1 ns
