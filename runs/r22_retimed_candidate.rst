@@ -150,3 +150,79 @@ u_compactor -0.199, u_decoder -0.085 ns) and the fabric clock (u_axi
 reports 0.33 ns more on the core clock than r18 did after repair, as the
 correction intends; whether it now agrees with extraction is what r23's
 detailed route was run for (below).
+
+r23: detailed route and sign-off's timing checks
+------------------------------------------------
+
+.. image:: images/r23_final.png
+   :width: 60%
+
+r23's final database, units by colour (``make picture``, legend in
+``images/r23_final.legend``); its placement is r18's.
+
+r23 went into detailed routing at -0.549 ns, outside the 0.1 ns that the
+closure plan asks for. It was routed to measure the correction, not as a
+closure attempt: r18's estimate had missed by 0.87 ns, and only a routed and
+extracted database tells whether the new layer values agree. ``make final``
+(twelve threads) took about 60 min to 0 violations, antenna repair rounds
+included. No ECO stage was run on it.
+
+``signoff run signoff/rie_top.toml -D variant=main --only
+parasitics,slack,clocks,electrical --out build/signoff/r23`` (commit 97366dc
+with the flow files of f9bd76b, in the trial's worktree)::
+
+  FAIL  slack   setup/func/slow   -0.39598 ns, u_staging.window_select[37] -> u_staging.candidate_last[0];
+                                  98 of 40393 endpoints miss, by 13.78 ns in all
+                hold/func/fast    -0.014688 ns, u_lanes.transport_group[5] -> u_lanes.u_acc3.u_ram/A_ADDR[5];
+                                  5 of 40352 endpoints miss (same in shift)
+  clocks        port skew clk_core slow 0.472 ns (0 of 319 over), clock pin slew at typ 117 ps
+                (0 of 19,655 over); both pending rows fail only because nothing fails under them
+  OPEN  electrical  slow: 15 slew pins (worst u_drain.dir_burst_address[13] D 2.954 ns against 2.507),
+                1 capacitance pin (fanout84235/X 305.5 fF against 300), 14 fanout pins (the gated-clock
+                tree roots that the ECO stage splits, worst clkbuf_0_u_config.addr_clk 32 against 8)
+  PASS  parasitics
+
+=============================  ========================  ========================  ========================
+routed, extracted by sign-off  r18 (before its ECO)      r20 (r18 + ECO)           r23 (no ECO)
+=============================  ========================  ========================  ========================
+setup func slow                -1.090 ns, 53 ep.         -0.681 ns, 36 ep.         -0.396 ns, 98 ep.
+setup TNS func slow            -10.23 ns                 -3.63 ns                  -13.78 ns
+setup func typ / fast          +1.619 / +2.267           +1.605 / +2.264           +1.118 / +1.958
+setup shift slow               +1.046                    +1.047                    +2.721
+hold slow / typ / fast         +0.087 / -0.055 / -0.130  +0.136 / +0.090 / +0.029  +0.074 / +0.047 / -0.015
+slew / cap / fanout at slow    22 / 4 / 14               8 / 0 / 0                 15 / 1 / 14
+port skew clk_core slow        0.540 ns                  0.502 ns                  0.472 ns
+clock pin slew at typ          215 ps (2 pins)           209 ps (2 pins)           117 ps (none over)
+global route estimate, core    -0.223 ns                 not run                   -0.549 ns
+=============================  ========================  ========================  ========================
+
+The global-route estimate is now 0.15 ns pessimistic on the worst path, where
+r18's was 0.87 ns optimistic. Fitting the extraction (sign-off's typical SPEF,
+nominal) to the routed length of each layer over the 19,689 signal nets of
+100 um or more (``scripts/layer_rc.py``)::
+
+  layer       fit x1.12   rc.tcl  ratio  share of length
+  Metal2          0.144    0.206   1.44           16.7%
+  Metal3          0.189    0.223   1.18           33.3%
+  Metal4          0.180    0.203   1.13           29.3%
+  Metal5          0.182    0.203   1.11           18.8%
+  TopMetal1       0.132        -      -            2.0%
+  pins and vias, per net: 3.82 fF
+  6129 nets of 300 um or more, rc.tcl on the routed lengths over the slow
+  extraction (wire only): 10% 0.88, median 1.08, 90% 1.41
+
+Metal5 extracts like Metal4 (0.182 against 0.180 fF/um at the slow scale),
+as the rules said; the old Metal5 value (0.105) was 0.58 of it. On the
+long nets the layer values are now 8% above extraction at the median; Metal2
+and Metal3 read high by 44% and 18% in the fit, which keeps the estimate
+pessimistic. The script was seen to fail on a DEF without a NETS section
+(exit 1). Not done: the same table for global-route guides (the routed
+lengths are used here, so detours that global routing did not foresee are
+not in it).
+
+The worst path of r23 is still the slot scan through the multiplexer that
+r22's RTL change removes. The clock pin slew and the port skew, open since
+r08, are met in r23 (the six clock sinks moved after its tree among the
+causes; the tree of r22 differs and is not yet routed). Hold and the fanout
+of the gated tree roots are the misses that the ECO stage repaired in r20;
+it was not run on r23.

@@ -278,13 +278,13 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not measured
    * - r23
      - RTL of r20 with the flow of f9bd76b (trial, not merged), from an empty folder
-     - global route with repair, then detailed route (measurement of the RC correction)
-     - -0.549 at global route, 231 endpoints
-     - -0.681 at global route
-     - -32.49 at global route
-     - +0.071 slow, +0.027 fast (global route)
+     - detailed route, sign-off's timing checks only (no ECO); routed to measure the RC correction
+     - -0.396 (extracted), 98 endpoints; -0.549 at global route
+     - met at slow (setup item passes); -0.681 at global route
+     - -13.78 (extracted)
+     - +0.074 slow, +0.047 typ, -0.015 fast (5 endpoints)
      - 0
-     - see record
+     - not run
      - not measured
 
 ``runs/signoff.csv`` holds the main figures of r20's sign-off run, as

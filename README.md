@@ -76,8 +76,13 @@ bench, coverage, mutants, four-state check and a new proof pass), the flow's
 Metal5 capacitance equals Metal4's as in the extraction rules, and register
 clock pins with slow clock slew after the tree move to leaf buffers. Their
 run from an empty folder (r22) did not finish global-route repair within the
-session. The same flow on release 1.0's RTL (r23) ended global-route repair
-at -0.549 ns (core) and -0.681 ns (fabric). Placement put the whole chunk
+session. The same flow on release 1.0's RTL (r23), routed without the ECO
+stage, gives -0.396 ns of setup at slow (98 endpoints) in sign-off's timing
+checks, against -0.681 ns for release 1.0 and -1.090 ns for r18 before its
+ECO; port skew (0.472 ns) and clock pin slew (117 ps) are met there, while
+hold at fast (-0.015 ns, 5 endpoints), 15 slew pins and the gated-clock root
+fanout, which the ECO stage mends, are not. Global routing's estimate now
+reads 0.15 ns pessimistic where r18's was 0.87 ns optimistic. Placement put the whole chunk
 table on one side of the drain column, so the earlier reading that the table
 was split across it (r20's record) does not hold; the scan's length and its
 weak long nets do (r22's record).
