@@ -129,12 +129,13 @@ repair ended at -0.614 ns on ``u_axi.m_axi_awaddr[25]`` (fabric clock).
 r22's worst before repair was ``u_drain.address_sum[8]``.
 
 r22's repair on global-route parasitics did not finish in this session. Its
-repair_design took 132 minutes (r23's, beside it, 50), and the setup repair
-that started at 01:40 had reached iteration 744 at 02:51 with the worst slack
-on all clocks at -0.840 ns (``u_staging.ring_count[5]``), total over the
-repaired endpoints -115.8 ns, 2,303 endpoints under the margin. The stage was
-still running when this record was written, and no database of it is saved;
-r22 has no figure after repair.
+repair_design took 132 minutes (r23's, beside it, 50), and its setup repair
+121 minutes (r23's 51); the setup repair ended at -0.834 ns on all clocks
+(worst ``u_merge.g_source[0].u_source.remaining[6]``, 577 endpoints under
+the 0.1 ns margin, r23: -0.614 ns and 338). Hold repair was still running
+when this record was written (worst -0.004 ns after 40 passes), so the
+stage's report by clock and unit and its database were not written; r22 has
+no figure after the whole stage.
 
 So the RTL change is not yet judged at global route. Before repair, r22's
 worst endpoint is no longer in the slot scan (``u_drain.address_sum[8]``,

@@ -269,7 +269,7 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
    * - r22
      - RTL of f95c674 (candidate row retimed), flow of f9bd76b (Metal5 capacitance, clock sinks on leaves), from an empty folder
      - global route, repair not finished in the session
-     - -0.840 at global route during setup repair (all clocks); +0.017 after the tree on the scan paths
+     - -0.834 at global route after setup repair (all clocks, u_merge); +0.017 after the tree on the scan paths
      - not finished
      - not finished
      - not reached
