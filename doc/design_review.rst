@@ -397,7 +397,7 @@ close each timing row.
        whole chunk table west of the column, and the nets are long inside
        the table. r22 retimes the candidate row (RTL f95c674) and gives
        Metal5 the extraction rules' capacitance; its global-route repair did
-       not finish in its session, so it is not judged. Not met.
+       not finish in the time given to it, so it is not judged. Not met.
    * - F3
      - The core tree had 4.683 ns of mean insertion delay at slow and
        0.951 ns of spread, port skew 0.685 ns and one clock pin at 187 ps.

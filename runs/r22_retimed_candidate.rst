@@ -1,7 +1,7 @@
 r22 and r23: the candidate row retimed, Metal5's capacitance, clock sinks on leaves
 ====================================================================================
 
-Both runs start from an empty build folder in one session, at the pinned eight
+Both runs start from an empty build folder, side by side, at the pinned eight
 threads (detailed routing at twelve).
 
 * r22 is main at commit f9bd76b: the staging unit keeps the four rows of the
@@ -128,7 +128,7 @@ r23's worst endpoint before repair was ``u_staging.window_select[15]``; its
 repair ended at -0.614 ns on ``u_axi.m_axi_awaddr[25]`` (fabric clock).
 r22's worst before repair was ``u_drain.address_sum[8]``.
 
-r22's repair on global-route parasitics did not finish in this session. Its
+r22's repair on global-route parasitics did not finish in the time given to it. Its
 repair_design took 132 minutes (r23's, beside it, 50), and its setup repair
 121 minutes (r23's 51); the setup repair ended at -0.834 ns on all clocks
 (worst ``u_merge.g_source[0].u_source.remaining[6]``, 577 endpoints under

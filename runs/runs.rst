@@ -268,7 +268,7 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not measured
    * - r22
      - RTL of f95c674 (candidate row retimed), flow of f9bd76b (Metal5 capacitance, clock sinks on leaves), from an empty folder
-     - global route, repair not finished in the session
+     - global route, repair not finished in the time given to it
      - -0.834 at global route after setup repair (all clocks, u_merge); +0.017 after the tree on the scan paths
      - not finished
      - not finished

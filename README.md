@@ -77,7 +77,7 @@ Metal5 capacitance equals Metal4's as in the extraction rules, and register
 clock pins with slow clock slew after the tree move to leaf buffers. Their
 run from an empty folder (r22) ended setup repair at global route at
 -0.834 ns (worst in u_merge) and had not finished hold repair within the
-session. The same flow on release 1.0's RTL (r23), routed without the ECO
+time given to it. The same flow on release 1.0's RTL (r23), routed without the ECO
 stage, gives -0.396 ns of setup at slow (98 endpoints) in sign-off's timing
 checks, against -0.681 ns for release 1.0 and -1.090 ns for r18 before its
 ECO; port skew (0.472 ns) and clock pin slew (117 ps) are met there, while
