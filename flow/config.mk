@@ -89,9 +89,11 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 # Slew, capacitance, setup and hold are repaired again on global-route parasitics, which see the
-# detours around the macros that placement estimates miss. Setup repair works on the worst tenth of
-# the failing endpoints for TNS, as after the tree.
-export SKIP_INCREMENTAL_REPAIR = 0
+# detours around the macros that placement estimates miss, in rounds of the global-route hook
+# (grt_repair.tcl) in place of the stock repair, which reroutes after every move. Setup repair works
+# on the worst tenth of the failing endpoints for TNS, as after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+export RIE_GRT_ROUNDS = 4
 export SETUP_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 10
 # Fill without decap, after detailed routing: the antenna repair that follows it needs free sites

@@ -33,7 +33,8 @@ RIE_PLACE_INPUTS = $(addprefix $(RIE_ROOT)/flow/,scan_stitch.tcl global_place_po
 RIE_CTS_INPUTS = $(addprefix $(RIE_ROOT)/flow/,cts_pre.tcl cts_post.tcl control_trees.tcl plan.tcl \
   scan_reorder.tcl slack_report.tcl) \
   $(RIE_ROOT)/constraints/rie_top.flow.sdc
-RIE_GRT_INPUTS = $(addprefix $(RIE_ROOT)/flow/,global_route_pre.tcl global_route_post.tcl slack_report.tcl)
+RIE_GRT_INPUTS = $(addprefix $(RIE_ROOT)/flow/,global_route_pre.tcl global_route_post.tcl slack_report.tcl grt_repair.tcl \
+  eco_common.tcl)
 RIE_ROUTE_INPUTS = $(RIE_ROOT)/flow/global_route_pre.tcl
 RIE_GATE_INPUTS = $(RIE_ROOT)/flow/place_check.tcl $(RIE_ROOT)/flow/slack_report.tcl $(RIE_ROOT)/constraints/rie_top.flow.sdc
 RIE_ECO_INPUTS = $(addprefix $(RIE_ROOT)/flow/,eco.tcl eco_common.tcl eco_route.tcl global_route_pre.tcl slack_report.tcl rc.tcl \

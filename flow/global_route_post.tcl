@@ -1,6 +1,16 @@
-# Figures on global-route parasitics, which decide whether detailed routing starts
+# Repair on global-route parasitics in rounds (grt_repair.tcl), then the figures on global-route
+# parasitics, which decide whether detailed routing starts
 source $::env(RIE_FLOW_DIR)/slack_report.tcl
+source $::env(RIE_FLOW_DIR)/grt_repair.tcl
 estimate_parasitics -global_routing
+set rounds [open $::env(REPORTS_DIR)/grt_rounds.txt w]
+rie_figures $rounds "Global route, before repair"
+for {set round 1} {$round <= $::env(RIE_GRT_ROUNDS)} {incr round} { rie_grt_round $round $rounds }
+close $rounds
+puts [read [set channel [open $::env(REPORTS_DIR)/grt_rounds.txt]]][close $channel]
+# The flow wrote the guides before this hook; detailed routing follows the rounds' routes
+write_guides $::env(RESULTS_DIR)/route.guide
+
 set figures [open $::env(REPORTS_DIR)/grt_slack.txt w]
 report_slack $figures "Global route, after repair"
 
