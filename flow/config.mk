@@ -93,7 +93,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 # (grt_repair.tcl) in place of the stock repair, which reroutes after every move. Setup repair works
 # on the worst tenth of the failing endpoints for TNS, as after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
-export RIE_GRT_ROUNDS = 4
+# Four rounds left -0.395 ns on r22's tree, eight -0.328 ns (r24, r25)
+export RIE_GRT_ROUNDS = 8
 export SETUP_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 10
 # Fill without decap, after detailed routing: the antenna repair that follows it needs free sites

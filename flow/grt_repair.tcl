@@ -6,8 +6,11 @@
 # overflowed edges, called for each net that the repair looks at. Here each round writes the
 # global-route parasitics of every net as SPEF and reads them back, so that the repairs see them
 # while nets they change are estimated from placement; the changed nets are then routed
-# incrementally, and the next round starts from the new global route. On r22's tree four rounds took
-# 12 minutes and left the setup TNS at slow at -59 ns (trial records in runs/r24_grt_rounds.rst).
+# incrementally, and the next round starts from the new global route. On r22's tree (run r24) four
+# rounds with strong drivers took the stage to 20 minutes, pin access included, and left -0.395 ns
+# at slow on global-route parasitics; without strong drivers four rounds stalled at -0.917 ns with
+# 49 slew violations. Eight rounds, with the escaped-name fix below, left -0.328 ns (r25); rounds
+# 5 to 8 took about 2.5 minutes each (runs/r24_grt_rounds.rst).
 
 source $::env(RIE_FLOW_DIR)/eco_common.tcl
 
@@ -20,6 +23,7 @@ source $::env(RIE_FLOW_DIR)/eco_common.tcl
 # over a bound, each with few loads (repair_design splits the others).
 proc rie_detour_buffers {buffer max_loads slew_bound report prefix} {
   set nets [dict create]
+  set reasons [dict create]
   report_check_types -max_slew -max_capacitance -violators > $report
   set channel [open $report]
   set text [read $channel]
@@ -29,7 +33,7 @@ proc rie_detour_buffers {buffer max_loads slew_bound report prefix} {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} { dict set nets [get_full_name $net] violator }
+    if {$net ne ""} { dict set nets [get_full_name $net] $net; dict set reasons [get_full_name $net] violator }
   }
   set paths [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 2000 \
     -endpoint_path_count 1 -slack_max 0.0]
@@ -39,15 +43,19 @@ proc rie_detour_buffers {buffer max_loads slew_bound report prefix} {
       if {[get_property $pin direction] ne "output" || [get_pins -quiet $pin] eq ""} continue
       if {[get_property $pin slew_max] <= $slew_bound} continue
       set net [get_nets -quiet -of_objects $pin]
-      if {$net ne "" && ![dict exists $nets [get_full_name $net]]} { dict set nets [get_full_name $net] setup }
+      if {$net ne "" && ![dict exists $nets [get_full_name $net]]} {
+        dict set nets [get_full_name $net] $net
+        dict set reasons [get_full_name $net] setup
+      }
     }
   }
 
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
-  set counts [dict create inserted 0 resized 0 skipped 0]
-  dict for {name reason} $nets {
-    set db_net [$block findNet $name]
+  set counts [dict create inserted 0 resized 0 fanout 0 skipped 0]
+  dict for {name net} $nets {
+    # Through STA's map: a name with escaped brackets is not found by the database's lookup
+    set db_net [sta::sta_to_db_net $net]
     if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} {
       dict incr counts skipped
       continue
@@ -55,7 +63,7 @@ proc rie_detour_buffers {buffer max_loads slew_bound report prefix} {
     set driver [$db_net getFirstOutput]
     set loads [lsearch -all -inline -not -exact [$db_net getITerms] $driver]
     if {$driver eq "NULL" || [llength $loads] > $max_loads} {
-      dict incr counts skipped
+      dict incr counts fanout
       continue
     }
     set inst [$driver getInst]
@@ -84,9 +92,10 @@ proc rie_detour_buffers {buffer max_loads slew_bound report prefix} {
     }
     dict incr counts inserted
   }
-  set violators [llength [lsearch -all [dict values $nets] violator]]
+  set violators [llength [lsearch -all [dict values $reasons] violator]]
   return "[dict size $nets] nets ($violators over a limit, [expr {[dict size $nets] - $violators}] on setup paths):\
-    [dict get $counts inserted] buffers inserted, [dict get $counts resized] resized, [dict get $counts skipped] left"
+    [dict get $counts inserted] buffers inserted, [dict get $counts resized] resized, [dict get $counts fanout] left to\
+    repair_design for their fanout, [dict get $counts skipped] left (clock, port or strong driver)"
 }
 
 # One round: parasitics of the present global route, the repairs, legalisation, and incremental
