@@ -287,6 +287,27 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not run
      - not measured
 
+   * - r24
+     - main's RTL and tree (r22) with the global-route rounds of 92d0eda
+     - detailed route, sign-off's timing checks only (no ECO)
+     - -0.031 (extracted), 7 endpoints; -0.395 at global route
+     - met at slow (setup item passes); -0.045 at global route
+     - -0.097 (extracted)
+     - +0.120 slow, +0.053 typ, -0.019 fast (12 endpoints)
+     - 0
+     - not run
+     - not measured
+   * - r25
+     - as r24 with a7aad88 (eight rounds, escaped names), four threads
+     - global route
+     - -0.328 at global route, 251 endpoints
+     - +0.013 at global route
+     - -29.1 at global route
+     - +0.161 slow, +0.051 fast
+     - 0
+     - not run
+     - not measured
+
 ``runs/signoff.csv`` holds the main figures of r20's sign-off run, as
 ``signoff run --record`` wrote them (commit f69e43b).
 
@@ -309,4 +330,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r18 and r19, the first routed pass on the fixed outline <r18_routed_pass.rst>`_,
 `r20, the ECO stage on r18 and release 1.0 <r20_eco_on_r18.rst>`_,
 `r21, a second ECO round <r21_eco_round_two.rst>`_,
-`r22 and r23, the candidate row retimed and Metal5's capacitance <r22_retimed_candidate.rst>`_.
+`r22 and r23, the candidate row retimed and Metal5's capacitance <r22_retimed_candidate.rst>`_,
+`r24 and r25, repair at global route in rounds <r24_grt_rounds.rst>`_.

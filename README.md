@@ -88,6 +88,21 @@ table on one side of the drain column, so the earlier reading that the table
 was split across it (r20's record) does not hold; the scan's length and its
 weak long nets do (r22's record).
 
+Since then the global-route stage repairs in rounds (commits 92d0eda and
+a7aad88, run record r24): each round reads the global-route parasitics back
+as SPEF, gives nets that global routing takes around a macro a strong driver,
+repairs, and routes the changed nets incrementally. On main's tree the stage
+took 20 minutes in place of 2.5 to over 4 hours. Run r24 (main's RTL and tree,
+flow of 92d0eda, four rounds), routed without the ECO stage, gives in
+sign-off's timing checks setup -0.031 ns at slow on 7 endpoints (TNS
+-0.097 ns), typ +1.408, fast +2.117, hold -0.019 ns at fast on 12 endpoints,
+no slew miss, 6 capacitance and the 16 gated-clock fanout misses; port skew
+and clock pin slew are met, and their pending rows are removed. r25 (eight
+rounds, a7aad88) reaches -0.328 ns at global route against r24's -0.395 ns and
+is not routed. DRC, LVS, drop, power, gatesim, the views and the whole
+sign-off run have not run on r24, nor the ECO stage. These figures are not
+in the table above, which stays release 1.0's.
+
 ## Release 1.0
 
 Release 1.0 is the database of run r20 (ECO stage of commit f69e43b on r18's
