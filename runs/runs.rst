@@ -307,6 +307,16 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 0
      - not run
      - not measured
+   * - r26
+     - ``make signoff`` from an empty folder at ff779d4 (flow of a7aad88)
+     - detailed route, whole sign-off run without the ECO stage; ECO stage run after it
+     - +0.022 (extracted); -0.328 at global route
+     - met at slow (setup item passes); +0.013 at global route
+     - 0 (extracted)
+     - +0.134 slow, +0.059 typ, -0.008 fast (2 endpoints)
+     - 0
+     - 0 markers (main deck)
+     - not measured
 
 ``runs/signoff.csv`` holds the main figures of r20's sign-off run, as
 ``signoff run --record`` wrote them (commit f69e43b).
@@ -331,4 +341,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r20, the ECO stage on r18 and release 1.0 <r20_eco_on_r18.rst>`_,
 `r21, a second ECO round <r21_eco_round_two.rst>`_,
 `r22 and r23, the candidate row retimed and Metal5's capacitance <r22_retimed_candidate.rst>`_,
-`r24 and r25, repair at global route in rounds <r24_grt_rounds.rst>`_.
+`r24 and r25, repair at global route in rounds <r24_grt_rounds.rst>`_,
+`r26, make signoff from an empty folder <r26_build_from_empty.rst>`_.

@@ -103,6 +103,21 @@ is not routed. DRC, LVS, drop, power, gatesim, the views and the whole
 sign-off run have not run on r24, nor the ECO stage. These figures are not
 in the table above, which stays release 1.0's.
 
+Run r26 is `make signoff` on a fresh clone of ff779d4 with an empty build
+folder (record `runs/r26_build_from_empty.rst`). It reached the routed
+database in 2 h 17 min; its placement and tree databases are bit for bit
+r22's. Signed off without the ECO stage (`-D variant=main`), it gives
+SIGNOFF FAIL with 27 checks passing: setup at slow +0.022 ns (met), typ
++1.448, fast +2.144; hold slow +0.134, typ +0.059, fast -0.008 ns on 2
+endpoints (the input port `m_axi_rdata[16]`); no slew miss, 4 capacitance and
+the 16 gated-clock fanout pins (open); port skew 0.389 ns and clock pin slew
+108.6 ps (met); DRC, LVS, routing, the drop (VSS 0.231%, VDD 0.136%), power
+(113.5 mW), gatesim and the rest pass. `rebuilt` could not run (no views for
+that database) and `record` fails against release 1.0's figures. The setup
+row is removed from `signoff/pending`, since nothing fails under it. The ECO
+stage of r26, which the release judges, is described in the record as far as
+it had run.
+
 ## Release 1.0
 
 Release 1.0 is the database of run r20 (ECO stage of commit f69e43b on r18's
