@@ -113,12 +113,52 @@ The ECO stage (``flow/eco.tcl``, extraction in the session since no sign-off
 SPEF was newer than the database) read the routed database at +0.022 ns setup
 and -0.003 ns hold at fast, and after its repair, with the changed nets
 estimated from placement, +0.085 ns and +0.050 ns (``eco_slack.txt``): 146
-cells added, 27 removed, 20 resized, 366 nets to route. Its first detailed
-route stopped on pin access (DRT-1231) of ``clkfan_clknet_0_u_merge_gclk_base_0``
-X and ``u_merge.line_number[0]`` SCD, nets the ECO did not change, so the
-second attempt routed every signal net again along its guides: 54,391
-violations after the first pass, 233 after ten iterations, 106 after twelve,
-where single iterations took 10 to 15 minutes on a few regions near the west
-side of S2 (x 560 to 612 um, y 1,420 to 1,570 um: shorts and spacing on
-Metal4, Metal5 and the TopMetal1 strap at x 600 um). Its first antenna round
-found 53 violations and inserted 80 diodes.
+cells added, 27 removed, 20 resized, 366 nets to route.
+
+Its first detailed route stopped on pin access (DRT-1231) of
+``clkfan_clknet_0_u_merge_gclk_base_0`` X and ``u_merge.line_number[0]`` SCD,
+nets the ECO did not change, so the second attempt routed every signal net
+again along its guides (124,586 nets): 54,391 violations after the first
+pass, 233 after ten iterations, 106 after twelve; single iterations took 10 to
+15 minutes on a few regions at the west side of S2 (x 560 to 612 um, y 1,420
+to 1,570 um: shorts and spacing on Metal4, Metal5 and the TopMetal1 strap at
+x 600 um). That route took 1 h 48 min (6,451 s). The antenna rounds found 53
+violations (80 diodes, reroute 23 min), then 1 (1 diode, 12 min), then 0; a
+third detailed route (12 min) still ran after the round that found none.
+
+The route ended with one violation that no iteration removed::
+
+  violation type: Short
+    srcs: net:detour1_net_39 net:VDD
+    bbox = (532.7000, 1579.7600) - (532.9000, 1581.7600) on Layer Metal5
+
+``detour1_net_39`` is a strong-driver net of the global-route rounds
+(``detour1_39``, buf_8, drives ``_170031_`` A2 in u_drain): in the routing
+stage's database it runs from y 1,227 um to y 1,614 um straight over S2 on
+Metal5 and TopMetal1, jogging between the macro grid's Metal5 straps. Routed
+again along the same guides, it meets a VDD strap at y 1,580 um.
+
+Timing of the ECO's routed result, extracted in the stage (``eco_slack.txt``)::
+
+  Routed, after the ECO
+    slow setup WNS  -0.091 ns  TNS  -0.773 ns    hold WNS  0.152 ns
+    fast setup WNS   2.136 ns                    hold WNS  0.024 ns
+    clk_core     -0.091 ns, 20 failing endpoints, all in u_staging
+    clk_fabric   +0.293 ns
+
+The ECO mended hold at fast (-0.003 to +0.024 ns), but routing every net
+again lost 0.113 ns of setup against the routing stage's +0.022 ns, all of it
+in u_staging, whose nets the new routes changed. The ECO stage as committed
+therefore does not improve r26: its routed result is worse in setup and has
+one short, which LVS would report. The release is not cut from it.
+
+Next steps for the ECO stage, from this run:
+
+- when the router stops on pin access of untouched nets, take out only those
+  nets' wires and route again for more tries (on r18 each try cost about
+  12 minutes and found other pins), instead of routing every net along its
+  guides, which took 1 h 48 min here and changed the routes of untouched
+  nets;
+- end the antenna loop when a round finds no violation;
+- take out the wires of the nets that the router's last report names and
+  route them again.

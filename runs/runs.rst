@@ -309,7 +309,7 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not measured
    * - r26
      - ``make signoff`` from an empty folder at ff779d4 (flow of a7aad88)
-     - detailed route, whole sign-off run without the ECO stage; ECO stage run after it
+     - detailed route, whole sign-off run without the ECO stage; the ECO stage after it gave -0.091 ns and one short (not adopted)
      - +0.022 (extracted); -0.328 at global route
      - met at slow (setup item passes); +0.013 at global route
      - 0 (extracted)

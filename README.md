@@ -115,8 +115,11 @@ the 16 gated-clock fanout pins (open); port skew 0.389 ns and clock pin slew
 (113.5 mW), gatesim and the rest pass. `rebuilt` could not run (no views for
 that database) and `record` fails against release 1.0's figures. The setup
 row is removed from `signoff/pending`, since nothing fails under it. The ECO
-stage of r26, which the release judges, is described in the record as far as
-it had run.
+stage of r26 mended hold at fast (+0.024 ns) but, after a pin-access stop, routed
+every net again and came out at -0.091 ns of setup (20 endpoints in
+u_staging) with one short between a strong-driver net and a VDD strap over S2
+on Metal5; it is not adopted, and no release is cut from r26. The record lists
+the changes that the ECO stage needs.
 
 ## Release 1.0
 
