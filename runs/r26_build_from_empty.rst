@@ -152,6 +152,16 @@ in u_staging, whose nets the new routes changed. The ECO stage as committed
 therefore does not improve r26: its routed result is worse in setup and has
 one short, which LVS would report. The release is not cut from it.
 
+``make signoff`` then wrote the views of the ECO stage's database and ran the
+whole sign-off on it (``build/signoff/rie_top``). Its timing agrees with the
+stage's extraction: setup at slow -0.091 ns (``u_staging.window_select[3]``
+to ``u_staging.window_select[36]``, 20 of 40,459 endpoints, TNS -0.773 ns),
+every hold item met; electrical: no slew or fanout miss, 2 capacitance pins
+(``u_compactor.cs_word0[35]`` Q 321.6 fF against 300,
+``u_lanes.u_acc1.u_ram`` A_DOUT[17] 65.6 fF against 64); rebuilt fails, since
+the committed views are release 1.0's. The rest of that run is given below as
+far as it had finished when this record was written.
+
 Next steps for the ECO stage, from this run:
 
 - when the router stops on pin access of untouched nets, take out only those

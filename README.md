@@ -113,12 +113,14 @@ endpoints (the input port `m_axi_rdata[16]`); no slew miss, 4 capacitance and
 the 16 gated-clock fanout pins (open); port skew 0.389 ns and clock pin slew
 108.6 ps (met); DRC, LVS, routing, the drop (VSS 0.231%, VDD 0.136%), power
 (113.5 mW), gatesim and the rest pass. `rebuilt` could not run (no views for
-that database) and `record` fails against release 1.0's figures. The setup
-row is removed from `signoff/pending`, since nothing fails under it. The ECO
-stage of r26 mended hold at fast (+0.024 ns) but, after a pin-access stop, routed
-every net again and came out at -0.091 ns of setup (20 endpoints in
-u_staging) with one short between a strong-driver net and a VDD strap over S2
-on Metal5; it is not adopted, and no release is cut from r26. The record lists
+that database) and `record` fails against release 1.0's figures. Setup's row
+in `signoff/pending` now gives the ECO stage's figures below, since the
+release judges the ECO stage's database. The ECO
+stage of r26 mended hold (every corner met in sign-off) and the gated-clock
+fanout but, after a pin-access stop, routed every net again and came out at
+-0.091 ns of setup in sign-off (20 endpoints in u_staging), 2 capacitance pins,
+and one short in the router's report between a strong-driver net and a VDD
+strap over S2 on Metal5; it is not adopted, and no release is cut from r26. The record lists
 the changes that the ECO stage needs.
 
 ## Release 1.0
