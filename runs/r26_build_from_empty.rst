@@ -149,8 +149,8 @@ Timing of the ECO's routed result, extracted in the stage (``eco_slack.txt``)::
 The ECO mended hold at fast (-0.003 to +0.024 ns), but routing every net
 again lost 0.113 ns of setup against the routing stage's +0.022 ns, all of it
 in u_staging, whose nets the new routes changed. The ECO stage as committed
-therefore does not improve r26: its routed result is worse in setup and has
-one short, which LVS would report. The release is not cut from it.
+therefore does not improve r26: its routed result is worse in setup and the
+router reports one short. The release is not cut from it.
 
 ``make signoff`` then wrote the views of the ECO stage's database and ran the
 whole sign-off on it (``build/signoff/rie_top``). Its timing agrees with the
@@ -159,8 +159,18 @@ to ``u_staging.window_select[36]``, 20 of 40,459 endpoints, TNS -0.773 ns),
 every hold item met; electrical: no slew or fanout miss, 2 capacitance pins
 (``u_compactor.cs_word0[35]`` Q 321.6 fF against 300,
 ``u_lanes.u_acc1.u_ram`` A_DOUT[17] 65.6 fF against 64); rebuilt fails, since
-the committed views are release 1.0's. The rest of that run is given below as
-far as it had finished when this record was written.
+the committed views are release 1.0's. Sign-off's routing (6 of 6), DRC (main
+deck) and LVS (11 of 11) pass on this database: none of them reports the
+router's short, which this record has not explained. Clocks, sdc, exceptions,
+constrained, power, mutants, gatesim and the rest passed as well; the run's
+last checks and verdict had not finished when this record was written.
+
+A scratch script (not committed) took that database, removed the fill, took
+out the wires of the one net in the router's last report
+(``detour1_net_39``), ran a global route (which routes only nets without
+wires) and a detailed route at six threads: 1,942 violations after the first
+pass, 42, then 0, and fill placed again. The third change below rests on that
+trial; the fixed database was not signed off.
 
 Next steps for the ECO stage, from this run:
 
