@@ -162,8 +162,17 @@ every hold item met; electrical: no slew or fanout miss, 2 capacitance pins
 the committed views are release 1.0's. Sign-off's routing (6 of 6), DRC (main
 deck) and LVS (11 of 11) pass on this database: none of them reports the
 router's short, which this record has not explained. Clocks, sdc, exceptions,
-constrained, power, mutants, gatesim and the rest passed as well; the run's
-last checks and verdict had not finished when this record was written.
+constrained, power (113.6 mW), the drop (VSS 0.218%, VDD 0.136%), mutants,
+gatesim and the rest passed as well. The verdict, under the pending rows of
+ff779d4::
+
+  SIGNOFF FAIL rie_top (not signed off): 27 passed; failed: rebuilt, record;
+  open: slack, electrical; not applicable: frozen, levels, faults
+
+record fails on setup (-0.091 against release 1.0's recorded -0.681 ns) and
+the excepted endpoints (7,594 against 7,592). The scan shift, four-state,
+floorplan, clock report and model checks that ``make signoff`` runs after
+sign-off had not finished when this record was written.
 
 A scratch script (not committed) took that database, removed the fill, took
 out the wires of the one net in the router's last report

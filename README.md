@@ -120,7 +120,9 @@ stage of r26 mended hold (every corner met in sign-off) and the gated-clock
 fanout but, after a pin-access stop, routed every net again and came out at
 -0.091 ns of setup in sign-off (20 endpoints in u_staging), 2 capacitance pins,
 and one short in the router's report between a strong-driver net and VDD over
-S2 on Metal5 (sign-off's routing, DRC and LVS pass on it); it is not adopted, and no release is cut from r26. The record lists
+S2 on Metal5 (sign-off's routing, DRC and LVS pass on it); it is not adopted, and no release is cut from r26. `make signoff`'s own
+sign-off run on that database gave SIGNOFF FAIL (27 passed; failed: rebuilt,
+record; open: slack, electrical). The record lists
 the changes that the ECO stage needs.
 
 ## Release 1.0
