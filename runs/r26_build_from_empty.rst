@@ -23,7 +23,7 @@ final report and GDS        5 min
 
 From the empty folder to the routed database with its final report took
 2 h 17 min. The databases after placement and after the tree are bit for bit
-those of r22, which were built in an earlier session from an empty folder at
+those of r22, which were built earlier from an empty folder at
 the same thread count (``sha256sum`` of ``3_place.odb`` and ``4_cts.odb``), and
 the global-route figures equal r25's to the picosecond (r25 ran that stage at
 four threads on r22's tree):
@@ -100,7 +100,7 @@ hold slow / typ / fast                 +0.136 / +0.090  +0.120 / +0.053  +0.134 
                                        / +0.029         / -0.019         / -0.008
 slew / capacitance / fanout at slow    8 / 0 / 0        0 / 6 / 16       0 / 4 / 16
 port skew (slow), clock pin slew       0.502, 209 ps    met              0.389, 108.6 ps
-built from                             several sessions several sessions empty folder
+built from                             several runs     several runs     empty folder
 =====================================  ===============  ===============  ===============
 
 Picture of the routed database (``make picture``'s scripts on
@@ -109,7 +109,7 @@ Picture of the routed database (``make picture``'s scripts on
 The ECO stage of r26
 --------------------
 
-The ECO stage (``flow/eco.tcl``, extraction in the session since no sign-off
+The ECO stage (``flow/eco.tcl``, extracted within the stage since no sign-off
 SPEF was newer than the database) read the routed database at +0.022 ns setup
 and -0.003 ns hold at fast, and after its repair, with the changed nets
 estimated from placement, +0.085 ns and +0.050 ns (``eco_slack.txt``): 146
