@@ -1,5 +1,5 @@
 r26: make signoff from an empty folder, main routed and signed without the ECO stage
-==================================================================================
+====================================================================================
 
 r26 is ``make signoff`` on a fresh clone of commit ff779d4 (flow of a7aad88:
 global-route repair in eight rounds), with ``build/`` pointing at an empty
