@@ -1,3 +1,42 @@
+# Rounds
+# Called without ECO_ROUND, this script runs the rounds, each in a session of its own: the first on
+# the routing stage's database, each further one on the result of the one before with that round's
+# extraction, while the routed result misses setup or hold at either corner, three rounds at most.
+# In r27's first round the repair read +0.085 ns of setup on placement estimates of the changed
+# nets, and the routed result -0.073 ns (14 endpoints, u_staging): a fanout split of repair_design
+# put a buf_2 in front of a critical load, and no repair saw its extracted load.
+if {![info exists ::env(ECO_ROUND)]} {
+  set objects $::env(OBJECTS_DIR)
+  set again $objects/6_eco_again
+  set db $::env(ECO_DB)
+  set spef_dir $::env(ECO_SPEF_DIR)
+  close [open $::env(REPORTS_DIR)/eco_slack.txt w]
+  for {set round 1} {$round <= 3} {incr round} {
+    file delete -force $again
+    set log $::env(LOG_DIR)/6_eco_round$round.log
+    puts "eco: round $round on $db, parasitics of $spef_dir, log $log"
+    if {[catch {
+      exec env ECO_ROUND=$round ECO_DB=$db ECO_SPEF_DIR=$spef_dir $::env(OPENROAD_EXE) -no_init -exit \
+        -threads $::env(NUM_CORES) $::env(RIE_FLOW_DIR)/eco.tcl > $log 2>@1
+    } message]} {
+      utl::error FLW 67 "eco: round $round failed, see $log"
+    }
+    if {![file exists $again] || $round == 3} break
+    set keep $objects/round$round
+    file delete -force $keep
+    file mkdir $keep
+    file rename $::env(RESULTS_DIR)/6_1_fill.odb $keep/6_1_fill.odb
+    file rename $objects/6_eco_after_slow.spef $keep/slow.spef
+    file rename $objects/6_eco_after_fast.spef $keep/fast.spef
+    set db $keep/6_1_fill.odb
+    set spef_dir $keep
+  }
+  puts [read [set channel [open $::env(REPORTS_DIR)/eco_slack.txt]]][close $channel]
+  if {[file exists $again]} { puts "eco: after round $round: [read [set channel [open $again]]][close $channel]" }
+  exit
+}
+set round $::env(ECO_ROUND)
+
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
@@ -24,7 +63,8 @@ set ::clock_tree_built 1
 read_sdc $::env(RIE_SDC)
 set_propagated_clock [all_clocks]
 
-set figures [open $::env(REPORTS_DIR)/eco_slack.txt w]
+set figures [open $::env(REPORTS_DIR)/eco_slack.txt a]
+puts $figures "Round $round"
 rie_figures $figures "Routed, before the ECO"
 
 # Snapshot of cells and of each signal net's pins
@@ -161,28 +201,68 @@ log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.
 # Antennas of the new routes, judged on their global routes so that the diodes go in before detailed
 # routing. In the first ECO runs the diodes came after it, and the second detailed route, which
 # starts over from the router's first pass, stood at 366 violations after 45 minutes.
-set cell_count [llength [$block getInsts]]
-log_cmd repair_antennas -iterations 3
-puts $figures "Antenna diodes on global routes: [expr {[llength [$block getInsts]] - $cell_count}]"
+# On a database where other nets are routed, repair_antennas leaves on each net without wires the
+# wires that it builds from the global routes to judge them (seen in a session on r26's routed
+# database: three nets unrouted, global_route, then repair_antennas gave all three wires). The
+# detailed router then takes them for routed nets: in r26's ECO and in the first trial of this fix
+# it stopped on pin access (DRT-1231) at pins of such nets, the output of a new buf_16 of the clock
+# fanout split and the scan data input of a register behind a new hold buffer, with over 14,000
+# violations in its first pass. Those wires are taken out again, so that the router routes the
+# changed nets along their guides.
+proc rie_repair_antennas_on_guides {} {
+  set block [ord::get_db_block]
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} { lappend unrouted $net }
+  }
+  set cell_count [llength [$block getInsts]]
+  log_cmd repair_antennas -iterations 3
+  set destroyed 0
+  foreach net $unrouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires built from global routes taken out of $destroyed of [llength $unrouted] unrouted nets"
+  return [expr {[llength [$block getInsts]] - $cell_count}]
+}
+set diodes [rie_repair_antennas_on_guides]
+puts $figures "Antenna diodes on global routes: $diodes"
 
 
 # Detailed routing in a session of its own
-# The router can stop with DRT-1231 (a pin without access point) in its first pass, on pins of nets
-# that the ECO did not touch, one or two pins a try. After that error it keeps its state in the
-# session: a second detailed_route there started from 93,367 violations (trials of this stage on
-# r08). So each attempt runs in a fresh session from the written database.
-# On r18 the first attempt stopped on one scan data pin, and a second with that pin's net unrouted
-# stopped on two other pins. Chasing pins costs about 12 minutes a try, so the second attempt
-# routes every signal net again along the guides that the database keeps, which are the routing
-# stage's for untouched nets and this stage's for the changed ones. In r18's ECO a third attempt,
-# from a new global route of every net, routed clean in 2 h 16 min at four threads, but its new
-# routes broke 333 antenna rules; keeping the guides keeps the routing stage's diodes valid. A new
-# global route stays as the third attempt.
+# The router can stop with DRT-1231 (a pin without access point) in its first pass. After that error
+# it keeps its state in the session: a second detailed_route there started from 93,367 violations
+# (trials of this stage on r08). So each attempt runs in a fresh session from the written database.
+# After a stop, only the nets of the named pins lose their wires, get a new global route and are
+# routed with the rest of the change in the next attempt. In r26 the stage routed every signal net
+# again along its guides after the first stop instead: that took 1 h 48 min and cost 0.113 ns of
+# setup, the new routes of untouched nets differing from the extracted ones that the repair read.
+# The stops of r26 came from the wires that repair_antennas leaves (above).
 close $figures
+set max_attempts 8
+proc rie_pin_net {block pin} {
+  set slash [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  set mterm_name [string range $pin [expr {$slash + 1}] end]
+  foreach name [list $inst_name [string map {\\ {}} $inst_name]] {
+    set inst [$block findInst $name]
+    if {$slash > 0 && $inst ne "NULL"} {
+      set iterm [$inst findITerm $mterm_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+  }
+  foreach name [list $pin [string map {\\ {}} $pin]] {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { return [$bterm getNet] }
+  }
+  return NULL
+}
 for {set attempt 1} {1} {incr attempt} {
   set stem $::env(OBJECTS_DIR)/6_eco_grt
   orfs_write_db $stem.odb
-  set log $::env(LOG_DIR)/6_eco_route_$attempt.log
+  set log $::env(LOG_DIR)/6_eco_round${round}_route_$attempt.log
   set status [catch {
     exec env ECO_ROUTE_DB=$stem.odb $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
       $::env(RIE_FLOW_DIR)/eco_route.tcl > $log 2>@1
@@ -191,26 +271,27 @@ for {set attempt 1} {1} {incr attempt} {
   set channel [open $log]
   set text [read $channel]
   close $channel
-  if {$attempt == 3 || ![string match *DRT-1231* $text]} {
+  if {$attempt == $max_attempts || ![string match *DRT-1231* $text]} {
     utl::error FLW 32 "eco: detailed routing failed in attempt $attempt, see $log"
   }
+  set nets [dict create]
   foreach line [split $text \n] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      puts "eco: attempt $attempt stopped on pin access of $pin"
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
+    set net [rie_pin_net $block $pin]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      utl::error FLW 61 "eco: attempt $attempt stopped on pin access of $pin, which has no signal net here"
     }
+    puts "eco: attempt $attempt stopped on pin access of $pin (net [$net getName])"
+    dict set nets [$net getName] $net
   }
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
+  if {![dict size $nets]} { utl::error FLW 62 "eco: no pin parsed from the DRT-1231 lines of $log" }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  if {$attempt == 1} {
-    puts "eco: every signal net routed again along its guides ($unrouted nets)"
-  } else {
-    puts "eco: every signal net routed again from a new global route ($unrouted nets)"
-    log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-    log_cmd repair_antennas -iterations 3
-  }
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  rie_repair_antennas_on_guides
+  set figures [open $::env(REPORTS_DIR)/eco_slack.txt a]
+  puts $figures "Attempt $attempt stopped on pin access; unrouted for the next: [dict keys $nets]"
+  close $figures
 }
 puts [read [set channel [open $::env(REPORTS_DIR)/eco_slack.txt]]][close $channel]
