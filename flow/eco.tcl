@@ -1,7 +1,8 @@
 # Rounds
 # Called without ECO_ROUND, this script runs the rounds, each in a session of its own: the first on
 # the routing stage's database, each further one on the result of the one before with that round's
-# extraction, while the routed result misses setup or hold at either corner, three rounds at most.
+# extraction, while the routed result misses setup or hold at either corner or has a driver over its
+# capacitance limit, three rounds at most.
 # In r27's first round the repair read +0.085 ns of setup on placement estimates of the changed
 # nets, and the routed result -0.073 ns (14 endpoints, u_staging): a fanout split of repair_design
 # put a buf_2 in front of a critical load, and no repair saw its extracted load.
@@ -98,6 +99,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(RIE_FLOW_DIR)/clock_fanout.tcl
 rie_split_clock_fanout 8
 log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+source $::env(RIE_FLOW_DIR)/eco_electrical.tcl
+puts "eco: [rie_repair_capacitance] drivers over their capacitance limit mended"
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # Rebuffering can leave chains of single-fanout buf_1 cells on a path, as after the clock tree. They

@@ -100,8 +100,14 @@ dict for {corner file} [rie_extract $::env(RESULTS_DIR)/6_1_fill.odb $::env(OBJE
 rie_figures $figures "Routed, after the ECO"
 close $figures
 
-# Another round while setup at the slow corner or hold at either corner is missed
+# Another round while setup at the slow corner or hold at either corner is missed, or a driver is
+# over its capacitance limit
+source $::env(RIE_FLOW_DIR)/eco_electrical.tcl
 set misses {}
+foreach corner $::env(CORNERS) {
+  set over [rie_capacitance_violators $corner]
+  if {[llength $over]} { lappend misses "$corner capacitance [dict keys $over]" }
+}
 foreach {corner side} {slow max slow min fast min} {
   set slack [sta::worst_slack -$side -corner $corner]
   if {$slack < 0} { lappend misses [format "%s %s %.3f ns" $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack] }
