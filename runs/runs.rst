@@ -317,6 +317,16 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 0
      - 0 markers (main deck)
      - not measured
+   * - r27
+     - ECO stage of 6c8b5a8 (f31f08f for the rounds shown) on r26's routed database
+     - ECO, two rounds, whole sign-off run on round 2 (before the capacitance repair)
+     - +0.087 (extracted, sign-off); round 1 -0.073
+     - +0.216 (extracted in the stage)
+     - 0 (extracted)
+     - +0.138 slow, +0.032 fast (stage); sign-off all met
+     - 0
+     - 0 markers (main deck)
+     - not measured
 
 ``runs/signoff.csv`` holds the main figures of r20's sign-off run, as
 ``signoff run --record`` wrote them (commit f69e43b).
@@ -342,4 +352,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r21, a second ECO round <r21_eco_round_two.rst>`_,
 `r22 and r23, the candidate row retimed and Metal5's capacitance <r22_retimed_candidate.rst>`_,
 `r24 and r25, repair at global route in rounds <r24_grt_rounds.rst>`_,
-`r26, make signoff from an empty folder <r26_build_from_empty.rst>`_.
+`r26, make signoff from an empty folder <r26_build_from_empty.rst>`_,
+`r27, the ECO stage in rounds on r26's routed database <r27_eco_rounds.rst>`_.

@@ -186,9 +186,12 @@ clock leaf after the tree accepting the built tree and stopping on a chain
 with two scan data nets swapped and on one with a register left out.
 `make eco` repairs the last setup and hold misses on the routed database as
 the flow variant `eco`, which `signoff run signoff/rie_top.toml` judges
-(`-D variant=main` judges the database before it). Its detailed routing runs
-in sessions of its own and, when the router finds a pin without access, routes
-every net again along the kept guides (r20). Sign-off's
+(`-D variant=main` judges the database before it). It runs in rounds, each in
+a session of its own, while the routed result misses setup or hold: a round
+repairs on extracted parasitics, routes only the changed nets along their
+global routes (taking out the wires that `repair_antennas` builds from them),
+routes again any net that the router's last report names, and extracts the
+result for the next round (r27). Sign-off's
 DRC runs the kit's main deck without its extra rule decks, as a release of
 this size does; the extra decks last ran on r08. `make area-report`, `make picture`, `make congestion-map`
 and `make drop-map` give the figures and pictures of a run record.
