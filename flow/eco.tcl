@@ -57,6 +57,8 @@ if {[dict size $spef_files] != [llength $::env(CORNERS)]} {
   set spef_files [rie_extract $::env(ECO_DB) $::env(OBJECTS_DIR)/6_eco_before]
 }
 source $::env(LAYER_PARASITICS_FILE)
+source $::env(RIE_FLOW_DIR)/eco_electrical.tcl
+set margin_pins [rie_capacitance_margin_violators $spef_files]
 dict for {corner file} $spef_files { rie_read_spef $corner $file }
 
 # Constraints of the built tree
@@ -99,8 +101,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(RIE_FLOW_DIR)/clock_fanout.tcl
 rie_split_clock_fanout 8
 log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-source $::env(RIE_FLOW_DIR)/eco_electrical.tcl
-puts "eco: [rie_repair_capacitance] drivers over their capacitance limit mended"
+puts "eco: [rie_repair_capacitance $margin_pins] drivers over their capacitance limit or margin mended"
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # Rebuffering can leave chains of single-fanout buf_1 cells on a path, as after the clock tree. They

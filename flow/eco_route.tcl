@@ -94,24 +94,22 @@ orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Timing of the routed change
 source $::env(LAYER_PARASITICS_FILE)
-dict for {corner file} [rie_extract $::env(RESULTS_DIR)/6_1_fill.odb $::env(OBJECTS_DIR)/6_eco_after] {
-  rie_read_spef $corner $file
-}
+set after_spef [rie_extract $::env(RESULTS_DIR)/6_1_fill.odb $::env(OBJECTS_DIR)/6_eco_after]
+dict for {corner file} $after_spef { rie_read_spef $corner $file }
 rie_figures $figures "Routed, after the ECO"
 close $figures
 
 # Another round while setup at the slow corner or hold at either corner is missed, or a driver is
-# over its capacitance limit
+# over its capacitance limit with the margin
 source $::env(RIE_FLOW_DIR)/eco_electrical.tcl
 set misses {}
-foreach corner $::env(CORNERS) {
-  set over [rie_capacitance_violators $corner]
-  if {[llength $over]} { lappend misses "$corner capacitance [dict keys $over]" }
-}
 foreach {corner side} {slow max slow min fast min} {
   set slack [sta::worst_slack -$side -corner $corner]
   if {$slack < 0} { lappend misses [format "%s %s %.3f ns" $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack] }
 }
+# This reads the scaled copies of the SPEF, so it comes after the slacks
+set over [rie_capacitance_margin_violators $after_spef]
+if {[llength $over]} { lappend misses "capacitance with margin [dict keys $over]" }
 file delete -force $::env(OBJECTS_DIR)/6_eco_again
 if {[llength $misses]} {
   set channel [open $::env(OBJECTS_DIR)/6_eco_again w]
