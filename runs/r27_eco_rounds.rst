@@ -98,14 +98,14 @@ Detailed routing took 21 min (1,263 s), with no violation left and no
 antenna. With repair reading extracted parasitics on all but 88 nets, the
 routed result came out within 3 ps of the repair's estimate.
 
-=======================================  ==============  ==============  ==============
-extracted in the stage                   r26 ECO         r27 round 1     r27 round 2
-=======================================  ==============  ==============  ==============
-setup slow                               -0.091, 20 ep.  -0.073, 14 ep.  +0.087
-hold slow / fast                         +0.152 / +0.024 +0.139 / +0.032 +0.138 / +0.032
-detailed routing                         2 h 34 min      19 min          21 min
-router's violations left                 1 short         0               0
-=======================================  ==============  ==============  ==============
+==========================  ================  ================  ================
+extracted in the stage      r26 ECO           r27 round 1       r27 round 2
+==========================  ================  ================  ================
+setup slow                  -0.091, 20 ep.    -0.073, 14 ep.    +0.087
+hold slow / fast            +0.152 / +0.024   +0.139 / +0.032   +0.138 / +0.032
+detailed routing            2 h 34 min        19 min            21 min
+router's violations left    1 short           0                 0
+==========================  ================  ================  ================
 
 Picture of round 2's database (``make picture``'s scripts on
 ``eco/6_final.odb``): ``runs/images/r27_eco.png``.

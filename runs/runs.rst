@@ -327,6 +327,26 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 0
      - 0 markers (main deck)
      - not measured
+   * - r28
+     - ``make signoff`` from an empty folder, flow of 6c8b5a8 (ECO files put in place during the run)
+     - ECO in two rounds, views; sign-off run stopped by the kernel (memory) after its timing checks
+     - +0.085 (extracted, sign-off)
+     - +0.226 (extracted in the stage)
+     - 0 (extracted)
+     - all met in sign-off; stage: +0.138 slow, +0.032 fast
+     - 0
+     - see the record
+     - not measured
+   * - r29
+     - ECO stage of f676e8e, one round on r28's ECO database
+     - ECO round with the capacitance margin
+     - +0.085 (extracted in the stage)
+     - +0.227 (extracted in the stage)
+     - 0 (extracted)
+     - +0.139 slow, +0.032 fast (stage)
+     - 0
+     - see the record
+     - not measured
 
 ``runs/signoff.csv`` holds the main figures of r20's sign-off run, as
 ``signoff run --record`` wrote them (commit f69e43b).
@@ -353,4 +373,6 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r22 and r23, the candidate row retimed and Metal5's capacitance <r22_retimed_candidate.rst>`_,
 `r24 and r25, repair at global route in rounds <r24_grt_rounds.rst>`_,
 `r26, make signoff from an empty folder <r26_build_from_empty.rst>`_,
-`r27, the ECO stage in rounds on r26's routed database <r27_eco_rounds.rst>`_.
+`r27, the ECO stage in rounds on r26's routed database <r27_eco_rounds.rst>`_,
+`r28, make signoff from an empty folder with the ECO stage in rounds <r28_release_1_1.rst>`_,
+`r29, the capacitance margin of the ECO stage <r29_capacitance_margin.rst>`_.

@@ -9,134 +9,77 @@ them into sheet lines and send the sheet PackBits-coded to the video interface.
 The block is one flat `rie_top` on IHP SG13G2 with ten SRAM macros, a 118 MHz
 core clock and a 150 MHz DRAM fabric clock.
 
-![rie_top after routing, run r18 (r20 is the same at this size)](runs/images/r18_final.png)
+![rie_top after the ECO stage, run r28](runs/images/r28_final.png)
 
 ## Targets and results
 
-The design is **not signed off**. Release 1.0 is run r20: the ECO stage on
-the routed database of run r18, which is the first pass on the fixed outline
-(RTL of commit 08058cb, flow of 5dc6113 built from an empty folder, detailed
-routing at the pinned twelve threads of d2cc435, ECO stage of f69e43b). Its
-sign-off gives SIGNOFF FAIL: DRC, LVS, the drop, gatesim, crossings, hold and
-22 more checks pass, while core clock setup (-0.681 ns), eight slew pins,
-port skew (by 1.8 ps) and the slew at two register clock pins fail.
-`runs/runs.rst` lists every run, and each record in `runs/` gives its reports.
+The design is **not signed off**. The best database is run r28: `make
+signoff` from an empty folder with the flow of commit 6c8b5a8, whose ECO stage
+ran two rounds on the routed database. `signoff run --record` on it (commit
+55ab772, which holds its views and pending rows) gives **SIGNOFF OPEN**: 29
+checks pass, and one check is open under its pending row: a single register
+output, `u_compactor.cs_word0[35]` Q, drives 300.6 fF against the library's
+300 fF at the slow corner. Every timing, clock, routing, DRC, LVS, drop and
+testbench target is met. Run record `runs/r28_release_1_1.rst` gives the
+details, including what went wrong in that run (its first sign-off run was
+stopped for lack of memory, and the ECO database was put back from a copy).
+`runs/runs.rst` lists every run.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | m03, RTL of 08058cb |
-| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | r20, f69e43b |
-| Testbench on the final netlist | all runs pass | gatesim 24 of 24 items on the synthesis and final netlists | r20, f69e43b |
-| Staging read bound | 4 cycles | 4 cycles in all 96 gatesim runs | r20, f69e43b |
-| Coverage | 90% of lines and branches | lines 99.5%, branches 98.4% | r20, f69e43b |
-| Mutants | 85% overall, 70% in control logic | 100%, 95% (30 of 30, 19 of 20; the survivor is proved equivalent by `make formal`) | r20, f69e43b |
-| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | -0.681 ns, 36 endpoints, TNS -3.63 ns (extracted); typ +1.605, fast +2.264 | r20, f69e43b |
-| Fabric clock setup | 150 MHz (6.666 ns) | +0.435 ns (extracted) | r20, f69e43b |
-| Shift mode | met at every corner | setup +1.047 ns slow, +3.602 typ, +4.790 fast | r20, f69e43b |
-| Hold | met at every corner, both modes | slow +0.136 ns, typ +0.090 ns, fast +0.029 ns | r20, f69e43b |
-| Slew, capacitance, fanout | the library's limits | slow: 8 slew pins over (worst 2.723 ns against 2.507), no capacitance or fanout miss | r20, f69e43b |
-| Port skew | 0.5 ns at the port registers | 0.502 ns (1 of 319 registers) | r20, f69e43b |
-| Clock pin slew | 150 ps at typ | 209 ps on 2 pins | r20, f69e43b |
-| Global routing | no overflow | 0 (Metal2 54.7%, Metal3 50.5%) | r18, 5dc6113 |
-| Detailed routing | no violation | 0 (ECO route 51 min at 12 threads, three antenna rounds) | r20, f69e43b |
-| DRC | no marker, no marker at a macro edge | 0 markers of the main deck (590 rules) | r20, f69e43b |
-| LVS | clean | 11 of 11 items pass | r20, f69e43b |
-| Static IR drop | 2% per rail | VDD 0.182%, VSS 0.242% | r20, f69e43b |
-| Die area | at most 5,840,000 um2 | 5,835,662 um2 | r20; outline of 13be3c1 |
-| Utilization | 56% of the area left by macros and halos, on the routed design | 56.4% (`make check-floorplan-final`) | r20, f69e43b |
-| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.437 ns, 0.555 ns (`make clock-report`); sign-off mean arrival 3.346 ns | r18; r20 |
-| Hand-off views | match the block | 792 port checks a corner, within 3.6 ps slow and 3.9 ps fast (`make views-check`) | r20, f69e43b |
-| Power | recorded | 114.3 mW (sign-off power check, workload activity) | r20, f69e43b |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, release run: 28 passed; failed: slack, clocks, electrical | r20, 0ba77dc |
+| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | r28, 55ab772 |
+| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | r28, 55ab772 |
+| Testbench on the final netlist | all runs pass | gatesim 24 of 24 items on the synthesis and final netlists | r28, 55ab772 |
+| Staging read bound | 4 cycles | 4 cycles | r28, 55ab772 |
+| Coverage | 90% of lines and branches | lines 99.5%, branches 98.4% | r28, 55ab772 |
+| Mutants | 85% overall, 70% in control logic | 100%, 95% (the survivor is proved equivalent by `make formal`) | r28, 55ab772 |
+| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | +0.085 ns (extracted); typ +1.425, fast +2.124 | r28, 55ab772 |
+| Shift mode | met at every corner | setup +1.016 ns slow, +3.483 typ, +4.857 fast | r28, 55ab772 |
+| Hold | met at every corner, both modes | slow +0.138 ns, typ +0.121 ns, fast +0.049 ns | r28, 55ab772 |
+| Slew, capacitance, fanout | the library's limits | no slew or fanout miss; 1 capacitance pin at slow, 300.6 fF against 300 (**open**) | r28, 55ab772 |
+| Port skew | 0.5 ns at the port registers | 0.389 ns clk_core, 0.276 ns clk_fabric (slow) | r28, 55ab772 |
+| Clock pin slew | 150 ps at typ | 108.3 ps | r28, 55ab772 |
+| Detailed routing | no violation | 0 (both ECO rounds routed only their changes, 0 violations) | r28, 6c8b5a8 |
+| DRC | no marker, no marker at a macro edge | 0 markers of the main deck (590 rules) | r28, 55ab772 |
+| LVS | clean | 11 of 11 items pass | r28, 55ab772 |
+| Static IR drop | 2% per rail | VSS 0.230%, VDD 0.136% | r28, 55ab772 |
+| Die area | at most 5,840,000 um2 | 5,835,662 um2 | r28, 55ab772 |
+| Utilization | 56% of the area left by macros and halos, on the routed design | 56.7% (`make check-floorplan-final`) | r28, 6c8b5a8 |
+| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.293 ns, 0.705 ns (`make clock-report`); sign-off mean arrival 3.128 ns | r28, 6c8b5a8 |
+| Scan | every register on a chain, chains shift | 8 chains, 19,688 registers, all pass (`make scan-shift`) | r28, 6c8b5a8 |
+| Hand-off views | match the block | 792 port checks a corner, within 5.2 ps slow and 6.7 ps fast (`make views-check`); rebuilt 3 of 3 | r28, 55ab772 |
+| Power | recorded | 113.6 mW (sign-off power check, workload activity) | r28, 55ab772 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; open: electrical | r28, 55ab772 |
 
-Closed since r08: the fabric clock's AWREADY path in RTL (AW skid register),
-the sheet output's handshake and line framing through a fabric reset (found by
-the new reset tests), the mutant survivors and the undecided `writes_idle`
-proof, the outline and the macro spacing, the unfed supply rails, scan chains
-ordered by clock leaf after the tree (r14, r16), routing, DRC with no marker
-at a macro edge, LVS, utilization on the routed database, the reset bypass
-recovery in shift, the static drop, hold in both modes at every corner,
-capacitance and fanout, the hand-off views with their `[[rebuilt]]` entries,
-and `runs/signoff.csv`. RTL changed after the freeze of a7b6065 twice, each
-time naming its failing path or test in the commit message (3f829f3,
-49bdc30). A clock trunk on the upper layers (r15) and setup repair to a margin
-after the tree (r19) were tried and not adopted.
+Open: the one capacitance pin above, in `signoff/pending` with its figure and
+cause. The ECO stage checked capacitance without a margin, and sign-off
+counts that pin 0.6 fF above what the flow's own report of the same limits
+reads on the same SPEF. Commit f676e8e adds a 3% margin to the stage's check;
+one more round of that stage on r28's database (run r29) sized the register
+up and routed clean with setup and hold met; in its sign-off run (checkout of
+r26, so with r26's pending rows and release 1.0's views) every slack and
+electrical item passed, and the rest had not reported when this was written. `make signoff` from an empty folder with
+that flow has not been run. A weakness also stays open: the ECO stage takes
+sign-off's SPEF from `build/signoff/rie_top/parasitics` whenever it is newer
+than the routed database, even when sign-off ran on another database (r28's
+record).
 
-Open, each in `signoff/pending` with its figure and cause: core clock setup
-(-0.681 ns, 34 of 36 endpoints in the staging unit's slot scan), eight slew
-pins on four nets, port skew on the scan_in[1] register (0.502 ns), and the
-clock slew at two registers hung on a branch buffer (209 ps). A second ECO
-round (r21, trial) left the worst path at -0.835 ns and is not adopted. The
-block is flat, so its own timing is the flat timing.
-
-Since release 1.0, main has three changes that no sign-off run has judged yet
-(run record r22): the staging unit keeps the scanned window's four rows for
-the candidate and picks the row behind the registers (RTL commit f95c674,
-bench, coverage, mutants, four-state check and a new proof pass), the flow's
-Metal5 capacitance equals Metal4's as in the extraction rules, and register
-clock pins with slow clock slew after the tree move to leaf buffers. Their
-run from an empty folder (r22) ended setup repair at global route at
--0.834 ns (worst in u_merge) and had not finished hold repair within the
-time given to it. The same flow on release 1.0's RTL (r23), routed without the ECO
-stage, gives -0.396 ns of setup at slow (98 endpoints) in sign-off's timing
-checks, against -0.681 ns for release 1.0 and -1.090 ns for r18 before its
-ECO; port skew (0.472 ns) and clock pin slew (117 ps) are met there, while
-hold at fast (-0.015 ns, 5 endpoints), 15 slew pins and the gated-clock root
-fanout, which the ECO stage mends, are not. Global routing's estimate now
-reads 0.15 ns pessimistic where r18's was 0.87 ns optimistic. Placement put the whole chunk
-table on one side of the drain column, so the earlier reading that the table
-was split across it (r20's record) does not hold; the scan's length and its
-weak long nets do (r22's record).
-
-Since then the global-route stage repairs in rounds (commits 92d0eda and
-a7aad88, run record r24): each round reads the global-route parasitics back
-as SPEF, gives nets that global routing takes around a macro a strong driver,
-repairs, and routes the changed nets incrementally. On main's tree the stage
-took 20 minutes in place of 2.5 to over 4 hours. Run r24 (main's RTL and tree,
-flow of 92d0eda, four rounds), routed without the ECO stage, gives in
-sign-off's timing checks setup -0.031 ns at slow on 7 endpoints (TNS
--0.097 ns), typ +1.408, fast +2.117, hold -0.019 ns at fast on 12 endpoints,
-no slew miss, 6 capacitance and the 16 gated-clock fanout misses; port skew
-and clock pin slew are met, and their pending rows are removed. r25 (eight
-rounds, a7aad88) reaches -0.328 ns at global route against r24's -0.395 ns and
-is not routed. DRC, LVS, drop, power, gatesim, the views and the whole
-sign-off run have not run on r24, nor the ECO stage. These figures are not
-in the table above, which stays release 1.0's.
-
-Run r26 is `make signoff` on a fresh clone of ff779d4 with an empty build
-folder (record `runs/r26_build_from_empty.rst`). It reached the routed
-database in 2 h 17 min; its placement and tree databases are bit for bit
-r22's. Signed off without the ECO stage (`-D variant=main`), it gives
-SIGNOFF FAIL with 27 checks passing: setup at slow +0.022 ns (met), typ
-+1.448, fast +2.144; hold slow +0.134, typ +0.059, fast -0.008 ns on 2
-endpoints (the input port `m_axi_rdata[16]`); no slew miss, 4 capacitance and
-the 16 gated-clock fanout pins (open); port skew 0.389 ns and clock pin slew
-108.6 ps (met); DRC, LVS, routing, the drop (VSS 0.231%, VDD 0.136%), power
-(113.5 mW), gatesim and the rest pass. `rebuilt` could not run (no views for
-that database) and `record` fails against release 1.0's figures. Setup's row
-in `signoff/pending` now gives the ECO stage's figures below, since the
-release judges the ECO stage's database. The ECO
-stage of r26 mended hold (every corner met in sign-off) and the gated-clock
-fanout but, after a pin-access stop, routed every net again and came out at
--0.091 ns of setup in sign-off (20 endpoints in u_staging), 2 capacitance pins,
-and one short in the router's report between a strong-driver net and VDD over
-S2 on Metal5 (sign-off's routing, DRC and LVS pass on it); it is not adopted, and no release is cut from r26. `make signoff`'s own
-sign-off run on that database gave SIGNOFF FAIL (27 passed; failed: rebuilt,
-record; open: slack, electrical). The record lists
-the changes that the ECO stage needs.
+Closed since release 1.0 (r20): core clock setup (-0.681 to +0.085 ns), the
+slew misses, port skew and clock pin slew, the ECO stage's routing (r26's ECO
+routed every net again after a pin-access stop; the stage now routes only its
+changes, see r27), and `make signoff` from an empty folder to a routed
+database that is bit for bit the same across sessions (r26, r28). RTL changed
+after the freeze of a7b6065 three times, each time naming its failing path or
+test in the commit message (3f829f3, 49bdc30, f95c674).
 
 ## Release 1.0
 
 Release 1.0 is the database of run r20 (ECO stage of commit f69e43b on r18's
-routed database). `signoff run --record` on it wrote `runs/signoff.csv`
-(f69e43b), and `signoff run signoff/rie_top.toml --release` ran on commit
+routed database). `signoff run signoff/rie_top.toml --release` ran on commit
 0ba77dc with the verdict SIGNOFF FAIL (28 checks pass; slack, clocks and
-electrical fail), recorded in `runs/r20_eco_on_r18.rst`. The commits after
-0ba77dc change only documents, run records and one comment of
-`flow/eco.tcl`. The database was built through several sessions from the
-committed flow, with the ECO stage's end run by hand once (the record says
-why); `make signoff` from an empty folder has not been run for this release.
-Closed and open items are the ones listed above. The design is not signed off.
+electrical fail), recorded in `runs/r20_eco_on_r18.rst`. Its figures are no
+longer in `runs/signoff.csv`, which holds r28's since commit 3c0d423. The
+design was not signed off.
 
 ## Tools
 
