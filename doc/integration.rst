@@ -11,9 +11,13 @@ and the behaviour at the pins is in the interface description.
 
 Every figure below names the run that produced it. Run r18 is the first
 routed pass on the fixed outline, and run r20 is the ECO stage on r18's
-database, which is the released database (release 1.0). Placement, pins and
-the tree are r18's, since the ECO leaves them in place. Timing, drop and the
-views come from r20's sign-off run.
+database (release 1.0). Run r28 is ``make signoff`` from an empty folder with
+the flow of commit 6c8b5a8, and its ECO database is the best one: its
+sign-off (``signoff run --record``, commit 55ab772) passes every check but
+one capacitance pin (the README lists what is open). The outline, the
+derivation and the pin table are r18's; the floorplan scripts that place
+them have not changed since, and ``make check-floorplan-final`` on r28 finds
+every pin on its segment. Tree, timing, scan, drop and the views are r28's.
 
 Outline
 -------
@@ -41,10 +45,10 @@ repair, hold and antenna cells included, fill left out):
    grid as 2,080.32 x 2,706.48 um.
 #. The same margins as before give the die of 2,120.64 x 2,751.84 um.
 
-The die never grows beyond this. On r20 sign-off measures a die of
-5,835,662 um2 and 2,422,852 um2 of placed cells. The cells fill 56.4% of the
+The die never grows beyond this. On r28 sign-off measures a die of
+5,835,662 um2 and 2,435,241 um2 of placed cells. The cells fill 56.7% of the
 free rows (``make check-floorplan-final``), close to the 56% that the
-derivation assumed. Run r08 ran on a trial outline with a die of
+derivation assumed (r20: 2,422,852 um2, 56.4%). Run r08 ran on a trial outline with a die of
 2,040.48 x 2,740.50 um and a core of 2,000.16 x 2,695.14 um. The model check
 with OCV under Hand-off views is the only measurement below that still names
 r08, and it comes from that trial outline.
@@ -109,7 +113,7 @@ synchronizer or a Gray-coded FIFO inside the block, and the block bounds
 those paths itself (6.0 ns), so the chip times no path between the clocks at
 the block's pins. The block builds its own trees from the two clock pins.
 
-Insertion delay and spread, from the clock report of run r18 on the
+Insertion delay and spread, from the clock report of run r28 on the
 database after clock tree synthesis (``make clock-report``, placement
 parasitics, late edge with the 5% derate):
 
@@ -117,19 +121,19 @@ parasitics, late edge with the 5% derate):
 sinks                      count   slow: mean,     fast: mean,
                                    spread (ns)     spread (ns)
 =========================  ======  ==============  ==============
-``clk_core`` registers     18,522  3.437, 0.555    1.528, 0.233
-``clk_fabric`` registers   1,133   2.017, 0.197    0.963, 0.167
+``clk_core`` registers     18,555  3.293, 0.705    1.467, 0.335
+``clk_fabric`` registers   1,133   2.020, 0.142    0.958, 0.151
 =========================  ======  ==============  ==============
 
 The report gives each of the sixteen SRAM clock pins of ``clk_core`` as a
-lead on the mean register arrival. In r18 the staging macros S0 to S3 lead
-by 1.881 to 1.935 ns at the slow corner and 0.758 to 0.807 ns at the fast
-corner, and the two-port macros by 0.203 to 0.221 ns and 0.076 to 0.131 ns.
+lead on the mean register arrival. In r28 the staging macros S0 to S3 lead
+by 1.723 to 1.777 ns at the slow corner and 0.692 to 0.743 ns at the fast
+corner, and the two-port macros by 0.252 to 0.422 ns and 0.144 to 0.180 ns.
 The staging macros are clocked early on purpose, as the specification
-explains under Clock trees, and at the slow corner both groups lie inside the
-windows planned there.
+explains under Clock trees; the clock report, which holds the built tree to
+the targets planned there, reports them met.
 
-Sign-off times the final database of r20 with extracted parasitics. Its mean
+Sign-off times the ECO database of r28 with extracted parasitics. Its mean
 clock arrival at the registers and its skew at the port registers (slow
 corner, 0.5 ns allowed) are:
 
@@ -137,14 +141,13 @@ corner, 0.5 ns allowed) are:
 clock             mean arrival (ns),      port       port skew (ns)
                   slow / typ / fast       registers
 ================  ======================  =========  ===============
-``clk_core``      3.346 / 2.129 / 1.455   319        0.502, fails
-``clk_fabric``    1.951 / 1.308 / 0.929   223        0.104
+``clk_core``      3.128 / 1.994 / 1.365   319        0.389
+``clk_fabric``    2.062 / 1.399 / 1.004   222        0.276
 ================  ======================  =========  ===============
 
-The ``clk_core`` skew exceeds the limit by 1.8 ps on one register only,
-``u_staging.g_group[168].row_q[3]``, which captures ``scan_in[1]``. Its row
-clock gate hangs behind a tree delay buffer that drives a long wire, so the
-gated branch arrives late. The chip should allow 0.502 ns at that input.
+The latest ``clk_core`` port register is ``u_staging.g_group[101].row_q[7]``
+(3.517 ns at slow). The clock pin slew is at most 108.3 ps at typ (150 ps
+allowed). In release 1.0 (r20) the ``clk_core`` port skew was 0.502 ns.
 
 Port budgets
 ------------
@@ -177,9 +180,9 @@ registered next to its pin, with at most a handshake gate between.
 
 The reset pins are bounded to 6.0 ns from the pin to every flop in
 functional mode and to 8.0 ns in shift, where the test-mode bypass reaches
-every register. In r20's sign-off the bypass meets its bound, with a
-recovery slack of +1.047 ns at the slow corner in shift (``rst_core_n`` to
-``u_staging.ram_we[2]``).
+every register. In r28's sign-off every shift-mode check passes, the bypass
+included; the worst shift setup slack is +1.016 ns at the slow corner (r20:
++1.047 ns, on the bypass from ``rst_core_n`` to ``u_staging.ram_we[2]``).
 
 Resets
 ------
@@ -248,12 +251,13 @@ final run.
 ========================  ==============  ==============  =====
 chains (scan port bits)   clock           registers each  run
 ========================  ==============  ==============  =====
-0 to 6                    ``clk_core``    2,646           r18
-7                         ``clk_fabric``  1,133           r18
+0 to 5                    ``clk_core``    2,651           r28
+6                         ``clk_core``    2,649           r28
+7                         ``clk_fabric``  1,133           r28
 ========================  ==============  ==============  =====
 
 The scan shift simulation (``make scan-shift``) passed on all eight chains of
-the final netlist of r18, 19,655 registers in all. The SRAMs are outside the
+the final netlist of r28, 19,688 registers in all (r18: 19,655). The SRAMs are outside the
 chains and their BIST ports are tied off inside the block, so the memories
 have no test access from the pins. There is no SDC for scan capture.
 
@@ -278,22 +282,21 @@ sides, 14 chip straps) and 273 VSS points (19 straps and the two ring sides,
 13 chip straps). A chip grid of another pitch or offset needs the generator
 changed and the analysis run again.
 
-The static drop of run r20, from those points, with the power that sign-off
-computes from the workload's activity (114.32 mW):
+The static drop of run r28, from those points (sign-off reads them as 280
+VDD and 273 VSS points on r28 as well), with the power that sign-off computes
+from the workload's activity (113.58 mW):
 
 =====  ========  ===============  =======
 rail   drop      share of 1.2 V   limit
 =====  ========  ===============  =======
-VDD    2.18 mV   0.182%           2%
-VSS    2.90 mV   0.242%           2%
+VDD    1.64 mV   0.136%           2%
+VSS    2.76 mV   0.230%           2%
 =====  ========  ===============  =======
 
-The feed points were written again from r18's floorplan after r18's release
-run found them still at the trial outline. r20's sign-off run gives the drop
-above, equal to that of a run of the drop check alone on r18. The worst VDD
-point is a clock buffer near the middle of the core, and the worst VSS point
-is an SRAM clock buffer (``clkbuf_sram_west``) beside the clock pins on the
-south edge.
+The worst VDD point is a buffer near the middle of the core
+(``fanout75854`` at 817.5, 1,576.0 um), and the worst VSS point an antenna
+diode near the south edge (``ANTENNA_399`` at 752.4, 68.0 um). Release 1.0
+(r20) gave VDD 0.182% and VSS 0.242%.
 
 The 2% limit per rail is the specification's and covers the block alone,
 measured from the feed points. The chip's own drop, from its pads to those
@@ -305,7 +308,7 @@ Routing layers
 Signals route on Metal2 to TopMetal1, and Metal1 holds the cell pins and the
 followpins. TopMetal1 carries both the supply straps and signals, so the chip
 must route nothing on TopMetal1 or below over the block. The block uses no
-TopMetal2 at all (r18 has no TopMetal2 wire), which leaves that layer free for
+TopMetal2 at all (r28 has no shape on TopMetal2, ``make check-floorplan-final``), which leaves that layer free for
 the chip's power straps and global routes.
 
 Hand-off views
@@ -315,10 +318,10 @@ Hand-off views
 the LEF abstract, Liberty timing models at the slow and fast corners, the
 final netlist, SPEF at the slow and fast corners, and the SDC of each mode
 (functional and scan shift). Each timing model is written with its corner
-alone. The LEF and the two Liberty models of r20 are committed with the
-design, and sign-off's rebuilt check finds them equal to those that
-``make views`` writes from r20's final database. That database is not signed
-off (release 1.0 lists what is open).
+alone. The LEF and the two Liberty models of r28's ECO database are
+committed with the design, and sign-off's rebuilt check finds them equal to
+those that ``make views`` writes from that database (r28, 3 of 3). That
+database is not signed off (the README lists what is open).
 
 The models are written with no load on the outputs. A clock-to-output table
 is indexed by the whole capacitance at the pin, which is the block's own wire
@@ -330,22 +333,24 @@ and the chip must apply its own OCV at the block's ports.
 extracted database and through the model in a wrapper, with the same port
 budgets and the SDC's 10 fF output load on both sides. A check passes when
 the two slacks agree within 20 ps. ``make views-check-selftest`` gives it a
-model written from the clock tree stage, which must fail. On r20 the views
-were built before sign-off ran, so ``make views`` extracted the final
-database itself, and the results are:
+model written from the clock tree stage, which must fail. On r28 the views
+were built before sign-off ran, so ``make views`` extracted the ECO database
+itself, and the results are:
 
-======  ===========  =======================  =======================  ======
-Corner  Port checks  Inputs, worst            Outputs, worst           Failed
-======  ===========  =======================  =======================  ======
-slow    792          0.0 ps                   3.6 ps                   0
-fast    792          0.0 ps                   3.9 ps                   0
-======  ===========  =======================  =======================  ======
+======  ===========  ======================  ======
+Corner  Port checks  Largest difference      Failed
+======  ===========  ======================  ======
+slow    792          5.2 ps                  0
+fast    792          6.7 ps                  0
+======  ===========  ======================  ======
+
+(r20: 3.6 ps at slow and 3.9 ps at fast, all at outputs.)
 
 The reset inputs are not compared. Their bound is a ``set_max_delay
 -ignore_clock_latency`` to the synchronizers, which a model cannot hold, and
 the model gives a recovery check against the clock in its place. The check
 with the SDC's 5% OCV kept on both sides (``VIEWS_CHECK_OCV=1``) was run on
-r08 and has not been run on r18 or r20. On r08 the outputs still agreed within
+r08 and has not been run on r18, r20 or r28. On r08 the outputs still agreed within
 5.2 ps, but the model's setup and hold checks at the inputs were optimistic
 by 77 to 260 ps at the slow corner and 36 to 118 ps at the fast corner. The
 checks inside the model take no derate on the block's clock tree and input

@@ -164,3 +164,11 @@ synthesis netlist and the final database are recorded among its inputs. The
 read bound of four core cycles is therefore met at the ports on the final
 netlist of release 1.0 (96 gatesim runs in all print
 ``FIGURE staging_read_cycles 4``).
+
+On r28's ECO database (``make signoff`` from an empty folder, flow of
+6c8b5a8), the recorded sign-off run (commit 55ab772) passes gatesim 24 of 24
+items: all twelve tests on the synthesis and on the final netlist, each from
+three random starts and from all ones. Its bench figure on the RTL is
+``bench_staging_read_cycles`` 4 (4 at least, 4 at most). The
+``FIGURE staging_read_cycles`` lines of r28's gatesim logs were not read for
+this note.
