@@ -397,7 +397,11 @@ close each timing row.
        whole chunk table west of the column, and the nets are long inside
        the table. r22 retimes the candidate row (RTL f95c674) and gives
        Metal5 the extraction rules' capacitance; its global-route repair did
-       not finish in the time given to it, so it is not judged. Not met.
+       not finish in the time given to it, so it is not judged. With repair
+       at global route in rounds (r24, r25) and the ECO stage in rounds
+       (r27), run r28 (``make signoff`` from an empty folder, flow of
+       6c8b5a8) gives +0.085 ns at slow, +1.425 at typ and +2.124 at fast in
+       its recorded sign-off run (commit 55ab772). Met.
    * - F3
      - The core tree had 4.683 ns of mean insertion delay at slow and
        0.951 ns of spread, port skew 0.685 ns and one clock pin at 187 ps.
@@ -412,7 +416,10 @@ close each timing row.
        which captures ``scan_in[1]``), and clock pin slew is 215 ps against
        150 ps at typ on 2 pins (worst ``u_drain.address_sum[7]``). In r20
        port skew is 0.502 ns and clock pin slew 209 ps on the same pins.
-       Not met.
+       Not met in r20. In r28 (same tree as r22 and r26) the clock report
+       gives 3.293 ns mean and 0.705 ns spread at slow, targets met, and
+       sign-off gives port skew 0.389 ns (``clk_core``) and 0.276 ns
+       (``clk_fabric``) and clock pin slew 108.3 ps at typ. Met.
        An upper-layer trunk with a wider rule was built in r15 and not
        adopted: the router left it on Metal2 and Metal3, and the fabric tree
        missed its spread target.
@@ -433,7 +440,8 @@ close each timing row.
        ``u_staging.g_group[168].row_q[3]``, the port register at the far
        end of its branch that also sets the port skew of row F3. The ECO
        of r20 repaired it, and its sign-off meets hold at every corner in
-       both modes (+0.029 ns at fast). Met.
+       both modes (+0.029 ns at fast). Met. r28's recorded sign-off gives
+       +0.138, +0.121 and +0.049 ns at slow, typ and fast in both modes.
    * - F5
      - In shift the reset bypass reached 348 registers 0.419 ns after the
        8.0 ns bound.
@@ -482,7 +490,11 @@ close each timing row.
        of r20 splits clock nets over the fanout limit and repairs on
        extracted parasitics. Its sign-off finds 8 slew pins on four nets
        (worst 2.723 ns at ``u_drain.aw_addr[18]``) and no capacitance or
-       fanout miss. Not met.
+       fanout miss. Not met. r28's recorded sign-off finds no slew or fanout
+       miss and one capacitance pin at slow (``u_compactor.cs_word0[35]``
+       Q, 300.6 fF against 300), which the ECO stage, checking without a
+       margin, did not list. Not met; the margin of f676e8e mended it in
+       the trial round r29, which is not a release.
    * - F8
      - The mutants caught exactly the bars in r08, and the ``writes_idle``
        proof was undecided.
@@ -504,7 +516,8 @@ close each timing row.
        did not run the drop check because of the stale feed points (row
        R11). Sign-off's drop check run alone on r18 with the feed points
        written again passes at VDD 0.182% and VSS 0.242%, and the worst VDD
-       point is now a clock buffer near the middle of the core.
+       point is now a clock buffer near the middle of the core. r28's
+       recorded sign-off gives VDD 0.136% and VSS 0.230%. Met.
    * - F10
      - The run records and the README did not say which run and commit each
        figure came from.
@@ -512,6 +525,7 @@ close each timing row.
      - Every figure in the README names its run and commit, and each
        closure run has a record.
      - Run records r10 to r20 and ``runs/runs.rst``. ``runs/signoff.csv``
-       holds r20's figures, ``bench_staging_read_cycles`` included, as
+       held r20's figures, ``bench_staging_read_cycles`` included, as
        ``signoff run --record`` wrote them, and the record check of r20's
-       release run compares with it.
+       release run compared with it. Since commit 3c0d423 it holds r28's
+       (run records r26 to r29).
