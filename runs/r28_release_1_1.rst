@@ -101,10 +101,12 @@ corner itself), and ``signoff run signoff/rie_top.toml -j 8`` started at
   0.6 fF. This record has not found where.
 
 At 21:42 the kernel stopped that run for lack of memory (``Out of memory:
-Killed process 15314 (python3)``, 10.6 GB resident), while a second sign-off
-run (the ``--record`` run below, about 9 GB) and two ECO sessions of r27's
-checkout were running beside it. DRC, LVS, routing, drop and the mutants had
-not reported.
+Killed process 15314 (python3)``, 10.6 GB resident), while a first
+``--record`` run (about 9 GB; stopped by hand at 22:00 and run again later,
+below) and r29's ECO round were running beside it. DRC, LVS, routing, drop
+and the mutants had not reported. An earlier attempt to run ``--release`` and
+``--record`` together had stopped at once: ``SIGNOFF ERROR: CI and releases
+compare figures with the record; write it in a run of your own``.
 
 ``make signoff`` then went on to its own scripts. Their ``make`` runs read
 ``flow/flow.mk`` again, whose list of the ECO stage's inputs had changed
@@ -184,3 +186,25 @@ power                                  114.3 mW            113.6 mW
 
 Picture of the ECO database (``make picture``'s scripts on
 ``eco/6_final.odb``): ``runs/images/r28_final.png``.
+
+Release 1.1
+-----------
+
+``signoff run signoff/rie_top.toml --release -j 8 --out
+build/signoff/release_1_1`` on commit 3c0d423 (views of 1ebbfe4, pending row
+of 55ab772, ``runs/signoff.csv`` of the recorded run), 26 min, beside own CI
+and r29's sign-off run::
+
+  SIGNOFF FAIL rie_top (not signed off): 30 passed; failed: electrical;
+  not applicable: frozen, levels, faults
+
+The release run fails the capacitance pin that the recorded run left open
+under its pending row (``u_compactor.cs_word0[35]`` Q, 300.6 fF against
+300, at slow in both modes). record passes 17 of 17 items against the
+figures of 3c0d423, rebuilt 3 of 3, and every other check passes as in the
+recorded run. Release 1.1 is this database and this verdict; the design is
+not signed off.
+
+For the next ``make signoff`` from an empty folder, the ECO stage of f676e8e
+lists capacitance pins with a 3% margin (run record r29); no run of the whole
+flow has used it yet.

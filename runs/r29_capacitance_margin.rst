@@ -43,8 +43,13 @@ Sign-off
 
 ``signoff run signoff/rie_top.toml -j 4 --out build/signoff/r29_eco`` on
 r29's database, in the checkout that built r26 (its pending rows and views
-are those of ff779d4), beside r28's recorded and release runs. At the time of
-this record it had reported slack 39 of 40 and electrical 19 of 20, the item
+are those of ff779d4), beside r28's recorded and release runs. It reported
+slack 39 of 40 and electrical 19 of 20, the item
 that fails in each being a pending row under which nothing fails any more:
-every setup, hold, slew, capacitance and fanout item passes. The layout
-checks had not reported.
+every setup, hold, slew, capacitance and fanout item passes.
+
+The kernel then stopped that run for lack of memory (its last check had
+reported at 750 s; ``rc=137``, ``Out of memory: Killed process 29839
+(python3)``), while r28's
+release run and own CI ran beside it. Its layout checks (DRC, LVS, routing,
+drop) did not report, so r29's database has no whole sign-off run.

@@ -328,8 +328,8 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 0 markers (main deck)
      - not measured
    * - r28
-     - ``make signoff`` from an empty folder, flow of 6c8b5a8 (ECO files put in place during the run)
-     - ECO in two rounds, views; sign-off run stopped by the kernel (memory) after its timing checks
+     - ``make signoff`` from an empty folder, flow of 6c8b5a8 (ECO files put in place during the run); release 1.1
+     - ECO in two rounds, views; recorded sign-off SIGNOFF OPEN (29 passed), release run SIGNOFF FAIL (electrical, 1 pin)
      - +0.085 (extracted, sign-off)
      - +0.226 (extracted in the stage)
      - 0 (extracted)
@@ -348,8 +348,8 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - see the record
      - not measured
 
-``runs/signoff.csv`` holds the main figures of r20's sign-off run, as
-``signoff run --record`` wrote them (commit f69e43b).
+``runs/signoff.csv`` holds the main figures of r28's recorded sign-off run, as
+``signoff run --record`` wrote them (commit 3c0d423; release 1.0's came from f69e43b).
 
 Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r04, first round of RTL timing fixes <r04_timing_round_one.rst>`_,

@@ -13,11 +13,11 @@ core clock and a 150 MHz DRAM fabric clock.
 
 ## Targets and results
 
-The design is **not signed off**. The best database is run r28: `make
-signoff` from an empty folder with the flow of commit 6c8b5a8, whose ECO stage
-ran two rounds on the routed database. `signoff run --record` on it (commit
-55ab772, which holds its views and pending rows) gives **SIGNOFF OPEN**: 29
-checks pass, and one check is open under its pending row: a single register
+The design is **not signed off**. Release 1.1 is run r28: `make signoff`
+from an empty folder with the flow of commit 6c8b5a8, whose ECO stage ran two
+rounds on the routed database. `signoff run --record` on it (commit 55ab772,
+which holds its views and pending rows) gives **SIGNOFF OPEN**: 29 checks
+pass, and one check is open under its pending row: a single register
 output, `u_compactor.cs_word0[35]` Q, drives 300.6 fF against the library's
 300 fF at the slow corner. Every timing, clock, routing, DRC, LVS, drop and
 testbench target is met. Run record `runs/r28_release_1_1.rst` gives the
@@ -58,7 +58,8 @@ reads on the same SPEF. Commit f676e8e adds a 3% margin to the stage's check;
 one more round of that stage on r28's database (run r29) sized the register
 up and routed clean with setup and hold met; in its sign-off run (checkout of
 r26, so with r26's pending rows and release 1.0's views) every slack and
-electrical item passed, and the rest had not reported when this was written. `make signoff` from an empty folder with
+electrical item passed, and the kernel then stopped the run for lack of
+memory before the layout checks reported. `make signoff` from an empty folder with
 that flow has not been run. A weakness also stays open: the ECO stage takes
 sign-off's SPEF from `build/signoff/rie_top/parasitics` whenever it is newer
 than the routed database, even when sign-off ran on another database (r28's
@@ -68,9 +69,23 @@ Closed since release 1.0 (r20): core clock setup (-0.681 to +0.085 ns), the
 slew misses, port skew and clock pin slew, the ECO stage's routing (r26's ECO
 routed every net again after a pin-access stop; the stage now routes only its
 changes, see r27), and `make signoff` from an empty folder to a routed
-database that is bit for bit the same across sessions (r26, r28). RTL changed
+database that is bit for bit the same from run to run (r26, r28). RTL changed
 after the freeze of a7b6065 three times, each time naming its failing path or
 test in the commit message (3f829f3, 49bdc30, f95c674).
+
+## Release 1.1
+
+Release 1.1 is the ECO database of run r28. `signoff run --record` on commit
+55ab772 wrote `runs/signoff.csv` (commit 3c0d423), and `signoff run
+signoff/rie_top.toml --release` ran on commit 3c0d423 with the verdict
+**SIGNOFF FAIL** (30 checks pass; electrical fails on the one capacitance pin
+of its pending row, 300.6 fF against 300), recorded in
+`runs/r28_release_1_1.rst`. Closed and open items are those listed above. The
+database was built by one `make signoff` from an empty folder, but not in one
+piece: the ECO stage's files were put in place while the run was in
+placement and routing, its own sign-off run was stopped for lack of memory,
+and the ECO database was put back from a copy after `make` started the stage
+again (the record gives each step). The design is not signed off.
 
 ## Release 1.0
 
