@@ -53,3 +53,26 @@ reported at 750 s; ``rc=137``, ``Out of memory: Killed process 29839
 (python3)``), while r28's
 release run and own CI ran beside it. Its layout checks (DRC, LVS, routing,
 drop) did not report, so r29's database has no whole sign-off run.
+
+A second whole sign-off run on r29's database, alone on the machine
+(``signoff run signoff/rie_top.toml -j 8 --out build/signoff/r29_eco_b``, in
+the same checkout, 31 min)::
+
+  SIGNOFF FAIL rie_top (not signed off): 27 passed; failed: slack,
+  electrical, rebuilt, record; not applicable: frozen, levels, faults
+
+- slack and electrical fail only on that checkout's pending rows, under
+  which nothing fails any more. Every timing item passes: setup func slow
+  +0.085 ns, typ +1.427, fast +2.125; hold slow +0.139, typ +0.121, fast
+  +0.049 ns. No slew, capacitance or fanout pin is over at any corner (worst
+  capacitance at slow ``u_lanes.u_acc2.u_ram`` A_DOUT[17], 63 fF against
+  64).
+- rebuilt fails because that checkout's views are release 1.0's, and record
+  because its ``runs/signoff.csv`` holds release 1.0's figures.
+- drc (main deck) 0 markers, lvs 11 of 11, routing 6 of 6, ir (VSS 0.230%,
+  VDD 0.136%), clocks 16 of 16 (port skew 0.389 ns), power 113.6 mW,
+  gatesim 24 of 24, mutants, bench, coverage and the rest pass.
+
+So r29's database meets every target in sign-off. It was built by hand (one
+ECO round started on r28's database), not by ``make signoff``, and has no
+committed views or pending rows of its own. It is not a release.

@@ -339,7 +339,7 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not measured
    * - r29
      - ECO stage of f676e8e, one round on r28's ECO database
-     - ECO round with the capacitance margin
+     - ECO round with the capacitance margin; whole sign-off: every target met (fails only on r26's pending rows, views and record)
      - +0.085 (extracted in the stage)
      - +0.227 (extracted in the stage)
      - 0 (extracted)

@@ -56,10 +56,11 @@ cause. The ECO stage checked capacitance without a margin, and sign-off
 counts that pin 0.6 fF above what the flow's own report of the same limits
 reads on the same SPEF. Commit f676e8e adds a 3% margin to the stage's check;
 one more round of that stage on r28's database (run r29) sized the register
-up and routed clean with setup and hold met; in its sign-off run (checkout of
-r26, so with r26's pending rows and release 1.0's views) every slack and
-electrical item passed, and the kernel then stopped the run for lack of
-memory before the layout checks reported. `make signoff` from an empty folder with
+up and routed clean with setup and hold met. Its whole sign-off run (in the
+checkout of r26, so with r26's pending rows and release 1.0's views and
+record) passes every timing, electrical, clock, DRC, LVS, routing and drop
+item; it fails only on those stale rows, views and record. r29 was started
+by hand on r28's database and is not a release. `make signoff` from an empty folder with
 that flow has not been run. A weakness also stays open: the ECO stage takes
 sign-off's SPEF from `build/signoff/rie_top/parasitics` whenever it is newer
 than the routed database, even when sign-off ran on another database (r28's
