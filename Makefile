@@ -10,7 +10,8 @@ include flow/views.mk
 .PHONY: ci function cases cases-check early signoff check-floorplan-final picture power-sources
 
 # What CI runs on every landing
-ci: function cases-check place check-floorplan check-floorplan-selftest early xcheck xcheck-selftest
+ci: function cases-check eco-parasitics-test eco-parasitics-selftest place check-floorplan check-floorplan-selftest early \
+  xcheck xcheck-selftest
 
 # Lock, design files, the testbench on RTL and its mutants
 function:
@@ -165,6 +166,20 @@ scan-shift-selftest:
 	  fi; \
 	done; \
 	echo "scan-shift-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Which SPEF files the ECO stage takes: only those proved to be of its database (tclsh, a second)
+ECO_PARASITICS_TEST = tclsh scripts/eco_parasitics_test.tcl
+
+.PHONY: eco-parasitics-test eco-parasitics-selftest
+
+eco-parasitics-test:
+	RIE_WORK=$(RIE_BUILD)/eco_parasitics_test $(ECO_PARASITICS_TEST)
+
+# The rule before this test (any SPEF newer than the database) must fail it
+eco-parasitics-selftest:
+	@RIE_SPOIL=mtime RIE_WORK=$(RIE_BUILD)/eco_parasitics_selftest $(ECO_PARASITICS_TEST) > /dev/null 2>&1; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "eco-parasitics-selftest: the old rule is rejected"; \
+	else echo "eco-parasitics-selftest: the old rule is not rejected (exit $$status)"; exit 1; fi
 
 # Congestion and drop maps for the run records
 RUN_NAME ?= latest

@@ -7,6 +7,7 @@
 # nets, and the routed result -0.073 ns (14 endpoints, u_staging): a fanout split of repair_design
 # put a buf_2 in front of a critical load, and no repair saw its extracted load.
 if {![info exists ::env(ECO_ROUND)]} {
+  source $::env(RIE_FLOW_DIR)/eco_common.tcl
   set objects $::env(OBJECTS_DIR)
   set again $objects/6_eco_again
   set db $::env(ECO_DB)
@@ -29,6 +30,9 @@ if {![info exists ::env(ECO_ROUND)]} {
     file rename $::env(RESULTS_DIR)/6_1_fill.odb $keep/6_1_fill.odb
     file rename $objects/6_eco_after_slow.spef $keep/slow.spef
     file rename $objects/6_eco_after_fast.spef $keep/fast.spef
+    set channel [open $keep/database.sha256 w]
+    puts $channel [rie_database_hash $keep/6_1_fill.odb]
+    close $channel
     set db $keep/6_1_fill.odb
     set spef_dir $keep
   }
@@ -47,12 +51,15 @@ source $::env(RIE_FLOW_DIR)/slack_report.tcl
 source $::env(RIE_FLOW_DIR)/eco_common.tcl
 source $::env(RIE_FLOW_DIR)/global_route_pre.tcl
 
-# Sign-off's own extraction when it is newer than the database, else the same here
+# Sign-off's own extraction (or the last round's) when it is of this database, else the same here
 set spef_files {}
-foreach corner $::env(CORNERS) {
-  set found [lindex [glob -nocomplain -directory $::env(ECO_SPEF_DIR) ${corner}*.spef] 0]
-  if {$found ne "" && [file mtime $found] > [file mtime $::env(ECO_DB)]} { dict set spef_files $corner $found }
+if {[rie_parasitics_of $::env(ECO_SPEF_DIR) $::env(ECO_DB)]} {
+  foreach corner $::env(CORNERS) {
+    set found [lindex [glob -nocomplain -directory $::env(ECO_SPEF_DIR) ${corner}*.spef] 0]
+    if {$found ne ""} { dict set spef_files $corner $found }
+  }
 }
+puts "eco: parasitics of [expr {[dict size $spef_files] == [llength $::env(CORNERS)] ? $::env(ECO_SPEF_DIR) : {this session's extraction}}]"
 if {[dict size $spef_files] != [llength $::env(CORNERS)]} {
   set spef_files [rie_extract $::env(ECO_DB) $::env(OBJECTS_DIR)/6_eco_before]
 }

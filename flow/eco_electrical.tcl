@@ -4,7 +4,7 @@
 # sign-off fails (u_compactor.cs_word1[51] Q at 314 fF against 300, an SRAM's A_DOUT[17] at
 # 65.8 fF against 64). The flow's timing sees both with extracted parasitics, so the stage fixes
 # what report_check_types lists: a standard cell is sized up to the next drive strength, a macro's
-# output gets a buffer below its pin.
+# output, or a cell that has no stronger size, gets a buffer at its pin.
 
 # Margin on the wires' capacitance
 # In r28 sign-off counted u_compactor.cs_word0[35] Q at 300.6 fF against 300 on a SPEF equal to the
@@ -73,28 +73,36 @@ proc rie_repair_capacitance {{margin_pins {}}} {
     set port [string range $pin [expr {[string last / $pin] + 1}] end]
     set iterm [$inst findITerm $port]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 70 "eco: $pin has no net" }
-    if {[[$inst getMaster] isBlock]} {
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {[$box yMin] / double($dbu) - 5.0}]
-      # insert_buffer stops with a segmentation fault when no names are given
-      set name capbuf_[regsub -all {[^A-Za-z0-9]+} [$inst getName]_$port _]
-      log_cmd insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -net [get_nets [[$iterm getNet] getName]] \
-        -location [list $x $y] -buffer_name $name -net_name ${name}_net
-      puts "eco: $pin, $load pF, buffered at ($x, $y)"
-    } else {
-      set master [[$inst getMaster] getName]
+    set cell ""
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
       if {![regexp {^(.*_)(\d+)$} $master -> stem size]} { utl::error FLW 71 "eco: no size in $master ($pin)" }
-      set cell ""
       foreach next {2 4 8 16} {
         if {$next > $size && [get_lib_cells -quiet */$stem$next] ne ""} {
           set cell $stem$next
           break
         }
       }
-      if {$cell eq ""} { utl::error FLW 72 "eco: no stronger cell than $master for $pin" }
+    }
+    if {$cell ne ""} {
       log_cmd replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
       puts "eco: $pin, $load pF, $master sized up to $cell"
+    } else {
+      # A macro's output, or a cell with no stronger size (r30: u_compactor.cs_word0[28] Q, already
+      # sdfrbpq_2, over with the margin): a buffer at the pin takes the load. Below a macro's pin,
+      # since its pins are on its bottom edge; at a cell's pin, where the legaliser puts it beside.
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      if {[[$inst getMaster] isBlock]} {
+        set y [expr {[$box yMin] / double($dbu) - 5.0}]
+      } else {
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+      # insert_buffer stops with a segmentation fault when no names are given
+      set name capbuf_[regsub -all {[^A-Za-z0-9]+} [$inst getName]_$port _]
+      log_cmd insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -net [get_nets [[$iterm getNet] getName]] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      puts "eco: $pin, $load pF, $master buffered at ($x, $y)"
     }
   }
   return [dict size $done]
