@@ -7,7 +7,7 @@
 # nets, and the routed result -0.073 ns (14 endpoints, u_staging): a fanout split of repair_design
 # put a buf_2 in front of a critical load, and no repair saw its extracted load.
 if {![info exists ::env(ECO_ROUND)]} {
-  source $::env(RIE_FLOW_DIR)/eco_common.tcl
+  source $::env(RIE_FLOW_DIR)/eco_parasitics.tcl
   set objects $::env(OBJECTS_DIR)
   set again $objects/6_eco_again
   set db $::env(ECO_DB)
@@ -49,6 +49,7 @@ set block [ord::get_db_block]
 source $::env(RIE_FLOW_DIR)/slack_report.tcl
 
 source $::env(RIE_FLOW_DIR)/eco_common.tcl
+source $::env(RIE_FLOW_DIR)/eco_parasitics.tcl
 source $::env(RIE_FLOW_DIR)/global_route_pre.tcl
 
 # Sign-off's own extraction (or the last round's) when it is of this database, else the same here

@@ -37,8 +37,8 @@ RIE_GRT_INPUTS = $(addprefix $(RIE_ROOT)/flow/,global_route_pre.tcl global_route
   eco_common.tcl)
 RIE_ROUTE_INPUTS = $(RIE_ROOT)/flow/global_route_pre.tcl
 RIE_GATE_INPUTS = $(RIE_ROOT)/flow/place_check.tcl $(RIE_ROOT)/flow/slack_report.tcl $(RIE_ROOT)/constraints/rie_top.flow.sdc
-RIE_ECO_INPUTS = $(addprefix $(RIE_ROOT)/flow/,eco.tcl eco_common.tcl eco_route.tcl eco_electrical.tcl global_route_pre.tcl slack_report.tcl rc.tcl \
-  clock_fanout.tcl) \
+RIE_ECO_INPUTS = $(addprefix $(RIE_ROOT)/flow/,eco.tcl eco_common.tcl eco_parasitics.tcl eco_route.tcl eco_electrical.tcl \
+  global_route_pre.tcl slack_report.tcl rc.tcl clock_fanout.tcl) \
   $(RIE_ROOT)/constraints/rie_top.flow.sdc
 
 # A stage runs again when the content of its inputs changes, not their dates: the stamp is rewritten

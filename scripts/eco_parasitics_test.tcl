@@ -1,8 +1,8 @@
 # Which SPEF files the ECO stage takes: six cases built in a scratch folder, each with the answer
-# that rie_parasitics_of (flow/eco_common.tcl) must give. RIE_SPOIL=mtime replaces it with the
+# that rie_parasitics_of (flow/eco_parasitics.tcl) must give. RIE_SPOIL=mtime replaces it with the
 # rule of commit f676e8e and before (any SPEF newer than the database), which must fail the case of
 # a sign-off run on another database. Runs in tclsh; exit 0 only when every case gives its answer.
-source [file join [file dirname [info script]] .. flow eco_common.tcl]
+source [file join [file dirname [info script]] .. flow eco_parasitics.tcl]
 
 if {[info exists ::env(RIE_SPOIL)] && $::env(RIE_SPOIL) eq "mtime"} {
   proc rie_parasitics_of {dir db} {
