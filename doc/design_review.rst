@@ -401,7 +401,8 @@ close each timing row.
        at global route in rounds (r24, r25) and the ECO stage in rounds
        (r27), run r28 (``make signoff`` from an empty folder, flow of
        6c8b5a8) gives +0.085 ns at slow, +1.425 at typ and +2.124 at fast in
-       its recorded sign-off run (commit 55ab772). Met.
+       its recorded sign-off run (commit 55ab772). Met. Run r30 (release
+       1.2) gives +0.086, +1.425 and +2.124 ns (commit 8ec34fb).
    * - F3
      - The core tree had 4.683 ns of mean insertion delay at slow and
        0.951 ns of spread, port skew 0.685 ns and one clock pin at 187 ps.
@@ -419,7 +420,8 @@ close each timing row.
        Not met in r20. In r28 (same tree as r22 and r26) the clock report
        gives 3.293 ns mean and 0.705 ns spread at slow, targets met, and
        sign-off gives port skew 0.389 ns (``clk_core``) and 0.276 ns
-       (``clk_fabric``) and clock pin slew 108.3 ps at typ. Met.
+       (``clk_fabric``) and clock pin slew 108.3 ps at typ. Met. r30 (same
+       tree) gives port skew 0.388 and 0.276 ns and clock pin slew 107.8 ps.
        An upper-layer trunk with a wider rule was built in r15 and not
        adopted: the router left it on Metal2 and Metal3, and the fabric tree
        missed its spread target.
@@ -441,7 +443,8 @@ close each timing row.
        end of its branch that also sets the port skew of row F3. The ECO
        of r20 repaired it, and its sign-off meets hold at every corner in
        both modes (+0.029 ns at fast). Met. r28's recorded sign-off gives
-       +0.138, +0.121 and +0.049 ns at slow, typ and fast in both modes.
+       +0.138, +0.121 and +0.049 ns at slow, typ and fast in both modes,
+       and r30's +0.138, +0.121 and +0.048 ns.
    * - F5
      - In shift the reset bypass reached 348 registers 0.419 ns after the
        8.0 ns bound.
@@ -494,7 +497,11 @@ close each timing row.
        miss and one capacitance pin at slow (``u_compactor.cs_word0[35]``
        Q, 300.6 fF against 300), which the ECO stage, checking without a
        margin, did not list. Not met; the margin of f676e8e mended it in
-       the trial round r29, which is not a release.
+       the trial round r29, which is not a release. Run r30 (release 1.2):
+       the ECO stage with the margin mended seven pins (one by a buffer, as
+       its register had no stronger size), and the recorded sign-off run
+       finds no slew, capacitance or fanout miss at any corner in either
+       mode (worst capacitance 63 fF against 64). Met.
    * - F8
      - The mutants caught exactly the bars in r08, and the ``writes_idle``
        proof was undecided.
@@ -517,7 +524,8 @@ close each timing row.
        R11). Sign-off's drop check run alone on r18 with the feed points
        written again passes at VDD 0.182% and VSS 0.242%, and the worst VDD
        point is now a clock buffer near the middle of the core. r28's
-       recorded sign-off gives VDD 0.136% and VSS 0.230%. Met.
+       recorded sign-off gives VDD 0.136% and VSS 0.230%, r30's 0.136% and
+       0.231%. Met.
    * - F10
      - The run records and the README did not say which run and commit each
        figure came from.
@@ -527,5 +535,5 @@ close each timing row.
      - Run records r10 to r20 and ``runs/runs.rst``. ``runs/signoff.csv``
        held r20's figures, ``bench_staging_read_cycles`` included, as
        ``signoff run --record`` wrote them, and the record check of r20's
-       release run compared with it. Since commit 3c0d423 it holds r28's
-       (run records r26 to r29).
+       release run compared with it. Commit 3c0d423 wrote r28's figures
+       into it, and 1459955 r30's (run records r26 to r30).

@@ -11,13 +11,15 @@ and the behaviour at the pins is in the interface description.
 
 Every figure below names the run that produced it. Run r18 is the first
 routed pass on the fixed outline, and run r20 is the ECO stage on r18's
-database (release 1.0). Run r28 is ``make signoff`` from an empty folder with
-the flow of commit 6c8b5a8, and its ECO database is the best one: its
-sign-off (``signoff run --record``, commit 55ab772) passes every check but
-one capacitance pin (the README lists what is open). The outline, the
-derivation and the pin table are r18's; the floorplan scripts that place
-them have not changed since, and ``make check-floorplan-final`` on r28 finds
-every pin on its segment. Tree, timing, scan, drop and the views are r28's.
+database (release 1.0). Run r28 (release 1.1) is ``make signoff`` from an
+empty folder with the flow of commit 6c8b5a8, and run r30 (release 1.2) the
+same with the ECO stage of 36a5177. r30's ECO database is signed off: its
+sign-off (``signoff run --record``, commit 8ec34fb) gives SIGNOFF PASS. The
+outline, the derivation and the pin table are r18's; the floorplan scripts
+that place them have not changed since, and ``make check-floorplan-final``
+on r30 finds every pin on its segment. Placement and the tree of r30 are bit
+for bit r28's, so the clock report below is both runs'; timing, scan, drop
+and the views are r30's.
 
 Outline
 -------
@@ -45,8 +47,8 @@ repair, hold and antenna cells included, fill left out):
    grid as 2,080.32 x 2,706.48 um.
 #. The same margins as before give the die of 2,120.64 x 2,751.84 um.
 
-The die never grows beyond this. On r28 sign-off measures a die of
-5,835,662 um2 and 2,435,241 um2 of placed cells. The cells fill 56.7% of the
+The die never grows beyond this. On r30 sign-off measures a die of
+5,835,662 um2 and 2,435,264 um2 of placed cells. The cells fill 56.7% of the
 free rows (``make check-floorplan-final``), close to the 56% that the
 derivation assumed (r20: 2,422,852 um2, 56.4%). Run r08 ran on a trial outline with a die of
 2,040.48 x 2,740.50 um and a core of 2,000.16 x 2,695.14 um. The model check
@@ -113,7 +115,7 @@ synchronizer or a Gray-coded FIFO inside the block, and the block bounds
 those paths itself (6.0 ns), so the chip times no path between the clocks at
 the block's pins. The block builds its own trees from the two clock pins.
 
-Insertion delay and spread, from the clock report of run r28 on the
+Insertion delay and spread, from the clock report of runs r28 and r30 on the
 database after clock tree synthesis (``make clock-report``, placement
 parasitics, late edge with the 5% derate):
 
@@ -133,7 +135,7 @@ The staging macros are clocked early on purpose, as the specification
 explains under Clock trees; the clock report, which holds the built tree to
 the targets planned there, reports them met.
 
-Sign-off times the ECO database of r28 with extracted parasitics. Its mean
+Sign-off times the ECO database of r30 with extracted parasitics. Its mean
 clock arrival at the registers and its skew at the port registers (slow
 corner, 0.5 ns allowed) are:
 
@@ -141,8 +143,8 @@ corner, 0.5 ns allowed) are:
 clock             mean arrival (ns),      port       port skew (ns)
                   slow / typ / fast       registers
 ================  ======================  =========  ===============
-``clk_core``      3.128 / 1.994 / 1.365   319        0.389
-``clk_fabric``    2.062 / 1.399 / 1.004   222        0.276
+``clk_core``      3.128 / 1.994 / 1.365   319        0.388
+``clk_fabric``    2.062 / 1.398 / 1.004   222        0.276
 ================  ======================  =========  ===============
 
 The latest ``clk_core`` port register is ``u_staging.g_group[101].row_q[7]``
@@ -180,8 +182,8 @@ registered next to its pin, with at most a handshake gate between.
 
 The reset pins are bounded to 6.0 ns from the pin to every flop in
 functional mode and to 8.0 ns in shift, where the test-mode bypass reaches
-every register. In r28's sign-off every shift-mode check passes, the bypass
-included; the worst shift setup slack is +1.016 ns at the slow corner (r20:
+every register. In r30's sign-off every shift-mode check passes, the bypass
+included; the worst shift setup slack is +1.014 ns at the slow corner (r20:
 +1.047 ns, on the bypass from ``rst_core_n`` to ``u_staging.ram_we[2]``).
 
 Resets
@@ -251,13 +253,13 @@ final run.
 ========================  ==============  ==============  =====
 chains (scan port bits)   clock           registers each  run
 ========================  ==============  ==============  =====
-0 to 5                    ``clk_core``    2,651           r28
-6                         ``clk_core``    2,649           r28
-7                         ``clk_fabric``  1,133           r28
+0 to 5                    ``clk_core``    2,651           r30
+6                         ``clk_core``    2,649           r30
+7                         ``clk_fabric``  1,133           r30
 ========================  ==============  ==============  =====
 
 The scan shift simulation (``make scan-shift``) passed on all eight chains of
-the final netlist of r28, 19,688 registers in all (r18: 19,655). The SRAMs are outside the
+the final netlist of r30, 19,688 registers in all (r18: 19,655). The SRAMs are outside the
 chains and their BIST ports are tied off inside the block, so the memories
 have no test access from the pins. There is no SDC for scan capture.
 
@@ -282,15 +284,15 @@ sides, 14 chip straps) and 273 VSS points (19 straps and the two ring sides,
 13 chip straps). A chip grid of another pitch or offset needs the generator
 changed and the analysis run again.
 
-The static drop of run r28, from those points (sign-off reads them as 280
-VDD and 273 VSS points on r28 as well), with the power that sign-off computes
+The static drop of run r30, from those points (sign-off reads them as 280
+VDD and 273 VSS points on r30 as well), with the power that sign-off computes
 from the workload's activity (113.58 mW):
 
 =====  ========  ===============  =======
 rail   drop      share of 1.2 V   limit
 =====  ========  ===============  =======
 VDD    1.64 mV   0.136%           2%
-VSS    2.76 mV   0.230%           2%
+VSS    2.77 mV   0.231%           2%
 =====  ========  ===============  =======
 
 The worst VDD point is a buffer near the middle of the core
@@ -308,7 +310,7 @@ Routing layers
 Signals route on Metal2 to TopMetal1, and Metal1 holds the cell pins and the
 followpins. TopMetal1 carries both the supply straps and signals, so the chip
 must route nothing on TopMetal1 or below over the block. The block uses no
-TopMetal2 at all (r28 has no shape on TopMetal2, ``make check-floorplan-final``), which leaves that layer free for
+TopMetal2 at all (r28 and r30 have no shape on TopMetal2, ``make check-floorplan-final``), which leaves that layer free for
 the chip's power straps and global routes.
 
 Hand-off views
@@ -318,10 +320,10 @@ Hand-off views
 the LEF abstract, Liberty timing models at the slow and fast corners, the
 final netlist, SPEF at the slow and fast corners, and the SDC of each mode
 (functional and scan shift). Each timing model is written with its corner
-alone. The LEF and the two Liberty models of r28's ECO database are
+alone. The LEF and the two Liberty models of r30's ECO database are
 committed with the design, and sign-off's rebuilt check finds them equal to
-those that ``make views`` writes from that database (r28, 3 of 3). That
-database is not signed off (the README lists what is open).
+those that ``make views`` writes from that database (r30, 3 of 3). That
+database is signed off (release 1.2).
 
 The models are written with no load on the outputs. A clock-to-output table
 is indexed by the whole capacitance at the pin, which is the block's own wire
@@ -333,7 +335,7 @@ and the chip must apply its own OCV at the block's ports.
 extracted database and through the model in a wrapper, with the same port
 budgets and the SDC's 10 fF output load on both sides. A check passes when
 the two slacks agree within 20 ps. ``make views-check-selftest`` gives it a
-model written from the clock tree stage, which must fail. On r28 the views
+model written from the clock tree stage, which must fail. On r30 the views
 were built before sign-off ran, so ``make views`` extracted the ECO database
 itself, and the results are:
 
@@ -350,7 +352,7 @@ The reset inputs are not compared. Their bound is a ``set_max_delay
 -ignore_clock_latency`` to the synchronizers, which a model cannot hold, and
 the model gives a recovery check against the clock in its place. The check
 with the SDC's 5% OCV kept on both sides (``VIEWS_CHECK_OCV=1``) was run on
-r08 and has not been run on r18, r20 or r28. On r08 the outputs still agreed within
+r08 and has not been run on r18, r20, r28 or r30. On r08 the outputs still agreed within
 5.2 ps, but the model's setup and hold checks at the inputs were optimistic
 by 77 to 260 ps at the slow corner and 36 to 118 ps at the fast corner. The
 checks inside the model take no derate on the block's clock tree and input

@@ -172,3 +172,11 @@ three random starts and from all ones. Its bench figure on the RTL is
 ``bench_staging_read_cycles`` 4 (4 at least, 4 at most). The
 ``FIGURE staging_read_cycles`` lines of r28's gatesim logs were not read for
 this note.
+
+On r30's ECO database (release 1.2, ``make signoff`` from an empty folder,
+ECO stage of 36a5177), the recorded sign-off run (commit 8ec34fb) passes
+gatesim 24 of 24 items, and its logs hold 96 lines
+``FIGURE staging_read_cycles 4`` and no other value of that figure (read with
+``grep`` in the run's gatesim folder, synthesis and final netlists). The
+read bound of four core cycles is therefore met at the ports on the final
+netlist of release 1.2.

@@ -347,9 +347,20 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 0
      - see the record
      - not measured
+   * - r30
+     - ``make signoff`` from an empty folder, flow of fa1079f; ECO stage and after with 36a5177 (second start in the same folder); release 1.2
+     - ECO in two rounds, views; recorded sign-off SIGNOFF PASS (30 passed), release run SIGNOFF PASS (31 passed)
+     - +0.086 (extracted, sign-off)
+     - +0.225 (extracted in the stage)
+     - 0 (extracted)
+     - all met in sign-off: +0.138 slow, +0.121 typ, +0.048 fast
+     - 0
+     - 0 (main deck)
+     - not measured
 
-``runs/signoff.csv`` holds the main figures of r28's recorded sign-off run, as
-``signoff run --record`` wrote them (commit 3c0d423; release 1.0's came from f69e43b).
+``runs/signoff.csv`` holds the main figures of r30's recorded sign-off run, as
+``signoff run --record`` wrote them (commit 1459955; release 1.1's came from 55ab772, release
+1.0's from f69e43b).
 
 Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r04, first round of RTL timing fixes <r04_timing_round_one.rst>`_,
@@ -375,4 +386,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r26, make signoff from an empty folder <r26_build_from_empty.rst>`_,
 `r27, the ECO stage in rounds on r26's routed database <r27_eco_rounds.rst>`_,
 `r28, make signoff from an empty folder with the ECO stage in rounds <r28_release_1_1.rst>`_,
-`r29, the capacitance margin of the ECO stage <r29_capacitance_margin.rst>`_.
+`r29, the capacitance margin of the ECO stage <r29_capacitance_margin.rst>`_,
+`r30, make signoff from an empty folder and release 1.2 <r30_release_1_2.rst>`_.

@@ -9,74 +9,94 @@ them into sheet lines and send the sheet PackBits-coded to the video interface.
 The block is one flat `rie_top` on IHP SG13G2 with ten SRAM macros, a 118 MHz
 core clock and a 150 MHz DRAM fabric clock.
 
-![rie_top after the ECO stage, run r28](runs/images/r28_final.png)
+![rie_top after the ECO stage, run r30](runs/images/r30_final.png)
 
 ## Targets and results
 
-The design is **not signed off**. Release 1.1 is run r28: `make signoff`
-from an empty folder with the flow of commit 6c8b5a8, whose ECO stage ran two
-rounds on the routed database. `signoff run --record` on it (commit 55ab772,
-which holds its views and pending rows) gives **SIGNOFF OPEN**: 29 checks
-pass, and one check is open under its pending row: a single register
-output, `u_compactor.cs_word0[35]` Q, drives 300.6 fF against the library's
-300 fF at the slow corner. Every timing, clock, routing, DRC, LVS, drop and
-testbench target is met. Run record `runs/r28_release_1_1.rst` gives the
-details, including what went wrong in that run (its first sign-off run was
-stopped for lack of memory, and the ECO database was put back from a copy).
+The design is **signed off** at release 1.2, run r30: `make signoff` from an
+empty folder, whose ECO stage ran two rounds on the routed database.
+`signoff run --record` on it (commit 8ec34fb, which holds its views and an
+empty pending list) gives **SIGNOFF PASS** with 30 checks passed, and
+`signoff run --release` on commit 1459955 gives **SIGNOFF PASS** with 31 checks passed. Run record
+`runs/r30_release_1_2.rst` gives the details, including how the run was
+built: the stages up to the routed database's GDS ran with the files of
+fa1079f; the ECO stage stopped on a capacitance pin it could not size up,
+was fixed (84c118d, 36a5177) and started again in the same folder, with
+every earlier stage's inputs unchanged; and `make signoff`'s own sign-off
+run was stopped for lack of memory while the recorded run ran beside it.
 `runs/runs.rst` lists every run.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | r28, 55ab772 |
-| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | r28, 55ab772 |
-| Testbench on the final netlist | all runs pass | gatesim 24 of 24 items on the synthesis and final netlists | r28, 55ab772 |
-| Staging read bound | 4 cycles | 4 cycles | r28, 55ab772 |
-| Coverage | 90% of lines and branches | lines 99.5%, branches 98.4% | r28, 55ab772 |
-| Mutants | 85% overall, 70% in control logic | 100%, 95% (the survivor is proved equivalent by `make formal`) | r28, 55ab772 |
-| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | +0.085 ns (extracted); typ +1.425, fast +2.124 | r28, 55ab772 |
-| Shift mode | met at every corner | setup +1.016 ns slow, +3.483 typ, +4.857 fast | r28, 55ab772 |
-| Hold | met at every corner, both modes | slow +0.138 ns, typ +0.121 ns, fast +0.049 ns | r28, 55ab772 |
-| Slew, capacitance, fanout | the library's limits | no slew or fanout miss; 1 capacitance pin at slow, 300.6 fF against 300 (**open**) | r28, 55ab772 |
-| Port skew | 0.5 ns at the port registers | 0.389 ns clk_core, 0.276 ns clk_fabric (slow) | r28, 55ab772 |
-| Clock pin slew | 150 ps at typ | 108.3 ps | r28, 55ab772 |
-| Detailed routing | no violation | 0 (both ECO rounds routed only their changes, 0 violations) | r28, 6c8b5a8 |
-| DRC | no marker, no marker at a macro edge | 0 markers of the main deck (590 rules) | r28, 55ab772 |
-| LVS | clean | 11 of 11 items pass | r28, 55ab772 |
-| Static IR drop | 2% per rail | VSS 0.230%, VDD 0.136% | r28, 55ab772 |
-| Die area | at most 5,840,000 um2 | 5,835,662 um2 | r28, 55ab772 |
-| Utilization | 56% of the area left by macros and halos, on the routed design | 56.7% (`make check-floorplan-final`) | r28, 6c8b5a8 |
-| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.293 ns, 0.705 ns (`make clock-report`); sign-off mean arrival 3.128 ns | r28, 6c8b5a8 |
-| Scan | every register on a chain, chains shift | 8 chains, 19,688 registers, all pass (`make scan-shift`) | r28, 6c8b5a8 |
-| Hand-off views | match the block | 792 port checks a corner, within 5.2 ps slow and 6.7 ps fast (`make views-check`); rebuilt 3 of 3 | r28, 55ab772 |
-| Power | recorded | 113.6 mW (sign-off power check, workload activity) | r28, 55ab772 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; open: electrical | r28, 55ab772 |
+| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | r30, 8ec34fb |
+| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | r30, 8ec34fb |
+| Testbench on the final netlist | all runs pass | gatesim 24 of 24 items on the synthesis and final netlists | r30, 8ec34fb |
+| Staging read bound | 4 cycles | 4 cycles | r30, 8ec34fb |
+| Coverage | 90% of lines and branches | lines 99.5%, branches 98.4% | r30, 8ec34fb |
+| Mutants | 85% overall, 70% in control logic | 100%, 95% (the survivor is proved equivalent by `make formal`) | r30, 8ec34fb |
+| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | +0.086 ns (extracted); typ +1.425, fast +2.124 | r30, 8ec34fb |
+| Shift mode | met at every corner | setup +1.014 ns slow, +3.482 typ, +4.857 fast | r30, 8ec34fb |
+| Hold | met at every corner, both modes | slow +0.138 ns, typ +0.121 ns, fast +0.048 ns | r30, 8ec34fb |
+| Slew, capacitance, fanout | the library's limits | no pin over at any corner (worst capacitance 63 fF against 64) | r30, 8ec34fb |
+| Port skew | 0.5 ns at the port registers | 0.388 ns clk_core, 0.276 ns clk_fabric (slow) | r30, 8ec34fb |
+| Clock pin slew | 150 ps at typ | 107.8 ps | r30, 8ec34fb |
+| Detailed routing | no violation | 0 (both ECO rounds routed only their changes, 0 violations) | r30, 36a5177 |
+| DRC | no marker, no marker at a macro edge | 0 markers of the main deck (590 rules); the extra decks passed on release 1.1's GDS | r30, 8ec34fb |
+| LVS | clean | 11 of 11 items pass | r30, 8ec34fb |
+| Static IR drop | 2% per rail | VSS 0.231%, VDD 0.136% | r30, 8ec34fb |
+| Die area | at most 5,840,000 um2 | 5,835,662 um2 | r30, 8ec34fb |
+| Utilization | 56% of the area left by macros and halos, on the routed design | 56.7% (`make check-floorplan-final`) | r30, 36a5177 |
+| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.293 ns, 0.705 ns (`make clock-report`); sign-off mean arrival 3.128 ns | r30, 36a5177 |
+| Scan | every register on a chain, chains shift | 8 chains, 19,688 registers, all pass (`make scan-shift`) | r30, 36a5177 |
+| Hand-off views | match the block | 792 port checks a corner, within 5.2 ps slow and 6.7 ps fast (`make views-check`); rebuilt 3 of 3 | r30, 8ec34fb |
+| Power | recorded | 113.6 mW (sign-off power check, workload activity) | r30, 8ec34fb |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (recorded run); release run SIGNOFF PASS, 31 passed | r30, 8ec34fb and 1459955 |
 
-Open: the one capacitance pin above, in `signoff/pending` with its figure and
-cause. The ECO stage checked capacitance without a margin, and sign-off
-counts that pin 0.6 fF above what the flow's own report of the same limits
-reads on the same SPEF. Commit f676e8e adds a 3% margin to the stage's check;
-one more round of that stage on r28's database (run r29) sized the register
-up and routed clean with setup and hold met. Its whole sign-off run (in the
-checkout of r26, so with r26's pending rows and release 1.0's views and
-record) passes every timing, electrical, clock, DRC, LVS, routing and drop
-item; it fails only on those stale rows, views and record. r29 was started
-by hand on r28's database and is not a release. `make signoff` from an empty folder with
-that flow has not been run. A weakness also stays open: the ECO stage takes
-sign-off's SPEF from `build/signoff/rie_top/parasitics` whenever it is newer
-than the routed database, even when sign-off ran on another database (r28's
-record).
+What is open or not done:
 
-Closed since release 1.0 (r20): core clock setup (-0.681 to +0.085 ns), the
-slew misses, port skew and clock pin slew, the ECO stage's routing (r26's ECO
-routed every net again after a pin-access stop; the stage now routes only its
-changes, see r27), and `make signoff` from an empty folder to a routed
-database that is bit for bit the same from run to run (r26, r28). RTL changed
-after the freeze of a7b6065 three times, each time naming its failing path or
-test in the commit message (3f829f3, 49bdc30, f95c674).
+- `make signoff` from an empty folder has not been run in one piece with
+  the flow of 36a5177: r30's stages up to the routed GDS ran with fa1079f,
+  whose files for those stages are byte for byte 36a5177's, and the ECO
+  stage and everything after it with 36a5177.
+- `make signoff`'s own sign-off run in r30 was stopped by the kernel for
+  lack of memory, since a second whole sign-off run (the recorded one) ran
+  beside it; two such runs need more than the 47 GB of this machine.
+- The kit's extra DRC decks passed on release 1.1's GDS (r28) and were not
+  run on r30's, which differs from it only in the nets that the ECO rounds
+  changed. Density is not checked by sign-off.
+- Sign-off counted r28's pin `u_compactor.cs_word0[35]` 0.6 fF above the
+  flow's own report on the same SPEF; where they differ is not found. The
+  ECO stage lists pins with a 3% margin on the extracted capacitance
+  (f676e8e) to stand clear of it.
+- The 17 ps by which the ECO stage's own fast-corner hold reads below
+  sign-off's is not explained (the stage reads lower, so it errs safe).
+- Closed since release 1.1: the capacitance pin, and the ECO stage's use of
+  sign-off SPEF files of another database (now taken only when sign-off's
+  report lists the database's hash, `make eco-parasitics-test`).
+
+Closed since release 1.0 (r20): core clock setup (-0.681 to +0.086 ns), the
+slew and capacitance misses, port skew and clock pin slew, the ECO stage's
+routing (r26's ECO routed every net again after a pin-access stop; the stage
+now routes only its changes, see r27), and `make signoff` from an empty
+folder to a routed database that is bit for bit the same from run to run
+(r26, r28, r30; r30's global-route database differs from r28's in 818 bytes
+with the same log and metrics). RTL changed after the freeze of a7b6065
+three times, each time naming its failing path or test in the commit message
+(3f829f3, 49bdc30, f95c674).
+
+## Release 1.2
+
+Release 1.2 is the ECO database of run r30. `signoff run --record` on commit
+8ec34fb wrote `runs/signoff.csv` (commit 1459955) with the verdict SIGNOFF
+PASS, and `signoff run signoff/rie_top.toml --release` ran on commit 1459955
+with the verdict **SIGNOFF PASS** (31 checks pass; record 17 of 17, rebuilt
+3 of 3; frozen, levels and faults not applicable), recorded in `runs/r30_release_1_2.rst`.
+Closed and open items are those listed above.
 
 ## Release 1.1
 
-Release 1.1 is the ECO database of run r28. `signoff run --record` on commit
+Release 1.1 is the ECO database of run r28. Its figures are no longer in
+`runs/signoff.csv`, which holds r30's since commit 1459955. `signoff run --record` on commit
 55ab772 wrote `runs/signoff.csv` (commit 3c0d423), and `signoff run
 signoff/rie_top.toml --release` ran on commit 3c0d423 with the verdict
 **SIGNOFF FAIL** (30 checks pass; electrical fails on the one capacitance pin
@@ -86,7 +106,7 @@ database was built by one `make signoff` from an empty folder, but not in one
 piece: the ECO stage's files were put in place while the run was in
 placement and routing, its own sign-off run was stopped for lack of memory,
 and the ECO database was put back from a copy after `make` started the stage
-again (the record gives each step). The design is not signed off.
+again (the record gives each step). It was not signed off.
 
 ## Release 1.0
 
@@ -104,7 +124,8 @@ The project needs, on the machine it runs on:
 - `signoff`, the project's sign-off command (`signoff help`). Only its verdict
   SIGNOFF PASS signs the design off.
 - OpenROAD-flow-scripts (in `$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
-  Verilator 5, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
+  Verilator 5, Python 3, Tcl 8.6 (`tclsh`), and the IHP SG13G2 kit in
+  `$PDK_ROOT`.
 
 ## Test command
 
@@ -114,7 +135,10 @@ CI runs `.ci/run`, which calls
 
 It runs the lock, design, testbench, coverage and mutation checks of
 `signoff` on RTL, checks that the committed test cases match the reference
-model, synthesizes and places the design through global placement with its
+model, checks which SPEF files the ECO stage takes (`make
+eco-parasitics-test`, and `make eco-parasitics-selftest`, which shows the
+rule before it failing that test; both need `tclsh`), synthesizes and places
+the design through global placement with its
 gate checks, holds the placed database to the floorplan rules, runs
 `signoff --early` on it, and runs the four-state check on the synthesis
 netlist with its selftest.
@@ -150,9 +174,13 @@ a session of its own, while the routed result misses setup or hold: a round
 repairs on extracted parasitics, routes only the changed nets along their
 global routes (taking out the wires that `repair_antennas` builds from them),
 routes again any net that the router's last report names, and extracts the
-result for the next round (r27). Sign-off's
+result for the next round (r27). Drivers over their capacitance limit, or
+within 3% of it, are sized up, or buffered at the pin when no stronger size
+exists (r30). A round takes sign-off's SPEF files only when sign-off's report
+lists the database's hash among its inputs, and a later round those of the
+round before by the hash file beside them; otherwise it extracts. Sign-off's
 DRC runs the kit's main deck without its extra rule decks, as a release of
-this size does; the extra decks last ran on r08. `make area-report`, `make picture`, `make congestion-map`
+this size does; the extra decks last ran on release 1.1's GDS (r28, record r30). `make area-report`, `make picture`, `make congestion-map`
 and `make drop-map` give the figures and pictures of a run record.
 
 ## Layout of the repository
