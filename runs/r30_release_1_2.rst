@@ -218,6 +218,25 @@ ns, hold +0.048 ns). As a release of over 10,000 cells, it runs the kit's
 main DRC deck and not its extra decks. Release 1.2 is this database and this
 verdict: the design is signed off.
 
+make signoff once more
+----------------------
+
+With the release landed, the clone of r30 was brought to 9ca7029 (its flow
+files for every stage equal to 36a5177's; views, empty pending list and
+``runs/signoff.csv`` of release 1.2) and ``make signoff`` started a third
+time in the same folder, alone on the machine, 05:25 to 06:03. No stage
+ran again; ``make views`` wrote the views again (rebuilt 3 of 3 against the
+committed ones), and ``make signoff``'s own ``signoff run -j 8`` gave::
+
+  SIGNOFF PASS rie_top: 31 passed; not applicable: frozen, levels, faults
+
+(record 17 of 17 against 1459955), followed by its scripts: ``check-floorplan-final`` passed, ``clock-report``
+targets met, ``scan-shift`` 9 passed and 0 failed, ``xcheck`` PASS,
+``views-check`` 792 checks a corner within 5.2 ps (slow) and 6.7 ps (fast).
+``make signoff`` ended without error. This is ``make signoff`` giving SIGNOFF
+PASS with every script passing, on the folder that its earlier starts built
+from empty.
+
 The kit's extra DRC decks
 -------------------------
 

@@ -24,7 +24,9 @@ fa1079f; the ECO stage stopped on a capacitance pin it could not size up,
 was fixed (84c118d, 36a5177) and started again in the same folder, with
 every earlier stage's inputs unchanged; and `make signoff`'s own sign-off
 run was stopped for lack of memory while the recorded run ran beside it.
-`runs/runs.rst` lists every run.
+A third `make signoff` start in the same folder at commit 9ca7029 rebuilt no
+stage, and its own sign-off run gave SIGNOFF PASS (31 passed) with every
+script passing. `runs/runs.rst` lists every run.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -58,9 +60,10 @@ What is open or not done:
   the flow of 36a5177: r30's stages up to the routed GDS ran with fa1079f,
   whose files for those stages are byte for byte 36a5177's, and the ECO
   stage and everything after it with 36a5177.
-- `make signoff`'s own sign-off run in r30 was stopped by the kernel for
-  lack of memory, since a second whole sign-off run (the recorded one) ran
-  beside it; two such runs need more than the 47 GB of this machine.
+- `make signoff`'s own sign-off run at r30's second start was stopped by the
+  kernel for lack of memory, since a second whole sign-off run (the recorded
+  one) ran beside it; two such runs need more than the 47 GB of this
+  machine. The third start, alone, passed.
 - The kit's extra DRC decks passed on release 1.1's GDS (r28) and were not
   run on r30's, which differs from it only in the nets that the ECO rounds
   changed. Density is not checked by sign-off.
