@@ -39,7 +39,8 @@ signoff: $(SIGNOFF_STAGE)
 	status=0; \
 	$(MAKE) --no-print-directory views || { echo "signoff: views failed"; status=1; }; \
 	signoff run $(CONFIG) -j 8 || status=1; \
-	for target in check-floorplan-final clock-report scan-shift xcheck views-check; do \
+	for target in check-floorplan-final clock-report scan-shift xcheck views-check views-check-ocv views-check-ocv-selftest \
+	  views-sdc-check views-sdc-check-selftest; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

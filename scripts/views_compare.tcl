@@ -4,42 +4,14 @@ set side $::env(RIE_SIDE)
 set corner $::env(RIE_CORNER)
 set work $::env(RIE_WORK)
 set tolerance 0.020
+# Files of a run carry its stem, the corner with _ocv where derates are kept
+set stem [expr {[info exists ::env(RIE_STEM)] ? $::env(RIE_STEM) : $corner}]
 
 # The resets are bounded by set_max_delay -ignore_clock_latency to their synchronizers, which a model
 # can't carry: its arcs for them are recovery checks against the clock, so they are listed apart.
 set unmodelled {rst_core_n rst_fabric_n}
 
-# Worst setup and hold slack of every port path: from each data input, to each output
-proc port_slacks {ports} {
-  set result {}
-  foreach port $ports {
-    set name [get_full_name $port]
-    set direction [get_property $port direction]
-    foreach {check delay} {setup max hold min} {
-      if {$direction eq "input"} {
-        set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
-      } else {
-        set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
-      }
-      set slack none
-      foreach path $paths {
-        set value [get_property $path slack]
-        if {$slack eq "none" || $value < $slack} { set slack $value }
-      }
-      lappend result [list $name $direction $check $slack]
-    }
-  }
-  return $result
-}
-
-proc data_ports {} {
-  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-  set ports {}
-  foreach port [concat [all_inputs] [all_outputs]] {
-    if {[get_full_name $port] ni $clock_ports} { lappend ports $port }
-  }
-  return $ports
-}
+source [file join [file dirname [info script]] views_ports.tcl]
 
 proc feedthrough_count {} {
   set inputs [lmap port [data_ports] {expr {[get_property $port direction] eq "input" ? $port : [continue]}}]
@@ -72,8 +44,8 @@ if {$side eq "flat"} {
   # The port budgets count from a register's clock arrival (-reference_pin), which the wrapper
   # can't name. Its SDC gets the same budgets with that arrival added as a number, late for -max
   # and early for -min.
-  write_sdc -no_timestamp $work/flat_$corner.sdc
-  set channel [open $work/flat_$corner.sdc]
+  write_sdc -no_timestamp $work/flat_$stem.sdc
+  set channel [open $work/flat_$stem.sdc]
   set text [string map [list "\\\n" ""] [read $channel]]
   close $channel
   set budgets {}
@@ -94,7 +66,7 @@ if {$side eq "flat"} {
       lappend budgets "$command [format %.4f $shifted] $options -$delay $ports"
     }
   }
-  write_list $work/budgets_$corner.sdc $budgets
+  write_list $work/budgets_$stem.sdc $budgets
 
   set block [ord::get_db_block]
   set lines [list "ocv $::env(RIE_OCV)" "feedthrough [feedthrough_count]"]
@@ -106,7 +78,7 @@ if {$side eq "flat"} {
   }
   foreach clock [all_clocks] { lappend lines "port input [get_full_name [get_property $clock sources]] -" }
   foreach row [port_slacks [data_ports]] { lappend lines "slack $row" }
-  write_list $work/flat_$corner.txt $lines
+  write_list $work/flat_$stem.txt $lines
   exit
 }
 
@@ -114,7 +86,7 @@ if {$side eq "flat"} {
 set flat {}
 set directions {}
 set bits {}
-set channel [open $work/flat_$corner.txt]
+set channel [open $work/flat_$stem.txt]
 while {[gets $channel line] >= 0} {
   switch [lindex $line 0] {
     feedthrough { set flat_feedthrough [lindex $line 1] }
@@ -125,7 +97,7 @@ while {[gets $channel line] >= 0} {
       if {$bit ne "-"} { dict lappend bits $base $bit }
     }
     slack { dict set flat [lindex $line 1] [lindex $line 3] [lindex $line 4] }
-    default { error "flat_$corner.txt: unparsed line '$line'" }
+    default { error "flat_$stem.txt: unparsed line '$line'" }
   }
 }
 close $channel
@@ -141,7 +113,7 @@ dict for {base direction} $directions {
   lappend declarations "  $direction $range$base;"
   lappend connections "    .$base\($base\)"
 }
-set channel [open $work/wrapper.v w]
+set channel [open $work/wrapper_$stem.v w]
 puts $channel "module rie_top_wrapper ([join [dict keys $directions] {, }]);"
 puts $channel [join $declarations \n]
 puts $channel "  rie_top u_block (\n[join $connections ",\n"]\n  );"
@@ -149,14 +121,24 @@ puts $channel "endmodule"
 close $channel
 
 read_liberty $::env(RIE_LIB)
-read_verilog $work/wrapper.v
+read_verilog $work/wrapper_$stem.v
 link_design rie_top_wrapper
-read_sdc $work/budgets_$corner.sdc
+read_sdc $work/budgets_$stem.sdc
 set_propagated_clock [all_clocks]
 
 set model {}
 foreach row [port_slacks [data_ports]] { dict set model [lindex $row 0] [lindex $row 2] [lindex $row 3] }
 set model_feedthrough [feedthrough_count]
+
+# With derates on both sides, the model's input checks read optimistic: at the chip a check arc
+# takes no derate, while the flat path derates the block's data late and its clock early.
+# RIE_MARGINS names the margin that the chip keeps for that, by corner, port class and check; with
+# derates a check then passes when the model errs pessimistic, or optimistic by no more than its
+# class's margin (or the tolerance, if larger).
+set margins {}
+if {$ocv && [info exists ::env(RIE_MARGINS)] && $::env(RIE_MARGINS) ne ""} {
+  set margins [read_margins $::env(RIE_MARGINS) $corner]
+}
 
 # Table and verdict
 proc number {value} {
@@ -164,12 +146,15 @@ proc number {value} {
   return $value
 }
 
+set terms "tolerance [expr {$tolerance * 1000}] ps on slack, derates [expr {$ocv ? "as in the SDC" : "left out"}]"
+if {[dict size $margins]} { append terms ", input checks within the OCV margins of $::env(RIE_MARGINS)" }
 set lines [list "Port paths at the $corner corner: flat extracted database against the timing model" \
-  "model $::env(RIE_LIB)" "tolerance [expr {$tolerance * 1000}] ps on slack, derates [expr {$ocv ? "as in the SDC" : "left out"}]" "" \
+  "model $::env(RIE_LIB)" $terms "" \
   [format "%-22s %-6s %10s %10s %9s  %s" port check "flat ns" "model ns" "diff ps" result]]
 set failed 0
 set compared 0
 set worst 0.0
+set optimism {}
 foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict keys $model]]]] {
   foreach check {setup hold} {
     set flat_slack [expr {[dict exists $flat $name $check] ? [dict get $flat $name $check] : "missing"}]
@@ -183,6 +168,16 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict k
       set difference [expr {$model_slack - $flat_slack}]
       set result [expr {abs($difference) <= $tolerance ? "ok" : "FAIL"}]
       set worst [expr {max($worst, abs($difference))}]
+      regexp {^([^\[]+)} $name -> base
+      set class [port_class $name [dict get $directions $base]]
+      if {![dict exists $optimism $class $check] || $difference > [dict get $optimism $class $check]} {
+        dict set optimism $class $check $difference
+      }
+      if {[dict size $margins]} {
+        if {![dict exists $margins $class $check]} { error "no margin for $class $check at the $corner corner" }
+        set allowed [expr {max($tolerance, [dict get $margins $class $check])}]
+        set result [expr {$difference <= $allowed ? "ok" : "FAIL"}]
+      }
       set shown [format %9.1f [expr {$difference * 1000}]]
       incr compared
     } else {
@@ -191,6 +186,15 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict k
     }
     if {$result ne "ok"} { incr failed }
     lappend lines [format "%-22s %-6s %10s %10s %9s  %s" $name $check [number $flat_slack] [number $model_slack] $shown $result]
+  }
+}
+lappend lines "" "Largest optimism of the model (model slack over flat slack) by port class, with the margin kept:"
+foreach class [lsort [dict keys $optimism]] {
+  foreach check {setup hold} {
+    if {![dict exists $optimism $class $check]} continue
+    set kept [expr {[dict exists $margins $class $check] ? [format %.0f [expr {[dict get $margins $class $check] * 1000}]] : "-"}]
+    lappend lines [format "class %-13s %-5s %8.1f ps  margin %s" $class $check \
+      [expr {[dict get $optimism $class $check] * 1000}] $kept]
   }
 }
 lappend lines "" "feedthrough paths: $flat_feedthrough flat, $model_feedthrough in the model"

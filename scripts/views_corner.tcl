@@ -1,14 +1,25 @@
-# Cell and SRAM libraries of one corner, with the names that sign-off gives the corners
-set corner $::env(RIE_CORNER)
+# Cell and SRAM libraries of each corner, with the names that sign-off gives the corners. With
+# RIE_CORNER set, that corner's libraries are read; a session of several corners reads them itself
+# with corner_libraries.
 set corner_names [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
 set sram_corners [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
-if {![dict exists $corner_names $corner]} { error "corner $corner is neither slow nor fast" }
-set corner_name [dict get $corner_names $corner]
 
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner_name.lib
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-  read_liberty $sram_dir/${sram}_[dict get $sram_corners $corner].lib
+proc corner_libraries {corner} {
+  global corner_names sram_corners
+  if {![dict exists $corner_names $corner]} { error "corner $corner is neither slow nor fast" }
+  set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib]
+  set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+  foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+    lappend libraries $sram_dir/${sram}_[dict get $sram_corners $corner].lib
+  }
+  return $libraries
+}
+
+if {[info exists ::env(RIE_CORNER)]} {
+  set corner $::env(RIE_CORNER)
+  set libraries [corner_libraries $corner]
+  set corner_name [dict get $corner_names $corner]
+  foreach library $libraries { read_liberty $library }
 }
 
 # Parasitics of the database: a SPEF of this corner, an extraction in this session, or placement

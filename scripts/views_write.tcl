@@ -22,10 +22,38 @@ proc add_header {file line} {
 }
 set origin "written by make views (scripts/views_write.tcl) from [file tail $::env(RIE_DB)] of [file tail [file dirname $::env(RIE_DB)]]"
 
+# The margins that the chip keeps on the input checks when it times the model with OCV, which a
+# model can't carry (scripts/views_ocv_margins.py)
+set margin_text ""
+if {[info exists ::env(RIE_MARGINS)]} {
+  source [file join [file dirname [info script]] views_ports.tcl]
+  set kept {}
+  dict for {class checks} [read_margins $::env(RIE_MARGINS) $corner] {
+    set values [lmap check {setup hold} {format %.0f [expr {[dict get $checks $check] * 1000}]}]
+    if {[lsort -unique $values] ne "0"} { lappend kept "$class [join $values /]" }
+  }
+  set margin_text "; with the block's 5% OCV at the chip, keep these margins in ps (setup/hold) on its port checks:\
+    [expr {[llength $kept] ? [join $kept {, }] : "none"}], and none on the other classes\
+    ([file tail $::env(RIE_MARGINS)])"
+}
+
 write_timing_model -library_name rie_top_$corner -cell_name rie_top $::env(RIE_LIB)
-add_header $::env(RIE_LIB) "/* rie_top timing model, $corner_name, functional mode, $origin */"
+add_header $::env(RIE_LIB) "/* rie_top timing model, $corner_name, functional mode, $origin$margin_text */"
 
 if {![info exists ::env(RIE_LEF)]} { exit }
+
+# Netlist of the database with every cell that has a signal pin. The flow's final netlist leaves
+# out the antenna diodes as physical cells, while the SPEF holds their pins; read with it, the ports
+# whose nets carry a diode were timed up to 0.19 ns away from the database.
+set removed {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signal 0
+    foreach term [$master getMTerms] { if {[$term getSigType] ni {POWER GROUND}} { set signal 1; break } }
+    if {!$signal} { lappend removed [$master getName] }
+  }
+}
+write_verilog -remove_cells $removed $::env(RIE_NETLIST)
 
 # Every layer that the block uses is closed over its whole area, so the chip routes only on TopMetal2
 write_abstract_lef -bloat_occupied_layers $::env(RIE_LEF)

@@ -17,7 +17,8 @@ odb = "build/rie_top/results/ihp-sg13g2/rie_top/$variant/$stage.odb"
 gds = "build/rie_top/results/ihp-sg13g2/rie_top/$variant/6_final.gds"
 
 # The kit's extra rule decks took most of r08's 8,238 s of DRC, and a release of over 10,000 cells
-# leaves them out. The main deck runs on every pass; the extra decks last ran on r08 and passed.
+# leaves them out. The main deck runs on every pass. The extra decks last ran on release 1.1's GDS
+# (run r28, signoff --only drc with extra_rules true, 3 threads): 862 rules, no marker, 10,938 s.
 [decks]
 extra_rules = false
 
@@ -169,3 +170,11 @@ built = "build/rie_top/views/rie_top_slow.lib"
 [[rebuilt]]
 committed = "views/rie_top_fast.lib"
 built = "build/rie_top/views/rie_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/rie_top.func.sdc"
+built = "build/rie_top/views/rie_top.func.sdc"
+
+[[rebuilt]]
+committed = "views/rie_top.shift.sdc"
+built = "build/rie_top/views/rie_top.shift.sdc"
