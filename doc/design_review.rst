@@ -537,3 +537,74 @@ close each timing row.
        ``signoff run --record`` wrote them, and the record check of r20's
        release run compared with it. Commit 3c0d423 wrote r28's figures
        into it, and 1459955 r30's (run records r26 to r30).
+
+Hand-off review
+---------------
+
+Release 1.2 (run r30) was read as chip integration reads a block on
+receiving it. Release 1.3 changes no RTL, floorplan, tree, route or ECO
+stage; its database is r30's, rebuilt from an empty folder (run r31). Each
+row gives what stopped or misled an integrator, the fix, and the run or check
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``make views`` copied the sign-off SDC files into the views. Both
+       source the sign-off command's helper from its install path and
+       measure the mean clock arrival from the layout as they are read, so
+       an STA session given the views' netlist and SPEF stops at that line.
+       The views' netlist also lacked the antenna diodes that the SPEF
+       names, which put ``scan_in[1]`` 0.19 ns off.
+     - major
+     - ``make views`` writes each mode's SDC from the signed-off database
+       with OpenSTA, every port budget on the register clock pin nearest
+       the mean arrival at both corners, and writes the netlist from the
+       database with the diodes. Both SDC files are committed with a
+       generator line and a rebuilt entry.
+     - ``make views-sdc-check``: every port check within 0.3 ps of the
+       sign-off constraints on the database, both modes, slow and fast
+       (r30's database, views of 92e6bb7; the same in r31's ``make signoff``).
+       ``make views-sdc-check-selftest`` rejects the copied sign-off SDC
+       and a 10 ps budget move.
+   * - G2
+     - The models' input checks with OCV on both sides were last measured on
+       r08's trial outline (77 to 260 ps optimistic at slow), and releases
+       1.0 to 1.2 handed the models over with that figure unmeasured.
+     - moderate
+     - Measured on the release database. A model's check arc takes no derate
+       at the chip, so ``write_timing_model`` cannot carry the block's OCV;
+       the margin that the chip keeps, by port class and corner, is in
+       ``views/rie_top.ocv_margins``, in each model's first line and in the
+       integration notes.
+     - ``make views-check-ocv``: without the margins 324 of 792 checks fail
+       at each corner (up to 218.9 ps at slow, 99.5 ps at fast); with them
+       none (r30's database; the same in r31's ``make signoff``). ``make views-check-ocv-selftest``
+       fails with the largest margin lowered by 20 ps.
+   * - G3
+     - The kit's extra DRC decks last ran on release 1.1's GDS; release
+       1.2's differs in the nets of two ECO rounds, and the configuration's
+       comment still named r08.
+     - moderate
+     - Run once on the release GDS, with the comment in the sign-off
+       configuration naming the run and the GDS.
+     - ``signoff run --only drc`` with ``extra_rules`` true, three threads,
+       on r30's GDS (sha256 1c2a5491...), which r31's repeats but for its
+       header dates (``strmcmp``): PASS, 862
+       rules, 0 markers, 11,528 s. Sign-off notes that density was not
+       checked.
+   * - G4
+     - The memory map note ran to three pages with every release's
+       measurement of the read bound.
+     - minor
+     - One page: the map, the worked example, the read path and the
+       release's measured bound; the earlier measurements moved to their
+       run records.
+     - ``doc/memory_map.rst``, run records r20, r28 and r30.

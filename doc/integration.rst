@@ -13,8 +13,11 @@ Every figure below names the run that produced it. Run r18 is the first
 routed pass on the fixed outline, and run r20 is the ECO stage on r18's
 database (release 1.0). Run r28 (release 1.1) is ``make signoff`` from an
 empty folder with the flow of commit 6c8b5a8, and run r30 (release 1.2) the
-same with the ECO stage of 36a5177. r30's ECO database is signed off: its
-sign-off (``signoff run --record``, commit 8ec34fb) gives SIGNOFF PASS. The
+same with the ECO stage of 36a5177. Run r31 (release 1.3) is one
+uninterrupted ``make signoff`` from an empty folder at commit 92e6bb7, whose
+databases are byte for byte r30's and whose hand-off views are new. r30's ECO
+database is signed off: its sign-off (``signoff run --record``, commit
+8ec34fb) gives SIGNOFF PASS, and so does r31's own sign-off run. The
 outline, the derivation and the pin table are r18's; the floorplan scripts
 that place them have not changed since, and ``make check-floorplan-final``
 on r30 finds every pin on its segment. Placement and the tree of r30 are bit
@@ -51,9 +54,7 @@ The die never grows beyond this. On r30 sign-off measures a die of
 5,835,662 um2 and 2,435,264 um2 of placed cells. The cells fill 56.7% of the
 free rows (``make check-floorplan-final``), close to the 56% that the
 derivation assumed (r20: 2,422,852 um2, 56.4%). Run r08 ran on a trial outline with a die of
-2,040.48 x 2,740.50 um and a core of 2,000.16 x 2,695.14 um. The model check
-with OCV under Hand-off views is the only measurement below that still names
-r08, and it comes from that trial outline.
+2,040.48 x 2,740.50 um and a core of 2,000.16 x 2,695.14 um.
 
 Pins
 ----
@@ -171,8 +172,10 @@ ports             clock         input delay  output delay  driver and load
 ================  ============  ===========  ============  =======================
 
 A budget counts from the mean clock arrival at the block's registers, not
-from the clock pin. The functional and shift SDC files compute that arrival
-from the layout and offset every input and output delay by it. For example,
+from the clock pin. The sign-off SDC files compute that arrival from the
+layout and offset every input and output delay by it; the hand-off SDC files
+count each budget from the register clock pin nearest that mean (see
+Constraints as delivered). For example,
 the band input has 8.474 - 0.25 - 3.4 = 4.82 ns inside the block, counted
 from a clock edge that reaches the registers at the mean arrival given under
 Clocks. A chip-level constraint therefore takes the budgets as numbers and
@@ -316,44 +319,153 @@ the chip's power straps and global routes.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the final database: the GDS,
-the LEF abstract, Liberty timing models at the slow and fast corners, the
-final netlist, SPEF at the slow and fast corners, and the SDC of each mode
-(functional and scan shift). Each timing model is written with its corner
-alone. The LEF and the two Liberty models of r30's ECO database are
-committed with the design, and sign-off's rebuilt check finds them equal to
-those that ``make views`` writes from that database (r30, 3 of 3). That
-database is signed off (release 1.2).
+``make views`` writes the hand-off views from the database that sign-off
+judges, each from that database alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - View
+     - How the chip loads it
+     - What it was checked against
+   * - ``rie_top.gds``
+     - Streamed in as the cell ``rie_top``; it is the routed database's
+       GDS, copied unchanged.
+     - Sign-off's DRC and LVS read the same file.
+   * - ``rie_top.lef`` (committed)
+     - The abstract for the chip's placer and router. Every layer up to
+       TopMetal1 is closed over the whole block, so the chip routes over it
+       on TopMetal2 only.
+     - ``make views-selftest`` (pins, obstructions, supplies); sign-off's
+       rebuilt check compares it with the committed copy.
+   * - ``rie_top_slow.lib``, ``rie_top_fast.lib`` (committed)
+     - ``read_liberty`` at the chip's slow and fast corners, one model for
+       each. With OCV at the chip, keep the margins below.
+     - ``make views-check`` and ``make views-check-ocv``, below.
+   * - ``rie_top.v`` and ``rie_top_slow.spef``, ``rie_top_fast.spef``
+     - The final netlist and its extraction, for flat timing at the chip
+       (``read_verilog``, then ``read_spef -path`` with the block's instance
+       name at each corner). The netlist holds every cell with a signal pin,
+       the antenna diodes included, since the SPEF holds their pins.
+     - ``make views-sdc-check`` times the netlist with the SPEF against the
+       database.
+   * - ``rie_top.func.sdc``, ``rie_top.shift.sdc`` (committed)
+     - The block's own constraints, for timing the block as delivered: read
+       the kit's Liberty of one corner, ``read_verilog rie_top.v``,
+       ``link_design rie_top``, ``read_spef`` of that corner, then
+       ``read_sdc``. They source nothing and call no procedure. Propagated
+       clocks are set in the file. At the chip, where the block is an
+       instance, the chip's own constraints take over the clocks; the
+       budgets below are what the block assumes at its pins.
+     - ``make views-sdc-check``, below.
+
+Each timing model and each SPEF is written in a session of its own corner.
+The LEF, the two models and the two SDC files are committed with the design,
+and sign-off's rebuilt check compares each with the one that ``make views``
+writes from the database.
 
 The models are written with no load on the outputs. A clock-to-output table
 is indexed by the whole capacitance at the pin, which is the block's own wire
 (declared as the pin capacitance) plus what the chip connects, so the chip
-sets its own load on the block's outputs. The models carry no derate either,
-and the chip must apply its own OCV at the block's ports.
+sets its own load on the block's outputs.
+
+Constraints as delivered
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off SDC files in ``constraints/`` source the sign-off command's
+helper and measure the mean clock arrival from the layout as they are read,
+so they cannot be read beside the views alone. ``make views`` therefore
+reads each mode's sign-off SDC on the final database, with the slow and the
+fast corner's SPEF loaded together, and writes it out with OpenSTA's
+``write_sdc`` (``scripts/views_sdc.tcl``). Each port budget then counts from
+one register clock pin, the one nearest the mean arrival at both corners
+(``-reference_pin``), so a tool that times the block at either corner
+computes the budget's reference itself. On r30's database these are
+``u_axi.u_w_fifo.g_entry[6].stored[63]$_DFF_P_/CLK`` for ``clk_core`` and
+``u_axi.g_stage[1].stored[10]$_DFF_P_/CLK`` for ``clk_fabric``. The first
+line of each file names its mode, its corners and its database.
+
+``make views-sdc-check`` reads each written SDC alone in a fresh ``sta``,
+with only the views folder and the kit's Liberty, and compares the worst
+setup and hold slack of every port path with the same path timed with the
+sign-off SDC on the database and the same SPEF. It first rejects any line
+that is not an SDC constraint, and any variable, procedure, command
+substitution other than an object query, or absolute path. A port check
+passes within 5 ps. ``make views-sdc-check-selftest`` shows it rejecting the
+sign-off SDC copied as it is (for its ``source`` line, its procedure and its
+variables) and a written SDC with one band input budget moved by 10 ps.
+Results on r30's database with the views of commit 92e6bb7, which run r31's
+``make signoff`` repeats to the digit:
+
+======  ======  ===========  ==================  ======
+Mode    Corner  Port checks  Largest difference  Failed
+======  ======  ===========  ==================  ======
+func    slow    794          0.3 ps              0
+func    fast    794          0.3 ps              0
+shift   slow    794          0.3 ps              0
+shift   fast    794          0.3 ps              0
+======  ======  ===========  ==================  ======
+
+Two faults were found on the way. A pin chosen at one corner alone misses at
+the other: the slow corner's choice put 331 fast-corner checks 20 ps off.
+And the flow's final netlist leaves the antenna diodes out as physical cells,
+while the SPEF holds their pins; timed with that netlist, ``scan_in[1]``
+read 0.19 ns from the database (9 checks over 5 ps at slow). The views'
+netlist is now written from the database with the diodes.
+
+Timing models and OCV
+~~~~~~~~~~~~~~~~~~~~~
 
 ``make views-check`` times every port path at each corner twice, flat on the
 extracted database and through the model in a wrapper, with the same port
-budgets and the SDC's 10 fF output load on both sides. A check passes when
-the two slacks agree within 20 ps. ``make views-check-selftest`` gives it a
-model written from the clock tree stage, which must fail. On r30 the views
-were built before sign-off ran, so ``make views`` extracted the ECO database
-itself, and the results are:
+budgets and the SDC's 10 fF output load on both sides, and with no derates. A
+check passes when the two slacks agree within 20 ps. ``make
+views-check-selftest`` gives it a model written from the clock tree stage,
+which must fail. On r30's database (views of 92e6bb7; the model arcs are
+those of release 1.2) the largest difference is 5.2 ps at slow and 6.7 ps at
+fast, with 0 of 792 checks failed at each corner. The reset inputs are not
+compared. Their bound is a ``set_max_delay -ignore_clock_latency`` to the
+synchronizers, which a model cannot hold, and the model gives a recovery
+check against the clock in its place.
 
-======  ===========  ======================  ======
-Corner  Port checks  Largest difference      Failed
-======  ===========  ======================  ======
-slow    792          5.2 ps                  0
-fast    792          6.7 ps                  0
-======  ===========  ======================  ======
+With the SDC's 5% OCV kept on both sides (``make views-check-ocv``) the
+outputs still agree, within 5.5 ps, but the model's input checks read
+optimistic. A setup or hold arc of a Liberty model takes no derate at the
+chip, while inside the block the data path is derated late and the clock
+early. No single table can be right both with and without the chip's OCV, so
+``write_timing_model`` cannot carry it, and the chip must keep a margin on
+the block's input checks instead. ``make views-ocv-margins`` measured it on
+r30's database, the database of releases 1.2 and 1.3, and wrote
+``views/rie_top.ocv_margins``: each class's largest optimism, rounded up to
+10 ps. Each model's first line repeats its corner's margins.
 
-(r20: 3.6 ps at slow and 3.9 ps at fast, all at outputs.)
+=================================  ===========  ===========  ===========  ===========
+port class                         slow setup   slow hold    fast setup   fast hold
+=================================  ===========  ===========  ===========  ===========
+band input (``s_band_*`` in)       210 ps       220 ps       100 ps       100 ps
+sheet ready (``m_sheet_tready``)   140 ps       150 ps       70 ps        70 ps
+AXI4 inputs (``m_axi_*`` in)       190 ps       140 ps       80 ps        70 ps
+scan inputs (``scan_in*``)         190 ps       180 ps       90 ps        90 ps
+every output                       0            0            0            0
+=================================  ===========  ===========  ===========  ===========
 
-The reset inputs are not compared. Their bound is a ``set_max_delay
--ignore_clock_latency`` to the synchronizers, which a model cannot hold, and
-the model gives a recovery check against the clock in its place. The check
-with the SDC's 5% OCV kept on both sides (``VIEWS_CHECK_OCV=1``) was run on
-r08 and has not been run on r18, r20, r28 or r30. On r08 the outputs still agreed within
-5.2 ps, but the model's setup and hold checks at the inputs were optimistic
-by 77 to 260 ps at the slow corner and 36 to 118 ps at the fast corner. The
-checks inside the model take no derate on the block's clock tree and input
-paths, so the chip must keep that margin at the block's inputs.
+With OCV at the chip, a port check through a model passes only with at
+least its margin of slack. ``make views-check-ocv`` holds the comparison to
+these margins (a check passes when the model errs pessimistic, or optimistic
+by no more than its margin), and ``make views-check-ocv-selftest`` shows it
+failing when the largest margin is lowered by 20 ps (54 checks fail). On
+r30's database, the "with" column repeated in r31's ``make signoff``:
+
+======  ============================  ======================================
+Corner  Without the margins           With the margins
+======  ============================  ======================================
+slow    324 of 792 checks fail, the   0 fail; largest optimism 218.9 ps
+        largest by 218.9 ps           (band input hold, margin 220 ps)
+fast    324 of 792 checks fail, the   0 fail; largest optimism 99.5 ps
+        largest by 99.5 ps            (band input hold, margin 100 ps)
+======  ============================  ======================================
+
+The earlier figure, 77 to 260 ps at slow and 36 to 118 ps at fast, was r08's
+on its trial outline, and releases 1.0 to 1.2 handed over the models with the
+optimism unmeasured.

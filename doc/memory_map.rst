@@ -2,181 +2,84 @@ Huacho-RIE staging memory map
 =============================
 
 The staging store in ``rie_staging`` holds the full chunks of the group
-segments until the drain writes them to DRAM. It is 2,048 words of 64 bits,
-and each of the 256 column groups owns two chunk slots of four words, one in
-each bank. The store was planned on two RM_IHPSG13_1P_1024x64 macros. The
-memory release withdrew that macro, so the store is now four
-RM_IHPSG13_1P_512x64_c2_bm_bist macros (S0 to S3) in two banks of two.
+segments until the drain writes them to DRAM: 2,048 words of 64 bits, two
+chunk slots of four words for each of the 256 column groups, one slot in each
+bank. Planned on two RM_IHPSG13_1P_1024x64 macros, which the memory release
+withdrew, it is four RM_IHPSG13_1P_512x64_c2_bm_bist macros (S0 to S3), each
+behind the wrapper ``rie_sram_1p_512x64``, in two banks of two.
 
-Address mapping
----------------
+Map
+---
 
-Word ``n`` of the segment of group ``g`` is placed by three bits of ``n``:
+Word ``n`` of the segment of group ``g``:
 
-==============  ==================  =============================================
-item            taken from          meaning
-==============  ==================  =============================================
-bank            ``n[2]``            successive chunks of a group alternate banks
-macro           ``{n[2], n[0]}``    even and odd words of a chunk in different
-                                    macros of the bank
-row             ``{g[7:0], n[1]}``  two rows for each group in every macro
-chunk           ``n[10:2]``         burst number within the segment
-chunk slot      ``{g[7:0], n[2]}``  one of 512 slots, one full bit each
-==============  ==================  =============================================
+=========  ==================  ==============================================
+item       taken from          meaning
+=========  ==================  ==============================================
+bank       ``n[2]``            successive chunks of a group alternate banks
+macro      ``{n[2], n[0]}``    even and odd words of a chunk in two macros
+row        ``{g[7:0], n[1]}``  two rows for each group in every macro
+chunk      ``n[10:2]``         burst number within the segment
+slot       ``{g[7:0], n[2]}``  one of 512 slots, one full bit each
+=========  ==================  ==============================================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 8 10 16 30 26
+=====  ====  ========  =========  ========================  ============================
+macro  bank  ``n[0]``  words      instance                  place, orientation
+=====  ====  ========  =========  ========================  ============================
+S0     0     0         0, 2       ``u_staging.u_stage0``    north row, west, R0
+S1     0     1         1, 3       ``u_staging.u_stage1``    north row, east, R0
+S2     1     0         4, 6       ``u_staging.u_stage2``    above the middle band, west, MX
+S3     1     1         5, 7       ``u_staging.u_stage3``    above the middle band, east, MX
+=====  ====  ========  =========  ========================  ============================
 
-   * - Macro
-     - Bank
-     - ``n[0]``
-     - Words ``n mod 8``
-     - Instance
-     - Row of the floorplan
-   * - S0
-     - 0
-     - 0
-     - 0, 2
-     - ``u_staging.u_stage0.u_ram``
-     - north, west edge, R0
-   * - S1
-     - 0
-     - 1
-     - 1, 3
-     - ``u_staging.u_stage1.u_ram``
-     - north, east edge, R0
-   * - S2
-     - 1
-     - 0
-     - 4, 6
-     - ``u_staging.u_stage2.u_ram``
-     - above the middle band, west edge, MX
-   * - S3
-     - 1
-     - 1
-     - 5, 7
-     - ``u_staging.u_stage3.u_ram``
-     - above the middle band, east edge, MX
+(Words are ``n mod 8``; each instance is the wrapper, whose macro is
+``u_ram``.) All four face their pins to the staging channel between them. The
+two words that the compactor can hand over in one cycle, ``n`` and ``n + 1``,
+differ in bit 0 and are written at once to two macros. Every group uses all
+four macros, and while the drain reads one chunk of a group from one bank,
+the next chunk fills in the other.
 
-Each macro sits behind the wrapper ``rie_sram_1p_512x64``. S0 and S1 face
-their pins down and S2 and S3 face theirs up, so all four face the staging
-channel between them, where the write buffer, the capture registers and the
-drain are placed.
-
-The compactor can hand over two words in one cycle, ``n`` and ``n + 1``.
-They differ in bit 0, so they never meet in one macro and both can be written
-at once. Every group uses all four macros, so even a tile of a single group
-spreads its writes and reads over the whole store. While the drain reads one
-chunk of a group from one bank, the next chunk of the group fills in the
-other.
-
-As an example, take word 13 of group 5 (binary 1101). Bit 2 is set, so the
-word is in bank 1, and bit 0 is set, so it is in S3, at row ``{5, 0}`` = 10.
-It belongs to chunk 3 (words 12 to 15) in slot ``{5, 1}`` = 11. Words 12 and
-14 are in S2 at rows 10 and 11, and words 13 and 15 in S3 at the same rows.
-The drain sends the chunk as one burst of four beats at segment base + 5 x
-segment stride + 32 x 3.
+Worked example: word 13 of group 5 (binary 1101). Bit 2 is set, so bank 1;
+bit 0 is set, so S3, at row ``{5, 0}`` = 10. It belongs to chunk 3 (words 12
+to 15) in slot ``{5, 1}`` = 11: words 12 and 14 are in S2 at rows 10 and 11,
+words 13 and 15 in S3 at the same rows. The drain sends the chunk as one
+burst of four beats at segment base + 5 x segment stride + 32 x 3.
 
 Read path
 ---------
 
-A drain read has a fixed path of four core cycles, from the drain's read
-request register to the drain register, with the bank select included.
-Cycle 0 is the cycle in which ``rd_req`` is high with ``rd_group``,
-``rd_bank`` and ``rd_word``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 70 20
-
-   * - Edge
-     - Register or macro edge
-     - Cycles from the request
-   * - 1
-     - pin registers of macro ``{rd_bank, rd_word[0]}``: ``A_MEN`` and
-       ``A_ADDR`` = ``{rd_group, rd_word[1]}``
-     - 1
-   * - 2
-     - the macro samples the read
-     - 2
-   * - 3
-     - capture register beside the macro pins, and the one-hot bank select
-       register
-     - 3
-   * - 4
-     - bank select (an AND-OR of the four capture registers) into the drain
-       register, an entry of the drain's W queue
-     - 4
-
-The path meets the bound of four cycles with no slack in cycles, and no
-stage can be added. The single-port macro needs about 6.8 ns from its clock
-to valid data at the slow corner with the 5% derate (an estimate from the
-macro's Liberty at a sharp clock edge and light load), out of the 8.22 ns
-left of the period after the setup uncertainty. That leaves no time for logic
-before the capture registers, so the bank select comes after them and takes
-a cycle of its own. The macro number travels with the request through the
-three stages, and its one-hot select is registered beside the capture
-registers, so each select bit drives one gate level.
-
-A drain read wins at the macro over a write from the buffer, and the write
-waits. The drain starts no new chunk in a bank while a writable word at the
-head of the buffer is for that bank, so rotation keeps its rate.
+Four core cycles from the cycle in which ``rd_req`` is high with
+``rd_group``, ``rd_bank`` and ``rd_word`` (cycle 0): at edge 1 the pin
+registers of macro ``{rd_bank, rd_word[0]}`` take ``A_MEN`` and ``A_ADDR`` =
+``{rd_group, rd_word[1]}``; at edge 2 the macro samples the read; at edge 3
+the capture register beside the macro pins and the one-hot bank select
+register take the data and the macro number; at edge 4 the bank select, an
+AND-OR of the four capture registers, loads the drain register, an entry of
+the drain's W queue. No stage can be added. The macro needs about 6.8 ns
+from its clock to valid data at the slow corner with the 5% derate (an
+estimate from its Liberty at a sharp edge and light load) of the 8.22 ns
+left after the setup uncertainty, so the select has a cycle of its own. A
+drain read wins at the macro over a write from the buffer, and the drain
+starts no new chunk in a bank while a writable word at the head of the
+buffer is for that bank.
 
 Measured read bound
 -------------------
 
-The drain ages every read request by one step a cycle, and the data that
-arrive always answer the oldest request still waiting. At each arrival it
-takes the age plus one as the read time in core cycles and keeps the longest
-of the job, from zero at each rotation job. A request that waits more than
-seven cycles counts as 7. The longest read time is reported in bits 26:24 of
-the rotation job's status record.
+The drain keeps, for each rotation job, the longest read time in core cycles
+(the age of the oldest waiting request plus one at each arrival, at most 7)
+and reports it in bits 26:24 of the job's status record. The testbench reads
+the field in every rotation status record, fails a run where it is 0 or above
+4 (a record with the failed bit carries 0 and is accepted), and prints the
+longest as ``FIGURE staging_read_cycles``; on the RTL the figure is
+``bench_staging_read_cycles``.
 
-The testbench reads this field from DRAM in every rotation status record. It
-masks the field in the comparison with the reference model, fails the run
-when the value is 0 or above 4 (a record with the failed bit set carries 0
-and is accepted), and prints the longest value of the run as the figure
-``staging_read_cycles``.
+Release 1.3, run r31 (``make signoff`` at commit 92e6bb7): the sign-off
+run's gatesim check passes 24 of 24 items, and its logs hold 96 lines
+``FIGURE staging_read_cycles 4``, one from each of the 48 bench runs on the
+final netlist and 48 on the synthesis netlist, and no other value (read with
+``grep``). ``bench_staging_read_cycles`` on the RTL is 4. The read bound of
+four core cycles is met at the ports on the final netlist of release 1.3.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Simulation
-     - Longest read
-     - Source
-   * - Gatesim check of the sign-off run of r20 on its final netlist,
-       12 bench runs from three random starts and from all ones (48 runs)
-     - 4 in all 48 runs
-     - ``FIGURE staging_read_cycles 4``, 98 rotation status records without
-       the failed bit in each set of 12 runs
-   * - The same check on the synthesis netlist (48 runs, 24 of 24
-       items with the final netlist)
-     - 4 in all 48 runs
-     - the same figure and record count
-   * - Bench check of the same run on the RTL, 12 runs
-     - 4 in all 12 runs
-     - ``bench_staging_read_cycles`` 4 (4 at least, 4 at most)
-
-The sign-off run of r20 read the released databases, and the hashes of the
-synthesis netlist and the final database are recorded among its inputs. The
-read bound of four core cycles is therefore met at the ports on the final
-netlist of release 1.0 (96 gatesim runs in all print
-``FIGURE staging_read_cycles 4``).
-
-On r28's ECO database (``make signoff`` from an empty folder, flow of
-6c8b5a8), the recorded sign-off run (commit 55ab772) passes gatesim 24 of 24
-items: all twelve tests on the synthesis and on the final netlist, each from
-three random starts and from all ones. Its bench figure on the RTL is
-``bench_staging_read_cycles`` 4 (4 at least, 4 at most). The
-``FIGURE staging_read_cycles`` lines of r28's gatesim logs were not read for
-this note.
-
-On r30's ECO database (release 1.2, ``make signoff`` from an empty folder,
-ECO stage of 36a5177), the recorded sign-off run (commit 8ec34fb) passes
-gatesim 24 of 24 items, and its logs hold 96 lines
-``FIGURE staging_read_cycles 4`` and no other value of that figure (read with
-``grep`` in the run's gatesim folder, synthesis and final netlists). The
-read bound of four core cycles is therefore met at the ports on the final
-netlist of release 1.2.
+The measurements of releases 1.0 to 1.2 are in their run records (r20, r28
+and r30).

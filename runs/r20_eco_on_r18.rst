@@ -162,3 +162,35 @@ What was not run: ``make signoff`` from an empty folder (the database was
 built stage by stage over several sessions from the committed flow), the
 kit's extra rule decks and density (sign-off leaves them out at this size),
 the strict antenna deck, and the model check with OCV kept.
+
+Staging read bound
+------------------
+
+This text stood in the memory map note until release 1.3, which keeps only
+the release's own measurement there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Simulation
+     - Longest read
+     - Source
+   * - Gatesim check of the sign-off run of r20 on its final netlist,
+       12 bench runs from three random starts and from all ones (48 runs)
+     - 4 in all 48 runs
+     - ``FIGURE staging_read_cycles 4``, 98 rotation status records without
+       the failed bit in each set of 12 runs
+   * - The same check on the synthesis netlist (48 runs, 24 of 24
+       items with the final netlist)
+     - 4 in all 48 runs
+     - the same figure and record count
+   * - Bench check of the same run on the RTL, 12 runs
+     - 4 in all 12 runs
+     - ``bench_staging_read_cycles`` 4 (4 at least, 4 at most)
+
+The sign-off run of r20 read the released databases, and the hashes of the
+synthesis netlist and the final database are recorded among its inputs. The
+read bound of four core cycles is therefore met at the ports on the final
+netlist of release 1.0 (96 gatesim runs in all print
+``FIGURE staging_read_cycles 4``).

@@ -208,3 +208,17 @@ not signed off.
 For the next ``make signoff`` from an empty folder, the ECO stage of f676e8e
 lists capacitance pins with a 3% margin (run record r29); no run of the whole
 flow has used it yet.
+
+Staging read bound
+------------------
+
+This text stood in the memory map note until release 1.3, which keeps only
+the release's own measurement there.
+
+On r28's ECO database (``make signoff`` from an empty folder, flow of
+6c8b5a8), the recorded sign-off run (commit 55ab772) passes gatesim 24 of 24
+items: all twelve tests on the synthesis and on the final netlist, each from
+three random starts and from all ones. Its bench figure on the RTL is
+``bench_staging_read_cycles`` 4 (4 at least, 4 at most). The
+``FIGURE staging_read_cycles`` lines of r28's gatesim logs were not read for
+this note.

@@ -247,3 +247,17 @@ ECO database, in r28's build folder), beside r30: PASS, 3 of 3 items,
 markers, and the GDS equal to the database in wires and cells; the run notes
 that density was not checked and that the SRAMs are black boxes. They have not been run on r30's GDS, which differs from
 release 1.1's only in the nets that r30's ECO rounds changed.
+
+Staging read bound
+------------------
+
+This text stood in the memory map note until release 1.3, which keeps only
+the release's own measurement there.
+
+On r30's ECO database (release 1.2, ``make signoff`` from an empty folder,
+ECO stage of 36a5177), the recorded sign-off run (commit 8ec34fb) passes
+gatesim 24 of 24 items, and its logs hold 96 lines
+``FIGURE staging_read_cycles 4`` and no other value of that figure (read with
+``grep`` in the run's gatesim folder, synthesis and final netlists). The
+read bound of four core cycles is therefore met at the ports on the final
+netlist of release 1.2.

@@ -357,6 +357,16 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 0
      - 0 (main deck)
      - not measured
+   * - r31
+     - ``make signoff`` from an empty folder in one piece, commit 92e6bb7 (hand-off views of release 1.3); release 1.3
+     - ECO in two rounds, views; databases byte for byte r30's; own sign-off run SIGNOFF PASS (31 passed), release run in the record
+     - +0.086 (extracted, sign-off)
+     - +0.225 (extracted in the stage)
+     - 0 (extracted)
+     - all met in sign-off: +0.138 slow, +0.121 typ, +0.048 fast
+     - 0
+     - 0 (main deck); extra decks 0 on r30's GDS
+     - not measured
 
 ``runs/signoff.csv`` holds the main figures of r30's recorded sign-off run, as
 ``signoff run --record`` wrote them (commit 1459955; release 1.1's came from 55ab772, release
@@ -387,4 +397,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r27, the ECO stage in rounds on r26's routed database <r27_eco_rounds.rst>`_,
 `r28, make signoff from an empty folder with the ECO stage in rounds <r28_release_1_1.rst>`_,
 `r29, the capacitance margin of the ECO stage <r29_capacitance_margin.rst>`_,
-`r30, make signoff from an empty folder and release 1.2 <r30_release_1_2.rst>`_.
+`r30, make signoff from an empty folder and release 1.2 <r30_release_1_2.rst>`_,
+`r31, make signoff from an empty folder in one piece and release 1.3 <r31_release_1_3.rst>`_.

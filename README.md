@@ -9,83 +9,94 @@ them into sheet lines and send the sheet PackBits-coded to the video interface.
 The block is one flat `rie_top` on IHP SG13G2 with ten SRAM macros, a 118 MHz
 core clock and a 150 MHz DRAM fabric clock.
 
-![rie_top after the ECO stage, run r30](runs/images/r30_final.png)
+![rie_top after the ECO stage, run r31](runs/images/r31_final.png)
 
 ## Targets and results
 
-The design is **signed off** at release 1.2, run r30: `make signoff` from an
-empty folder, whose ECO stage ran two rounds on the routed database.
-`signoff run --record` on it (commit 8ec34fb, which holds its views and an
-empty pending list) gives **SIGNOFF PASS** with 30 checks passed, and
-`signoff run --release` on commit 1459955 gives **SIGNOFF PASS** with 31 checks passed. Run record
-`runs/r30_release_1_2.rst` gives the details, including how the run was
-built: the stages up to the routed database's GDS ran with the files of
-fa1079f; the ECO stage stopped on a capacitance pin it could not size up,
-was fixed (84c118d, 36a5177) and started again in the same folder, with
-every earlier stage's inputs unchanged; and `make signoff`'s own sign-off
-run was stopped for lack of memory while the recorded run ran beside it.
-A third `make signoff` start in the same folder at commit 9ca7029 rebuilt no
-stage, and its own sign-off run gave SIGNOFF PASS (31 passed) with every
-script passing. `runs/runs.rst` lists every run.
+The design is **signed off** at release 1.3, run r31: one uninterrupted
+`make signoff` from a clean checkout of commit 92e6bb7 with an empty build
+folder, alone on the machine apart from the kit's extra DRC decks at three
+threads in its first 2 h 48 min. It returned 0, its own sign-off run
+gave **SIGNOFF PASS** (31 passed), and every script after it passed. Every
+stage's database up to the ECO database is byte for byte r30's (release
+1.2), by the hashes listed in `runs/r31_release_1_3.rst`; the GDS files
+differ from r30's only in the dates in their headers (`strmcmp` finds them
+equal). Release
+1.3 changes only the hand-off views: SDC files that load alone, a netlist
+with the antenna diodes, and the models' OCV margins. The release run
+(`signoff run --release`) is recorded under Release 1.3. `runs/runs.rst`
+lists every run.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | r30, 8ec34fb |
-| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | r30, 8ec34fb |
-| Testbench on the final netlist | all runs pass | gatesim 24 of 24 items on the synthesis and final netlists | r30, 8ec34fb |
-| Staging read bound | 4 cycles | 4 cycles | r30, 8ec34fb |
-| Coverage | 90% of lines and branches | lines 99.5%, branches 98.4% | r30, 8ec34fb |
-| Mutants | 85% overall, 70% in control logic | 100%, 95% (the survivor is proved equivalent by `make formal`) | r30, 8ec34fb |
-| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | +0.086 ns (extracted); typ +1.425, fast +2.124 | r30, 8ec34fb |
-| Shift mode | met at every corner | setup +1.014 ns slow, +3.482 typ, +4.857 fast | r30, 8ec34fb |
-| Hold | met at every corner, both modes | slow +0.138 ns, typ +0.121 ns, fast +0.048 ns | r30, 8ec34fb |
-| Slew, capacitance, fanout | the library's limits | no pin over at any corner (worst capacitance 63 fF against 64) | r30, 8ec34fb |
-| Port skew | 0.5 ns at the port registers | 0.388 ns clk_core, 0.276 ns clk_fabric (slow) | r30, 8ec34fb |
-| Clock pin slew | 150 ps at typ | 107.8 ps | r30, 8ec34fb |
-| Detailed routing | no violation | 0 (both ECO rounds routed only their changes, 0 violations) | r30, 36a5177 |
-| DRC | no marker, no marker at a macro edge | 0 markers of the main deck (590 rules); the extra decks passed on release 1.1's GDS | r30, 8ec34fb |
-| LVS | clean | 11 of 11 items pass | r30, 8ec34fb |
-| Static IR drop | 2% per rail | VSS 0.231%, VDD 0.136% | r30, 8ec34fb |
-| Die area | at most 5,840,000 um2 | 5,835,662 um2 | r30, 8ec34fb |
-| Utilization | 56% of the area left by macros and halos, on the routed design | 56.7% (`make check-floorplan-final`) | r30, 36a5177 |
-| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.293 ns, 0.705 ns (`make clock-report`); sign-off mean arrival 3.128 ns | r30, 36a5177 |
-| Scan | every register on a chain, chains shift | 8 chains, 19,688 registers, all pass (`make scan-shift`) | r30, 36a5177 |
-| Hand-off views | match the block | 792 port checks a corner, within 5.2 ps slow and 6.7 ps fast (`make views-check`); rebuilt 3 of 3 | r30, 8ec34fb |
-| Power | recorded | 113.6 mW (sign-off power check, workload activity) | r30, 8ec34fb |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (recorded run); release run SIGNOFF PASS, 31 passed | r30, 8ec34fb and 1459955 |
+| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | r31, 92e6bb7 |
+| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | r31, 92e6bb7 |
+| Testbench on the final netlist | all runs pass | gatesim 24 of 24 items on the synthesis and final netlists | r31, 92e6bb7 |
+| Staging read bound | 4 cycles | 4 cycles (96 gatesim runs print 4) | r31, 92e6bb7 |
+| Coverage | 90% of lines and branches | lines 99.5%, branches 98.4% | r31, 92e6bb7 |
+| Mutants | 85% overall, 70% in control logic | 100%, 95% (the survivor is proved equivalent by `make formal`) | r31, 92e6bb7 |
+| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | +0.086 ns (extracted); typ +1.425, fast +2.124 | r31, 92e6bb7 |
+| Shift mode | met at every corner | setup +1.014 ns slow, +3.482 typ, +4.857 fast | r31, 92e6bb7 |
+| Hold | met at every corner, both modes | slow +0.138 ns, typ +0.121 ns, fast +0.048 ns | r31, 92e6bb7 |
+| Slew, capacitance, fanout | the library's limits | no pin over at any corner (worst capacitance 63 fF against 64) | r31, 92e6bb7 |
+| Port skew | 0.5 ns at the port registers | 0.388 ns clk_core, 0.276 ns clk_fabric (slow) | r31, 92e6bb7 |
+| Clock pin slew | 150 ps at typ | 107.8 ps | r31, 92e6bb7 |
+| Detailed routing | no violation | 0 (both ECO rounds routed only their changes, 0 violations) | r31, 92e6bb7 |
+| DRC | no marker, no marker at a macro edge | 0 markers of the main deck (590 rules); the extra decks on the release GDS: PASS, 862 rules, 0 markers (11,528 s at three threads) | r31, 92e6bb7; decks on r30's GDS, which r31's equals |
+| LVS | clean | 11 of 11 items pass | r31, 92e6bb7 |
+| Static IR drop | 2% per rail | VSS 0.231%, VDD 0.136% | r31, 92e6bb7 |
+| Die area | at most 5,840,000 um2 | 5,835,662 um2 | r31, 92e6bb7 |
+| Utilization | 56% of the area left by macros and halos, on the routed design | 56.7% (`make check-floorplan-final`) | r31, 92e6bb7 |
+| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.293 ns, 0.705 ns (`make clock-report`); sign-off mean arrival 3.128 ns | r31, 92e6bb7 |
+| Scan | every register on a chain, chains shift | 8 chains, 19,688 registers, all pass (`make scan-shift`) | r31, 92e6bb7 |
+| Hand-off views | match the block | models: 792 port checks a corner within 5.2 ps slow and 6.7 ps fast (`make views-check`); with OCV, within the stated margins (`make views-check-ocv`); SDC files read alone: 794 port checks within 0.3 ps in both modes at slow and fast (`make views-sdc-check`); rebuilt 5 of 5 | r31, 92e6bb7 |
+| Power | recorded | 113.6 mW (sign-off power check, workload activity) | r31, 92e6bb7 |
+| Sign-off | SIGNOFF PASS | `make signoff`'s run SIGNOFF PASS (31 passed); release run under Release 1.3 | r31, 92e6bb7 |
 
 What is open or not done:
 
-- `make signoff` from an empty folder has not been run in one piece with
-  the flow of 36a5177: r30's stages up to the routed GDS ran with fa1079f,
-  whose files for those stages are byte for byte 36a5177's, and the ECO
-  stage and everything after it with 36a5177.
-- `make signoff`'s own sign-off run at r30's second start was stopped by the
-  kernel for lack of memory, since a second whole sign-off run (the recorded
-  one) ran beside it; two such runs need more than the 47 GB of this
-  machine. The third start, alone, passed.
-- The kit's extra DRC decks passed on release 1.1's GDS (r28) and were not
-  run on r30's, which differs from it only in the nets that the ECO rounds
-  changed. Density is not checked by sign-off.
+- The timing models carry no OCV. With the block's 5% derates at the chip,
+  their input checks read optimistic by up to 218.9 ps at slow and 99.5 ps
+  at fast (r30's database, the same as r31's), so the chip keeps the margins
+  of `views/rie_top.ocv_margins` on the block's input checks (up to 220 ps
+  at slow and 100 ps at fast, by port class; `doc/integration.rst`, Timing
+  models and OCV). A Liberty check arc takes no derate at the chip, so
+  `write_timing_model` cannot carry it.
+- Density is not checked by sign-off, and no own density check stands in.
 - Sign-off counted r28's pin `u_compactor.cs_word0[35]` 0.6 fF above the
   flow's own report on the same SPEF; where they differ is not found. The
   ECO stage lists pins with a 3% margin on the extracted capacitance
   (f676e8e) to stand clear of it.
 - The 17 ps by which the ECO stage's own fast-corner hold reads below
   sign-off's is not explained (the stage reads lower, so it errs safe).
-- Closed since release 1.1: the capacitance pin, and the ECO stage's use of
-  sign-off SPEF files of another database (now taken only when sign-off's
-  report lists the database's hash, `make eco-parasitics-test`).
+- r30's global-route database differed from r28's in 818 bytes with the same
+  log and metrics; r31's equals r30's byte for byte, so which objects traded places against r28 is still not found.
+- Closed in release 1.3: `make signoff` in one piece from an empty folder
+  (r31), the hand-off SDC files (they sourced the sign-off command's helper),
+  the views' netlist without antenna diodes, the models' OCV measured on the
+  release database, and the extra DRC decks on the release GDS.
 
-Closed since release 1.0 (r20): core clock setup (-0.681 to +0.086 ns), the
-slew and capacitance misses, port skew and clock pin slew, the ECO stage's
-routing (r26's ECO routed every net again after a pin-access stop; the stage
-now routes only its changes, see r27), and `make signoff` from an empty
-folder to a routed database that is bit for bit the same from run to run
-(r26, r28, r30; r30's global-route database differs from r28's in 818 bytes
-with the same log and metrics). RTL changed after the freeze of a7b6065
-three times, each time naming its failing path or test in the commit message
-(3f829f3, 49bdc30, f95c674).
+Closed since release 1.1: the capacitance pin, and the ECO stage's use of
+sign-off SPEF files of another database (now taken only when sign-off's
+report lists the database's hash, `make eco-parasitics-test`). Closed since
+release 1.0 (r20): core clock setup (-0.681 to +0.086 ns), the slew and
+capacitance misses, port skew and clock pin slew, the ECO stage's routing
+(r26's ECO routed every net again after a pin-access stop; the stage now
+routes only its changes, see r27), and `make signoff` from an empty folder
+to a routed database that is bit for bit the same from run to run (r26, r28,
+r30, r31). RTL changed after the freeze of a7b6065 three times, each time
+naming its failing path or test in the commit message (3f829f3, 49bdc30,
+f95c674).
+
+## Release 1.3
+
+Release 1.3 is the ECO database of run r31, byte for byte release 1.2's,
+with new hand-off views. `make signoff` ran on commit 92e6bb7 and its own
+sign-off run gave SIGNOFF PASS. The commit that adds this section differs
+from 92e6bb7 only in documents, run records and a comment of the sign-off
+configuration (the extra decks' last run). `signoff run
+signoff/rie_top.toml --release` runs on that commit; its verdict follows in
+this section and in `runs/r31_release_1_3.rst`. Closed and open items are those listed above.
 
 ## Release 1.2
 
@@ -158,15 +169,25 @@ failing on a broken copy of the staging unit or the drain.
 `make clock-report` holds the built trees to the targets of the
 specification, and `make clock-report-selftest` shows it failing a 1 ns
 target. `make views` writes the hand-off views of the database that sign-off
-judges (GDS, LEF abstract, Liberty models at slow and fast, netlist, SPEF and
-the SDC of each mode), `make views-selftest` shows the LEF check rejecting
+judges (GDS, LEF abstract, Liberty models at slow and fast, the netlist with
+its antenna diodes, SPEF, and each mode's SDC written from the database so
+that it loads alone), `make views-selftest` shows the LEF check rejecting
 three spoiled abstracts, and `make views-check` times every port path through
 each model and through the flat extracted block (`make views-check-selftest`
-shows it rejecting a model of the clock tree stage).
+shows it rejecting a model of the clock tree stage). `make views-check-ocv`
+does the same with the SDC's derates on both sides and holds the model's
+input checks to the margins of `views/rie_top.ocv_margins`, which `make
+views-ocv-margins` measures (`make views-check-ocv-selftest` shows it failing
+with a margin lowered by 20 ps). `make views-sdc-check` reads each hand-off
+SDC alone in `sta` with the views and the kit's Liberty, and compares every
+port path with the sign-off SDC on the database (`make
+views-sdc-check-selftest` shows it rejecting the sign-off SDC copied as it is
+and a budget moved by 10 ps).
 `make signoff` builds everything to GDS, the ECO stage and the views, runs the whole sign-off
 command and then the scan shift, the four-state check, the floorplan check on
-the final database, the clock report and the model check; it takes hours and
-runs outside CI.
+the final database, the clock report, the model checks without and with OCV
+and the SDC check, with their selftests; it takes about four hours alone on
+this machine and runs outside CI.
 `make scan-reorder-selftest` shows the hook that orders the scan chains by
 clock leaf after the tree accepting the built tree and stopping on a chain
 with two scan data nets swapped and on one with a register left out.
@@ -183,7 +204,7 @@ exists (r30). A round takes sign-off's SPEF files only when sign-off's report
 lists the database's hash among its inputs, and a later round those of the
 round before by the hash file beside them; otherwise it extracts. Sign-off's
 DRC runs the kit's main deck without its extra rule decks, as a release of
-this size does; the extra decks last ran on release 1.1's GDS (r28, record r30). `make area-report`, `make picture`, `make congestion-map`
+this size does; the extra decks last ran on release 1.3's GDS (record r31). `make area-report`, `make picture`, `make congestion-map`
 and `make drop-map` give the figures and pictures of a run record.
 
 ## Layout of the repository
@@ -194,7 +215,8 @@ and `make drop-map` give the figures and pictures of a run record.
 | `tb/` | self-checking testbench, ports only |
 | `model/` | reference model and the test case generator |
 | `tests/cases/` | test cases written by `model/gen_cases.py` |
-| `constraints/` | SDC for the functional and shift modes, and the flow's SDC |
+| `constraints/` | sign-off SDC for the functional and shift modes, and the flow's SDC |
+| `views/` | hand-off views written by `make views` (LEF, slow and fast models, the SDC of each mode) and the models' OCV margins |
 | `flow/` | ORFS configuration and the floorplan, pin, grid and scan hooks |
 | `scripts/` | the floorplan check, area, clock and scan reports, layout and map pictures |
 | `formal/` | proofs of two mutants of the staging unit and the drain |
