@@ -213,10 +213,23 @@ The deck item reads ``ran 862 KLayout rules``, with no marker. That GDS is r30's
 Release run
 -----------
 
-``signoff run signoff/rie_top.toml --release`` runs on the commit that adds
-this record, whose files of the build and of sign-off's inputs are those of
-92e6bb7 but for the configuration's comment on the extra decks. Its verdict
-is added here in the next commit.
+``signoff run signoff/rie_top.toml --release -j 8 --out
+build/signoff/release_1_3`` on commit 7bb95dc, with r31's build folder,
+15:16 to 15:42. 7bb95dc differs from 92e6bb7, where ``make signoff`` ran, only
+in documents, run records and the configuration's comment on the extra decks,
+which could be written only once the decks had finished, after ``make
+signoff`` had started::
+
+  PASS  rebuilt      5 of 5 items passed, 0 s
+  PASS  gatesim      24 of 24 items passed, 488 s
+  PASS  slack        39 of 39 items passed, 493 s
+  PASS  drc          3 of 3 items passed, 1370 s
+  PASS  lvs          11 of 11 items passed, 1385 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS rie_top: 31 passed; not applicable: frozen, levels, faults
+
+This is release 1.3. ``.ci/run`` on a clean clone of 7bb95dc (``env -i``,
+empty ``HOME``) ran beside it and passed in 1,455 s.
 
 Picture of the ECO database (``make picture``'s scripts on
 ``eco/6_final.odb``): ``runs/images/r31_final.png``.

@@ -359,7 +359,7 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not measured
    * - r31
      - ``make signoff`` from an empty folder in one piece, commit 92e6bb7 (hand-off views of release 1.3); release 1.3
-     - ECO in two rounds, views; databases byte for byte r30's; own sign-off run SIGNOFF PASS (31 passed), release run in the record
+     - ECO in two rounds, views; databases byte for byte r30's; own sign-off run SIGNOFF PASS (31 passed), release run on 7bb95dc SIGNOFF PASS (31 passed)
      - +0.086 (extracted, sign-off)
      - +0.225 (extracted in the stage)
      - 0 (extracted)

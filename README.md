@@ -23,8 +23,8 @@ stage's database up to the ECO database is byte for byte r30's (release
 differ from r30's only in the dates in their headers (`strmcmp` finds them
 equal). Release
 1.3 changes only the hand-off views: SDC files that load alone, a netlist
-with the antenna diodes, and the models' OCV margins. The release run
-(`signoff run --release`) is recorded under Release 1.3. `runs/runs.rst`
+with the antenna diodes, and the models' OCV margins. `signoff run
+--release` on commit 7bb95dc gives **SIGNOFF PASS** (31 passed). `runs/runs.rst`
 lists every run.
 
 | Target | Requirement | Measured | Run, commit |
@@ -51,7 +51,7 @@ lists every run.
 | Scan | every register on a chain, chains shift | 8 chains, 19,688 registers, all pass (`make scan-shift`) | r31, 92e6bb7 |
 | Hand-off views | match the block | models: 792 port checks a corner within 5.2 ps slow and 6.7 ps fast (`make views-check`); with OCV, within the stated margins (`make views-check-ocv`); SDC files read alone: 794 port checks within 0.3 ps in both modes at slow and fast (`make views-sdc-check`); rebuilt 5 of 5 | r31, 92e6bb7 |
 | Power | recorded | 113.6 mW (sign-off power check, workload activity) | r31, 92e6bb7 |
-| Sign-off | SIGNOFF PASS | `make signoff`'s run SIGNOFF PASS (31 passed); release run under Release 1.3 | r31, 92e6bb7 |
+| Sign-off | SIGNOFF PASS | `make signoff`'s run SIGNOFF PASS (31 passed); release run SIGNOFF PASS (31 passed) | r31, 92e6bb7 and 7bb95dc |
 
 What is open or not done:
 
@@ -92,11 +92,12 @@ f95c674).
 
 Release 1.3 is the ECO database of run r31, byte for byte release 1.2's,
 with new hand-off views. `make signoff` ran on commit 92e6bb7 and its own
-sign-off run gave SIGNOFF PASS. The commit that adds this section differs
-from 92e6bb7 only in documents, run records and a comment of the sign-off
-configuration (the extra decks' last run). `signoff run
-signoff/rie_top.toml --release` runs on that commit; its verdict follows in
-this section and in `runs/r31_release_1_3.rst`. Closed and open items are those listed above.
+sign-off run gave SIGNOFF PASS. Commit 7bb95dc differs from 92e6bb7 only in
+documents, run records and a comment of the sign-off configuration (the
+extra decks' last run). `signoff run signoff/rie_top.toml --release` ran on
+7bb95dc with r31's build folder, with the verdict **SIGNOFF PASS** (31 checks
+pass; record 17 of 17, rebuilt 5 of 5; frozen, levels and faults not
+applicable), recorded in `runs/r31_release_1_3.rst`. Closed and open items are those listed above.
 
 ## Release 1.2
 
