@@ -42,7 +42,7 @@ lists every run.
 | Port skew | 0.5 ns at the port registers | 0.388 ns clk_core, 0.276 ns clk_fabric (slow) | r31, 92e6bb7 |
 | Clock pin slew | 150 ps at typ | 107.8 ps | r31, 92e6bb7 |
 | Detailed routing | no violation | 0 (both ECO rounds routed only their changes, 0 violations) | r31, 92e6bb7 |
-| DRC | no marker, no marker at a macro edge | 0 markers of the main deck (590 rules); the extra decks on the release GDS: PASS, 862 rules, 0 markers (11,528 s at three threads) | r31, 92e6bb7; decks on r30's GDS, which r31's equals |
+| DRC | no marker, no marker at a macro edge | 0 markers of the main deck (590 rules); the extra decks on the release GDS: PASS, 862 rules, 0 markers (11,528 s at three threads) | r31, 92e6bb7; decks on r30's GDS, whose geometry r31's repeats (only header dates differ) |
 | LVS | clean | 11 of 11 items pass | r31, 92e6bb7 |
 | Static IR drop | 2% per rail | VSS 0.231%, VDD 0.136% | r31, 92e6bb7 |
 | Die area | at most 5,840,000 um2 | 5,835,662 um2 | r31, 92e6bb7 |
@@ -63,6 +63,13 @@ What is open or not done:
   models and OCV). A Liberty check arc takes no derate at the chip, so
   `write_timing_model` cannot carry it.
 - Density is not checked by sign-off, and no own density check stands in.
+- The release run ran on 7bb95dc, not on 92e6bb7 where `make signoff` ran.
+  They differ only in documents, run records and the sign-off
+  configuration's comment on the extra decks, which could be written only
+  after the decks finished, once `make signoff` had started.
+- The flow writes dates into the GDS headers, so a GDS is never byte for
+  byte the same across runs; the databases are. KLayout's `strmcmp` stands
+  in for a byte comparison of the GDS.
 - Sign-off counted r28's pin `u_compactor.cs_word0[35]` 0.6 fF above the
   flow's own report on the same SPEF; where they differ is not found. The
   ECO stage lists pins with a 3% margin on the extracted capacitance
