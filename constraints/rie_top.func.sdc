@@ -82,10 +82,11 @@ foreach port [get_ports {scan_out[*]}] {
 set_input_delay {*}$core 0.0 [get_ports rst_core_n]
 set_input_delay {*}$fabric 0.0 [get_ports rst_fabric_n]
 
-# The reset pins are asynchronous and reach the registers only through rie_reset_sync, or directly
-# in test mode. Their arrival is bounded to 6.0 ns, below the faster functional period, so that an
-# assertion reaches every flop within one fabric cycle. Hold is not checked because release is
-# resynchronized in each domain.
+# The reset pins are asynchronous. With test_mode at 0 they end at the rie_reset_sync flops, and
+# the 6.0 ns bound, below the faster functional period, covers only the pin to those flops. From
+# there an assertion reaches the other flops through the synchronizer's clear, the bypass
+# multiplexer and the reset buffer tree, which this mode leaves unbounded. Hold is not checked
+# because release is resynchronized in each domain.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 

@@ -118,16 +118,19 @@ module rie_merge #(
   logic [N-1:0] source_enable;
 
   // Start and abort are registered here and again in every source, which
-  // splits their wide fan-out
+  // splits their wide fan-out. source_abort follows the sources' copy.
   logic abort;
+  logic source_abort;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_start <= 1'b0;
       abort <= 1'b0;
+      source_abort <= 1'b0;
     end else begin
       pass_start <= merge_start && !job_abort;
       abort <= job_abort;
+      source_abort <= abort;
     end
   end
 
@@ -208,7 +211,10 @@ module rie_merge #(
   logic [1:0]   grant_len;
   logic [2:0]   grant_index;
 
-  assign ar_free = !ar_valid || ar_ready;
+  // The sources drop their requests a cycle after abort, so the arbiter grants
+  // and loads nothing in either cycle. A request loaded in the second would
+  // wait in ar_valid for the fabric and read for the aborted pass.
+  assign ar_free = (!ar_valid || ar_ready) && !abort && !source_abort;
 
   always_comb begin
     for (int s = 0; s < N; s++) begin
