@@ -86,6 +86,14 @@ xcheck: synth
 xcheck-selftest: synth
 	$(XCHECK) --build $(RIE_BUILD)/xcheck/no_reset --drop-reset m_axi_awvalid --expect-unknown m_axi_awvalid
 
+# Reset timings at the pins on the RTL over a sweep of the fabric clock phase, printed as FIGURE lines
+RESET_TIMING_ARGS ?=
+
+.PHONY: reset-timing
+
+reset-timing:
+	$(PYTHON_EXE) scripts/reset_timing.py --build $(RIE_BUILD)/reset_timing $(RESET_TIMING_ARGS)
+
 # Proofs of two mutants of the staging unit and the drain, and of the staging unit's candidate row
 # and one-hot window. The selftest gives each proof a spoiled copy that must fail within 32 steps
 # (16 clock cycles) of reset: for drained a staging unit that never clears drain_valid, for
