@@ -1059,10 +1059,15 @@ the 4,096-row band follows once the bound has been checked.
    * - ``reset_sheet``
      - Two fabric resets during merge passes to the sheet output, with reads
        outstanding, one while a sheet beat waits for ``m_sheet_tready`` and
-       one just after a beat is taken, each followed by a pass.
+       one just after a beat is taken, each followed by a pass. Then six
+       three-source passes of 40 lines of 200 pixels, each cut by a fabric
+       reset of four core cycles after its first to sixth read address and
+       followed by an 8-line pass of the same sources, whose reads the slave
+       answers 200 to 400 fabric cycles late.
      - The sheet handshake through the reset, the cut line closed by
-       ``m_sheet_tlast`` before the next pass, the failed bit, and the next
-       pass exact from its first beat.
+       ``m_sheet_tlast`` before the next pass, the failed bit, no read
+       address between a release and the aborted pass's failed status
+       record, and the next pass exact from its first beat.
    * - ``errors``
      - Packets and tokens past a row end, early and late ``tlast``, a
        configuration beat inside band data, discarded packets, data beats

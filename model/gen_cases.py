@@ -19,12 +19,14 @@ DATA_AREA = 0x0000_1000
 DATA_LIMIT = 0x0010_0000
 DIRECTORY_BYTES = 8 * rm.DIRECTORY_WORDS
 CYCLE_BUDGET = 60_000
+META_LIMIT = 127
 
 # When the bench asserts a reset after its armed beat
 TRIGGER_BEAT = 0
 TRIGGER_W_OWED = 1
 TRIGGER_SHEET_WAITING = 2
 TRIGGER_SHEET_TAKEN = 3
+TRIGGER_READ_TAKEN = 4
 
 
 def roundup(value, multiple):
@@ -97,6 +99,7 @@ class Case:
         self.fabric_reset_beat = None
         self.restart = 0
         self.events = []
+        self.read_latency = None
 
     def allocate(self, size):
         addr = self.next_addr
@@ -173,15 +176,17 @@ class Case:
                                        base, stride, directory)
         return Page(base, directory, stride, 0, lines, 1, intermediate=True)
 
-    def reset_event(self, kind, trigger, arm, length=40):
+    def reset_event(self, kind, trigger, arm, length=40, reads=0):
         """A reset in the job just added, armed at a beat of it.
 
         The trigger tells the bench when to assert the reset after the armed beat is taken:
-        at once, once W beats are owed, or in a merge pass with reads outstanding once a sheet
-        beat waits or has just been taken. A core reset resumes the stream at the next packet.
+        at once, once W beats are owed, in a merge pass with reads outstanding once a sheet
+        beat waits or has just been taken, or in a merge pass once it has issued the given
+        number of read addresses. A core reset resumes the stream at the next packet.
         """
         self.events.append({"arm": arm, "kind": kind, "length": length, "trigger": trigger,
-                            "restart": len(self.stream), "job": self.next_id - 1})
+                            "restart": len(self.stream), "job": self.next_id - 1,
+                            "reads": reads})
 
     @staticmethod
     def source(page, offset, first, width=None, bands=None):
@@ -217,17 +222,26 @@ class Case:
             self.meta[rm.EVENT_BASE:] = [len(self.events)]
             for event in self.events:
                 self.meta += self.event_fields(event, result)
+        if self.read_latency is not None:
+            self.meta += [0] * (rm.EVENT_BASE + 1 - len(self.meta))
+            self.meta += list(self.read_latency)
+        if len(self.meta) - 1 > META_LIMIT:
+            raise rm.ModelError(f"{self.name}: {len(self.meta) - 1} meta.hex entries, the bench "
+                                f"reads {META_LIMIT}")
         self.result = result
         return result
 
     def event_fields(self, event, result):
         """Arm beat, kind, length, trigger, restart beat, and for a merge pass the sheet beat
-        after which the trigger may fire and the first sheet beat of the next pass."""
+        after which the trigger may fire (for the read trigger, the number of read addresses)
+        and the first sheet beat of the next pass."""
         fire = resume = 0
         if event["job"] in result.resume:
             job = next(job for job in result.jobs if job.job_id == event["job"])
             resume = result.resume[event["job"]]
             fire = resume - job.sheet_beats + job.sheet_beats // 3
+            if event["trigger"] == TRIGGER_READ_TAKEN:
+                fire = event["reads"]
         return [event["arm"], event["kind"], event["length"], event["trigger"],
                 event["restart"], fire, resume]
 
@@ -369,13 +383,29 @@ def reset_case(name, seed, kind):
 
 
 def case_reset_sheet():
-    case = Case("reset_sheet", 111, "fabric reset during a merge pass to the sheet output")
+    case = Case("reset_sheet", 111, "fabric resets during merge passes to the sheet output "
+                "and over the first reads of a pass")
     rng = case.rng
     page = case.page(texture(rng, 64, 40), [40], rm.PACKBITS)
     for trigger in (TRIGGER_SHEET_WAITING, TRIGGER_SHEET_TAKEN):
         case.merge(64, 160, [case.source(page, 4, 0), case.source(page, 80, 10)])
         case.reset_event(rm.FABRIC_RESET, trigger, len(case.stream) - 1)
         case.merge(48, 120, [case.source(page, 30, 8)])
+
+    # Cuts after the 1st to 6th read address
+    pages = [case.page(pattern(64, 48, lambda r, c: rng.randrange(4)), [24, 24], rm.PACKBITS)
+             for _ in range(3)]
+    sources = [case.source(page, 4 * s, s) for s, page in enumerate(pages)]
+    for reads in range(1, 7):
+        case.merge(40, 200, sources)
+        case.reset_event(rm.FABRIC_RESET, TRIGGER_READ_TAKEN, len(case.stream) - 1, length=4,
+                         reads=reads)
+        case.merge(8, 200, sources)
+
+    # The slave answers late after these releases, so that a read that an
+    # aborted pass issues after its release is still owed when the next pass
+    # starts
+    case.read_latency = (200, 400)
     return case
 
 

@@ -10,7 +10,7 @@ module rie_tb;
   localparam int STREAM_MAX = 1 << 20;
   localparam int DRAM_MAX   = 1 << 20;
   localparam int SHEET_MAX  = 1 << 20;
-  localparam int META_MAX   = 63;
+  localparam int META_MAX   = 127;
   localparam int META_USED  = 10;
 
   localparam real FABRIC_PERIOD_NS = 6.666;
@@ -455,6 +455,7 @@ module rie_tb;
   stall_t b_stall;
   stall_t r_stall;
   stall_t delay_random;
+  stall_t latency_random;
 
   // Run state shared by the processes below
   bit     running = 1'b0;
@@ -504,8 +505,12 @@ module rie_tb;
   localparam int TRIGGER_W_OWED        = 1;
   localparam int TRIGGER_SHEET_WAITING = 2;
   localparam int TRIGGER_SHEET_TAKEN   = 3;
+  localparam int TRIGGER_READ_TAKEN    = 4;
 
-  // meta.hex entry 11 counts the events after the first, whose fields follow
+  // meta.hex entry 11 counts the events after the first, whose fields follow.
+  // Two optional entries after the last event give the read latency, lowest
+  // and highest in fabric cycles, that the slave applies from the release of
+  // a read-triggered reset until the next reset is armed.
   localparam int EVENT_BASE   = 11;
   localparam int EVENT_FIELDS = 7;
 
@@ -531,6 +536,7 @@ module rie_tb;
   int     applied_kind = 0;
   int     applied_trigger = TRIGGER_BEAT;
   int     applied_resume = 0;
+  int     applied_fire = 0;
   int     reads_owed_at_reset = 0;
   longint fabric_at_reset = 0;
   int     fabric_edges_in_reset = 0;
@@ -540,6 +546,12 @@ module rie_tb;
   bit     aw_waiting_before = 1'b0;
   int     late_addresses = 0;
   int     fabric_window_checks = 0;
+  int     pass_reads = 0;
+  int     read_latency_low = 0;
+  int     read_latency_high = 0;
+  bit     record_due = 1'b0;
+  longint fabric_at_release = 0;
+  int     early_reads = 0;
   string  event_notes [$];
 
   logic        sheet_ready_q = 1'b0;
@@ -569,18 +581,23 @@ module rie_tb;
     event_trigger = reset_kind == RESET_CORE && w_hold_at_reset ? TRIGGER_W_OWED : TRIGGER_BEAT;
     events_total = reset_kind != 0 ? 1 : 0;
     events_extra = meta[EVENT_BASE];
-    if (events_extra < 0 || EVENT_BASE + EVENT_FIELDS * events_extra > META_MAX) begin
+    if (events_extra < 0 || EVENT_BASE + 2 + EVENT_FIELDS * events_extra > META_MAX) begin
       fail($sformatf("meta.hex: %0d further reset events unusable", events_extra));
       events_extra = 0;
     end
     for (int e = 0; e < events_extra; e++) begin
       int base = EVENT_BASE + 1 + EVENT_FIELDS * e;
       if (meta[base] >= stream_count || meta[base + 1] < RESET_CORE ||
-          meta[base + 1] > RESET_BOTH || meta[base + 2] < 1 || meta[base + 3] > TRIGGER_SHEET_TAKEN ||
+          meta[base + 1] > RESET_BOTH || meta[base + 2] < 1 || meta[base + 3] > TRIGGER_READ_TAKEN ||
           meta[base + 4] >= stream_count || meta[base + 6] > sheet_count)
         fail($sformatf("meta.hex: reset event %0d unusable", e + 1));
     end
     events_total += events_extra;
+    read_latency_low = meta[EVENT_BASE + 1 + EVENT_FIELDS * events_extra];
+    read_latency_high = meta[EVENT_BASE + 2 + EVENT_FIELDS * events_extra];
+    if (read_latency_low < 0 || read_latency_high < read_latency_low)
+      fail($sformatf("meta.hex: read latency %0d to %0d unusable", read_latency_low,
+                     read_latency_high));
     if (reset_kind == 0)
       void'(next_reset_event());
   endfunction
@@ -603,7 +620,18 @@ module rie_tb;
   endfunction
 
   function automatic bit in_merge(int trigger);
-    return trigger == TRIGGER_SHEET_WAITING || trigger == TRIGGER_SHEET_TAKEN;
+    return trigger == TRIGGER_SHEET_WAITING || trigger == TRIGGER_SHEET_TAKEN ||
+           trigger == TRIGGER_READ_TAKEN;
+  endfunction
+
+  function automatic string trigger_name(int trigger, int fire);
+    if (trigger == TRIGGER_SHEET_WAITING)
+      return "sheet beat waiting";
+    if (trigger == TRIGGER_SHEET_TAKEN)
+      return "sheet beat just taken";
+    if (trigger == TRIGGER_READ_TAKEN)
+      return $sformatf("read address %0d of the pass just taken", fire);
+    return "sheet beat not held";
   endfunction
 
   function automatic string kind_name(int kind);
@@ -620,6 +648,7 @@ module rie_tb;
     applied_kind = event_kind;
     applied_trigger = event_trigger;
     applied_resume = event_resume;
+    applied_fire = event_fire;
     reads_owed_at_reset = r_queue.size();
     fabric_at_reset = fabric_cycle;
     fabric_edges_in_reset = 0;
@@ -643,13 +672,16 @@ module rie_tb;
   function automatic void reset_released();
     sheet_hold = 1'b0;
     leftover_mark = band_accepted;
-    event_notes.push_back($sformatf("%s after band beat %0d: %0d read beats owed at the assertion, sheet beat %0s",
+    event_notes.push_back($sformatf("%s after band beat %0d: %0d read beats owed at the assertion, %0s",
                                     kind_name(applied_kind), last_band_beat, reads_owed_at_reset,
-                                    applied_trigger == TRIGGER_SHEET_WAITING ? "waiting" :
-                                    applied_trigger == TRIGGER_SHEET_TAKEN ? "just taken" : "not held"));
-    if (applied_kind == RESET_FABRIC)
+                                    trigger_name(applied_trigger, applied_fire)));
+    if (applied_kind == RESET_FABRIC) begin
       event_notes.push_back($sformatf("fabric reset: s_band_tready low from core edge %0d after the assertion",
                                       tready_low_edge));
+      record_due = 1'b1;
+      fabric_at_release = fabric_cycle;
+      early_reads = 0;
+    end
   endfunction
 
   // Core reset during a merge pass: every read answered and nothing open
@@ -667,7 +699,7 @@ module rie_tb;
                                     fabric_cycle - fabric_at_reset, late_addresses));
   endfunction
 
-  // A sheet-triggered reset must fire inside its pass
+  // A reset triggered in a merge pass must fire inside it
   always @(posedge clk_core) begin
     if (running && reset_armed && in_merge(event_trigger) &&
         sheet_received >= event_resume) begin
@@ -784,6 +816,7 @@ module rie_tb;
       stall_init(r_stall, 5);
       stall_init(delay_random, 6);
       stall_init(sheet_stall, 7);
+      stall_init(latency_random, 8);
       load_reset_events();
     end
     if (errors != 0) begin
@@ -836,6 +869,7 @@ module rie_tb;
               w_hold = 1'b1;
             end else if (in_merge(event_trigger)) begin
               reset_armed = 1'b1;
+              pass_reads = 0;
             end else begin
               reset_now = 1'b1;
             end
@@ -885,8 +919,10 @@ module rie_tb;
 
   // Owed beats and a beat waiting at the pins, or in a merge pass with reads
   // outstanding, a sheet beat that has just been loaded and waits, or one just
-  // taken
+  // taken, or a given number of read addresses taken
   function automatic bit reset_due();
+    if (event_trigger == TRIGGER_READ_TAKEN)
+      return read_trigger_met();
     if (event_trigger == TRIGGER_SHEET_WAITING)
       return reset_armed && sheet_received >= event_fire && m_sheet_tvalid && !m_sheet_tready &&
              !sheet_waited && r_queue.size() != 0;
@@ -1032,6 +1068,7 @@ module rie_tb;
     logic [63:0] data;
     logic [1:0]  resp;
     logic        last;
+    longint      due;
   } read_beat_t;
 
   logic [63:0] memory [logic [31:0]];
@@ -1082,6 +1119,10 @@ module rie_tb;
   assign m_axi_rdata   = r_q.data;
   assign m_axi_rresp   = r_q.resp;
   assign m_axi_rlast   = r_q.last;
+
+  function automatic bit read_trigger_met();
+    return reset_armed && event_trigger == TRIGGER_READ_TAKEN && pass_reads >= event_fire;
+  endfunction
 
   function automatic bit in_error_range(logic [31:0] addr);
     return error_range_on && addr >= error_first && addr <= error_last;
@@ -1187,8 +1228,30 @@ module rie_tb;
         end
       end
 
-      // Reads see memory as it is when the address is taken
+      // No read address from a fabric release until the aborted job's failed
+      // record, its last write. A case must place every fabric reset inside a
+      // job, or the window stays open into the next one.
+      if (m_axi_arvalid && m_axi_arready && record_due) begin
+        early_reads++;
+        fail($sformatf("fabric reset: read address %08h (ARID %0d, ARLEN %0d) taken %0d fabric cycles after the release, before the failed status record",
+                       m_axi_araddr, m_axi_arid, m_axi_arlen, fabric_cycle - fabric_at_release));
+      end
+      if (m_axi_awvalid && m_axi_awready && record_due && status_address.exists(m_axi_awaddr)) begin
+        record_due = 1'b0;
+        event_notes.push_back($sformatf("fabric reset: status record address %08h taken %0d fabric cycles after the release, %0d read addresses before it",
+                                        m_axi_awaddr, fabric_cycle - fabric_at_release, early_reads));
+      end
+
+      // Reads see memory as it is when the address is taken. After a
+      // read-triggered reset they may be answered late until the next one is
+      // armed.
       if (m_axi_arvalid && m_axi_arready) begin
+        automatic longint due = fabric_cycle;
+        if (read_latency_high != 0 && applied_trigger == TRIGGER_READ_TAKEN && !reset_armed) begin
+          automatic int unsigned value = next_random(latency_random.state);
+          due += longint'(read_latency_low) +
+                 longint'(value % 32'(read_latency_high - read_latency_low + 1));
+        end
         for (int i = 0; i <= int'(m_axi_arlen); i++) begin
           automatic logic [31:0] addr = m_axi_araddr + 32'(8 * i);
           read_beat_t beat;
@@ -1196,8 +1259,10 @@ module rie_tb;
           beat.data = memory.exists(addr) ? memory[addr] : 64'd0;
           beat.resp = in_error_range(addr) ? RESP_SLVERR : RESP_OKAY;
           beat.last = i == int'(m_axi_arlen);
+          beat.due = due;
           r_queue.push_back(beat);
         end
+        pass_reads++;
         fabric_transfers++;
         last_read_ns = $realtime;
         last_read_addr = m_axi_araddr;
@@ -1263,7 +1328,8 @@ module rie_tb;
           end
         end
         if (!rvalid_next) begin
-          rvalid_next = r_queue.size() != 0 && !r_hold && stall_draw(r_stall, stall_mode);
+          rvalid_next = r_queue.size() != 0 && r_queue[0].due <= fabric_cycle && !r_hold &&
+                        stall_draw(r_stall, stall_mode);
           if (rvalid_next)
             r_next = r_queue[0];
         end
@@ -1279,7 +1345,10 @@ module rie_tb;
         wready_q <= #(HOLD_NS) w_queue.size() < 8 && !w_hold &&
                     (wready_mode != STALL_AFTER_VALID || m_axi_wvalid) &&
                     stall_draw(w_stall, wready_mode);
-        arready_q <= #(HOLD_NS) r_queue.size() < 16 && stall_draw(ar_stall, stall_mode);
+        // ARREADY stays low once the reads that arm a reset have been taken,
+        // so that the reset on the next core edge follows the last of them
+        arready_q <= #(HOLD_NS) r_queue.size() < 16 && !read_trigger_met() &&
+                     stall_draw(ar_stall, stall_mode);
       end
     end
 
