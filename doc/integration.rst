@@ -183,11 +183,15 @@ must balance the chip's clock at the far end of each interface against the
 block's insertion delay, which the Liberty model carries. Every port is
 registered next to its pin, with at most a handshake gate between.
 
-The reset pins are bounded to 6.0 ns from the pin to every flop in
-functional mode and to 8.0 ns in shift, where the test-mode bypass reaches
-every register. In r30's sign-off every shift-mode check passes, the bypass
-included; the worst shift setup slack is +1.014 ns at the slow corner (r20:
-+1.047 ns, on the bypass from ``rst_core_n`` to ``u_staging.ram_we[2]``).
+In functional mode the reset pins are bounded to 6.0 ns from the pin to the
+``rie_reset_sync`` flops, where the bound ends with ``test_mode`` at 0. An
+assertion reaches the other flops from there through the synchronizer's
+clear, the bypass multiplexer and the reset buffer tree, which no
+functional-mode check bounds. In shift the bound is 8.0 ns from the pin to
+every register, since the test-mode bypass reaches them all. In r30's
+sign-off every shift-mode check passes, the bypass included; the worst shift
+setup slack is +1.014 ns at the slow corner (r20: +1.047 ns, on the bypass
+from ``rst_core_n`` to ``u_staging.ram_we[2]``).
 
 Resets
 ------
@@ -214,10 +218,9 @@ is in reset.
        ``WSTRB`` zero, completes every issued read, accepts every
        outstanding response, and then issues nothing more.
      - Once the fabric side has collected every response and both sides
-       have seen the other's release. With nothing left to collect, the
-       RTL needs about nine ``clk_core`` and three ``clk_fabric`` edges after
-       the pin rises (read from the RTL, not measured). ``s_band_tready``
-       rises then, and ``m_sheet_tvalid`` and the AXI4 address channels
+       have seen the other's release. With nothing left to collect,
+       ``s_band_tready`` is seen high at the 11th or 12th ``clk_core`` edge
+       after the pin rises. ``m_sheet_tvalid`` and the AXI4 address channels
        carry new work only after that.
    * - ``rst_fabric_n``
      - Clears the fabric logic from the assertion. Every AXI4 valid and
@@ -226,10 +229,10 @@ is in reset.
        closes ``s_band_tready``, offers no new sheet beat, and aborts the
        job in flight. A sheet beat already offered stays until it is taken,
        and a sheet line cut short still ends with ``m_sheet_tlast``.
-     - Once both sides have seen the release, about seven ``clk_fabric``
-       and five ``clk_core`` edges after the pin rises (read from the RTL,
-       not measured). The AXI4 outputs stay low for at least three fabric edges
-       after the pin rises. The aborted job's status record is written
+     - Once both sides have seen the release. ``s_band_tready`` is seen
+       high at the 9th or 10th ``clk_core`` edge after the pin rises, and
+       every AXI4 valid and ready output stays low for the first 10 or 11
+       ``clk_fabric`` edges. The aborted job's status record is written
        first, with the failed bit, and then the next packet is read.
 
 The DRAM slave must be reset together with ``rst_fabric_n``, because the
@@ -239,8 +242,15 @@ the block to leave any reset, because each side opens its ports only after
 the other has acknowledged. ``test_mode`` bypasses the reset synchronizers so
 that the reset pins reach every flop directly. It and ``scan_en`` must be held
 low in functional mode. The testbench holds the resets for 20 core cycles at
-start-up and for 40 core cycles in its reset runs, and shorter pulses are not
-simulated.
+start-up and for 40 core cycles in its reset runs, except the fabric resets
+of the ``reset_sheet`` run that fall after a given read of a merge pass,
+which last 4 core cycles. Shorter pulses are not simulated.
+
+The reopening times in the table were measured on the RTL at 118 and 150 MHz
+by ``make reset-timing``, with nothing outstanding, at ten phases between the
+clocks and eight release times a period, for resets held 40 core cycles (and
+5 fabric cycles for ``rst_fabric_n``). An edge is counted from the pin's rise,
+and a signal is seen at the edge that samples it.
 
 Scan
 ----

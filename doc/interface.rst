@@ -173,6 +173,8 @@ for any time, and the merge waits.
 A line that a fabric reset cuts short is closed with the bytes already
 coded, so it also ends with ``m_sheet_tlast``. That last beat has
 ``m_sheet_tkeep`` 0 and data 0 when every byte of the line has already left.
+The cut line may end inside a packet, for example a header without its data
+byte. A line none of whose bytes has reached the sheet output is not sent.
 
 The status record of a pass to the sheet output is written once the merge has
 handed its last run to the encoder, so it may reach DRAM while the last beats
@@ -299,9 +301,13 @@ Where requests meet
        write of the job has its response.
    * - A status record rewritten after a fabric reset
      - A fabric reset that comes after a record was issued but before its
-       response aborts the job again, and a second record with the failed bit
-       is written to the same address once the fabric is back. It is the
-       last write there.
+       response has crossed to the core side aborts the job again, and a
+       second record with the failed bit is written to the same address once
+       the fabric is back. It is the last write there. The crossing takes up
+       to one fabric cycle and three core cycles after the B handshake at the
+       pins (32.1 ns at 118 and 150 MHz). ``make reset-timing`` found the
+       record always rewritten for a reset asserted up to 3.88 fabric cycles
+       after the handshake and never from 4.45 cycles on.
    * - A merge pass reading an address that it also writes (an
        intermediate that overlaps one of its sources)
      - Order free. AXI4 does not order the reads of the sources against the
@@ -362,13 +368,15 @@ sides have seen every release.
    * - ``rst_core_n`` low
      - ``s_band_tready`` and ``m_sheet_tvalid`` are low from the assertion.
        The job in flight is lost and writes no status record, and the beats
-       held in the band input and the sheet output are lost. The fabric side
-       finishes every write burst whose address it has issued, sending the
-       beats it no longer holds with ``WSTRB`` zero (at most the beat already
-       at the pins keeps its data), completes every read it has issued and
-       drops the data, accepts every outstanding response, and then issues
-       nothing more. An ``m_axi_awvalid`` or ``m_axi_arvalid`` already high
-       stays high until it is taken.
+       held in the band input and the sheet output are lost. This includes
+       the last beats of a pass whose record is already written, so the
+       video interface must be reset with ``rst_core_n`` and drop its open
+       line. The fabric side finishes every write burst whose address it has
+       issued, sending the beats it no longer holds with ``WSTRB`` zero (at
+       most the beat already at the pins keeps its data), completes every
+       read it has issued and drops the data, accepts every outstanding
+       response, and then issues nothing more. An ``m_axi_awvalid`` or
+       ``m_axi_arvalid`` already high stays high until it is taken.
    * - ``rst_core_n`` released
      - ``s_band_tready`` rises once the fabric side has collected every
        response and both sides have seen the release, a few cycles of each
@@ -379,14 +387,16 @@ sides have seen every release.
    * - ``rst_fabric_n`` low
      - Every AXI4 valid and ready output is low from the assertion.
        Outstanding transactions are abandoned, and the slave is expected to
-       be reset with the fabric. The core side aborts the job in flight, and
-       a rotation job so aborted takes and drops the rest of its band up to
-       ``s_band_tlast`` or the next configuration beat. ``s_band_tready``
-       falls within a few core cycles and stays low until the fabric is
-       back. A sheet beat already offered stays until ``m_sheet_tready``
-       takes it, no further sheet beat is offered until the fabric is back,
-       and a merge pass so aborted closes its current line (see Sheet
-       output).
+       be reset with the fabric. The core side aborts the job in flight. A
+       job is in flight from the last beat of its packet until its status
+       record is answered, and a packet not yet wholly taken runs once the
+       fabric is back. A rotation job so aborted takes and drops the rest of
+       its band up to ``s_band_tlast`` or the next configuration beat.
+       ``s_band_tready`` falls within a few core cycles and stays low until
+       the fabric is back. A sheet beat already offered stays until
+       ``m_sheet_tready`` takes it, no further sheet beat is offered until
+       the fabric is back, and a merge pass so aborted closes its current
+       line (see Sheet output).
    * - ``rst_fabric_n`` released
      - The AXI4 outputs stay low for at least three fabric edges and start
        again once both sides have seen the release. The aborted job's status

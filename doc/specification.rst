@@ -48,7 +48,8 @@ Configuration packets
 A configuration packet is a sequence of beats with ``s_band_tuser`` high, the
 last one with ``s_band_tlast`` high. Byte 0 of the first beat gives the packet
 type. All fields are little-endian bit ranges of the 64-bit beat. Reserved bits
-are written as zero and ignored.
+are written as zero and ignored. Configuration beats carry all eight bytes,
+with ``s_band_tkeep`` all ones.
 
 Rotation (tile) packet, type 1, four beats:
 
@@ -124,7 +125,8 @@ and gives a run of 1 to 64 pixels of that level.
 Errors in the band data are tolerated and reported in the status record:
 
 * A packet or token that runs past the row end is cut at the row end, and the
-  input error bit is set. The next byte starts the next row.
+  input error bit is set. The next byte starts the next row, and the bytes of
+  a cut literal that lie past the row end start it.
 * If ``s_band_tlast`` comes before the last row is complete, the rest of the
   band is taken as level 0 and the framing error bit is set.
 * If the last row completes before ``s_band_tlast``, the remaining bytes up to
@@ -184,7 +186,9 @@ lane 0 to lane 7. The close steps follow the last row, step by step. Codes are
 packed four to a 64-bit word, the first in bits 15:0, and the last word of a
 segment is filled with empty slots. Word ``n`` of group ``g`` lies at
 ``segment base + g x segment stride + 8n``. Groups beyond the tile width have
-empty segments.
+empty segments. Only the words of a segment are written, in bursts of up to
+four beats at 32-byte boundaries, and a last chunk of fewer than four words
+is a shorter burst.
 
 The directory is 256 16-bit entries at the directory address, entry ``g`` in
 bits ``16 (g mod 4) + 15 : 16 (g mod 4)`` of the word at
@@ -215,13 +219,18 @@ it, and level 0 where none does. Software gives the pages in priority order,
 first page first. A sheet with more pages than sources is merged in several
 passes, from the lowest-priority pages up: each pass but the last writes an
 intermediate, and the next pass reads it as its highest-numbered source. White
-in an intermediate then never hides a page of higher priority.
+in an intermediate then never hides a page of higher priority. An intermediate
+of more than 2,048 lines is read back as the two highest-numbered sources, the
+second with its segment base, directory address and first line moved by 2,048
+lines.
 
 An intermediate line is coded as runs of maximal length (adjacent runs of one
 level joined), each split into run codes of at most 1,023 pixels, all with
 lane 0. Line ``L`` of the pass goes to ``intermediate base + L x stride`` and its
 length in words to 16-bit entry ``L`` of the intermediate directory. A 4,096-line
-pass has an 8 KiB directory.
+pass has an 8 KiB directory. As for segments, only the words of a line are
+written, and a last chunk of fewer than four words is a shorter burst. Entries
+of the last directory word past the pass's last line are written as 0.
 
 Sheet output
 ------------
@@ -242,7 +251,9 @@ the last beat of every line. Lines never share a beat.
 
 A job abort closes the sheet line in progress with the bytes already coded,
 so that line also ends with ``m_sheet_tlast``, on a beat with ``tkeep`` 0 if
-none of its bytes is left.
+none of its bytes is left. The cut line may end inside a packet, for example
+a header without its data byte. A line none of whose bytes has reached the
+sheet output is not sent.
 
 Status record
 -------------
@@ -263,7 +274,7 @@ bits    field
 20      failed, because the fabric side was reset during the job
 26:24   longest staging read seen in the job, in core cycles from read
         request to drain register (rotation only)
-39:28   band index (rotation only)
+39:28   band index (rotation), 0 in a merge record
 63:40   rotation: total words of the 256 segments; merge: lines produced
 ======  ==============================================================
 
