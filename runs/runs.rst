@@ -367,6 +367,16 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 0
      - 0 (main deck); extra decks 0 on r30's GDS
      - not measured
+   * - r32
+     - ``make eco`` from an empty folder, commit c1b8353 (merge read arbiter closed in both abort cycles)
+     - detailed route, stopped at iteration 14 with 442 violations over S2
+     - -0.398 (global route)
+     - not reported at global route
+     - -24.773 (global route)
+     - +0.119 slow, +0.050 fast (global route)
+     - 0
+     - not run
+     - not measured
 
 ``runs/signoff.csv`` holds the main figures of r30's recorded sign-off run, as
 ``signoff run --record`` wrote them (commit 1459955; release 1.1's came from 55ab772, release
@@ -398,4 +408,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r28, make signoff from an empty folder with the ECO stage in rounds <r28_release_1_1.rst>`_,
 `r29, the capacitance margin of the ECO stage <r29_capacitance_margin.rst>`_,
 `r30, make signoff from an empty folder and release 1.2 <r30_release_1_2.rst>`_,
-`r31, make signoff from an empty folder in one piece and release 1.3 <r31_release_1_3.rst>`_.
+`r31, make signoff from an empty folder in one piece and release 1.3 <r31_release_1_3.rst>`_,
+`r32, layout of the mended merge arbiter, stopped in detailed routing <r32_merge_abort_layout.rst>`_.

@@ -13,28 +13,32 @@ core clock and a 150 MHz DRAM fabric clock.
 
 ## Targets and results
 
-The design is **signed off** at release 1.3, run r31: one uninterrupted
-`make signoff` from a clean checkout of commit 92e6bb7 with an empty build
-folder, alone on the machine apart from the kit's extra DRC decks at three
-threads in its first 2 h 48 min. It returned 0, its own sign-off run
-gave **SIGNOFF PASS** (31 passed), and every script after it passed. Every
-stage's database up to the ECO database is byte for byte r30's (release
-1.2), by the hashes listed in `runs/r31_release_1_3.rst`; the GDS files
-differ from r30's only in the dates in their headers (`strmcmp` finds them
-equal). Release
-1.3 changes only the hand-off views: SDC files that load alone, a netlist
-with the antenna diodes, and the models' OCV margins. `signoff run
---release` on commit 7bb95dc gives **SIGNOFF PASS** (31 passed). `runs/runs.rst`
-lists every run.
+The RTL on main is **not signed off**. Commit c1b8353 mends a fault found
+after release 1.3: a merge pass aborted by `rst_fabric_n` could issue a read
+once the fabric was back, whose data then reached the next pass. The
+testbench's `reset_sheet` run fails on the RTL before it and passes after
+it, and every RTL check passes (table). Run r32, the layout of the mended
+RTL from an empty folder, stalled in detailed routing at 442 violations over
+the staging macro S2 and was stopped (`runs/r32_merge_abort_layout.rst`), so
+there is no routed database, sign-off run, view or release of the current
+RTL yet.
+
+Release 1.3, run r31, is the last design **signed off**, with the RTL
+before c1b8353, which carries the fault: one uninterrupted `make signoff`
+from a clean checkout of commit 92e6bb7 with an empty build folder returned
+0, its own sign-off run gave **SIGNOFF PASS** (31 passed), every script
+after it passed, and `signoff run --release` on commit 7bb95dc gave
+**SIGNOFF PASS** (31 passed). The layout rows of the table are release
+1.3's. `runs/runs.rst` lists every run.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | r31, 92e6bb7 |
-| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | r31, 92e6bb7 |
+| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | current RTL, 317db13 |
+| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | current RTL, 317db13 |
 | Testbench on the final netlist | all runs pass | gatesim 24 of 24 items on the synthesis and final netlists | r31, 92e6bb7 |
-| Staging read bound | 4 cycles | 4 cycles (96 gatesim runs print 4) | r31, 92e6bb7 |
-| Coverage | 90% of lines and branches | lines 99.5%, branches 98.4% | r31, 92e6bb7 |
-| Mutants | 85% overall, 70% in control logic | 100%, 95% (the survivor is proved equivalent by `make formal`) | r31, 92e6bb7 |
+| Staging read bound | 4 cycles | 4 cycles on the RTL (`bench_staging_read_cycles`); on release 1.3's final netlist 96 gatesim runs print 4; not measured on a netlist of the current RTL | current RTL, 317db13; r31, 92e6bb7 |
+| Coverage | 90% of lines and branches | lines 99.5%, branches 98.6% | current RTL, 317db13 |
+| Mutants | 85% overall, 70% in control logic | 100%, 95% (the survivor is proved equivalent by `make formal`) | current RTL, 317db13 |
 | Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | +0.086 ns (extracted); typ +1.425, fast +2.124 | r31, 92e6bb7 |
 | Shift mode | met at every corner | setup +1.014 ns slow, +3.482 typ, +4.857 fast | r31, 92e6bb7 |
 | Hold | met at every corner, both modes | slow +0.138 ns, typ +0.121 ns, fast +0.048 ns | r31, 92e6bb7 |
@@ -55,6 +59,14 @@ lists every run.
 
 What is open or not done:
 
+- The current RTL has no layout: r32's detailed routing stalled at 442
+  violations, all over S2, where about 230 nets cross the macro between the
+  drain's address compressor below it and the drain's registers above it
+  (`runs/r32_merge_abort_layout.rst`). No flow change has been tried. The
+  ECO stage, the views, `make signoff`, the staging read bound on the final
+  netlist and a release of the current RTL are still to come, and the views
+  in `views/` are release 1.3's.
+- The kit's extra DRC decks have not run since release 1.3's GDS.
 - The timing models carry no OCV. With the block's 5% derates at the chip,
   their input checks read optimistic by up to 218.9 ps at slow and 99.5 ps
   at fast (r30's database, the same as r31's), so the chip keeps the margins
@@ -91,9 +103,9 @@ capacitance misses, port skew and clock pin slew, the ECO stage's routing
 (r26's ECO routed every net again after a pin-access stop; the stage now
 routes only its changes, see r27), and `make signoff` from an empty folder
 to a routed database that is bit for bit the same from run to run (r26, r28,
-r30, r31). RTL changed after the freeze of a7b6065 three times, each time
+r30, r31). RTL changed after the freeze of a7b6065 four times, each time
 naming its failing path or test in the commit message (3f829f3, 49bdc30,
-f95c674).
+f95c674, c1b8353).
 
 ## Release 1.3
 
@@ -196,6 +208,11 @@ command and then the scan shift, the four-state check, the floorplan check on
 the final database, the clock report, the model checks without and with OCV
 and the SDC check, with their selftests; it takes about four hours alone on
 this machine and runs outside CI.
+`make reset-timing` measures, on the RTL in Verilator, when `s_band_tready`
+and the AXI4 outputs open again after each reset and how long after a
+status record's B handshake a fabric reset still rewrites the record (the
+figures of `doc/integration.rst` and `doc/interface.rst`); it measures and
+checks nothing, and fails when an event it waits for never comes.
 `make scan-reorder-selftest` shows the hook that orders the scan chains by
 clock leaf after the tree accepting the built tree and stopping on a chain
 with two scan data nets swapped and on one with a register left out.
