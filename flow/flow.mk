@@ -29,9 +29,9 @@ rie_section = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing
 RIE_SYNTH_INPUTS = $(RIE_FILES) $(RIE_ROOT)/constraints/rie_top.flow.sdc
 RIE_FLOORPLAN_INPUTS = $(addprefix $(RIE_ROOT)/flow/,plan.tcl make_tracks.tcl fastroute.tcl scan_replace.tcl \
   pins.tcl macro_place.tcl regions.tcl tapcell.tcl pdn.tcl rc.tcl)
-RIE_PLACE_INPUTS = $(addprefix $(RIE_ROOT)/flow/,scan_stitch.tcl global_place_post.tcl)
+RIE_PLACE_INPUTS = $(addprefix $(RIE_ROOT)/flow/,scan_stitch.tcl scan_trace.tcl global_place_post.tcl)
 RIE_CTS_INPUTS = $(addprefix $(RIE_ROOT)/flow/,cts_pre.tcl cts_post.tcl control_trees.tcl plan.tcl \
-  scan_reorder.tcl slack_report.tcl) \
+  scan_reorder.tcl scan_trace.tcl slack_report.tcl) \
   $(RIE_ROOT)/constraints/rie_top.flow.sdc
 RIE_GRT_INPUTS = $(addprefix $(RIE_ROOT)/flow/,global_route_pre.tcl global_route_post.tcl slack_report.tcl grt_repair.tcl \
   eco_common.tcl)

@@ -1,37 +1,7 @@
 # Scan chains restitched by clock leaf, once the tree is built
 set block [ord::get_db_block]
 
-# Registers of chain_N from scan_in[N] to scan_out[N], read from the netlist through buffers
-proc rie_scan_trace {index limit} {
-  set block [ord::get_db_block]
-  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
-  set flops {}
-  while {[llength $flops] <= $limit} {
-    if {$net eq "NULL"} { utl::error FLW 51 "scan: chain_$index is open after [llength $flops] registers" }
-    set ports {}
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { lappend ports [$bterm getName] }
-    }
-    if {[llength $ports]} {
-      if {[lindex $ports 0] ne "scan_in\[$index\]" || [llength $ports] != 1} {
-        utl::error FLW 52 "scan: chain_$index starts at [join $ports {, }]"
-      }
-      return $flops
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { utl::error FLW 51 "scan: net [$net getName] of chain_$index has no driver" }
-    set inst [$driver getInst]
-    if {[$inst findITerm SCD] ne "NULL"} {
-      set flops [linsert $flops 0 $inst]
-      set net [[$inst findITerm SCD] getNet]
-    } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      utl::error FLW 51 "scan: chain_$index runs into [$inst getName] ([[$inst getMaster] getName])"
-    }
-  }
-  utl::error FLW 51 "scan: chain_$index holds more than $limit registers, or a loop"
-}
+source [file join [file dirname [info script]] scan_trace.tcl]
 
 # Cost of a scan hop: its Manhattan length, a penalty when it changes clock leaf, and a charge for
 # the clock skew that hold repair would have to cover

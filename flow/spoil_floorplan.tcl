@@ -32,18 +32,27 @@ write_db $out/moved_pin.odb
 odb::dbBox_destroy $moved
 odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
 
-# The first stage of the fabric reset synchronizer appended to the end of its own chain
+# The first stage of the fabric reset synchronizer moved to the scan_out end of its chain
+source [file join [file dirname [info script]] scan_trace.tcl]
 set stage [$block findInst {u_fabric_reset.stage$_DFF_PN0_}]
 foreach chain [[$block getDft] getScanChains] {
-  foreach partition [$chain getScanPartitions] {
-    foreach list [$partition getScanLists] {
-      foreach scan_inst [$list getScanInsts] {
-        if {[$scan_inst getInst] eq $stage} { set stage_list $list }
-      }
-    }
-  }
+  regexp {([0-9]+)$} [$chain getName] -> index
+  set order [rie_scan_trace $index 100000]
+  set position [lsearch -exact $order $stage]
+  if {$position < 0} continue
+  set after [lindex $order [expr {$position + 1}]]
+  set last [lindex $order end]
+  set stage_in [[$stage findITerm SCD] getNet]
+  set stage_out [[$stage findITerm Q] getNet]
+  set last_out [[$last findITerm Q] getNet]
+  set port_in [rie_scan_out_input $index $last_out]
+  [$after findITerm SCD] disconnect
+  [$after findITerm SCD] connect $stage_in
+  $port_in disconnect
+  $port_in connect $stage_out
+  [$stage findITerm SCD] disconnect
+  [$stage findITerm SCD] connect $last_out
 }
-$stage_list add $stage
 write_db $out/chain_end_on_stage.odb
 
 # The VDD rail nearest the core's middle cut off from its straps

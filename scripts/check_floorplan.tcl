@@ -1,6 +1,7 @@
 # Floorplan rules of rie_top on a placed database: openroad -exit with RIE_DB and RIE_CONFIG set
 
 source [file join [file dirname [info script]] .. flow plan.tcl]
+source [file join [file dirname [info script]] .. flow scan_trace.tcl]
 
 set failures 0
 proc fail {topic message} {
@@ -321,12 +322,20 @@ if {![llength $chains]} {
       dict lappend lengths [dict keys $clocks] $length
     }
 
-    # A first stage at the scan out end drives the port in every mode; both ends are held to the rule
+    # A first stage at the scan out end drives the port in every mode; both ends are held to the rule.
+    # The ends are read from the netlist, since the stitching hook and the reorder after the tree
+    # rewire chains that the stitcher's record keeps in its first order.
     if {!$length} {
       fail scan "[$chain getName] holds no register"
       continue
     }
-    foreach end [lsort -unique [list [lindex $members 0] [lindex $members end]]] {
+    regexp {([0-9]+)$} [$chain getName] -> index
+    set traced [rie_scan_trace $index [expr {$length + 1}]]
+    if {[lsort [lmap inst $traced {$inst getName}]] ne [lsort $members]} {
+      fail scan "[$chain getName] holds [llength $traced] registers between its ports, [llength $members] recorded"
+    }
+    set ends [list [[lindex $traced 0] getName] [[lindex $traced end] getName]]
+    foreach end [lsort -unique $ends] {
       if {[dict exists $first_stages $end]} { fail scan_end "[$chain getName] ends on the synchronizer first stage $end" }
     }
   }
