@@ -28,7 +28,10 @@ With c1b8353 every run passes: ``signoff run --only
 lock,design,bench,coverage,mutants -j 6`` on 317db13 gives lock, design,
 bench (16 of 16 items), coverage (lines 99.5%, branches 98.6%) and mutants
 (100%, control 95%; the survivor is the one that ``make formal`` proves
-equivalent) all PASS.
+equivalent) all PASS. ``make xcheck`` on r32's synthesis netlist (19,689
+flops, one more than release 1.3's for the arbiter's ``source_abort``)
+passes. No gate-level run of the testbench was made on it, since sign-off's
+gatesim takes the final netlist too.
 
 Stages
 ------
@@ -100,27 +103,31 @@ drain's chunk address compressor, placed beside the ``u_config`` registers
 that feed it (``u_config.dir_addr``, the segment base and stride) in the
 region below the staging row, while the drain's registers sit above the
 macro. Over S2, Metal1 to Metal4 are the macro's, Metal5 holds its supply
-straps every 20 um and TopMetal1 the core's straps, so a crossing net has only
-TopMetal1 between straps and the vias down through the Metal5 grid. Global
-routing counts those tracks in coarse tiles and found room; the detailed
-router does not.
+straps every 20 um and TopMetal1 the core's straps, so a crossing net has
+TopMetal1 between straps and the vias down through the Metal5 grid.
 
-Nets with pins on both sides of a macro within its width (a count of the
-placed database, ``openroad`` on each ``.odb``):
+Release 1.3's layout crosses S2 as much, though, and routed clean. Nets with
+pins on both sides of a macro within its width (a count on each ``.odb``,
+the strong drivers of round 1 in brackets):
 
-=====================================  ====  ====
-Database                               S2    S3
-=====================================  ====  ====
-r32, global placement                  202   112
-r32, after resize                      223   113
-r32, global route                      231   122
-RTL of release 1.3, global placement   173   115
-=====================================  ====  ====
+=============================  =========  =========
+Database                       S2         S3
+=============================  =========  =========
+r32, global placement          202        112
+r32, after resize              223        113
+r32, global route              231 (93)   122 (28)
+r31p, global placement         173        115
+r31p, after resize             208        124
+r31p, global route             209 (102)  135 (27)
+=============================  =========  =========
 
-The last row is a placement of commit 9ec03ab (the RTL of release 1.3) with
-the same flow, redone for this comparison. At global route 93 of r32's 231
-nets over S2 carry a strong driver of round 1, which drives the whole route
-from the driver's side.
+r31p is the RTL of release 1.3 (commit 9ec03ab) laid out again to global
+route for this comparison, at the same thread count. Its ``3_place.odb``
+equals r31's (sha256 b03f8c07ca256bb14888) and its global-route figures
+equal release 1.3's (-0.328 ns, TNS -29.107 ns, after 323 strong drivers in
+round 1 against r32's 272), while its ``5_1_grt.odb`` differs from r31's by
+hash, as r30's once differed from r28's. So the count of nets over S2 does
+not tell the two apart, and the cause of r32's stall is not found.
 
 What was not done
 -----------------
@@ -128,13 +135,27 @@ What was not done
 The run was stopped in iteration 14 because it was not converging and the
 stages after it (final report, the ECO stage, views, ``make signoff`` and a
 release run, about three hours on this machine) could not finish in the time
-left. No flow change was tried. The cause points at the floorplan and not at
-the RTL change: the drain's address path straddles S2 because its source
-registers are held in the lower region and its own registers are not. Two
-changes fit what the report shows, and neither has run: a region that keeps
-the drain's address compressor with its registers, or global-route capacity
-over the SRAMs on Metal5 and TopMetal1 lowered to what the detailed router
-can use, judged at global route by the count of nets over S2.
+left. No flow change was tried. The next step is to compare r32's and r31p's
+global routes over S2 by layer and tile (guides on Metal4, Metal5 and
+TopMetal1, and the pins of the strong drivers at the macro's edges), and to
+route r31p as well, to see whether the stall follows the RTL or the run.
+
+Scan chain ends
+---------------
+
+The placement of the new RTL also changed the scan order: ``execute_dft_plan``
+ended chain_7 on ``u_axi.u_b_fifo.u_rd_gray_sync.stage[1]``, and
+``make check-floorplan`` failed in CI on the placed database::
+
+  FAIL scan_end: chain_7 ends on the synchronizer first stage
+  u_axi.u_b_fifo.u_rd_gray_sync.stage\[1\]$_DFF_PN0_
+
+The stitcher never kept that rule; earlier placements met it by chance. Commit
+8469cb1 adds it to the stitching hook, which moves such a register into the
+middle of its chain, and the check now reads chain ends from the netlist. On
+r32's ``3_3_place_gp.odb`` the hook's new step moved two first stages off
+chain_7's scan_out end in turn, and the check then passed. r32 itself was
+stitched before that change, so its chain_7 still ended on the first stage.
 
 Picture of the global-route database (``make picture``'s scripts on
 ``5_1_grt.odb``): ``runs/images/r32_grt.png``. S2 is the grey box on the left

@@ -60,9 +60,10 @@ after it passed, and `signoff run --release` on commit 7bb95dc gave
 What is open or not done:
 
 - The current RTL has no layout: r32's detailed routing stalled at 442
-  violations, all over S2, where about 230 nets cross the macro between the
-  drain's address compressor below it and the drain's registers above it
-  (`runs/r32_merge_abort_layout.rst`). No flow change has been tried. The
+  violations, nearly all over S2. Release 1.3's layout, rebuilt to global
+  route for comparison, has as many nets across S2 and routed clean, so the
+  cause is not found yet (`runs/r32_merge_abort_layout.rst`). No flow change
+  has been tried against it. The
   ECO stage, the views, `make signoff`, the staging read bound on the final
   netlist and a release of the current RTL are still to come, and the views
   in `views/` are release 1.3's.
