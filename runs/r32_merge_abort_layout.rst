@@ -127,18 +127,67 @@ equals r31's (sha256 b03f8c07ca256bb14888) and its global-route figures
 equal release 1.3's (-0.328 ns, TNS -29.107 ns, after 323 strong drivers in
 round 1 against r32's 272), while its ``5_1_grt.odb`` differs from r31's by
 hash, as r30's once differed from r28's. So the count of nets over S2 does
-not tell the two apart, and the cause of r32's stall is not found.
+not tell the two apart.
+
+The global-route guides do. Guides of signal nets that overlap S2, by layer
+(area of the overlap, and nets):
+
+=========  =====================  =====================
+Layer      r32                    r31p
+=========  =====================  =====================
+Metal2     16,703 um2, 370 nets   16,873 um2, 364 nets
+Metal3     1,474 um2, 28 nets     3,501 um2, 27 nets
+Metal4     8,092 um2, 89 nets     6,090 um2, 68 nets
+Metal5     22,954 um2, 81 nets    23,791 um2, 65 nets
+TopMetal1  163,339 um2, 125 nets  94,758 um2, 82 nets
+=========  =====================  =====================
+
+r32's global route takes 125 nets across S2 on TopMetal1, half as many again
+as release 1.3's 82, and TopMetal1 holds most of the shorts. Over the macro
+TopMetal1 is the only layer that runs north to south between the core's
+straps, and global routing, at the flow's 0.15 adjustment there, found room
+for all of them.
+
+Global routing with less TopMetal1 over the SRAMs
+-------------------------------------------------
+
+r32a repeats r32's global route from its tree database (a copy of the build
+folder, commit c1b8353) with one change in ``flow/global_route_pre.tcl``,
+not committed: after the layer adjustments, TopMetal1 gets an adjustment of
+0.5 over each macro::
+
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list ...box in um...] -layer TopMetal1 -adjustment 0.5
+  }
+
+=============================  ===============  ===============  ===============
+Global route, after 8 rounds   r32              r32a             r31p
+=============================  ===============  ===============  ===============
+slow setup WNS, TNS (ns)       -0.398, -24.773  -0.371, -23.048  -0.328, -29.107
+hold slow, fast (ns)           +0.119, +0.050   +0.102, +0.044   +0.161, +0.051
+slew violations                0                4                0
+TopMetal1 over S2              125 nets         101 nets         82 nets
+TopMetal1 demand, first pass   16,821           13,122           not read
+overflow                       0                0                0
+=============================  ===============  ===============  ===============
+
+Half the capacity over the macros takes a fifth of the TopMetal1 nets off
+S2 with no loss of slack at global route, but leaves more there than release
+1.3 had. Its detailed route was started at 04:50 and had not reached a
+figure worth comparing when the session's work was committed.
 
 What was not done
 -----------------
 
-The run was stopped in iteration 14 because it was not converging and the
+r32 was stopped in iteration 14 because it was not converging and the
 stages after it (final report, the ECO stage, views, ``make signoff`` and a
 release run, about three hours on this machine) could not finish in the time
-left. No flow change was tried. The next step is to compare r32's and r31p's
-global routes over S2 by layer and tile (guides on Metal4, Metal5 and
-TopMetal1, and the pins of the strong drivers at the macro's edges), and to
-route r31p as well, to see whether the stall follows the RTL or the run.
+left. No flow change is committed. The next step is a stronger TopMetal1
+adjustment over the SRAMs, judged at global route against release 1.3's 82
+nets over S2 and then by detailed routing, and after that ``make signoff``
+and a release of the current RTL.
 
 Scan chain ends
 ---------------

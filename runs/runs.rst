@@ -377,6 +377,26 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 0
      - not run
      - not measured
+   * - r31p
+     - commit 9ec03ab (RTL of release 1.3) laid out again to global route, for comparison with r32
+     - global route; 3_place.odb equals r31's
+     - -0.328 (global route)
+     - not reported at global route
+     - -29.107 (global route)
+     - +0.161 slow, +0.051 fast (global route)
+     - 0
+     - not run
+     - not measured
+   * - r32a
+     - r32's tree, global route again with TopMetal1 at 0.5 over the SRAMs (trial, not committed)
+     - global route; detailed route started, not judged
+     - -0.371 (global route)
+     - not reported at global route
+     - -23.048 (global route)
+     - +0.102 slow, +0.044 fast (global route)
+     - 0
+     - not run
+     - not measured
 
 ``runs/signoff.csv`` holds the main figures of r30's recorded sign-off run, as
 ``signoff run --record`` wrote them (commit 1459955; release 1.1's came from 55ab772, release
@@ -409,4 +429,4 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r29, the capacitance margin of the ECO stage <r29_capacitance_margin.rst>`_,
 `r30, make signoff from an empty folder and release 1.2 <r30_release_1_2.rst>`_,
 `r31, make signoff from an empty folder in one piece and release 1.3 <r31_release_1_3.rst>`_,
-`r32, layout of the mended merge arbiter, stopped in detailed routing <r32_merge_abort_layout.rst>`_.
+`r32, r31p and r32a, layout of the mended merge arbiter, stopped in detailed routing <r32_merge_abort_layout.rst>`_.

@@ -60,10 +60,11 @@ after it passed, and `signoff run --release` on commit 7bb95dc gave
 What is open or not done:
 
 - The current RTL has no layout: r32's detailed routing stalled at 442
-  violations, nearly all over S2. Release 1.3's layout, rebuilt to global
-  route for comparison, has as many nets across S2 and routed clean, so the
-  cause is not found yet (`runs/r32_merge_abort_layout.rst`). No flow change
-  has been tried against it. The
+  violations, nearly all over S2. Its global route takes 125 nets across S2
+  on TopMetal1, where release 1.3's, rebuilt to global route for
+  comparison, takes 82. Half the TopMetal1 capacity over the SRAMs in
+  global routing brought that to 101 with no loss of slack, in a trial that
+  is not committed (`runs/r32_merge_abort_layout.rst`). The
   ECO stage, the views, `make signoff`, the staging read bound on the final
   netlist and a release of the current RTL are still to come, and the views
   in `views/` are release 1.3's.
