@@ -175,8 +175,10 @@ overflow                       0                0                0
 
 Half the capacity over the macros takes a fifth of the TopMetal1 nets off
 S2 with no loss of slack at global route, but leaves more there than release
-1.3 had. Its detailed route was started at 04:50 and had not reached a
-figure worth comparing when the session's work was committed.
+1.3 had. Its detailed route, started at 04:50 and stopped at 05:29 in
+iteration 2, read 52,522 violations after the first pass and 16,857 after
+iteration 1 (r32: 52,221 and 17,616), too early to tell whether it
+converges.
 
 What was not done
 -----------------

@@ -389,7 +389,7 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - not measured
    * - r32a
      - r32's tree, global route again with TopMetal1 at 0.5 over the SRAMs (trial, not committed)
-     - global route; detailed route started, not judged
+     - detailed route stopped in iteration 2 (16,857 violations after iteration 1; r32 17,616)
      - -0.371 (global route)
      - not reported at global route
      - -23.048 (global route)
