@@ -305,9 +305,12 @@ Where requests meet
        second record with the failed bit is written to the same address once
        the fabric is back. It is the last write there. The crossing takes up
        to one fabric cycle and three core cycles after the B handshake at the
-       pins (32.1 ns at 118 and 150 MHz). ``make reset-timing`` found the
-       record always rewritten for a reset asserted up to 3.88 fabric cycles
-       after the handshake and never from 4.45 cycles on.
+       pins (32.1 ns at 118 and 150 MHz). A reset asserted up to one fabric
+       cycle and two core cycles after the handshake (23.6 ns) always
+       rewrites the record, and one asserted more than one fabric cycle and
+       three core cycles after it (32.1 ns) never does. In between, either
+       can happen: the outcome depends on the phase of the core edge that
+       first samples the response's write pointer.
    * - A merge pass reading an address that it also writes (an
        intermediate that overlaps one of its sources)
      - Order free. AXI4 does not order the reads of the sources against the

@@ -211,10 +211,12 @@ the final database, the clock report, the model checks without and with OCV
 and the SDC check, with their selftests; it takes about four hours alone on
 this machine and runs outside CI.
 `make reset-timing` measures, on the RTL in Verilator, when `s_band_tready`
-and the AXI4 outputs open again after each reset and how long after a
-status record's B handshake a fabric reset still rewrites the record (the
-figures of `doc/integration.rst` and `doc/interface.rst`); it measures and
-checks nothing, and fails when an event it waits for never comes.
+and the AXI4 outputs open again after each reset (the figures of the
+integration notes' section Resets) and how long after a status record's B
+handshake a fabric reset still rewrites the record, at ten clock phases only;
+the interface description's limits for the rewrite are worked out from the
+RTL, not taken from this measurement. It measures and checks nothing, and
+fails when an event it waits for never comes.
 `make scan-reorder-selftest` shows the hook that orders the scan chains by
 clock leaf after the tree accepting the built tree and stopping on a chain
 with two scan data nets swapped and on one with a register left out.
