@@ -6,6 +6,45 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
+# No signal wire on Metal4 over an SRAM
+# The SRAMs' supply pins and obstructions fill Metal4 over the macro with upright columns and leave
+# gaps of about 3.3 um between them. Global routing gives Metal4 there no capacity already (its
+# derated resources are the same with and without the obstructions below), but the detailed router
+# used the gaps: in r32 it stalled at 442 violations after 13 iterations, all but one over the
+# staging SRAM S2 (u_staging.u_stage2), 246 of them Metal4 shorts, most against the VDD and VSS
+# pins, with 19 Via4 spacings and the Metal5 and TopMetal1 conflicts of the same wires. The signal
+# pins are Metal2 squares on one edge and need no Metal4. An obstruction over each macro, 1 um
+# inside its outline, takes Metal4 from the detailed router too, so that nets cross an SRAM on
+# Metal5 and TopMetal1 only. The ECO stage sources this file again on a database that has them.
+proc ::rie_sram_metal4_obstructions {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer Metal4]
+  set inset [ord::microns_to_dbu 1.0]
+  set made 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] + $inset}]
+    set y1 [expr {[$box yMin] + $inset}]
+    set x2 [expr {[$box xMax] - $inset}]
+    set y2 [expr {[$box yMax] - $inset}]
+    set present 0
+    foreach obstruction [$block getObstructions] {
+      set shape [$obstruction getBBox]
+      if {[$shape getTechLayer] eq $layer && [$shape xMin] == $x1 && [$shape yMin] == $y1 \
+          && [$shape xMax] == $x2 && [$shape yMax] == $y2} {
+        set present 1
+      }
+    }
+    if {!$present} {
+      odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+      incr made
+    }
+  }
+  utl::report "Metal4 obstructions over SRAMs: $made made"
+}
+::rie_sram_metal4_obstructions
+
 # Hold repair with a budget of buffers
 # A stalled hold repair does not end: in r13 the worst endpoint stood at -0.107 ns from pass 250
 # and the total at -4.086 ns from pass 700 until the stage was stopped at pass 760, and neither
