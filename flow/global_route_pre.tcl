@@ -4,7 +4,16 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# TopMetal1's tracks are 2.28 um apart, but its wires are 1.64 um wide with 1.64 um spacing, so two
+# wires need 3.28 um and only every other track can carry one. Global routing counts every track:
+# at 0.15 it took up to 11 nets across 40 um of the staging SRAM S2 (runs r32 and r33's first global
+# route), where about 10 tracks are free between the supply straps, and the detailed router was
+# left with TopMetal1 shorts and spacing faults there (trial r32o, r32's global route with the
+# Metal4 obstructions below: 471 of 616 violations at iteration 5). Release 1.3, which routed
+# clean, had at most 9. At 0.5 the count matches the wires that fit; TopMetal1 carried 7.6% of its
+# capacity in r33's first global route, so the cut binds only over the SRAMs.
+set_global_routing_layer_adjustment TopMetal1 0.5
 
 # No signal wire on Metal4 over an SRAM
 # The SRAMs' supply pins and obstructions fill Metal4 over the macro with upright columns and leave
