@@ -77,3 +77,64 @@ proc rie_split_clock_fanout {limit} {
   return $added
 }
 
+
+# Register clock pins with a slow edge on the routed database move to a leaf buffer
+# The clock tree stage moves register clock pins off branch nets by their slew on placement
+# estimates (over 0.12 ns at slow). In r33 that left u_drain.dir_burst_address[6] on
+# clknet_7_77__leaf_clk_core_regs, a level-7 branch net that feeds five leaf buf_16 cells from a
+# driver about 400 um away. Its estimate was 0.108 ns; routed, the net carries 0.283 pF and 1.29 kohm,
+# and the pin reads 0.423 ns at slow with the stage's extraction and 374.14 ps at typical in sign-off,
+# where 150 ps is allowed. Here the extracted slews decide: a register clock pin over the threshold
+# moves to the nearest leaf buffer of its own tree that drives fewer than limit pins, and both nets
+# are routed again with the rest of the change. Typical slews run at about 0.72 of the slow ones, so
+# 0.15 ns at slow keeps about 40 ps from the limit.
+proc rie_move_routed_clock_sinks {limit threshold} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> tree]} { dict lappend leaves $tree $inst }
+  }
+  set slow {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+    if {[string match RM_* $master] || [string match *lgcp* $master]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $threshold} { lappend slow [list $pin $slew] }
+  }
+  set moved 0
+  foreach entry $slow {
+    lassign $entry pin slew
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    # Branch nets are named clknet_L_N__leaf_TREE, leaf nets clknet_leaf_N_TREE
+    if {![regexp {_leaf_(?:[0-9]+_)?(.+)$} [$net getName] -> tree] || ![dict exists $leaves $tree]} {
+      utl::warn FLW 74 "eco: [get_full_name $pin] ([format %.3f $slew] ns) is on [$net getName], of no known tree"
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach inst [dict get $leaves $tree] {
+      set leaf_net [[$inst findITerm X] getNet]
+      if {$leaf_net eq $net || [llength [$leaf_net getITerms]] > $limit} continue
+      lassign [$inst getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 75 "eco: no leaf buffer of $tree has room for [get_full_name $pin]"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    puts [format "eco: clock sink %s (%.3f ns) from %s to %s, %.1f um away" [get_full_name $pin] $slew \
+      [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  }
+  puts "eco: $moved register clock pins moved to leaf buffers"
+  return $moved
+}

@@ -104,9 +104,11 @@ rename design_is_routed rie_design_is_routed
 proc design_is_routed {args} { return 0 }
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Clock nets over the fanout limit first, which repair_design does not touch; then slew,
-# capacitance and fanout, so that setup repair sees the buffered nets
+# Register clock pins with a slow edge first and clock nets over the fanout limit, which
+# repair_design does not touch; then slew, capacitance and fanout, so that setup repair sees the
+# buffered nets
 source $::env(RIE_FLOW_DIR)/clock_fanout.tcl
+rie_move_routed_clock_sinks 8 0.15
 rie_split_clock_fanout 8
 log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 puts "eco: [rie_repair_capacitance $margin_pins] drivers over their capacitance limit or margin mended"
