@@ -11,18 +11,13 @@ and the behaviour at the pins is in the interface description.
 
 Every figure below names the run that produced it. Run r18 is the first
 routed pass on the fixed outline, and run r20 is the ECO stage on r18's
-database (release 1.0). Run r28 (release 1.1) is ``make signoff`` from an
-empty folder with the flow of commit 6c8b5a8, and run r30 (release 1.2) the
-same with the ECO stage of 36a5177. Run r31 (release 1.3) is one
-uninterrupted ``make signoff`` from an empty folder at commit 92e6bb7, whose
-databases are byte for byte r30's and whose hand-off views are new. r30's ECO
-database is signed off: its sign-off (``signoff run --record``, commit
-8ec34fb) gives SIGNOFF PASS, and so does r31's own sign-off run. The
-outline, the derivation and the pin table are r18's; the floorplan scripts
-that place them have not changed since, and ``make check-floorplan-final``
-on r30 finds every pin on its segment. Placement and the tree of r30 are bit
-for bit r28's, so the clock report below is both runs'; timing, scan, drop
-and the views are r30's.
+database (release 1.0). Runs r28, r30 and r31 are ``make signoff`` from an
+empty folder (releases 1.1 to 1.3). Run r34 (release 1.4) lays out the RTL
+of commit c1b8353 from an empty folder with the ECO stage of commit d658770,
+and its release sign-off run gives SIGNOFF PASS. The outline, the derivation and the
+pin table are r18's. The floorplan scripts that place them have not changed
+since, and ``make check-floorplan-final`` on r34 finds every pin on its
+segment. The clock report, timing, scan, drop and the views are r34's.
 
 Outline
 -------
@@ -50,8 +45,8 @@ repair, hold and antenna cells included, fill left out):
    grid as 2,080.32 x 2,706.48 um.
 #. The same margins as before give the die of 2,120.64 x 2,751.84 um.
 
-The die never grows beyond this. On r30 sign-off measures a die of
-5,835,662 um2 and 2,435,264 um2 of placed cells. The cells fill 56.7% of the
+The die never grows beyond this. On r34 sign-off measures a die of
+5,835,662 um2 and 2,437,654 um2 of placed cells. The cells fill 56.8% of the
 free rows (``make check-floorplan-final``), close to the 56% that the
 derivation assumed (r20: 2,422,852 um2, 56.4%). Run r08 ran on a trial outline with a die of
 2,040.48 x 2,740.50 um and a core of 2,000.16 x 2,695.14 um.
@@ -116,7 +111,7 @@ synchronizer or a Gray-coded FIFO inside the block, and the block bounds
 those paths itself (6.0 ns), so the chip times no path between the clocks at
 the block's pins. The block builds its own trees from the two clock pins.
 
-Insertion delay and spread, from the clock report of runs r28 and r30 on the
+Insertion delay and spread, from the clock report of run r34 on the
 database after clock tree synthesis (``make clock-report``, placement
 parasitics, late edge with the 5% derate):
 
@@ -124,19 +119,19 @@ parasitics, late edge with the 5% derate):
 sinks                      count   slow: mean,     fast: mean,
                                    spread (ns)     spread (ns)
 =========================  ======  ==============  ==============
-``clk_core`` registers     18,555  3.293, 0.705    1.467, 0.335
-``clk_fabric`` registers   1,133   2.020, 0.142    0.958, 0.151
+``clk_core`` registers     18,556  3.386, 0.691    1.509, 0.299
+``clk_fabric`` registers   1,133   2.009, 0.158    0.955, 0.150
 =========================  ======  ==============  ==============
 
 The report gives each of the sixteen SRAM clock pins of ``clk_core`` as a
-lead on the mean register arrival. In r28 the staging macros S0 to S3 lead
-by 1.723 to 1.777 ns at the slow corner and 0.692 to 0.743 ns at the fast
-corner, and the two-port macros by 0.252 to 0.422 ns and 0.144 to 0.180 ns.
+lead on the mean register arrival. In r34 the staging macros S0 to S3 lead
+by 1.821 to 1.876 ns at the slow corner and 0.735 to 0.786 ns at the fast
+corner, and the two-port macros by 0.139 to 0.260 ns and 0.095 to 0.155 ns.
 The staging macros are clocked early on purpose, as the specification
 explains under Clock trees; the clock report, which holds the built tree to
 the targets planned there, reports them met.
 
-Sign-off times the ECO database of r30 with extracted parasitics. Its mean
+Sign-off times the ECO database of r34 with extracted parasitics. Its mean
 clock arrival at the registers and its skew at the port registers (slow
 corner, 0.5 ns allowed) are:
 
@@ -144,12 +139,12 @@ corner, 0.5 ns allowed) are:
 clock             mean arrival (ns),      port       port skew (ns)
                   slow / typ / fast       registers
 ================  ======================  =========  ===============
-``clk_core``      3.128 / 1.994 / 1.365   319        0.388
-``clk_fabric``    2.062 / 1.398 / 1.004   222        0.276
+``clk_core``      3.303 / 2.119 / 1.462   319        0.317
+``clk_fabric``    1.982 / 1.323 / 0.939   223        0.253
 ================  ======================  =========  ===============
 
-The latest ``clk_core`` port register is ``u_staging.g_group[101].row_q[7]``
-(3.517 ns at slow). The clock pin slew is at most 108.3 ps at typ (150 ps
+The latest ``clk_core`` port register is ``u_band_in.s_band_tready``
+(3.620 ns at slow). The clock pin slew is at most 99.0 ps at typ (150 ps
 allowed). In release 1.0 (r20) the ``clk_core`` port skew was 0.502 ns.
 
 Port budgets
@@ -188,9 +183,9 @@ In functional mode the reset pins are bounded to 6.0 ns from the pin to the
 assertion reaches the other flops from there through the synchronizer's
 clear, the bypass multiplexer and the reset buffer tree, which no
 functional-mode check bounds. In shift the bound is 8.0 ns from the pin to
-every register, since the test-mode bypass reaches them all. In r30's
+every register, since the test-mode bypass reaches them all. In r34's
 sign-off every shift-mode check passes, the bypass included; the worst shift
-setup slack is +1.014 ns at the slow corner (r20: +1.047 ns, on the bypass
+setup slack is +1.530 ns at the slow corner (r20: +1.047 ns, on the bypass
 from ``rst_core_n`` to ``u_staging.ram_we[2]``).
 
 Resets
@@ -266,13 +261,13 @@ final run.
 ========================  ==============  ==============  =====
 chains (scan port bits)   clock           registers each  run
 ========================  ==============  ==============  =====
-0 to 5                    ``clk_core``    2,651           r30
-6                         ``clk_core``    2,649           r30
-7                         ``clk_fabric``  1,133           r30
+0 to 5                    ``clk_core``    2,651           r34
+6                         ``clk_core``    2,650           r34
+7                         ``clk_fabric``  1,133           r34
 ========================  ==============  ==============  =====
 
 The scan shift simulation (``make scan-shift``) passed on all eight chains of
-the final netlist of r30, 19,688 registers in all (r18: 19,655). The SRAMs are outside the
+the final netlist of r34, 19,689 registers in all (r18: 19,655). The SRAMs are outside the
 chains and their BIST ports are tied off inside the block, so the memories
 have no test access from the pins. There is no SDC for scan capture.
 
@@ -297,21 +292,22 @@ sides, 14 chip straps) and 273 VSS points (19 straps and the two ring sides,
 13 chip straps). A chip grid of another pitch or offset needs the generator
 changed and the analysis run again.
 
-The static drop of run r30, from those points (sign-off reads them as 280
-VDD and 273 VSS points on r30 as well), with the power that sign-off computes
-from the workload's activity (113.58 mW):
+The static drop of run r34, from those points (sign-off reads them as 280
+VDD and 273 VSS points on r34 as well), with the power that sign-off computes
+from the workload's activity (114.08 mW):
 
 =====  ========  ===============  =======
 rail   drop      share of 1.2 V   limit
 =====  ========  ===============  =======
-VDD    1.64 mV   0.136%           2%
-VSS    2.77 mV   0.231%           2%
+VDD    3.18 mV   0.265%           2%
+VSS    3.20 mV   0.267%           2%
 =====  ========  ===============  =======
 
-The worst VDD point is a buffer near the middle of the core
-(``fanout75854`` at 817.5, 1,576.0 um), and the worst VSS point an antenna
-diode near the south edge (``ANTENNA_399`` at 752.4, 68.0 um). Release 1.0
-(r20) gave VDD 0.182% and VSS 0.242%.
+The worst VDD point is a clock buffer of the register tree west of the
+middle (``clkbuf_5_16_0_clk_core_regs`` at 416.4, 1,613.6 um), and the worst
+VSS point the west staging clock buffer near the south edge
+(``clkbuf_sram_west`` at 756.4, 67.7 um). Release 1.0 (r20) gave VDD 0.182%
+and VSS 0.242%, and release 1.3 (r31) 0.136% and 0.231%.
 
 The 2% limit per rail is the specification's and covers the block alone,
 measured from the feed points. The chip's own drop, from its pads to those
@@ -323,7 +319,7 @@ Routing layers
 Signals route on Metal2 to TopMetal1, and Metal1 holds the cell pins and the
 followpins. TopMetal1 carries both the supply straps and signals, so the chip
 must route nothing on TopMetal1 or below over the block. The block uses no
-TopMetal2 at all (r28 and r30 have no shape on TopMetal2, ``make check-floorplan-final``), which leaves that layer free for
+TopMetal2 at all (r34 has no shape on TopMetal2, ``make check-floorplan-final``), which leaves that layer free for
 the chip's power straps and global routes.
 
 Hand-off views
@@ -391,9 +387,9 @@ fast corner's SPEF loaded together, and writes it out with OpenSTA's
 ``write_sdc`` (``scripts/views_sdc.tcl``). Each port budget then counts from
 one register clock pin, the one nearest the mean arrival at both corners
 (``-reference_pin``), so a tool that times the block at either corner
-computes the budget's reference itself. On r30's database these are
-``u_axi.u_w_fifo.g_entry[6].stored[63]$_DFF_P_/CLK`` for ``clk_core`` and
-``u_axi.g_stage[1].stored[10]$_DFF_P_/CLK`` for ``clk_fabric``. The first
+computes the budget's reference itself. On r34's database these are
+``u_merge.u_writer.g_slot[1].stored[15]$_SDFF_PN0_/CLK`` for ``clk_core`` and
+``u_axi.m_axi_wdata[35]$_DFF_P_/CLK`` for ``clk_fabric``. The first
 line of each file names its mode, its corners and its database.
 
 ``make views-sdc-check`` reads each written SDC alone in a fresh ``sta``,
@@ -405,16 +401,15 @@ substitution other than an object query, or absolute path. A port check
 passes within 5 ps. ``make views-sdc-check-selftest`` shows it rejecting the
 sign-off SDC copied as it is (for its ``source`` line, its procedure and its
 variables) and a written SDC with one band input budget moved by 10 ps.
-Results on r30's database with the views of commit 92e6bb7, which run r31's
-``make signoff`` repeats to the digit:
+Results on r34's database:
 
 ======  ======  ===========  ==================  ======
 Mode    Corner  Port checks  Largest difference  Failed
 ======  ======  ===========  ==================  ======
-func    slow    794          0.3 ps              0
-func    fast    794          0.3 ps              0
-shift   slow    794          0.3 ps              0
-shift   fast    794          0.3 ps              0
+func    slow    794          2.3 ps              0
+func    fast    794          3.4 ps              0
+shift   slow    794          2.3 ps              0
+shift   fast    794          3.4 ps              0
 ======  ======  ===========  ==================  ======
 
 Two faults were found on the way. A pin chosen at one corner alone misses at
@@ -432,30 +427,29 @@ extracted database and through the model in a wrapper, with the same port
 budgets and the SDC's 10 fF output load on both sides, and with no derates. A
 check passes when the two slacks agree within 20 ps. ``make
 views-check-selftest`` gives it a model written from the clock tree stage,
-which must fail. On r30's database (views of 92e6bb7; the model arcs are
-those of release 1.2) the largest difference is 5.2 ps at slow and 6.7 ps at
-fast, with 0 of 792 checks failed at each corner. The reset inputs are not
+which must fail. On r34's database the largest difference is 5.0 ps at
+slow and 7.8 ps at fast, with 0 of 792 checks failed at each corner. The reset inputs are not
 compared. Their bound is a ``set_max_delay -ignore_clock_latency`` to the
 synchronizers, which a model cannot hold, and the model gives a recovery
 check against the clock in its place.
 
 With the SDC's 5% OCV kept on both sides (``make views-check-ocv``) the
-outputs still agree, within 5.5 ps, but the model's input checks read
+outputs still agree, within 7.6 ps, but the model's input checks read
 optimistic. A setup or hold arc of a Liberty model takes no derate at the
 chip, while inside the block the data path is derated late and the clock
 early. No single table can be right both with and without the chip's OCV, so
 ``write_timing_model`` cannot carry it, and the chip must keep a margin on
 the block's input checks instead. ``make views-ocv-margins`` measured it on
-r30's database, the database of releases 1.2 and 1.3, and wrote
+r34's ECO database, the database of release 1.4, and wrote
 ``views/rie_top.ocv_margins``: each class's largest optimism, rounded up to
 10 ps. Each model's first line repeats its corner's margins.
 
 =================================  ===========  ===========  ===========  ===========
 port class                         slow setup   slow hold    fast setup   fast hold
 =================================  ===========  ===========  ===========  ===========
-band input (``s_band_*`` in)       210 ps       220 ps       100 ps       100 ps
+band input (``s_band_*`` in)       200 ps       220 ps       90 ps        110 ps
 sheet ready (``m_sheet_tready``)   140 ps       150 ps       70 ps        70 ps
-AXI4 inputs (``m_axi_*`` in)       190 ps       140 ps       80 ps        70 ps
+AXI4 inputs (``m_axi_*`` in)       180 ps       130 ps       80 ps        60 ps
 scan inputs (``scan_in*``)         190 ps       180 ps       90 ps        90 ps
 every output                       0            0            0            0
 =================================  ===========  ===========  ===========  ===========
@@ -464,16 +458,16 @@ With OCV at the chip, a port check through a model passes only with at
 least its margin of slack. ``make views-check-ocv`` holds the comparison to
 these margins (a check passes when the model errs pessimistic, or optimistic
 by no more than its margin), and ``make views-check-ocv-selftest`` shows it
-failing when the largest margin is lowered by 20 ps (54 checks fail). On
-r30's database, the "with" column repeated in r31's ``make signoff``:
+failing when the largest margin is lowered by 20 ps (1 of 792 checks fails). On
+r34's database:
 
 ======  ============================  ======================================
 Corner  Without the margins           With the margins
 ======  ============================  ======================================
-slow    324 of 792 checks fail, the   0 fail; largest optimism 218.9 ps
-        largest by 218.9 ps           (band input hold, margin 220 ps)
-fast    324 of 792 checks fail, the   0 fail; largest optimism 99.5 ps
-        largest by 99.5 ps            (band input hold, margin 100 ps)
+slow    324 of 792 checks fail, the   0 fail; largest optimism 219.8 ps
+        largest by 219.8 ps           (band input hold, margin 220 ps)
+fast    324 of 792 checks fail, the   0 fail; largest optimism 103.1 ps
+        largest by 103.1 ps           (band input hold, margin 110 ps)
 ======  ============================  ======================================
 
 The earlier figure, 77 to 260 ps at slow and 36 to 118 ps at fast, was r08's

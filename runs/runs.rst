@@ -397,10 +397,50 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 0
      - not run
      - not measured
+   * - r32o
+     - r32's global-route database with the Metal4 obstructions of 3db5fc7 added by a script (trial)
+     - detailed route at seven threads, stopped at iteration 8 with 537 violations, 471 of 616 at iteration 5 on TopMetal1 over S2
+     - -0.398 (r32's global route)
+     - not reported at global route
+     - -24.773 (r32's global route)
+     - +0.119 slow, +0.050 fast (r32's global route)
+     - 0
+     - not run
+     - not measured
+   * - r33, first global route
+     - ``make grt`` and ``make route`` on main at 3db5fc7, from r32's floorplan (placement and tree of 8469cb1's stitching)
+     - detailed route, stopped in iteration 2 (17,693 violations after iteration 1) once r32o showed where it goes
+     - -0.377 (global route)
+     - not reported at global route
+     - -21.787 (global route)
+     - +0.142 slow, +0.047 fast (global route)
+     - 0
+     - not run
+     - not measured
+   * - r33
+     - the same placement and tree, global route again at 4bd404b (TopMetal1 at 0.5); ``make eco`` and ``make signoff``
+     - sign-off run: clocks failed on one register clock pin, 374.14 ps at typ; build folder lost with the machine
+     - +0.094 (ECO stage's extraction)
+     - not kept
+     - 0 (ECO stage's extraction)
+     - +0.157 slow, +0.052 fast (ECO stage's extraction)
+     - 0
+     - 0 router violations; sign-off DRC result not read
+     - not kept
+   * - r34
+     - ``make`` from an empty folder at 4bd404b to the final stage, ECO stage and ``make signoff`` at d658770; release 1.4
+     - ECO in two rounds (three clock pins moved), views; own sign-off run SIGNOFF FAIL on rebuilt alone (29 passed; r33's models were still in the checkout), release run on 9a4c8e1 SIGNOFF PASS (31 passed)
+     - +0.088 (extracted, sign-off)
+     - +0.239 (extracted in the stage)
+     - 0 (extracted)
+     - all met in sign-off: +0.157 slow, +0.119 typ, +0.051 fast
+     - 0
+     - 0 (main deck); extra decks not run
+     - 2,437,654 (sign-off)
 
-``runs/signoff.csv`` holds the main figures of r30's recorded sign-off run, as
-``signoff run --record`` wrote them (commit 1459955; release 1.1's came from 55ab772, release
-1.0's from f69e43b).
+``runs/signoff.csv`` holds the main figures of r34's recorded sign-off run, as
+``signoff run --record`` wrote them on d658770 (committed in 9a4c8e1). Release 1.2's were
+committed in 1459955, release 1.1's came from 55ab772 and release 1.0's from f69e43b.
 
 Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r04, first round of RTL timing fixes <r04_timing_round_one.rst>`_,
@@ -429,4 +469,5 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r29, the capacitance margin of the ECO stage <r29_capacitance_margin.rst>`_,
 `r30, make signoff from an empty folder and release 1.2 <r30_release_1_2.rst>`_,
 `r31, make signoff from an empty folder in one piece and release 1.3 <r31_release_1_3.rst>`_,
-`r32, r31p and r32a, layout of the mended merge arbiter, stopped in detailed routing <r32_merge_abort_layout.rst>`_.
+`r32, r31p and r32a, layout of the mended merge arbiter, stopped in detailed routing <r32_merge_abort_layout.rst>`_,
+`r32o, r33 and r34, layout of the mended merge arbiter and release 1.4 <r33_release_1_4.rst>`_.

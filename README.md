@@ -9,110 +9,114 @@ them into sheet lines and send the sheet PackBits-coded to the video interface.
 The block is one flat `rie_top` on IHP SG13G2 with ten SRAM macros, a 118 MHz
 core clock and a 150 MHz DRAM fabric clock.
 
-![rie_top after the ECO stage, run r31](runs/images/r31_final.png)
+![rie_top after the ECO stage, run r34](runs/images/r34_final.png)
 
 ## Targets and results
 
-The RTL on main is **not signed off**. Commit c1b8353 mends a fault found
-after release 1.3: a merge pass aborted by `rst_fabric_n` could issue a read
-once the fabric was back, whose data then reached the next pass. The
-testbench's `reset_sheet` run fails on the RTL before it and passes after
-it, and every RTL check passes (table). Run r32, the layout of the mended
-RTL from an empty folder, stalled in detailed routing at 442 violations over
-the staging macro S2 and was stopped (`runs/r32_merge_abort_layout.rst`), so
-there is no routed database, sign-off run, view or release of the current
-RTL yet.
-
-Release 1.3, run r31, is the last design **signed off**, with the RTL
-before c1b8353, which carries the fault: one uninterrupted `make signoff`
-from a clean checkout of commit 92e6bb7 with an empty build folder returned
-0, its own sign-off run gave **SIGNOFF PASS** (31 passed), every script
-after it passed, and `signoff run --release` on commit 7bb95dc gave
-**SIGNOFF PASS** (31 passed). The layout rows of the table are release
-1.3's. `runs/runs.rst` lists every run.
+Release 1.4, run r34, is the current RTL **signed off**: `signoff run
+--release` on commit 9a4c8e1 gave **SIGNOFF PASS** (31 passed). r34 was
+built from an empty folder, with `make` through the final stage on commit
+4bd404b, then on commit d658770 (its only change is the ECO stage's) `make
+eco`, the views, the models' OCV margins and `make signoff` with `--record`,
+which found every earlier stage's hash unchanged. That run's own verdict was
+SIGNOFF FAIL (29 passed) on the check rebuilt alone, because the checkout
+still held the models of r33, the run before it, in `views/`, 13 and 9
+Liberty entries off the ones just built. Commit 9a4c8e1 holds r34's views,
+and the release run's rebuilt check passes 5 of 5. Every script after `make
+signoff`'s run passed. `runs/runs.rst` lists every run.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | current RTL, 317db13 |
-| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | current RTL, 317db13 |
-| Testbench on the final netlist | all runs pass | gatesim 24 of 24 items on the synthesis and final netlists | r31, 92e6bb7 |
-| Staging read bound | 4 cycles | 4 cycles on the RTL (`bench_staging_read_cycles`); on release 1.3's final netlist 96 gatesim runs print 4; not measured on a netlist of the current RTL | current RTL, 317db13; r31, 92e6bb7 |
-| Coverage | 90% of lines and branches | lines 99.5%, branches 98.6% | current RTL, 317db13 |
-| Mutants | 85% overall, 70% in control logic | 100%, 95% (the survivor is proved equivalent by `make formal`) | current RTL, 317db13 |
-| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | +0.086 ns (extracted); typ +1.425, fast +2.124 | r31, 92e6bb7 |
-| Shift mode | met at every corner | setup +1.014 ns slow, +3.482 typ, +4.857 fast | r31, 92e6bb7 |
-| Hold | met at every corner, both modes | slow +0.138 ns, typ +0.121 ns, fast +0.048 ns | r31, 92e6bb7 |
-| Slew, capacitance, fanout | the library's limits | no pin over at any corner (worst capacitance 63 fF against 64) | r31, 92e6bb7 |
-| Port skew | 0.5 ns at the port registers | 0.388 ns clk_core, 0.276 ns clk_fabric (slow) | r31, 92e6bb7 |
-| Clock pin slew | 150 ps at typ | 107.8 ps | r31, 92e6bb7 |
-| Detailed routing | no violation | 0 (both ECO rounds routed only their changes, 0 violations) | r31, 92e6bb7 |
-| DRC | no marker, no marker at a macro edge | 0 markers of the main deck (590 rules); the extra decks on the release GDS: PASS, 862 rules, 0 markers (11,528 s at three threads) | r31, 92e6bb7; decks on r30's GDS, whose geometry r31's repeats (only header dates differ) |
-| LVS | clean | 11 of 11 items pass | r31, 92e6bb7 |
-| Static IR drop | 2% per rail | VSS 0.231%, VDD 0.136% | r31, 92e6bb7 |
-| Die area | at most 5,840,000 um2 | 5,835,662 um2 | r31, 92e6bb7 |
-| Utilization | 56% of the area left by macros and halos, on the routed design | 56.7% (`make check-floorplan-final`) | r31, 92e6bb7 |
-| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.293 ns, 0.705 ns (`make clock-report`); sign-off mean arrival 3.128 ns | r31, 92e6bb7 |
-| Scan | every register on a chain, chains shift | 8 chains, 19,688 registers, all pass (`make scan-shift`) | r31, 92e6bb7 |
-| Hand-off views | match the block | models: 792 port checks a corner within 5.2 ps slow and 6.7 ps fast (`make views-check`); with OCV, within the stated margins (`make views-check-ocv`); SDC files read alone: 794 port checks within 0.3 ps in both modes at slow and fast (`make views-sdc-check`); rebuilt 5 of 5 | r31, 92e6bb7 |
-| Power | recorded | 113.6 mW (sign-off power check, workload activity) | r31, 92e6bb7 |
-| Sign-off | SIGNOFF PASS | `make signoff`'s run SIGNOFF PASS (31 passed); release run SIGNOFF PASS (31 passed) | r31, 92e6bb7 and 7bb95dc |
+| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | r34, d658770 |
+| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | r34, d658770 |
+| Testbench on the final netlist | all runs pass | gatesim 24 of 24 items on the synthesis and final netlists | r34, d658770 |
+| Staging read bound | 4 cycles | 4 cycles on the RTL (`bench_staging_read_cycles`), and 4 in each of the 96 gatesim runs on the synthesis and final netlists | r34, d658770 |
+| Coverage | 90% of lines and branches | lines 99.5%, branches 98.6% | r34, d658770 |
+| Mutants | 85% overall, 70% in control logic | 100%, 95% (the survivor is proved equivalent by `make formal`) | r34, d658770 |
+| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | +0.088 ns (extracted); typ +1.465, fast +2.172 | r34, d658770 |
+| Shift mode | met at every corner | setup +1.530 ns slow, +3.798 typ, +4.799 fast | r34, d658770 |
+| Hold | met at every corner, both modes | slow +0.157 ns, typ +0.119 ns, fast +0.051 ns | r34, d658770 |
+| Slew, capacitance, fanout | the library's limits | no pin over at any corner (worst capacitance 61.3 fF against 64) | r34, d658770 |
+| Port skew | 0.5 ns at the port registers | 0.317 ns clk_core, 0.253 ns clk_fabric (slow) | r34, d658770 |
+| Clock pin slew | 150 ps at typ | 99.0 ps | r34, d658770 |
+| Detailed routing | no violation | 0 (both ECO rounds routed only their changes, 0 violations) | r34, d658770 |
+| DRC | no marker, no marker at a macro edge | 0 markers of the main deck (590 rules); the extra decks not run on this GDS | r34, d658770 |
+| LVS | clean | 11 of 11 items pass | r34, d658770 |
+| Static IR drop | 2% per rail | VSS 0.267%, VDD 0.265% | r34, d658770 |
+| Die area | at most 5,840,000 um2 | 5,835,662 um2 | r34, d658770 |
+| Utilization | 56% of the area left by macros and halos, on the routed design | 56.8% (`make check-floorplan-final`) | r34, d658770 |
+| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.386 ns, 0.691 ns (`make clock-report`); sign-off mean arrival 3.303 ns | r34, d658770 |
+| Scan | every register on a chain, chains shift | 8 chains, 19,689 registers, all pass (`make scan-shift`) | r34, d658770 |
+| Hand-off views | match the block | models: 792 port checks a corner within 5.0 ps slow and 7.8 ps fast (`make views-check`); with OCV, within the stated margins (`make views-check-ocv`); SDC files read alone: 794 port checks within 2.3 ps slow and 3.4 ps fast in both modes (`make views-sdc-check`); rebuilt 5 of 5 (release run) | r34, d658770 |
+| Power | recorded | 114.1 mW (sign-off power check, workload activity) | r34, d658770 |
+| Sign-off | SIGNOFF PASS | release run SIGNOFF PASS (31 passed); `make signoff`'s own run SIGNOFF FAIL (29 passed), on rebuilt alone, since the checkout still held r33's models | r34, d658770 and 9a4c8e1 |
 
 What is open or not done:
 
-- The current RTL has no layout: r32's detailed routing stalled at 442
-  violations, nearly all over S2. Its global route takes 125 nets across S2
-  on TopMetal1, where release 1.3's, rebuilt to global route for
-  comparison, takes 82. Half the TopMetal1 capacity over the SRAMs in
-  global routing brought that to 101 with no loss of slack, in a trial that
-  is not committed (`runs/r32_merge_abort_layout.rst`). The
-  ECO stage, the views, `make signoff`, the staging read bound on the final
-  netlist and a release of the current RTL are still to come, and the views
-  in `views/` are release 1.3's.
-- The kit's extra DRC decks have not run since release 1.3's GDS.
+- r34 is not one `make signoff` at one commit: the stages through the final
+  GDS ran on 4bd404b and the rest on d658770. The two commits differ only in
+  two files of the ECO stage (`flow/eco.tcl`, `flow/clock_fanout.tcl`), so
+  the hashes of every stage before it are the same at both. A run in one piece
+  from an empty folder at d658770 has not been made.
+- The kit's extra DRC decks have not run on release 1.4's GDS. They last ran
+  on release 1.3's (PASS, 862 rules, 0 markers).
 - The timing models carry no OCV. With the block's 5% derates at the chip,
-  their input checks read optimistic by up to 218.9 ps at slow and 99.5 ps
-  at fast (r30's database, the same as r31's), so the chip keeps the margins
-  of `views/rie_top.ocv_margins` on the block's input checks (up to 220 ps
-  at slow and 100 ps at fast, by port class; `doc/integration.rst`, Timing
-  models and OCV). A Liberty check arc takes no derate at the chip, so
-  `write_timing_model` cannot carry it.
+  their input checks read optimistic by up to 219.8 ps at slow and
+  103.1 ps at fast (r34), so the chip keeps the margins of
+  `views/rie_top.ocv_margins` on the block's input checks (up to 220 ps
+  at slow and 110 ps at fast, by port class; `doc/integration.rst`,
+  Timing models and OCV). A Liberty check arc takes no derate at the chip,
+  so `write_timing_model` cannot carry it.
 - Density is not checked by sign-off, and no own density check stands in.
-- The release run ran on 7bb95dc, not on 92e6bb7 where `make signoff` ran.
-  They differ only in documents, run records and the sign-off
-  configuration's comment on the extra decks, which could be written only
-  after the decks finished, once `make signoff` had started.
+- `make signoff` ran on d658770 and the release run on 9a4c8e1, which adds
+  r34's views and `runs/signoff.csv` to it.
 - The flow writes dates into the GDS headers, so a GDS is never byte for
-  byte the same across runs; the databases are. KLayout's `strmcmp` stands
-  in for a byte comparison of the GDS.
+  byte the same across runs; the databases are.
 - Sign-off counted r28's pin `u_compactor.cs_word0[35]` 0.6 fF above the
   flow's own report on the same SPEF; where they differ is not found. The
   ECO stage lists pins with a 3% margin on the extracted capacitance
   (f676e8e) to stand clear of it.
-- The 17 ps by which the ECO stage's own fast-corner hold reads below
-  sign-off's is not explained (the stage reads lower, so it errs safe).
-- r30's global-route database differed from r28's in 818 bytes with the same
-  log and metrics; r31's equals r30's byte for byte, so which objects traded places against r28 is still not found.
-- Closed in release 1.3: `make signoff` in one piece from an empty folder
-  (r31), the hand-off SDC files (they sourced the sign-off command's helper),
-  the views' netlist without antenna diodes, the models' OCV measured on the
-  release database, and the extra DRC decks on the release GDS.
+- The 17 ps by which the ECO stage's own fast-corner hold read below
+  sign-off's in r29 is not explained (the stage reads lower, so it errs
+  safe).
+- r30's global-route database differed from r28's in 818 bytes with the
+  same log and metrics, and which objects traded places is not found.
+- The design review's rows cite figures up to release 1.3 (runs r30 and
+  r31). r34's are in the table above and in its run record.
 
-Closed since release 1.1: the capacitance pin, and the ECO stage's use of
-sign-off SPEF files of another database (now taken only when sign-off's
-report lists the database's hash, `make eco-parasitics-test`). Closed since
-release 1.0 (r20): core clock setup (-0.681 to +0.086 ns), the slew and
-capacitance misses, port skew and clock pin slew, the ECO stage's routing
-(r26's ECO routed every net again after a pin-access stop; the stage now
-routes only its changes, see r27), and `make signoff` from an empty folder
-to a routed database that is bit for bit the same from run to run (r26, r28,
-r30, r31). RTL changed after the freeze of a7b6065 four times, each time
-naming its failing path or test in the commit message (3f829f3, 49bdc30,
-f95c674, c1b8353).
+Closed in release 1.4: the merge read arbiter's abort fault (c1b8353) is
+laid out and signed off, with the staging read bound on its final netlist;
+the detailed-routing stall over the staging SRAM S2 (3db5fc7, 4bd404b); and
+the one register clock pin that r33's sign-off failed at 374.14 ps, which the
+ECO stage now moves to a leaf buffer (d658770). Closed in release 1.3:
+`make signoff` in one piece from an empty folder (r31), the hand-off SDC
+files, the views' netlist without antenna diodes and the models' OCV
+measured on the release database. Closed since release 1.1: the capacitance
+pin, and the ECO stage's use of sign-off SPEF files of another database (now
+taken only when sign-off's report lists the database's hash, `make
+eco-parasitics-test`). Closed since release 1.0 (r20): core clock setup
+(-0.681 ns then), the slew and capacitance misses, port skew and clock pin
+slew, the ECO stage's routing (it routes only its changes, r27), and `make
+signoff` from an empty folder to a routed database that is bit for bit the
+same from run to run (r26, r28, r30, r31). RTL changed after the freeze of
+a7b6065 four times, each time naming its failing path or test in the commit
+message (3f829f3, 49bdc30, f95c674, c1b8353).
+
+## Release 1.4
+
+Release 1.4 is the ECO database of run r34, with the RTL of commit c1b8353.
+`make signoff` with `signoff run --record` on commit d658770 wrote
+`runs/signoff.csv` (commit 9a4c8e1), with the verdict SIGNOFF FAIL on the
+check rebuilt alone (above). `signoff run signoff/rie_top.toml --release` ran
+on commit 9a4c8e1 with r34's build folder, with the verdict **SIGNOFF PASS**
+(31 checks pass; record 17 of 17, rebuilt 5 of 5; frozen, levels and faults not applicable), recorded in `runs/r33_release_1_4.rst`. Closed and open items
+are those listed above.
 
 ## Release 1.3
 
 Release 1.3 is the ECO database of run r31, byte for byte release 1.2's,
-with new hand-off views. `make signoff` ran on commit 92e6bb7 and its own
+with new hand-off views, and the RTL before c1b8353, which carries the merge
+abort fault. `make signoff` ran on commit 92e6bb7 and its own
 sign-off run gave SIGNOFF PASS. Commit 7bb95dc differs from 92e6bb7 only in
 documents, run records and a comment of the sign-off configuration (the
 extra decks' last run). `signoff run signoff/rie_top.toml --release` ran on
@@ -208,8 +212,8 @@ and a budget moved by 10 ps).
 `make signoff` builds everything to GDS, the ECO stage and the views, runs the whole sign-off
 command and then the scan shift, the four-state check, the floorplan check on
 the final database, the clock report, the model checks without and with OCV
-and the SDC check, with their selftests; it takes about four hours alone on
-this machine and runs outside CI.
+and the SDC check, with their selftests; it took about five and a half hours
+alone on this machine in r34 and runs outside CI.
 `make reset-timing` measures, on the RTL in Verilator, when `s_band_tready`
 and the AXI4 outputs open again after each reset (the figures of the
 integration notes' section Resets) and how long after a status record's B
@@ -227,7 +231,9 @@ a session of its own, while the routed result misses setup or hold: a round
 repairs on extracted parasitics, routes only the changed nets along their
 global routes (taking out the wires that `repair_antennas` builds from them),
 routes again any net that the router's last report names, and extracts the
-result for the next round (r27). Drivers over their capacitance limit, or
+result for the next round (r27). Register clock pins whose extracted slew
+exceeds 0.15 ns at slow move first to the nearest leaf buffer of their tree
+(r34). Drivers over their capacitance limit, or
 within 3% of it, are sized up, or buffered at the pin when no stronger size
 exists (r30). A round takes sign-off's SPEF files only when sign-off's report
 lists the database's hash among its inputs, and a later round those of the
