@@ -336,3 +336,7 @@ Layout picture of the release database (``make picture`` with
 ``PICTURE_DB`` set to r34's ``eco/6_final.odb``, the same scripts run by
 hand): ``runs/images/r34_final.png``, units coloured as in
 ``runs/images/r34_final.legend``.
+
+``.ci/run`` on a clean clone of 9a4c8e1 (``env -i``, empty ``HOME``, nice
+10) ran beside the release run and passed in 2,042 s. The commit after it
+changes documents, run records and the picture only.
