@@ -11,7 +11,7 @@ include flow/views.mk
 
 # What CI runs on every landing
 ci: function cases-check eco-parasitics-test eco-parasitics-selftest place check-floorplan check-floorplan-selftest early \
-  xcheck xcheck-selftest
+  xcheck xcheck-selftest antenna-strict-selftest
 
 # Lock, design files, the testbench on RTL and its mutants
 function:
@@ -40,10 +40,24 @@ signoff: $(SIGNOFF_STAGE)
 	$(MAKE) --no-print-directory views || { echo "signoff: views failed"; status=1; }; \
 	signoff run $(CONFIG) -j 8 || status=1; \
 	for target in check-floorplan-final clock-report scan-shift xcheck views-check views-check-ocv views-check-ocv-selftest \
-	  views-sdc-check views-sdc-check-selftest; do \
+	  views-sdc-check views-sdc-check-selftest antenna-strict antenna-strict-selftest; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Antenna ratios of the signed stream file, macros included, with a diode or driver counted only
+# from the metal that joins it to the gate (scripts/antenna_strict.py); about half an hour, and shown
+# again without a run while the stream file is the same. The selftest takes seconds.
+ANTENNA_GDS ?= $(SIGNOFF_RESULTS)/6_final.gds
+ANTENNA_STRICT = $(PYTHON_EXE) scripts/antenna_strict.py --threads 4
+
+.PHONY: antenna-strict antenna-strict-selftest
+
+antenna-strict: $(SIGNOFF_STAGE)
+	$(ANTENNA_STRICT) --gds $(ANTENNA_GDS) --top rie_top --out $(RIE_BUILD)/antenna_strict
+
+antenna-strict-selftest:
+	$(ANTENNA_STRICT) --selftest --out $(RIE_BUILD)/antenna_strict_selftest
 
 # Floorplan rules on the final database
 check-floorplan-final: $(SIGNOFF_STAGE)

@@ -86,7 +86,7 @@ export CTS_BUF_DISTANCE = 200
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 # Slew, capacitance, setup and hold are repaired again on global-route parasitics, which see the
 # detours around the macros that placement estimates miss, in rounds of the global-route hook

@@ -137,6 +137,11 @@ rie_repair_hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_
 rename design_is_routed {}
 rename rie_design_is_routed design_is_routed
 
+# A diode for each SRAM pin whose net a repair split off from its diode (macro_diodes.tcl); it is
+# placed with the new cells below
+source $::env(RIE_FLOW_DIR)/macro_diodes.tcl
+rie_macro_diodes
+
 # Placement of new and resized cells only
 proc rie_lock {{cells {}}} {
   set locked {}
@@ -161,6 +166,7 @@ set locked [rie_lock $cells]
 log_cmd detailed_placement
 rie_unlock $locked
 check_placement -verbose
+rie_report_diode_reach
 
 rie_figures $figures "After repair, changed nets estimated"
 

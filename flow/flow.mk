@@ -33,12 +33,12 @@ RIE_PLACE_INPUTS = $(addprefix $(RIE_ROOT)/flow/,scan_stitch.tcl scan_trace.tcl 
 RIE_CTS_INPUTS = $(addprefix $(RIE_ROOT)/flow/,cts_pre.tcl cts_post.tcl control_trees.tcl plan.tcl \
   scan_reorder.tcl scan_trace.tcl slack_report.tcl) \
   $(RIE_ROOT)/constraints/rie_top.flow.sdc
-RIE_GRT_INPUTS = $(addprefix $(RIE_ROOT)/flow/,global_route_pre.tcl global_route_post.tcl slack_report.tcl grt_repair.tcl \
-  eco_common.tcl)
+RIE_GRT_INPUTS = $(addprefix $(RIE_ROOT)/flow/,global_route_start.tcl global_route_pre.tcl global_route_post.tcl \
+  slack_report.tcl grt_repair.tcl eco_common.tcl macro_diodes.tcl plan.tcl)
 RIE_ROUTE_INPUTS = $(RIE_ROOT)/flow/global_route_pre.tcl
 RIE_GATE_INPUTS = $(RIE_ROOT)/flow/place_check.tcl $(RIE_ROOT)/flow/slack_report.tcl $(RIE_ROOT)/constraints/rie_top.flow.sdc
 RIE_ECO_INPUTS = $(addprefix $(RIE_ROOT)/flow/,eco.tcl eco_common.tcl eco_parasitics.tcl eco_route.tcl eco_electrical.tcl \
-  global_route_pre.tcl slack_report.tcl rc.tcl clock_fanout.tcl) \
+  global_route_pre.tcl slack_report.tcl rc.tcl clock_fanout.tcl macro_diodes.tcl plan.tcl) \
   $(RIE_ROOT)/constraints/rie_top.flow.sdc
 
 # A stage runs again when the content of its inputs changes, not their dates: the stamp is rewritten

@@ -8,6 +8,12 @@ rie_figures $rounds "Global route, before repair"
 for {set round 1} {$round <= $::env(RIE_GRT_ROUNDS)} {incr round} { rie_grt_round $round $rounds }
 close $rounds
 puts [read [set channel [open $::env(REPORTS_DIR)/grt_rounds.txt]]][close $channel]
+# A diode for each SRAM pin whose net a round split off from its diode (macro_diodes.tcl)
+source $::env(RIE_FLOW_DIR)/macro_diodes.tcl
+log_cmd global_route -start_incremental
+rie_legalize_diodes [rie_macro_diodes]
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_diodes.rpt
+log_cmd estimate_parasitics -global_routing
 # The flow wrote the guides before this hook; detailed routing follows the rounds' routes
 write_guides $::env(RESULTS_DIR)/route.guide
 
