@@ -15,7 +15,7 @@ whole, macros included, so an SRAM's own wire counts toward its inputs.
 The result is kept with the hashes of the stream file and of the derived deck, and shown again
 without a new run while both are the same. Exit 0 only when KLayout ran to its end, its report
 parsed, and the report holds no marker; 1 otherwise, with each marker's rule, place and ratio.
-The selftest draws two small cells (tests/cases/antenna/antenna_cases.py): one whose diode a
+The selftest draws two small cells (tests/antenna_cases.py): one whose diode a
 Metal2 strap joins to a gate with 100 um2 of Metal1, which must fail here (the kit's deck passes
 it), and the same with the diode on the gate's Metal1, which must pass.
 """
@@ -180,7 +180,7 @@ def run_check(gds, top, out, threads, timeout, quiet=False):
 def selftest(out, threads, timeout):
     out.mkdir(parents=True, exist_ok=True)
     cases = out / "cases.gds"
-    generator = ROOT / "tests/cases/antenna/antenna_cases.py"
+    generator = ROOT / "tests/antenna_cases.py"
     result = subprocess.run([sys.executable, str(generator), str(cases)])
     if result.returncode != 0 or not cases.is_file():
         fail(f"{generator} did not write {cases}")
