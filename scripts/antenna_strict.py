@@ -135,6 +135,9 @@ def parse_report(report):
 
 
 def run_check(gds, top, out, threads, timeout, quiet=False):
+    # KLayout takes a relative report path from the stream file's folder
+    gds = Path(gds).resolve()
+    out = Path(out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     deck = make_deck(out)
     if shutil.which("klayout") is None:
