@@ -144,11 +144,30 @@ def run_check(gds, top, out, threads, timeout, quiet=False):
         fail("klayout not found")
     if not Path(gds).is_file():
         fail(f"{gds} not found")
-    key = f"{sha256(gds)} {sha256(deck)} {top}\n"
+    key = f"{sha256(gds)} {sha256(deck)} {top}"
     report = out / "antenna.lyrdb"
     log = out / "antenna.log"
     stamp = out / "antenna.key"
-    if stamp.is_file() and stamp.read_text() == key and report.is_file():
+    # One run at a time in a folder: a second KLayout writes the same report, and one that is stopped
+    # saves what it has found so far, which can be nothing
+    lock = out / "antenna.lock"
+    try:
+        os.close(os.open(lock, os.O_CREAT | os.O_EXCL))
+    except FileExistsError:
+        fail(f"{lock} exists: another run uses {out}, or one was stopped (remove the file after it)")
+    try:
+        return check_locked(gds, top, out, threads, timeout, quiet, key, report, log, stamp, deck)
+    finally:
+        lock.unlink()
+
+
+def check_locked(gds, top, out, threads, timeout, quiet, key, report, log, stamp, deck):
+    # The stamp holds the inputs' hashes and the report's own, so a report changed after its run is
+    # not taken for it
+    reuse = False
+    if stamp.is_file() and report.is_file():
+        reuse = stamp.read_text() == f"{key} {sha256(report)}\n"
+    if reuse:
         print(f"antenna-strict: {gds} and the deck unchanged since the last run; its report {report}")
     else:
         for stale in (report, stamp):
@@ -167,7 +186,7 @@ def run_check(gds, top, out, threads, timeout, quiet=False):
         text = log.read_text()
         if "Executing rules Ant.d and Ant.f" not in text or not report.is_file():
             fail(f"KLayout stopped before the via rules or wrote no report, see {log}")
-        stamp.write_text(key)
+        stamp.write_text(f"{key} {sha256(report)}\n")
     markers = parse_report(report)
     counts = {}
     for rule, _description, _place, _values in markers:
