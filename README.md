@@ -9,67 +9,86 @@ them into sheet lines and send the sheet PackBits-coded to the video interface.
 The block is one flat `rie_top` on IHP SG13G2 with ten SRAM macros, a 118 MHz
 core clock and a 150 MHz DRAM fabric clock.
 
-![rie_top after the ECO stage, run r34](runs/images/r34_final.png)
+![rie_top after the ECO stage, run r35](runs/images/r35_final.png)
 
 ## Targets and results
 
-Release 1.4, run r34, is the current RTL **signed off**: `signoff run
---release` on commit 9a4c8e1 gave **SIGNOFF PASS** (31 passed). r34 was
-built from an empty folder, with `make` through the final stage on commit
-4bd404b, then on commit d658770 (its only change is the ECO stage's) `make
-eco`, the views, the models' OCV margins and `make signoff` with `--record`,
-which found every earlier stage's hash unchanged. That run's own verdict was
-SIGNOFF FAIL (29 passed) on the check rebuilt alone, because the checkout
-still held the models of r33, the run before it, in `views/`, 13 and 9
-Liberty entries off the ones just built. Commit 9a4c8e1 holds r34's views,
-and the release run's rebuilt check passes 5 of 5. Every script after `make
-signoff`'s run passed. `runs/runs.rst` lists every run.
+Run r35 is the current layout: release 1.4's RTL with an antenna diode
+beside each SRAM input and each gate that an SRAM output drives (79d909a).
+It was built from an empty folder at the pinned thread counts, and `signoff
+run --record` on commit 02828f1 (r35's views) gave **SIGNOFF PASS** (30
+passed; record not applicable in a recording run). No release run has been
+made on r35, so it is not a release: release 1.4 (r34) is the last one, and
+its GDS has the SRAM input antenna fault that r35 removes. The scripts of
+`make signoff` ran by hand beside and after the sign-off run and passed, but
+for the strict antenna check, which fails on three standard-cell nets at
+ratios of 200.3 to 201.0 against 200 (below). `runs/runs.rst` lists every
+run, and `runs/r35_macro_diodes.rst` is r35's record.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | r34, d658770 |
-| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | r34, d658770 |
-| Testbench on the final netlist | all runs pass | gatesim 24 of 24 items on the synthesis and final netlists | r34, d658770 |
-| Staging read bound | 4 cycles | 4 cycles on the RTL (`bench_staging_read_cycles`), and 4 in each of the 96 gatesim runs on the synthesis and final netlists | r34, d658770 |
-| Coverage | 90% of lines and branches | lines 99.5%, branches 98.6% | r34, d658770 |
-| Mutants | 85% overall, 70% in control logic | 100%, 95% (the survivor is proved equivalent by `make formal`) | r34, d658770 |
-| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | +0.088 ns (extracted); typ +1.465, fast +2.172 | r34, d658770 |
-| Shift mode | met at every corner | setup +1.530 ns slow, +3.798 typ, +4.799 fast | r34, d658770 |
-| Hold | met at every corner, both modes | slow +0.157 ns, typ +0.119 ns, fast +0.051 ns | r34, d658770 |
-| Slew, capacitance, fanout | the library's limits | no pin over at any corner (worst capacitance 61.3 fF against 64) | r34, d658770 |
-| Port skew | 0.5 ns at the port registers | 0.317 ns clk_core, 0.253 ns clk_fabric (slow) | r34, d658770 |
-| Clock pin slew | 150 ps at typ | 99.0 ps | r34, d658770 |
-| Detailed routing | no violation | 0 (both ECO rounds routed only their changes, 0 violations) | r34, d658770 |
-| DRC | no marker, no marker at a macro edge | 0 markers of the main deck (590 rules); the extra decks not run on this GDS | r34, d658770 |
-| LVS | clean | 11 of 11 items pass | r34, d658770 |
-| Static IR drop | 2% per rail | VSS 0.267%, VDD 0.265% | r34, d658770 |
-| Die area | at most 5,840,000 um2 | 5,835,662 um2 | r34, d658770 |
-| Utilization | 56% of the area left by macros and halos, on the routed design | 56.8% (`make check-floorplan-final`) | r34, d658770 |
-| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.386 ns, 0.691 ns (`make clock-report`); sign-off mean arrival 3.303 ns | r34, d658770 |
-| Scan | every register on a chain, chains shift | 8 chains, 19,689 registers, all pass (`make scan-shift`) | r34, d658770 |
-| Hand-off views | match the block | models: 792 port checks a corner within 5.0 ps slow and 7.8 ps fast (`make views-check`); with OCV, within the stated margins (`make views-check-ocv`); SDC files read alone: 794 port checks within 2.3 ps slow and 3.4 ps fast in both modes (`make views-sdc-check`); rebuilt 5 of 5 (release run) | r34, d658770 |
-| Power | recorded | 114.1 mW (sign-off power check, workload activity) | r34, d658770 |
-| Sign-off | SIGNOFF PASS | release run SIGNOFF PASS (31 passed); `make signoff`'s own run SIGNOFF FAIL (29 passed), on rebuilt alone, since the checkout still held r33's models | r34, d658770 and 9a4c8e1 |
+| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | r35, 02828f1 |
+| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | r35, 02828f1 |
+| Testbench on the final netlist | all runs pass | gatesim 24 of 24 items on the synthesis and final netlists | r35, 02828f1 |
+| Staging read bound | 4 cycles | 4 cycles on the RTL (`bench_staging_read_cycles`, fewest and most 4) | r35, 02828f1 |
+| Coverage | 90% of lines and branches | lines 99.5%, branches 98.6% | r35, 02828f1 |
+| Mutants | 85% overall, 70% in control logic | 100%, 95% (the survivor is proved equivalent by `make formal`) | r35, 02828f1 |
+| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | +0.066 ns (extracted); typ +1.725, fast +2.370 | r35, 02828f1 |
+| Shift mode | met at every corner | setup +1.533 ns slow, +3.906 typ, +4.859 fast | r35, 02828f1 |
+| Hold | met at every corner, both modes | slow +0.146 ns, typ +0.114 ns, fast +0.050 ns | r35, 02828f1 |
+| Slew, capacitance, fanout | the library's limits | no pin over at any corner (worst capacitance 61.4 fF against 64, `u_lanes.u_acc2.u_ram/A_DOUT[25]`) | r35, 02828f1 |
+| Port skew | 0.5 ns at the port registers | 0.211 ns clk_core, 0.027 ns clk_fabric (slow) | r35, 02828f1 |
+| Clock pin slew | 150 ps at typ | 109.9 ps | r35, 02828f1 |
+| Detailed routing | no violation | 0 (five passes of the routing stage and three ECO rounds, each ending at 0) | r35, 02828f1 |
+| DRC | no marker, no marker at a macro edge | 0 markers of the main deck; the extra decks not run on this GDS | r35, 02828f1 |
+| LVS | clean | 11 of 11 items pass | r35, 02828f1 |
+| Static IR drop | 2% per rail | VSS 0.252%, VDD 0.243% | r35, 02828f1 |
+| Die area | at most 5,840,000 um2 | 5,835,662 um2 | r35, 02828f1 |
+| Utilization | 56% of the area left by macros and halos, on the routed design | 57.0% (`make check-floorplan-final`) | r35, 02828f1 |
+| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.386 ns, 0.691 ns (`make clock-report`); sign-off mean arrival 3.326 ns | r35, 02828f1 |
+| Scan | every register on a chain, chains shift | 8 chains, 19,689 registers, all pass (`make scan-shift`) | r35, 02828f1 |
+| Hand-off views | match the block | models: 792 port checks a corner within 8.2 ps slow and 10.5 ps fast (`make views-check`); with OCV, within the stated margins (`make views-check-ocv`); SDC files read alone: 794 port checks within 2.3 ps slow and 4.7 ps fast in both modes (`make views-sdc-check`); rebuilt 5 of 5 | r35, 02828f1 |
+| Power | recorded | 114.0 mW (sign-off power check, workload activity) | r35, 02828f1 |
+| Sign-off | SIGNOFF PASS | `signoff run --record` SIGNOFF PASS (30 passed); no release run | r35, 02828f1 |
+| Antenna, strict, on the GDS with the SRAMs | no ratio over the kit's limits (200 metal, 20 via), a diffusion counted only from the metal that joins it | 20 markers on three standard-cell inputs, ratios 200.3, 200.8 and 201.0; none on an SRAM net (`make antenna-strict`) | r35, 02828f1 |
 
 What is open or not done:
 
-- r34 is not one `make signoff` at one commit: the stages through the final
-  GDS ran on 4bd404b and the rest on d658770. The two commits differ only in
-  two files of the ECO stage (`flow/eco.tcl`, `flow/clock_fanout.tcl`), so
-  the hashes of every stage before it are the same at both. A run in one piece
-  from an empty folder at d658770 has not been made.
-- The kit's extra DRC decks have not run on release 1.4's GDS. They last ran
-  on release 1.3's (PASS, 862 rules, 0 markers).
+- The strict antenna check (`make antenna-strict`) fails r35's ECO GDS with
+  20 markers: the gates of one input each of
+  `u_staging.g_group[236].u_row_gate.u_gate` (ratio 201.0 from Metal4 up),
+  `u_staging.ram_addr[1][0]` (200.8 from Metal5 up) and
+  `u_lanes.g_lane[0].u_lane.state_delay1[10]` (200.3 from Metal5 up),
+  against 200. None is an SRAM net. The flow's `check_antennas` found no
+  violation there; its own ratio for these nets was not read. Not mended.
+- r35 has had no release run (`signoff run --release`), which needs the
+  `runs/signoff.csv` that its recording run wrote, committed with this
+  record. Release 1.4 is the last release and carries the SRAM input fault.
+- 21 SRAM pins and gates have their nearest diode beyond the flow's reach
+  (24 um from an SRAM input, 12 um from a gate), up to 45.4 um, where the
+  rows outside S2's and S3's pin edges are full (`FLW-0077` in the routing
+  and ECO stage logs). The strict check found no marker on them.
+- r35 ran as one `make` from an empty folder, but the stages through the
+  clock tree ran on 7eed193 and the rest on 79d909a; the two commits give
+  those stages the same inputs. Its sign-off run and scripts ran by hand,
+  not through `make signoff`.
+- The ECO stage's own hold after routing read -0.110 ns at slow and
+  -0.143 ns at fast in each of r35's rounds, while the next round read the
+  same database at +0.148 / +0.037 ns and sign-off at +0.146 / +0.050 ns;
+  the difference is not found. It made the stage run all three rounds.
+- The kit's extra DRC decks have not run on r35's or release 1.4's GDS. They
+  last ran on release 1.3's (PASS, 862 rules, 0 markers).
 - The timing models carry no OCV. With the block's 5% derates at the chip,
-  their input checks read optimistic by up to 219.8 ps at slow and
-  103.1 ps at fast (r34), so the chip keeps the margins of
-  `views/rie_top.ocv_margins` on the block's input checks (up to 220 ps
-  at slow and 110 ps at fast, by port class; `doc/integration.rst`,
+  their input checks read optimistic by up to 201.2 ps at slow and
+  91.8 ps at fast (r35), so the chip keeps the margins of
+  `views/rie_top.ocv_margins` on the block's input checks (up to 210 ps
+  at slow and 100 ps at fast, by port class; `doc/integration.rst`,
   Timing models and OCV). A Liberty check arc takes no derate at the chip,
   so `write_timing_model` cannot carry it.
 - Density is not checked by sign-off, and no own density check stands in.
-- `make signoff` ran on d658770 and the release run on 9a4c8e1, which adds
-  r34's views and `runs/signoff.csv` to it.
+- The integration notes and the memory map give the figures of r34
+  (release 1.4), not r35's; the design review's rows cite figures up to
+  release 1.3 (runs r30 and r31).
 - The flow writes dates into the GDS headers, so a GDS is never byte for
   byte the same across runs; the databases are.
 - Sign-off counted r28's pin `u_compactor.cs_word0[35]` 0.6 fF above the
@@ -81,9 +100,10 @@ What is open or not done:
   safe).
 - r30's global-route database differed from r28's in 818 bytes with the
   same log and metrics, and which objects traded places is not found.
-- The design review's rows cite figures up to release 1.3 (runs r30 and
-  r31). r34's are in the table above and in its run record.
 
+Closed in r35: release 1.4's antenna fault on
+`u_lanes.u_acc2.u_ram/B_ADDR[5]` (238 on Metal5, counted with the SRAM's own
+metal and gate); the strict check finds no marker on an SRAM net of r35.
 Closed in release 1.4: the merge read arbiter's abort fault (c1b8353) is
 laid out and signed off, with the staging read bound on its final netlist;
 the detailed-routing stall over the staging SRAM S2 (3db5fc7, 4bd404b); and
@@ -101,6 +121,14 @@ signoff` from an empty folder to a routed database that is bit for bit the
 same from run to run (r26, r28, r30, r31). RTL changed after the freeze of
 a7b6065 four times, each time naming its failing path or test in the commit
 message (3f829f3, 49bdc30, f95c674, c1b8353).
+
+## r35
+
+r35 is not a release. `signoff run signoff/rie_top.toml --record` ran on
+commit 02828f1 with r35's build folder, with the verdict **SIGNOFF PASS**
+(30 checks pass; frozen, levels, faults and record not applicable), and
+wrote `runs/signoff.csv`. The release run has not been made. Its record is
+`runs/r35_macro_diodes.rst`.
 
 ## Release 1.4
 
@@ -166,6 +194,8 @@ The project needs, on the machine it runs on:
 - OpenROAD-flow-scripts (in `$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
   Verilator 5, Python 3, Tcl 8.6 (`tclsh`), and the IHP SG13G2 kit in
   `$PDK_ROOT`.
+- KLayout, with its Python module in `$PYTHON_EXE` (or `python3`), for the
+  strict antenna check and its selftest.
 
 ## Test command
 
@@ -180,8 +210,8 @@ eco-parasitics-test`, and `make eco-parasitics-selftest`, which shows the
 rule before it failing that test; both need `tclsh`), synthesizes and places
 the design through global placement with its
 gate checks, holds the placed database to the floorplan rules, runs
-`signoff --early` on it, and runs the four-state check on the synthesis
-netlist with its selftest.
+`signoff --early` on it, runs the four-state check on the synthesis
+netlist with its selftest, and runs the strict antenna check's selftest.
 
 `make xcheck` simulates the synthesis netlist in Icarus Verilog (four-state)
 and fails if a control output of `rie_top` is X or Z after the resets have
@@ -209,10 +239,20 @@ SDC alone in `sta` with the views and the kit's Liberty, and compares every
 port path with the sign-off SDC on the database (`make
 views-sdc-check-selftest` shows it rejecting the sign-off SDC copied as it is
 and a budget moved by 10 ps).
+`make antenna-strict` measures the antenna ratios of the signed GDS with the
+SRAMs' own metal and gates, which `check_antennas` in the flow does not see,
+and counts a diode or driver only from the metal layer that joins it to the
+gate. The kit's antenna deck counts it at every layer once any metal joins
+it, and then holds the net to its 'with diode' limit of 20,000. The check
+edits a copy of the kit's deck in the build folder as it runs. It keeps the
+kit's limits (200 for metal, 20 for vias) and fails on any marker; it takes
+about half an hour. `make antenna-strict-selftest` shows it failing a gate
+whose diode only Metal2 joins, which the kit's deck passes, and passing the
+same gate with the diode on Metal1.
 `make signoff` builds everything to GDS, the ECO stage and the views, runs the whole sign-off
 command and then the scan shift, the four-state check, the floorplan check on
-the final database, the clock report, the model checks without and with OCV
-and the SDC check, with their selftests; it took about five and a half hours
+the final database, the clock report, the model checks without and with OCV,
+the SDC check and the strict antenna check, with their selftests; it took about five and a half hours
 alone on this machine in r34 and runs outside CI.
 `make reset-timing` measures, on the RTL in Verilator, when `s_band_tready`
 and the AXI4 outputs open again after each reset (the figures of the
@@ -233,7 +273,10 @@ global routes (taking out the wires that `repair_antennas` builds from them),
 routes again any net that the router's last report names, and extracts the
 result for the next round (r27). Register clock pins whose extracted slew
 exceeds 0.15 ns at slow move first to the nearest leaf buffer of their tree
-(r34). Drivers over their capacitance limit, or
+(r34). After its repairs, a net of an SRAM input, or of a gate that an
+SRAM output drives, that a new buffer parted from its diode gets one again
+beside the pin; the routing stage places these diodes before global routing
+and after its repair rounds (`flow/macro_diodes.tcl`, r35). Drivers over their capacitance limit, or
 within 3% of it, are sized up, or buffered at the pin when no stronger size
 exists (r30). A round takes sign-off's SPEF files only when sign-off's report
 lists the database's hash among its inputs, and a later round those of the
