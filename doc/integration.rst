@@ -9,15 +9,13 @@ arrive as configuration packets on the band input and report through status
 records that the block writes to DRAM. The formats are in the specification
 and the behaviour at the pins is in the interface description.
 
-Every figure below names the run that produced it. Run r18 is the first
-routed pass on the fixed outline, and run r20 is the ECO stage on r18's
-database (release 1.0). Runs r28, r30 and r31 are ``make signoff`` from an
-empty folder (releases 1.1 to 1.3). Run r34 (release 1.4) lays out the RTL
-of commit c1b8353 from an empty folder with the ECO stage of commit d658770,
-and its release sign-off run gives SIGNOFF PASS. The outline, the derivation and the
-pin table are r18's. The floorplan scripts that place them have not changed
-since, and ``make check-floorplan-final`` on r34 finds every pin on its
-segment. The clock report, timing, scan, drop and the views are r34's.
+Every figure below names the run that produced it. The block delivered is
+release 1.5, the ECO database of run r35: the RTL of commit c1b8353, laid out
+from an empty folder with an antenna diode beside each SRAM input and each
+gate that an SRAM output drives (commit 79d909a). Its release sign-off run
+gives SIGNOFF PASS. The outline was derived from run r08 and fixed for run
+r18 (below). The pins, the clock report, timing, scan, drop and the views are
+r35's.
 
 Outline
 -------
@@ -45,10 +43,10 @@ repair, hold and antenna cells included, fill left out):
    grid as 2,080.32 x 2,706.48 um.
 #. The same margins as before give the die of 2,120.64 x 2,751.84 um.
 
-The die never grows beyond this. On r34 sign-off measures a die of
-5,835,662 um2 and 2,437,654 um2 of placed cells. The cells fill 56.8% of the
+The die never grows beyond this. On r35 sign-off measures a die of
+5,835,662 um2 and 2,447,885 um2 of placed cells. The cells fill 57.0% of the
 free rows (``make check-floorplan-final``), close to the 56% that the
-derivation assumed (r20: 2,422,852 um2, 56.4%). Run r08 ran on a trial outline with a die of
+derivation assumed. Run r08 ran on a trial outline with a die of
 2,040.48 x 2,740.50 um and a core of 2,000.16 x 2,695.14 um.
 
 Pins
@@ -56,8 +54,8 @@ Pins
 
 The pins of each interface lie on one edge, in the channel where the logic of
 that interface sits. The segments are computed from the macro rows of the
-fixed outline, and the hand-off LEF of r18 carries the positions below. The
-table was extracted from the final DEF of run r18 with
+fixed outline, and the hand-off LEF of r35 carries the positions below. The
+tables were extracted from the final DEF of r35's ECO database with
 ``scripts/pin_table.py`` (positions from the die's lower left corner, along
 the edge).
 
@@ -65,29 +63,29 @@ the edge).
 interface       edge   layer   pins  from (um)  to (um)
 ==============  =====  ======  ====  =========  ========
 AXI4 master     north  Metal2  258   815.52     1,305.12
-Band input      west   Metal3  76    1,215.06   1,387.26
-Sheet output    east   Metal3  75    946.26     1,122.66
-Clocks          south  Metal2  2     740.64     825.12
-Resets          south  Metal2  2     1,268.64   1,335.84
+Band input      west   Metal3  76    1,191.54   1,383.90
+Sheet output    east   Metal3  75    918.54     1,138.62
+Clocks          south  Metal2  2     742.56     743.52
+Resets          south  Metal2  2     1,266.72   1,311.84
 Scan and test   south  Metal2  18    733.92     1,386.72
 ==============  =====  ======  ====  =========  ========
 
-The allowed segments in r18 are the spine between S0 and S1 on the north
+The allowed segments are the spine between S0 and S1 on the north
 edge (x from 814.64 to 1,306.00 um), the spine between A2 and A3 on the south
 edge (x from 732.99 to 1,387.65 um), and the middle band on the west and east
 edges (y from 567.80 to 1,395.76 um). Every signal pin is a 0.2 x 0.72 um
 rectangle, with its long side at right angles to the edge. The single control
-pins were placed as follows in r18:
+pins were placed as follows in r35:
 
 ================  =====  ======  ========
 pin               edge   layer   x (um)
 ================  =====  ======  ========
-``clk_core``      south  Metal2  740.64
-``scan_en``       south  Metal2  741.60
-``clk_fabric``    south  Metal2  825.12
-``rst_fabric_n``  south  Metal2  1,268.64
+``clk_core``      south  Metal2  742.56
+``clk_fabric``    south  Metal2  743.52
+``scan_en``       south  Metal2  744.48
+``rst_fabric_n``  south  Metal2  1,266.72
 ``test_mode``     south  Metal2  1,309.92
-``rst_core_n``    south  Metal2  1,335.84
+``rst_core_n``    south  Metal2  1,311.84
 ================  =====  ======  ========
 
 The chip should therefore bring the DRAM interconnect to the north edge, the
@@ -111,7 +109,7 @@ synchronizer or a Gray-coded FIFO inside the block, and the block bounds
 those paths itself (6.0 ns), so the chip times no path between the clocks at
 the block's pins. The block builds its own trees from the two clock pins.
 
-Insertion delay and spread, from the clock report of run r34 on the
+Insertion delay and spread, from the clock report of run r35 on the
 database after clock tree synthesis (``make clock-report``, placement
 parasitics, late edge with the 5% derate):
 
@@ -124,28 +122,29 @@ sinks                      count   slow: mean,     fast: mean,
 =========================  ======  ==============  ==============
 
 The report gives each of the sixteen SRAM clock pins of ``clk_core`` as a
-lead on the mean register arrival. In r34 the staging macros S0 to S3 lead
+lead on the mean register arrival. In r35 the staging macros S0 to S3 lead
 by 1.821 to 1.876 ns at the slow corner and 0.735 to 0.786 ns at the fast
 corner, and the two-port macros by 0.139 to 0.260 ns and 0.095 to 0.155 ns.
 The staging macros are clocked early on purpose, as the specification
 explains under Clock trees; the clock report, which holds the built tree to
 the targets planned there, reports them met.
 
-Sign-off times the ECO database of r34 with extracted parasitics. Its mean
-clock arrival at the registers and its skew at the port registers (slow
-corner, 0.5 ns allowed) are:
+Sign-off times the ECO database of r35 with extracted parasitics. The mean
+clock arrival at each clock's port registers and their skew (slow corner,
+0.5 ns allowed) are:
 
 ================  ======================  =========  ===============
 clock             mean arrival (ns),      port       port skew (ns)
                   slow / typ / fast       registers
 ================  ======================  =========  ===============
-``clk_core``      3.303 / 2.119 / 1.462   319        0.317
-``clk_fabric``    1.982 / 1.323 / 0.939   223        0.253
+``clk_core``      3.326 / 2.138 / 1.478   319        0.211
+``clk_fabric``    1.793 / 1.158 / 0.796   223        0.027
 ================  ======================  =========  ===============
 
-The latest ``clk_core`` port register is ``u_band_in.s_band_tready``
-(3.620 ns at slow). The clock pin slew is at most 99.0 ps at typ (150 ps
-allowed). In release 1.0 (r20) the ``clk_core`` port skew was 0.502 ns.
+The ``clk_core`` port register furthest from the mean is
+``u_sheet_out.skid_valid`` (3.115 ns at slow). The clock pin slew is at most
+109.9 ps at typ (150 ps allowed), at
+``u_staging.g_group[104].row_q[2]``.
 
 Port budgets
 ------------
@@ -183,10 +182,10 @@ In functional mode the reset pins are bounded to 6.0 ns from the pin to the
 assertion reaches the other flops from there through the synchronizer's
 clear, the bypass multiplexer and the reset buffer tree, which no
 functional-mode check bounds. In shift the bound is 8.0 ns from the pin to
-every register, since the test-mode bypass reaches them all. In r34's
-sign-off every shift-mode check passes, the bypass included; the worst shift
-setup slack is +1.530 ns at the slow corner (r20: +1.047 ns, on the bypass
-from ``rst_core_n`` to ``u_staging.ram_we[2]``).
+every register, since the test-mode bypass reaches them all. In r35's
+sign-off every shift-mode check passes, the bypass included; the worst
+shift-mode slack is +1.533 ns at the slow corner, the recovery check from
+``rst_core_n`` through the bypass to ``u_staging.full[466]``.
 
 Resets
 ------
@@ -261,13 +260,13 @@ final run.
 ========================  ==============  ==============  =====
 chains (scan port bits)   clock           registers each  run
 ========================  ==============  ==============  =====
-0 to 5                    ``clk_core``    2,651           r34
-6                         ``clk_core``    2,650           r34
-7                         ``clk_fabric``  1,133           r34
+0 to 5                    ``clk_core``    2,651           r35
+6                         ``clk_core``    2,650           r35
+7                         ``clk_fabric``  1,133           r35
 ========================  ==============  ==============  =====
 
 The scan shift simulation (``make scan-shift``) passed on all eight chains of
-the final netlist of r34, 19,689 registers in all (r18: 19,655). The SRAMs are outside the
+the final netlist of r35, 19,689 registers in all. The SRAMs are outside the
 chains and their BIST ports are tied off inside the block, so the memories
 have no test access from the pins. There is no SDC for scan capture.
 
@@ -287,27 +286,26 @@ south edge and VSS at 150 um, and to connect them to the block's TopMetal1
 straps where they cross. Those crossings are the power sources of the
 block's static drop analysis. ``make power-sources`` writes them from the
 floorplan (``scripts/power_sources.tcl``) into the sign-off power settings.
-On r18's floorplan there are 280 VDD points (18 straps and the two ring
+On the floorplan there are 280 VDD points (18 straps and the two ring
 sides, 14 chip straps) and 273 VSS points (19 straps and the two ring sides,
 13 chip straps). A chip grid of another pitch or offset needs the generator
 changed and the analysis run again.
 
-The static drop of run r34, from those points (sign-off reads them as 280
-VDD and 273 VSS points on r34 as well), with the power that sign-off computes
-from the workload's activity (114.08 mW):
+The static drop of run r35, from those points (sign-off reads 280 VDD and
+273 VSS points on r35), with the power that sign-off computes from the
+workload's activity (114.02 mW):
 
 =====  ========  ===============  =======
 rail   drop      share of 1.2 V   limit
 =====  ========  ===============  =======
-VDD    3.18 mV   0.265%           2%
-VSS    3.20 mV   0.267%           2%
+VDD    2.92 mV   0.243%           2%
+VSS    3.02 mV   0.252%           2%
 =====  ========  ===============  =======
 
 The worst VDD point is a clock buffer of the register tree west of the
 middle (``clkbuf_5_16_0_clk_core_regs`` at 416.4, 1,613.6 um), and the worst
 VSS point the west staging clock buffer near the south edge
-(``clkbuf_sram_west`` at 756.4, 67.7 um). Release 1.0 (r20) gave VDD 0.182%
-and VSS 0.242%, and release 1.3 (r31) 0.136% and 0.231%.
+(``clkbuf_sram_west`` at 756.4, 67.7 um).
 
 The 2% limit per rail is the specification's and covers the block alone,
 measured from the feed points. The chip's own drop, from its pads to those
@@ -319,7 +317,7 @@ Routing layers
 Signals route on Metal2 to TopMetal1, and Metal1 holds the cell pins and the
 followpins. TopMetal1 carries both the supply straps and signals, so the chip
 must route nothing on TopMetal1 or below over the block. The block uses no
-TopMetal2 at all (r34 has no shape on TopMetal2, ``make check-floorplan-final``), which leaves that layer free for
+TopMetal2 at all (r35 has no shape on TopMetal2, ``make check-floorplan-final``), which leaves that layer free for
 the chip's power straps and global routes.
 
 Hand-off views
@@ -387,9 +385,9 @@ fast corner's SPEF loaded together, and writes it out with OpenSTA's
 ``write_sdc`` (``scripts/views_sdc.tcl``). Each port budget then counts from
 one register clock pin, the one nearest the mean arrival at both corners
 (``-reference_pin``), so a tool that times the block at either corner
-computes the budget's reference itself. On r34's database these are
-``u_merge.u_writer.g_slot[1].stored[15]$_SDFF_PN0_/CLK`` for ``clk_core`` and
-``u_axi.m_axi_wdata[35]$_DFF_P_/CLK`` for ``clk_fabric``. The first
+computes the budget's reference itself. On r35's database these are
+``u_merge.u_writer.g_entry[2].stored[8]$_SDFF_PN0_/CLK`` for ``clk_core`` and
+``u_axi.u_r_fifo.g_entry[4].stored[5]$_DFF_P_/CLK`` for ``clk_fabric``. The first
 line of each file names its mode, its corners and its database.
 
 ``make views-sdc-check`` reads each written SDC alone in a fresh ``sta``,
@@ -401,23 +399,21 @@ substitution other than an object query, or absolute path. A port check
 passes within 5 ps. ``make views-sdc-check-selftest`` shows it rejecting the
 sign-off SDC copied as it is (for its ``source`` line, its procedure and its
 variables) and a written SDC with one band input budget moved by 10 ps.
-Results on r34's database:
+Results on r35's database:
 
 ======  ======  ===========  ==================  ======
 Mode    Corner  Port checks  Largest difference  Failed
 ======  ======  ===========  ==================  ======
 func    slow    794          2.3 ps              0
-func    fast    794          3.4 ps              0
+func    fast    794          4.7 ps              0
 shift   slow    794          2.3 ps              0
-shift   fast    794          3.4 ps              0
+shift   fast    794          4.7 ps              0
 ======  ======  ===========  ==================  ======
 
-Two faults were found on the way. A pin chosen at one corner alone misses at
-the other: the slow corner's choice put 331 fast-corner checks 20 ps off.
-And the flow's final netlist leaves the antenna diodes out as physical cells,
-while the SPEF holds their pins; timed with that netlist, ``scan_in[1]``
-read 0.19 ns from the database (9 checks over 5 ps at slow). The views'
-netlist is now written from the database with the diodes.
+The reference pin is chosen at both corners together, since a pin chosen at
+one corner alone can lie off the mean at the other. The views' netlist is
+written from the database with the antenna diodes, whose pins the SPEF
+holds; the flow's final netlist leaves them out as physical cells.
 
 Timing models and OCV
 ~~~~~~~~~~~~~~~~~~~~~
@@ -427,30 +423,30 @@ extracted database and through the model in a wrapper, with the same port
 budgets and the SDC's 10 fF output load on both sides, and with no derates. A
 check passes when the two slacks agree within 20 ps. ``make
 views-check-selftest`` gives it a model written from the clock tree stage,
-which must fail. On r34's database the largest difference is 5.0 ps at
-slow and 7.8 ps at fast, with 0 of 792 checks failed at each corner. The reset inputs are not
+which must fail. On r35's database the largest difference is 8.2 ps at
+slow and 10.5 ps at fast, with 0 of 792 checks failed at each corner. The reset inputs are not
 compared. Their bound is a ``set_max_delay -ignore_clock_latency`` to the
 synchronizers, which a model cannot hold, and the model gives a recovery
 check against the clock in its place.
 
 With the SDC's 5% OCV kept on both sides (``make views-check-ocv``) the
-outputs still agree, within 7.6 ps, but the model's input checks read
+outputs still agree, within 11.0 ps, but the model's input checks read
 optimistic. A setup or hold arc of a Liberty model takes no derate at the
 chip, while inside the block the data path is derated late and the clock
 early. No single table can be right both with and without the chip's OCV, so
 ``write_timing_model`` cannot carry it, and the chip must keep a margin on
 the block's input checks instead. ``make views-ocv-margins`` measured it on
-r34's ECO database, the database of release 1.4, and wrote
+r35's ECO database, the database of release 1.5, and wrote
 ``views/rie_top.ocv_margins``: each class's largest optimism, rounded up to
 10 ps. Each model's first line repeats its corner's margins.
 
 =================================  ===========  ===========  ===========  ===========
 port class                         slow setup   slow hold    fast setup   fast hold
 =================================  ===========  ===========  ===========  ===========
-band input (``s_band_*`` in)       200 ps       220 ps       90 ps        110 ps
+band input (``s_band_*`` in)       200 ps       210 ps       90 ps        100 ps
 sheet ready (``m_sheet_tready``)   140 ps       150 ps       70 ps        70 ps
-AXI4 inputs (``m_axi_*`` in)       180 ps       130 ps       80 ps        60 ps
-scan inputs (``scan_in*``)         190 ps       180 ps       90 ps        90 ps
+AXI4 inputs (``m_axi_*`` in)       180 ps       120 ps       80 ps        60 ps
+scan inputs (``scan_in*``)         190 ps       190 ps       90 ps        90 ps
 every output                       0            0            0            0
 =================================  ===========  ===========  ===========  ===========
 
@@ -458,18 +454,14 @@ With OCV at the chip, a port check through a model passes only with at
 least its margin of slack. ``make views-check-ocv`` holds the comparison to
 these margins (a check passes when the model errs pessimistic, or optimistic
 by no more than its margin), and ``make views-check-ocv-selftest`` shows it
-failing when the largest margin is lowered by 20 ps (1 of 792 checks fails). On
-r34's database:
+failing when the largest margin is lowered by 20 ps (6 of 792 checks fail
+at slow). On r35's database:
 
 ======  ============================  ======================================
 Corner  Without the margins           With the margins
 ======  ============================  ======================================
-slow    324 of 792 checks fail, the   0 fail; largest optimism 219.8 ps
-        largest by 219.8 ps           (band input hold, margin 220 ps)
-fast    324 of 792 checks fail, the   0 fail; largest optimism 103.1 ps
-        largest by 103.1 ps           (band input hold, margin 110 ps)
+slow    324 of 792 checks fail, the   0 fail; largest optimism 201.2 ps
+        largest by 201.2 ps           (band input hold, margin 210 ps)
+fast    324 of 792 checks fail, the   0 fail; largest optimism 91.8 ps
+        largest by 91.8 ps            (band input hold, margin 100 ps)
 ======  ============================  ======================================
-
-The earlier figure, 77 to 260 ps at slow and 36 to 118 ps at fast, was r08's
-on its trial outline, and releases 1.0 to 1.2 handed over the models with the
-optimism unmeasured.

@@ -74,12 +74,10 @@ the field in every rotation status record, fails a run where it is 0 or above
 longest as ``FIGURE staging_read_cycles``; on the RTL the figure is
 ``bench_staging_read_cycles``.
 
-Release 1.4, run r34 (``make signoff`` at commit d658770): the sign-off
-run's gatesim check passes 24 of 24 items, and its logs hold 96 lines
-``FIGURE staging_read_cycles 4``, one from each of the 48 bench runs on the
-final netlist and 48 on the synthesis netlist, and no other value (read with
-``grep``). ``bench_staging_read_cycles`` on the RTL is 4. The read bound of
-four core cycles is met at the ports on the final netlist of release 1.4.
-
-The measurements of releases 1.0 to 1.3 are in their run records (r20, r28,
-r30 and r31).
+Release 1.5, run r35 (``signoff run --release`` at commit 07bbc3c): the
+sign-off run's gatesim check passes 24 of 24 items, and its logs hold 96
+lines ``FIGURE staging_read_cycles 4``, one from each of the 48 bench runs
+on the final netlist and 48 on the synthesis netlist, and no other value
+(read with ``grep``). ``bench_staging_read_cycles`` on the RTL is 4. The
+read bound of four core cycles is met at the ports on the final netlist of
+release 1.5.

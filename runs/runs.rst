@@ -438,8 +438,8 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 0 (main deck); extra decks not run
      - 2,437,654 (sign-off)
    * - r35
-     - ``make`` from an empty folder: through the clock tree at 7eed193, from global routing at 79d909a (diodes at the SRAM pins); sign-off run at 02828f1
-     - ECO in three rounds, views; ``signoff run --record`` SIGNOFF PASS (30 passed); no release run; strict antenna check 20 markers on three standard-cell inputs (200.3 to 201.0)
+     - ``make`` from an empty folder: through the clock tree at 7eed193, from global routing at 79d909a (diodes at the SRAM pins); sign-off run at 02828f1; release 1.5
+     - ECO in three rounds, views; ``signoff run --record`` SIGNOFF PASS (30 passed), release run on 07bbc3c SIGNOFF PASS (31 passed); strict antenna check 20 markers on three standard-cell inputs (200.3 to 201.0), in ``signoff/pending``
      - +0.066 (extracted, sign-off)
      - +0.585 (extracted in the stage)
      - 0 (extracted)
@@ -481,4 +481,4 @@ Records: `r01 to r03, first synthesis and placement <r01_first_synthesis.rst>`_,
 `r31, make signoff from an empty folder in one piece and release 1.3 <r31_release_1_3.rst>`_,
 `r32, r31p and r32a, layout of the mended merge arbiter, stopped in detailed routing <r32_merge_abort_layout.rst>`_,
 `r32o, r33 and r34, layout of the mended merge arbiter and release 1.4 <r33_release_1_4.rst>`_,
-`r35, antenna diodes at the SRAM pins <r35_macro_diodes.rst>`_.
+`r35, antenna diodes at the SRAM pins and release 1.5 <r35_macro_diodes.rst>`_.
