@@ -9,86 +9,84 @@ them into sheet lines and send the sheet PackBits-coded to the video interface.
 The block is one flat `rie_top` on IHP SG13G2 with ten SRAM macros, a 118 MHz
 core clock and a 150 MHz DRAM fabric clock.
 
-![rie_top after the ECO stage, run r35](runs/images/r35_final.png)
+![rie_top, release 1.5 (run r35)](runs/images/r35_final.png)
 
 ## Targets and results
 
-Run r35 is the current layout: release 1.4's RTL with an antenna diode
-beside each SRAM input and each gate that an SRAM output drives (79d909a).
-It was built from an empty folder at the pinned thread counts, and `signoff
-run --record` on commit 02828f1 (r35's views) gave **SIGNOFF PASS** (30
-passed; record not applicable in a recording run). No release run has been
-made on r35, so it is not a release: release 1.4 (r34) is the last one, and
-its GDS has the SRAM input antenna fault that r35 removes. The scripts of
-`make signoff` ran by hand beside and after the sign-off run and passed, but
-for the strict antenna check, which fails on three standard-cell nets at
-ratios of 200.3 to 201.0 against 200 (below). `runs/runs.rst` lists every
-run, and `runs/r35_macro_diodes.rst` is r35's record.
+Release 1.5 is the current release: the ECO database of run r35, which lays
+out the RTL of commit c1b8353 with an antenna diode beside each SRAM input
+and each gate that an SRAM output drives (79d909a), built from an empty
+folder at the pinned thread counts. `signoff run signoff/rie_top.toml
+--release` on commit 07bbc3c with r35's build folder gave **SIGNOFF PASS**
+(31 passed; record 17 of 17, rebuilt 5 of 5; frozen, levels and faults not
+applicable). The scripts of `make signoff` ran by hand on r35's database
+after its recording sign-off run (commit 02828f1, which wrote
+`runs/signoff.csv`), not as one `make signoff`. The figures below are the
+release run's unless the row names a script. One script of `make signoff`
+fails: the strict antenna check, on three standard-cell inputs at ratios of
+200.3 to 201.0 against 200 (below); that miss stands in `signoff/pending`.
+The run table in `runs/` lists every run, and r35's run record is the
+release's record.
 
-| Target | Requirement | Measured | Run, commit |
+| Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | r35, 02828f1 |
-| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | r35, 02828f1 |
-| Testbench on the final netlist | all runs pass | gatesim 24 of 24 items on the synthesis and final netlists | r35, 02828f1 |
-| Staging read bound | 4 cycles | 4 cycles on the RTL (`bench_staging_read_cycles`, fewest and most 4) | r35, 02828f1 |
-| Coverage | 90% of lines and branches | lines 99.5%, branches 98.6% | r35, 02828f1 |
-| Mutants | 85% overall, 70% in control logic | 100%, 95% (the survivor is proved equivalent by `make formal`) | r35, 02828f1 |
-| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | +0.066 ns (extracted); typ +1.725, fast +2.370 | r35, 02828f1 |
-| Shift mode | met at every corner | setup +1.533 ns slow, +3.906 typ, +4.859 fast | r35, 02828f1 |
-| Hold | met at every corner, both modes | slow +0.146 ns, typ +0.114 ns, fast +0.050 ns | r35, 02828f1 |
-| Slew, capacitance, fanout | the library's limits | no pin over at any corner (worst capacitance 61.4 fF against 64, `u_lanes.u_acc2.u_ram/A_DOUT[25]`) | r35, 02828f1 |
-| Port skew | 0.5 ns at the port registers | 0.211 ns clk_core, 0.027 ns clk_fabric (slow) | r35, 02828f1 |
-| Clock pin slew | 150 ps at typ | 109.9 ps | r35, 02828f1 |
-| Detailed routing | no violation | 0 (five passes of the routing stage and three ECO rounds, each ending at 0) | r35, 02828f1 |
-| DRC | no marker, no marker at a macro edge | 0 markers of the main deck; the extra decks not run on this GDS | r35, 02828f1 |
-| LVS | clean | 11 of 11 items pass | r35, 02828f1 |
-| Static IR drop | 2% per rail | VSS 0.252%, VDD 0.243% | r35, 02828f1 |
-| Die area | at most 5,840,000 um2 | 5,835,662 um2 | r35, 02828f1 |
-| Utilization | 56% of the area left by macros and halos, on the routed design | 57.0% (`make check-floorplan-final`) | r35, 02828f1 |
-| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.386 ns, 0.691 ns (`make clock-report`); sign-off mean arrival 3.326 ns | r35, 02828f1 |
-| Scan | every register on a chain, chains shift | 8 chains, 19,689 registers, all pass (`make scan-shift`) | r35, 02828f1 |
-| Hand-off views | match the block | models: 792 port checks a corner within 8.2 ps slow and 10.5 ps fast (`make views-check`); with OCV, within the stated margins (`make views-check-ocv`); SDC files read alone: 794 port checks within 2.3 ps slow and 4.7 ps fast in both modes (`make views-sdc-check`); rebuilt 5 of 5 | r35, 02828f1 |
-| Power | recorded | 114.0 mW (sign-off power check, workload activity) | r35, 02828f1 |
-| Sign-off | SIGNOFF PASS | `signoff run --record` SIGNOFF PASS (30 passed); no release run | r35, 02828f1 |
-| Antenna, strict, on the GDS with the SRAMs | no ratio over the kit's limits (200 metal, 20 via), a diffusion counted only from the metal that joins it | 20 markers on three standard-cell inputs, ratios 200.3, 200.8 and 201.0; none on an SRAM net (`make antenna-strict`) | r35, 02828f1 |
+| Rotation throughput | 8 pixels a clock | 8.0 (`bench_rotate_pixels_per_clock`) | r35 (release 1.5) |
+| Testbench on RTL | all runs pass | bench 16 of 16 items, 12 runs (reset tests in mid-traffic included) | r35 (release 1.5) |
+| Testbench on the final netlist | all runs pass | gatesim 24 of 24 items on the synthesis and final netlists | r35 (release 1.5) |
+| Staging read bound | 4 cycles | 4 cycles on the RTL (`bench_staging_read_cycles`, fewest and most 4) and in each of the 48 bench runs on the final netlist (memory map note, Measured read bound) | r35 (release 1.5) |
+| Coverage | 90% of lines and branches | lines 99.5%, branches 98.6% | r35 (release 1.5) |
+| Mutants | 85% overall, 70% in control logic | 100%, 95% (the survivor is proved equivalent by `make formal`) | r35 (release 1.5) |
+| Core clock setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | +0.066 ns (extracted); typ +1.725, fast +2.370 | r35 (release 1.5) |
+| Shift mode | met at every corner | setup +1.533 ns slow, +3.906 typ, +4.859 fast | r35 (release 1.5) |
+| Hold | met at every corner, both modes | slow +0.146 ns, typ +0.114 ns, fast +0.050 ns | r35 (release 1.5) |
+| Slew, capacitance, fanout | the library's limits | no pin over at any corner (worst capacitance 61.4 fF against 64, `u_lanes.u_acc2.u_ram/A_DOUT[25]`) | r35 (release 1.5) |
+| Port skew | 0.5 ns at the port registers | 0.211 ns clk_core, 0.027 ns clk_fabric (slow) | r35 (release 1.5) |
+| Clock pin slew | 150 ps at typ | 109.9 ps | r35 (release 1.5) |
+| Detailed routing | no violation | 0 (five passes of the routing stage and three ECO rounds, each ending at 0) | r35 |
+| DRC | no marker, no marker at a macro edge | 0 markers of the main deck; the kit's extra decks not run on this GDS | r35 (release 1.5) |
+| LVS | clean | 11 of 11 items pass | r35 (release 1.5) |
+| Static IR drop | 2% per rail | VSS 0.252%, VDD 0.243% | r35 (release 1.5) |
+| Die area | at most 5,840,000 um2 | 5,835,662 um2 | r35 (release 1.5) |
+| Utilization | 56% of the area left by macros and halos, on the routed design | 57.0% (`make check-floorplan-final`) | r35, scripts on 02828f1 |
+| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.386 ns, 0.691 ns (`make clock-report`); sign-off mean arrival at the port registers 3.326 ns | r35, scripts on 02828f1 |
+| Scan | every register on a chain, chains shift | 8 chains, 19,689 registers, all pass (`make scan-shift`) | r35, scripts on 02828f1 |
+| Hand-off views | match the block | models: 792 port checks a corner within 8.2 ps slow and 10.5 ps fast (`make views-check`); with OCV, within the stated margins (`make views-check-ocv`); SDC files read alone: 794 port checks within 2.3 ps slow and 4.7 ps fast in both modes (`make views-sdc-check`); rebuilt 5 of 5 | r35, scripts on 02828f1 |
+| Power | recorded | 114.0 mW (sign-off power check, workload activity) | r35 (release 1.5) |
+| Sign-off | SIGNOFF PASS | `signoff run --release` SIGNOFF PASS (31 passed) | r35 (release 1.5) |
+| Antenna, strict, on the GDS with the SRAMs | no ratio over the kit's limits (200 metal, 20 via), a diffusion counted only from the metal that joins it | **fails**: 20 markers on three standard-cell inputs, ratios 200.3, 200.8 and 201.0; none on an SRAM net (`make antenna-strict`); listed in `signoff/pending` | r35, scripts on 02828f1 |
 
 What is open or not done:
 
-- The strict antenna check (`make antenna-strict`) fails r35's ECO GDS with
-  20 markers: the gates of one input each of
+- The strict antenna check (`make antenna-strict`) fails the release GDS
+  with 20 markers: the gates of one input each of
   `u_staging.g_group[236].u_row_gate.u_gate` (ratio 201.0 from Metal4 up),
   `u_staging.ram_addr[1][0]` (200.8 from Metal5 up) and
   `u_lanes.g_lane[0].u_lane.state_delay1[10]` (200.3 from Metal5 up),
-  against 200. None is an SRAM net. The flow's `check_antennas` found no
-  violation there; its own ratio for these nets was not read. Not mended.
-- r35 has had no release run (`signoff run --release`), which needs the
-  `runs/signoff.csv` that its recording run wrote, committed with this
-  record. Release 1.4 is the last release and carries the SRAM input fault.
+  against the kit's 200. None is an SRAM net. The flow's `check_antennas`
+  finds no violation there; its own ratio for these nets was not read. They
+  are not mended, and the miss stands in `signoff/pending` until the check
+  passes.
 - 21 SRAM pins and gates have their nearest diode beyond the flow's reach
   (24 um from an SRAM input, 12 um from a gate), up to 45.4 um, where the
   rows outside S2's and S3's pin edges are full (`FLW-0077` in the routing
-  and ECO stage logs). The strict check found no marker on them.
-- r35 ran as one `make` from an empty folder, but the stages through the
-  clock tree ran on 7eed193 and the rest on 79d909a; the two commits give
-  those stages the same inputs. Its sign-off run and scripts ran by hand,
-  not through `make signoff`.
+  and ECO stage logs). The strict check finds no marker on them.
 - The ECO stage's own hold after routing read -0.110 ns at slow and
   -0.143 ns at fast in each of r35's rounds, while the next round read the
   same database at +0.148 / +0.037 ns and sign-off at +0.146 / +0.050 ns;
   the difference is not found. It made the stage run all three rounds.
-- The kit's extra DRC decks have not run on r35's or release 1.4's GDS. They
-  last ran on release 1.3's (PASS, 862 rules, 0 markers).
 - The timing models carry no OCV. With the block's 5% derates at the chip,
   their input checks read optimistic by up to 201.2 ps at slow and
-  91.8 ps at fast (r35), so the chip keeps the margins of
+  91.8 ps at fast, so the chip keeps the margins of
   `views/rie_top.ocv_margins` on the block's input checks (up to 210 ps
-  at slow and 100 ps at fast, by port class; `doc/integration.rst`,
+  at slow and 100 ps at fast, by port class; integration notes,
   Timing models and OCV). A Liberty check arc takes no derate at the chip,
   so `write_timing_model` cannot carry it.
+- The kit's extra DRC decks have not run on release 1.5's GDS (nor on
+  release 1.4's). They last ran on release 1.3's (PASS, 862 rules, 0
+  markers).
 - Density is not checked by sign-off, and no own density check stands in.
-- The integration notes and the memory map give the figures of r34
-  (release 1.4), not r35's; the design review's rows cite figures up to
-  release 1.3 (runs r30 and r31).
+- The design review's rows cite figures up to release 1.3 (runs r30 and
+  r31).
 - The flow writes dates into the GDS headers, so a GDS is never byte for
   byte the same across runs; the databases are.
 - Sign-off counted r28's pin `u_compactor.cs_word0[35]` 0.6 fF above the
@@ -101,89 +99,19 @@ What is open or not done:
 - r30's global-route database differed from r28's in 818 bytes with the
   same log and metrics, and which objects traded places is not found.
 
-Closed in r35: release 1.4's antenna fault on
-`u_lanes.u_acc2.u_ram/B_ADDR[5]` (238 on Metal5, counted with the SRAM's own
-metal and gate); the strict check finds no marker on an SRAM net of r35.
-Closed in release 1.4: the merge read arbiter's abort fault (c1b8353) is
-laid out and signed off, with the staging read bound on its final netlist;
-the detailed-routing stall over the staging SRAM S2 (3db5fc7, 4bd404b); and
-the one register clock pin that r33's sign-off failed at 374.14 ps, which the
-ECO stage now moves to a leaf buffer (d658770). Closed in release 1.3:
-`make signoff` in one piece from an empty folder (r31), the hand-off SDC
-files, the views' netlist without antenna diodes and the models' OCV
-measured on the release database. Closed since release 1.1: the capacitance
-pin, and the ECO stage's use of sign-off SPEF files of another database (now
-taken only when sign-off's report lists the database's hash, `make
-eco-parasitics-test`). Closed since release 1.0 (r20): core clock setup
-(-0.681 ns then), the slew and capacitance misses, port skew and clock pin
-slew, the ECO stage's routing (it routes only its changes, r27), and `make
-signoff` from an empty folder to a routed database that is bit for bit the
-same from run to run (r26, r28, r30, r31). RTL changed after the freeze of
-a7b6065 four times, each time naming its failing path or test in the commit
-message (3f829f3, 49bdc30, f95c674, c1b8353).
+## Releases
 
-## r35
+Each release's run record, in `runs/`, gives its runs, the sign-off
+reports and what was closed and left open at the time.
 
-r35 is not a release. `signoff run signoff/rie_top.toml --record` ran on
-commit 02828f1 with r35's build folder, with the verdict **SIGNOFF PASS**
-(30 checks pass; frozen, levels, faults and record not applicable), and
-wrote `runs/signoff.csv`. The release run has not been made. Its record is
-`runs/r35_macro_diodes.rst`.
-
-## Release 1.4
-
-Release 1.4 is the ECO database of run r34, with the RTL of commit c1b8353.
-`make signoff` with `signoff run --record` on commit d658770 wrote
-`runs/signoff.csv` (commit 9a4c8e1), with the verdict SIGNOFF FAIL on the
-check rebuilt alone (above). `signoff run signoff/rie_top.toml --release` ran
-on commit 9a4c8e1 with r34's build folder, with the verdict **SIGNOFF PASS**
-(31 checks pass; record 17 of 17, rebuilt 5 of 5; frozen, levels and faults not applicable), recorded in `runs/r33_release_1_4.rst`. Closed and open items
-are those listed above.
-
-## Release 1.3
-
-Release 1.3 is the ECO database of run r31, byte for byte release 1.2's,
-with new hand-off views, and the RTL before c1b8353, which carries the merge
-abort fault. `make signoff` ran on commit 92e6bb7 and its own
-sign-off run gave SIGNOFF PASS. Commit 7bb95dc differs from 92e6bb7 only in
-documents, run records and a comment of the sign-off configuration (the
-extra decks' last run). `signoff run signoff/rie_top.toml --release` ran on
-7bb95dc with r31's build folder, with the verdict **SIGNOFF PASS** (31 checks
-pass; record 17 of 17, rebuilt 5 of 5; frozen, levels and faults not
-applicable), recorded in `runs/r31_release_1_3.rst`. Closed and open items are those listed above.
-
-## Release 1.2
-
-Release 1.2 is the ECO database of run r30. `signoff run --record` on commit
-8ec34fb wrote `runs/signoff.csv` (commit 1459955) with the verdict SIGNOFF
-PASS, and `signoff run signoff/rie_top.toml --release` ran on commit 1459955
-with the verdict **SIGNOFF PASS** (31 checks pass; record 17 of 17, rebuilt
-3 of 3; frozen, levels and faults not applicable), recorded in `runs/r30_release_1_2.rst`.
-Closed and open items are those listed above.
-
-## Release 1.1
-
-Release 1.1 is the ECO database of run r28. Its figures are no longer in
-`runs/signoff.csv`, which holds r30's since commit 1459955. `signoff run --record` on commit
-55ab772 wrote `runs/signoff.csv` (commit 3c0d423), and `signoff run
-signoff/rie_top.toml --release` ran on commit 3c0d423 with the verdict
-**SIGNOFF FAIL** (30 checks pass; electrical fails on the one capacitance pin
-of its pending row, 300.6 fF against 300), recorded in
-`runs/r28_release_1_1.rst`. Closed and open items are those listed above. The
-database was built by one `make signoff` from an empty folder, but not in one
-piece: the ECO stage's files were put in place while the run was in
-placement and routing, its own sign-off run was stopped for lack of memory,
-and the ECO database was put back from a copy after `make` started the stage
-again (the record gives each step). It was not signed off.
-
-## Release 1.0
-
-Release 1.0 is the database of run r20 (ECO stage of commit f69e43b on r18's
-routed database). `signoff run signoff/rie_top.toml --release` ran on commit
-0ba77dc with the verdict SIGNOFF FAIL (28 checks pass; slack, clocks and
-electrical fail), recorded in `runs/r20_eco_on_r18.rst`. Its figures are no
-longer in `runs/signoff.csv`, which holds r28's since commit 3c0d423. The
-design was not signed off.
+| Release | Database | Release run | Verdict | Run record |
+|---|---|---|---|---|
+| 1.5 | ECO database of r35 (RTL c1b8353, SRAM pin diodes 79d909a) | `--release` on 07bbc3c | SIGNOFF PASS, 31 passed | r35 |
+| 1.4 | ECO database of r34 (RTL c1b8353); its GDS breaks the antenna rule on `u_lanes.u_acc2.u_ram/B_ADDR[5]` (238 on Metal5 against 200, with the SRAM's own metal and gate), which sign-off does not count | `--release` on 9a4c8e1 | SIGNOFF PASS, 31 passed | r33 and r34 |
+| 1.3 | ECO database of r31, the RTL before c1b8353 (merge abort fault) | `--release` on 7bb95dc | SIGNOFF PASS, 31 passed | r31 |
+| 1.2 | ECO database of r30 (RTL before c1b8353) | `--release` on 1459955 | SIGNOFF PASS, 31 passed | r30 |
+| 1.1 | ECO database of r28 (RTL before c1b8353) | `--release` on 3c0d423 | SIGNOFF FAIL (one capacitance pin, 300.6 fF against 300) | r28 |
+| 1.0 | ECO database of r20 (RTL before c1b8353) | `--release` on 0ba77dc | SIGNOFF FAIL (slack, clocks, electrical) | r20 |
 
 ## Tools
 
