@@ -324,3 +324,21 @@ killer (its Python process, 10.5 GB); both were stopped and the release run
 started again alone. Alone it used at most 35 GB of the machine's 47
 (``free``, every 10 s).
 
+Extra DRC decks
+---------------
+
+``signoff run`` of a copy of the configuration with ``extra_rules = true``
+(``build/rie_top/extra_decks/rie_top.toml``, made with ``sed`` from
+``signoff/rie_top.toml``), ``--only drc -j 5 --out build/signoff/extra_decks``,
+nice 5, on r35's build folder (its ECO GDS, the release's, sha256
+7880b3e0fa1ae90e77ef9d8fe1f343aac7b4bfab5b02f2b4eba13d8689de63ce), 16:29 to
+19:18, with own CI beside it from 16:32 to 16:55::
+
+  PASS  drc          3 of 3 items passed, 10107 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+          note: density was not checked
+
+The deck item reads ``ran 862 KLayout rules``, with no marker. The longest
+decks took 8,227 s (``extra0``) and 9,755 s (``extra4``), each at one
+thread.
+

@@ -445,7 +445,7 @@ Area is standard-cell area without the ten macros (1,178,000 um2).
      - 0 (extracted)
      - all met in sign-off: +0.146 slow, +0.114 typ, +0.050 fast
      - 0
-     - 0 (main deck); extra decks not run
+     - 0 (main deck; extra decks on the ECO GDS: 862 rules, 0 markers)
      - 2,447,885 (sign-off)
 
 ``runs/signoff.csv`` holds the main figures of r35's recorded sign-off run, as

@@ -17,9 +17,9 @@ odb = "build/rie_top/results/ihp-sg13g2/rie_top/$variant/$stage.odb"
 gds = "build/rie_top/results/ihp-sg13g2/rie_top/$variant/6_final.gds"
 
 # The kit's extra rule decks took most of r08's 8,238 s of DRC, and a release of over 10,000 cells
-# leaves them out. The main deck runs on every pass. The extra decks last ran on run r30's ECO GDS
-# (sha256 1c2a5491...), with signoff --only drc, extra_rules true and 3 threads: 862 rules, no
-# marker, 11,528 s. Release 1.3's GDS (run r31) differs from that file only in its header dates.
+# leaves them out. The main deck runs on every pass. The extra decks last ran on release 1.5's GDS,
+# run r35's ECO GDS (sha256 7880b3e0...), with signoff --only drc, extra_rules true and -j 5: 862
+# rules, no marker, 10,107 s.
 [decks]
 extra_rules = false
 

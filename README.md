@@ -43,7 +43,7 @@ release's record.
 | Port skew | 0.5 ns at the port registers | 0.211 ns clk_core, 0.027 ns clk_fabric (slow) | r35 (release 1.5) |
 | Clock pin slew | 150 ps at typ | 109.9 ps | r35 (release 1.5) |
 | Detailed routing | no violation | 0 (five passes of the routing stage and three ECO rounds, each ending at 0) | r35 |
-| DRC | no marker, no marker at a macro edge | 0 markers of the main deck; the kit's extra decks not run on this GDS | r35 (release 1.5) |
+| DRC | no marker, no marker at a macro edge | 0 markers of the main deck, and 0 markers of all 862 rules with the kit's extra decks (`signoff run --only drc` with `extra_rules` true) | r35 (release 1.5) |
 | LVS | clean | 11 of 11 items pass | r35 (release 1.5) |
 | Static IR drop | 2% per rail | VSS 0.252%, VDD 0.243% | r35 (release 1.5) |
 | Die area | at most 5,840,000 um2 | 5,835,662 um2 | r35 (release 1.5) |
@@ -81,9 +81,6 @@ What is open or not done:
   at slow and 100 ps at fast, by port class; integration notes,
   Timing models and OCV). A Liberty check arc takes no derate at the chip,
   so `write_timing_model` cannot carry it.
-- The kit's extra DRC decks have not run on release 1.5's GDS (nor on
-  release 1.4's). They last ran on release 1.3's (PASS, 862 rules, 0
-  markers).
 - Density is not checked by sign-off, and no own density check stands in.
 - The design review's rows cite figures up to release 1.3 (runs r30 and
   r31).
@@ -210,7 +207,7 @@ exists (r30). A round takes sign-off's SPEF files only when sign-off's report
 lists the database's hash among its inputs, and a later round those of the
 round before by the hash file beside them; otherwise it extracts. Sign-off's
 DRC runs the kit's main deck without its extra rule decks, as a release of
-this size does; the extra decks last ran on release 1.3's GDS (record r31). `make area-report`, `make picture`, `make congestion-map`
+this size does; the extra decks ran on release 1.5's GDS apart from the release run (r35's record). `make area-report`, `make picture`, `make congestion-map`
 and `make drop-map` give the figures and pictures of a run record.
 
 ## Layout of the repository
