@@ -129,9 +129,9 @@ The staging macros are clocked early on purpose, as the specification
 explains under Clock trees; the clock report, which holds the built tree to
 the targets planned there, reports them met.
 
-Sign-off times the ECO database of r35 with extracted parasitics. The mean
-clock arrival at each clock's port registers and their skew (slow corner,
-0.5 ns allowed) are:
+Sign-off times the ECO database of r35 with extracted parasitics. Its mean
+clock arrival at the registers and its skew at the port registers (slow
+corner, 0.5 ns allowed) are:
 
 ================  ======================  =========  ===============
 clock             mean arrival (ns),      port       port skew (ns)

@@ -48,7 +48,7 @@ release's record.
 | Static IR drop | 2% per rail | VSS 0.252%, VDD 0.243% | r35 (release 1.5) |
 | Die area | at most 5,840,000 um2 | 5,835,662 um2 | r35 (release 1.5) |
 | Utilization | 56% of the area left by macros and halos, on the routed design | 57.0% (`make check-floorplan-final`) | r35, scripts on 02828f1 |
-| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.386 ns, 0.691 ns (`make clock-report`); sign-off mean arrival at the port registers 3.326 ns | r35, scripts on 02828f1 |
+| Clock tree | the specification's targets (3.6 ns mean, 0.9 ns spread at slow) | 3.386 ns, 0.691 ns (`make clock-report`); sign-off mean arrival 3.326 ns | r35, scripts on 02828f1 |
 | Scan | every register on a chain, chains shift | 8 chains, 19,689 registers, all pass (`make scan-shift`) | r35, scripts on 02828f1 |
 | Hand-off views | match the block | models: 792 port checks a corner within 8.2 ps slow and 10.5 ps fast (`make views-check`); with OCV, within the stated margins (`make views-check-ocv`); SDC files read alone: 794 port checks within 2.3 ps slow and 4.7 ps fast in both modes (`make views-sdc-check`); rebuilt 5 of 5 | r35, scripts on 02828f1 |
 | Power | recorded | 114.0 mW (sign-off power check, workload activity) | r35 (release 1.5) |
